@@ -346,6 +346,13 @@ even (1.0), but the two sticky bits lift the field sum above the halfway point
 and the result is 1.25. FP32 1.0 + (-1.0) + 2^-60 gives 2^-47. The testbench
 compares against the reference model, never against exact arithmetic.
 
+With two operands the result is correctly rounded for every exponent
+difference, because the larger operand is exact and at least g - 1 bits are
+dropped once the smaller one loses bits. With more operands the result lies
+within k x 2^(emax - bias - M - g) plus one unit in the last place of the exact
+sum, where k is the number of operands that lost bits. A sum whose unrounded
+exponent falls below 1 drops no 1 bit, so subnormal results are exact.
+
 4.3 Special values and overflow
 -------------------------------
 
