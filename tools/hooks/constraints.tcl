@@ -1,0 +1,8 @@
+# ==============================================================================
+# constraints.tcl
+# Place-and-route settings after the constraints are read
+# ==============================================================================
+
+# Steps and reports aim at sign-off's reading of the layout, so that slack at
+# placement foretells slack after extraction.
+set_signoff_aim
