@@ -1,0 +1,115 @@
+# ==============================================================================
+# common.tcl
+# Kit files, stage loading and saving
+# ==============================================================================
+
+set_thread_count 8
+
+# ------------------------------------------------------------------------------
+# Paths
+# ------------------------------------------------------------------------------
+set flow_lib_dir [file dirname [file normalize [info script]]]
+set project_dir  [file dirname [file dirname $flow_lib_dir]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set kit_lib_dir  $platform_dir/lib/NLDM
+set kit_lef_dir  $platform_dir/lef
+set build_dir    $::env(BUILD_DIR)
+set views_dir    $::env(VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+set site_name    asap7sc7p5t
+set row_height   0.270
+set site_width   0.054
+set tap_master   TAPCELL_ASAP7_75t_R
+set vt_tags      {R L SL}
+set lib_vts      {RVT LVT SLVT}
+set tech_lef     $kit_lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs    [lmap tag $vt_tags { set _ $kit_lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+
+# Timing corners, each timed for setup and hold
+set corner_names {slow fast}
+set corner_tags  {slow SS fast FF}
+
+# Clock buffers stay RVT, as the flops do.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+
+# Barred from repair: the kit's smallest drives and the flops without a scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+proc corner_libs {corner} {
+    global kit_lib_dir lib_vts corner_tags
+    set tag [dict get $corner_tags $corner]
+    set libs {}
+    foreach vt $lib_vts {
+        foreach group {INVBUF_ AO_ OA_ SIMPLE_} date {220122 211120 211120 211120} {
+            lappend libs $kit_lib_dir/asap7sc7p5t_${group}${vt}_${tag}_nldm_${date}.lib.gz
+        }
+        lappend libs $kit_lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    return $libs
+}
+
+# ------------------------------------------------------------------------------
+# Hooks
+# ------------------------------------------------------------------------------
+# Tool-specific settings live beside the tool wrappers, outside the flow.
+proc hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} { return }
+    set script [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $script]} {
+        uplevel #0 [list source $script]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Libraries and constraints
+# ------------------------------------------------------------------------------
+proc read_libraries {{read_lefs 1}} {
+    global tech_lef cell_lefs corner_names macro_lefs macro_libs
+    define_corners {*}$corner_names
+    if {$read_lefs} {
+        read_lef $tech_lef
+        foreach lef $cell_lefs { read_lef $lef }
+        foreach lef $macro_lefs { read_lef $lef }
+    }
+    foreach corner $corner_names {
+        foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+        # A hardened level has one view a corner, named by CORNER in its path.
+        foreach lib $macro_libs { read_liberty -corner $corner [string map [list CORNER $corner] $lib] }
+    }
+}
+
+proc read_constraints {} {
+    global sdc_file platform_dir dont_use_cells
+    source_constraints $sdc_file
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use_cells
+    hook constraints
+}
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+proc stage_path {name {suffix odb}} {
+    return [file join $::build_dir $name.$suffix]
+}
+
+proc load_stage {name} {
+    read_libraries 0
+    read_db [stage_path $name]
+    read_constraints
+}
+
+proc save_stage {name} {
+    write_db      [stage_path $name odb]
+    write_def     [stage_path $name def]
+    write_verilog [stage_path $name v]
+}
+
+proc port_net_of {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    return [$bterm getNet]
+}

@@ -1,0 +1,127 @@
+# ==============================================================================
+# floorplan.tcl
+# Slice die, macro row, pins and power grid
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_libraries
+read_verilog $synth_netlist
+link_design $design
+read_constraints
+set synthesized [write_cell_counts 1_synth]
+
+# ------------------------------------------------------------------------------
+# Core size from the synthesized area
+# ------------------------------------------------------------------------------
+set used_area   [expr {[dict get $synthesized cell_area_um2] + [dict get $synthesized macro_area_um2]}]
+set core_area   [expr {$used_area / $core_utilization}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+
+# The ingress data pins take every third M4 track down the west edge, which
+# sets the least height. The width keeps the aspect.
+set wr_data_bits [llength [get_ports wr_data*]]
+set pin_height  [expr {3 * $m4_pitch * $wr_data_bits + 2 * $pin_edge_gap - 2 * $core_margin}]
+if {$pin_height > $core_height} {
+    puts [format "core height %.2f um set by the ingress pins, %.2f by area" $pin_height $core_height]
+    set core_height $pin_height
+}
+set rows        [expr {int(ceil($core_height / $row_height))}]
+set sites       [expr {int(ceil($core_aspect * $rows * $row_height / $site_width))}]
+
+initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
+source $platform_dir/openRoad/make_tracks.tcl
+align_tracks
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_width  [expr {$core_right - $core_left}]
+puts [format "core %.3f x %.3f um, %d rows" $core_width [expr {$rows * $row_height}] $rows]
+
+# ------------------------------------------------------------------------------
+# Macro row
+# ------------------------------------------------------------------------------
+# Buffer c sits in column c from west to east. Pairs face each other across a
+# pin channel: the west macro of each pair is mirrored so that its pins, which
+# the LEF puts on the west edge, face east.
+set buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    if {![regexp {u_buf(\d+)} [$inst getName] -> column]} {
+        error "macro [$inst getName] belongs to no buffer"
+    }
+    dict set buffers $column $inst
+}
+if {[dict size $buffers] != 8} {
+    error "expected 8 buffer macros, found [dict size $buffers]"
+}
+
+set macro_master_db [[dict get $buffers 0] getMaster]
+set macro_width   [expr {[$macro_master_db getWidth] / double($dbu)}]
+set macro_height  [expr {[$macro_master_db getHeight] / double($dbu)}]
+
+# The east macro's origin lands on the site grid, and the row sits on the M4
+# track pitch so that the macro pins meet the tracks.
+set pair_step     [expr {ceil(($macro_width + $macro_channel) / $site_width) * $site_width}]
+set pair_width    [expr {$pair_step + $macro_width}]
+set pair_pitch    [expr {$core_width / 4.0}]
+set macro_bottom  [expr {floor(($core_top - $macro_height) / $m4_pitch) * $m4_pitch}]
+
+for {set pair 0} {$pair < 4} {incr pair} {
+    set west [expr {$core_left + $pair * $pair_pitch + ($pair_pitch - $pair_width) / 2.0}]
+    set west [expr {round($west / $site_width) * $site_width}]
+    set east [expr {$west + $pair_step}]
+    place_macro -macro_name [[dict get $buffers [expr {2 * $pair}]] getName] \
+        -location [list $west $macro_bottom] -orientation MY -exact
+    place_macro -macro_name [[dict get $buffers [expr {2 * $pair + 1}]] getName] \
+        -location [list $east $macro_bottom] -orientation R0 -exact
+}
+dict for {column inst} $buffers {
+    $inst setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+# The pin channels take only the buffers that repair puts on the macro pins, so
+# global placement keeps logic out of them with soft blockages.
+set channel_bottom [expr {round($macro_bottom * $dbu)}]
+set channel_top    [$core yMax]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set west_box [[dict get $buffers [expr {2 * $pair}]] getBBox]
+    set east_box [[dict get $buffers [expr {2 * $pair + 1}]] getBBox]
+    set blockage [odb::dbBlockage_create $block [$west_box xMax] $channel_bottom [$east_box xMin] $channel_top]
+    $blockage setSoft
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+source $flow_dir/sgr_slice/grid.tcl
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+source $flow_dir/sgr_slice/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Routing layers and checks
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+check_macros
+check_supplies 1
+
+save_stage 2_floorplan
+write_cell_counts 2_floorplan

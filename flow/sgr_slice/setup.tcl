@@ -1,0 +1,65 @@
+# ==============================================================================
+# setup.tcl
+# Reduction slice: files and floorplan targets
+# ==============================================================================
+
+set design sgr_slice
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/common.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+set sdc_file      $project_dir/constraints/sgr_slice/flow.sdc
+set synth_netlist [stage_path 1_synth v]
+set macro_master  fakeregfile_128x64
+set macro_lefs    [list $kit_lef_dir/$macro_master.lef]
+set macro_libs    [list $views_dir/$macro_master.lib]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set core_utilization  0.53
+set core_aspect       2.0
+set core_margin       1.08
+set macro_channel     6.0
+set macro_halo        1.0
+set tap_distance      25
+set pin_edge_gap      1.0
+set m4_pitch          0.048
+
+# ------------------------------------------------------------------------------
+# Routing and grid
+# ------------------------------------------------------------------------------
+set signal_layers     M2-M6
+set clock_layers      M4-M6
+set top_layer         M6
+set strap_pitch       5.4
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_enable       scan_en
+set scan_exclude      {}
+# First chain and chain count of each clock domain
+set scan_domains      {core_clk {0 16}}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density     0.62
+
+# ------------------------------------------------------------------------------
+# Views for the top
+# ------------------------------------------------------------------------------
+set view_stage        5_place
+set view_clock_built  0
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+set clock_max_skew    30
+set hold_margin       10

@@ -1,0 +1,81 @@
+# ==============================================================================
+# pins.tcl
+# Top pins: ingress west by slice, egress east, bus and TAP north, scan south
+# ==============================================================================
+
+set die_left  [expr {[$die_box xMin] / double($dbu)}]
+set die_right [expr {[$die_box xMax] / double($dbu)}]
+
+# Centre height of a slice pin, in the top's coordinates
+proc slice_pin_y {slice pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set mterm [[$slice getMaster] findMTerm $pin]
+    if {$mterm eq "NULL"} { error "sgr_slice has no pin $pin" }
+    set box [$mterm getBBox]
+    lassign [$slice getOrigin] x y
+    return [expr {($y + ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
+}
+
+# ------------------------------------------------------------------------------
+# Ingress data and egress data, level with the slice pins
+# ------------------------------------------------------------------------------
+# Row bit 64s+b of contributor c enters at the height of slice s's wr_data pin
+# 64c+b and leaves at the height of its res_data pin b, so that both cross the
+# column and the strip straight on M4.
+for {set index 0} {$index < 8} {incr index} {
+    set slice [dict get $slices $index]
+    for {set contributor 0} {$contributor < 8} {incr contributor} {
+        for {set bit 0} {$bit < 64} {incr bit} {
+            set port "ing_data\[[expr {512 * $contributor + 64 * $index + $bit}]\]"
+            set y [slice_pin_y $slice "wr_data\[[expr {64 * $contributor + $bit}]\]"]
+            place_edge_pin $port M4 west $y
+        }
+    }
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set y [slice_pin_y $slice "res_data\[$bit\]"]
+        place_edge_pin "egr_data\[[expr {64 * $index + $bit}]\]" M4 east $y
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Control at the middle of the west and east edges
+# ------------------------------------------------------------------------------
+# These go on M6, above the ingress tracks, on the free tracks nearest the
+# middle of the die.
+proc middle_tracks {edge count} {
+    global die_top pin_edge_gap
+    set middle [expr {$die_top / 2.0}]
+    set tracks [free_tracks M6 $edge $pin_edge_gap [expr {$die_top - $pin_edge_gap}] 2]
+    set ranked [lsort -real -index 1 [lmap y $tracks { list $y [expr {abs($y - $middle)}] }]]
+    return [lsort -real -decreasing [lmap entry [lrange $ranked 0 [expr {$count - 1}]] { lindex $entry 0 }]]
+}
+
+set west_middle [concat [bus_bits ing_valid] [bus_bits ing_group] [bus_bits ing_credit] core_clk core_rst_n]
+foreach name $west_middle y [middle_tracks west [llength $west_middle]] {
+    place_edge_pin $name M6 west $y
+}
+set east_middle [concat egr_valid [bus_bits egr_group]]
+foreach name $east_middle y [middle_tracks east [llength $east_middle]] {
+    place_edge_pin $name M6 east $y
+}
+
+# ------------------------------------------------------------------------------
+# Bus and TAP, north; scan, south
+# ------------------------------------------------------------------------------
+set north_pins [concat hclk hresetn [bus_bits ahb_hsel] [bus_bits ahb_htrans] [bus_bits ahb_hwrite] \
+    [bus_bits ahb_hsize] [bus_bits ahb_hburst] [bus_bits ahb_hprot] [bus_bits ahb_hready] \
+    [bus_bits ahb_haddr] [bus_bits ahb_hwdata] [bus_bits ahb_hrdata] [bus_bits ahb_hreadyout] \
+    [bus_bits ahb_hresp] tck trst_n tms tdi tdo]
+set north_tracks [free_tracks M5 north [expr {$die_left + $pin_edge_gap}] [expr {$die_right - $pin_edge_gap}] 2]
+foreach name $north_pins x [spread $north_tracks [llength $north_pins]] {
+    place_edge_pin $name M5 north $x
+}
+
+set south_pins [concat scan_en test_mode]
+for {set chain 0} {$chain < [llength [bus_bits scan_in]]} {incr chain} {
+    lappend south_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set south_tracks [free_tracks M5 south [expr {$die_left + $pin_edge_gap}] [expr {$die_right - $pin_edge_gap}] 2]
+foreach name $south_pins x [spread $south_tracks [llength $south_pins]] {
+    place_edge_pin $name M5 south $x
+}

@@ -1,0 +1,75 @@
+# ==============================================================================
+# setup.tcl
+# Top level: files and floorplan targets
+# ==============================================================================
+
+set design sgr_top
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/common.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+set sdc_file      $project_dir/constraints/sgr_top/flow.sdc
+set synth_netlist [stage_path 1_synth v]
+set macro_master  sgr_slice
+set macro_lefs    [list $views_dir/sgr_slice.lef]
+set macro_libs    [list $views_dir/sgr_slice_CORNER.lib]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set core_utilization  0.53
+set core_margin       1.08
+set column_width      14.0
+set east_strip        3.0
+set south_strip       4.32
+set north_band_least  20.0
+set slice_channel     5.0
+set slice_halo        1.0
+set tap_distance      25
+set pin_edge_gap      1.0
+set m4_pitch          0.048
+
+# Slice origins sit on a common multiple of the row height and the M4 track
+# pitch, so that their rows and their ingress pins line up with the top's.
+set slice_step        2.16
+
+# ------------------------------------------------------------------------------
+# Routing and grid
+# ------------------------------------------------------------------------------
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set top_layer         M7
+set strap_pitch       5.4
+set bump_pitch        50.0
+set bump_pad          16.0
+set supply_pins       0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_enable       scan_en
+# Synchronizers and the reset synchronizer stay plain flops.
+set scan_exclude      {*u_reset_sync.* *_sync.meta* *_sync.stable*}
+# First chain and chain count of each clock domain
+set scan_domains      {core_clk {0 16} hclk {16 1} tck {17 1}}
+# Core chains run through the top's own flops first, then into u_slice0.
+set scan_chain_sinks  {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    dict set scan_chain_sinks $chain [list pin u_slice0 "scan_in\[$chain\]"]
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density     0.62
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+set view_stage        5_place
+set view_clock_built  0
