@@ -11,6 +11,7 @@ KIT_LIBS   := $(PLATFORM)/lib/NLDM
 VIEWS      := $(BUILD)/views
 
 include tools/tools.mk
+include formal/model.mk
 
 .PHONY: all slice slice-place slice-cts slice-views check-slice check-memory-power \
         top-floorplan top-place ci-flow clean-slice clean-top FORCE
@@ -125,6 +126,9 @@ slice-views: $(SLICE_VIEWS)
 TOP        := $(BUILD)/sgr_top
 TOP_SDC    := $(wildcard constraints/sgr_top/*.sdc)
 TOP_FLOW   := $(wildcard flow/sgr_top/*.tcl)
+
+# The top runs on fewer threads than the slice, so that both can run at once.
+$(TOP)/%: private THREADS := $(TOP_THREADS)
 
 $(TOP)/1_synth.stamp: $(RTL) $(TOP_SDC) tools/synth.tcl $(VIEWS)/sgr_slice_slow.lib FORCE
 	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
