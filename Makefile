@@ -11,9 +11,10 @@ KIT_LIBS   := $(PLATFORM)/lib/NLDM
 VIEWS      := $(BUILD)/views
 
 include tools/tools.mk
+include tools/checks.mk
 include formal/model.mk
 
-.PHONY: all slice slice-place slice-cts slice-views check-slice check-memory-power \
+.PHONY: all slice slice-place slice-cts slice-route slice-gds slice-picture slice-views check-slice check-memory-power \
         top-floorplan top-place ci-flow clean-slice clean-top FORCE
 all: slice
 
@@ -89,10 +90,36 @@ $(eval $(call layout_stage,$(SLICE),3_scan,$(SLICE)/2_floorplan.odb,flow/lib/sca
 $(eval $(call layout_stage,$(SLICE),4_gplace,$(SLICE)/3_scan.odb,flow/lib/global_place.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 $(eval $(call layout_stage,$(SLICE),5_place,$(SLICE)/4_gplace.odb,flow/lib/detail_place.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 $(eval $(call layout_stage,$(SLICE),6_cts,$(SLICE)/5_place.odb,flow/sgr_slice/clock.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
+$(eval $(call layout_stage,$(SLICE),7_groute,$(SLICE)/6_cts.odb,flow/lib/global_route.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
+$(eval $(call layout_stage,$(SLICE),8_route,$(SLICE)/7_groute.odb,flow/lib/detail_route.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
+$(eval $(call layout_stage,$(SLICE),9_fill,$(SLICE)/8_route.odb,flow/lib/fill.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
+$(eval $(call layout_stage,$(SLICE),10_eco,$(SLICE)/9_fill.odb,flow/sgr_slice/eco.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 
 slice-place: $(SLICE)/5_place.odb
 slice-cts: $(SLICE)/6_cts.odb
-slice: slice-place slice-views
+slice-route: $(SLICE)/10_eco.odb
+slice-gds: $(SLICE)/10_eco.gds
+slice: slice-gds slice-views slice-picture
+
+# The cells' own GDS replaces their LEF views. The buffer macro has no layout
+# in the kit and stays an empty cell.
+SLICE_GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM)/lef/$(MACRO).lef
+SLICE_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/10_eco.gds: $(SLICE)/10_eco.odb flow/lib/stream_gds.py
+	klayout -zz -r flow/lib/stream_gds.py -rd def=$(SLICE)/10_eco.def -rd out=$@ \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(SLICE_GDS_LEFS)" \
+	    -rd gds="$(SLICE_GDS_CELLS)" -rd allow_empty='$(MACRO)' > $(SLICE)/logs/gds.log 2>&1 \
+	    || { tail -5 $(SLICE)/logs/gds.log; exit 1; }
+	tail -1 $(SLICE)/logs/gds.log
+
+slice-picture: $(BUILD)/sgr_slice.png
+$(BUILD)/sgr_slice.png: $(SLICE)/10_eco.odb flow/sgr_slice/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(SLICE)/10_eco.def IMAGE=$@ \
+	    openroad -no_init -no_splash -gui -exit flow/sgr_slice/picture.tcl > $(SLICE)/logs/picture.log 2>&1 \
+	    || { tail -5 $(SLICE)/logs/picture.log; exit 1; }
 
 check-slice: $(SLICE)/5_place.odb
 	tclsh scripts/check_floorplan.tcl $(SLICE) 5_place
@@ -105,14 +132,19 @@ clean-slice:
 # Slice views for the top
 # ------------------------------------------------------------------------------
 # Each corner is written in a session of its own.
-SLICE_VIEW_STAGE := 5_place
-SLICE_VIEWS      := $(VIEWS)/sgr_slice.lef $(VIEWS)/sgr_slice_slow.lib $(VIEWS)/sgr_slice_fast.lib
+SLICE_VIEW_STAGE := 10_eco
+SLICE_VIEWS      := $(VIEWS)/sgr_slice.lef $(VIEWS)/sgr_slice_slow.lib $(VIEWS)/sgr_slice_typical.lib \
+                    $(VIEWS)/sgr_slice_fast.lib
 
 $(VIEWS)/sgr_slice.stamp: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
 
-$(VIEWS)/sgr_slice_slow.lib $(VIEWS)/sgr_slice.lef &: $(VIEWS)/sgr_slice.stamp
+# The slow session also writes the abstract and the netlist for flat timing.
+$(VIEWS)/sgr_slice_slow.lib $(VIEWS)/sgr_slice.lef $(VIEWS)/sgr_slice.v &: $(VIEWS)/sgr_slice.stamp
 	$(call run_layout,sgr_slice,views_slow,flow/lib/write_views.tcl,VIEW_CORNER=slow)
+
+$(VIEWS)/sgr_slice_typical.lib: $(VIEWS)/sgr_slice.stamp
+	$(call run_layout,sgr_slice,views_typical,flow/lib/write_views.tcl,VIEW_CORNER=typical)
 
 $(VIEWS)/sgr_slice_fast.lib: $(VIEWS)/sgr_slice.stamp
 	$(call run_layout,sgr_slice,views_fast,flow/lib/write_views.tcl,VIEW_CORNER=fast)
@@ -159,3 +191,114 @@ ci-flow: $(SLICE)/4_gplace.odb
 	tclsh scripts/slvt_share.tcl $(SLICE)/4_gplace.v
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+# The checks read the databases and netlists as the flow left them and build
+# nothing of the flow; a missing input fails. The *-broken targets run each
+# check on a damaged copy and pass only when the check fails.
+CHECKS            := $(BUILD)/checks
+CHECK_SLICE_STAGE ?= 5_place
+CHECK_TOP_STAGE   ?= 5_place
+FLAT_CLOCK_BUILT  ?= 0
+CHECK_ENV         := FLOW_HOME=$(FLOW_HOME)
+XRESET_MODELS     := models/fakeregfile_128x64.v
+
+.PHONY: checks checks-broken check-scan-slice check-scan-top check-scan-broken \
+        check-xreset check-xreset-netlist check-xreset-broken check-flat-timing \
+        check-cells check-cells-broken check-ir check-ir-broken
+
+checks: check-scan-slice check-scan-top check-xreset check-xreset-netlist \
+        check-flat-timing check-cells check-ir
+checks-broken: check-scan-broken check-xreset-broken check-cells-broken check-ir-broken
+
+# Expect a failure: $(1) command, $(2) log, $(3) line that the failure must print
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "FAIL the damaged input passed"; exit 1; fi
+	@grep -E "^(FAIL|CHAIN|SCAN|XRESET)" $(2) | head -40
+	@grep -q -E "$(3)" $(2) || { echo "FAIL the damaged input failed for another reason, see $(2)"; exit 1; }
+	@echo "PASS the damaged input fails"
+endef
+
+# Scan shift through every chain
+check-scan-slice:
+	$(CHECK_ENV) tclsh scripts/scan_shift.tcl $(CHECKS)/scan/sgr_slice $(SLICE)/4_gplace.chains.json \
+	    "$(CHECK_SIM)" $(SLICE)/$(CHECK_SLICE_STAGE).v
+
+check-scan-top:
+	$(CHECK_ENV) tclsh scripts/scan_shift.tcl $(CHECKS)/scan/sgr_top $(TOP)/4_gplace.chains.json \
+	    "$(CHECK_SIM)" $(TOP)/$(CHECK_TOP_STAGE).v $(SLICE)/$(CHECK_SLICE_STAGE).v
+
+check-scan-broken:
+	tclsh tests/scan/break_chain.tcl $(SLICE)/$(CHECK_SLICE_STAGE).v $(CHECKS)/scan/broken/sgr_slice.v
+	$(call expect_failure,$(CHECK_ENV) tclsh scripts/scan_shift.tcl $(CHECKS)/scan/broken $(SLICE)/4_gplace.chains.json \
+	    "$(CHECK_SIM)" $(CHECKS)/scan/broken/sgr_slice.v,$(CHECKS)/scan/broken.log,^SCAN FAIL)
+
+# Control outputs after each reset, on the RTL and on the synthesized netlists
+check-xreset:
+	$(CHECK_ENV) tclsh scripts/xreset.tcl $(CHECKS)/xreset/rtl "$(CHECK_SIM)" $(XRESET_MODELS) $(RTL)
+
+check-xreset-netlist:
+	$(CHECK_ENV) tclsh scripts/xreset.tcl $(CHECKS)/xreset/netlist "$(CHECK_SIM)" -cells \
+	    $(XRESET_MODELS) $(SLICE)/1_synth.v $(TOP)/1_synth.v
+
+# The damaged copy loses the reset of the owed-credit counters.
+check-xreset-broken:
+	rm -rf $(CHECKS)/xreset/broken_rtl
+	mkdir -p $(CHECKS)/xreset/broken_rtl
+	cp $(RTL) $(CHECKS)/xreset/broken_rtl/
+	sed -i '/owed *<= DEPTH\[7:0\];/d' $(CHECKS)/xreset/broken_rtl/sgr_credit.v
+	! cmp -s rtl/sgr_credit.v $(CHECKS)/xreset/broken_rtl/sgr_credit.v
+	$(call expect_failure,$(CHECK_ENV) tclsh scripts/xreset.tcl $(CHECKS)/xreset/broken "$(CHECK_SIM)" \
+	    $(XRESET_MODELS) $(addprefix $(CHECKS)/xreset/broken_rtl/,$(notdir $(RTL))),$(CHECKS)/xreset/broken.log,unknown ing_credit [1-9])
+
+# Flat timing of both levels, every corner and mode
+FLAT_SETTINGS = BUILD_DIR=$(abspath $(CHECKS)/flat) VIEWS_DIR=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME) \
+    FLAT_TOP_NETLIST=$(TOP)/$(CHECK_TOP_STAGE).v FLAT_SLICE_NETLIST=$(SLICE)/$(CHECK_SLICE_STAGE).v \
+    FLAT_CLOCK_BUILT=$(FLAT_CLOCK_BUILT)
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@for level in sgr_slice:$(SLICE):$(CHECK_SLICE_STAGE) sgr_top:$(TOP):$(CHECK_TOP_STAGE); do \
+	    IFS=: read design folder stage <<< "$$level"; \
+	    DESIGN=$$design BUILD_DIR=$(abspath .)/$$folder VIEWS_DIR=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME) \
+	    FLAT_STAGE=$$stage FLAT_OUT=$(abspath $(CHECKS)/flat) \
+	    $(CHECK_TIMER) scripts/flat_parasitics.tcl > $(CHECKS)/flat/$$design.parasitics.log 2>&1 \
+	    || { grep "^FAIL" $(CHECKS)/flat/$$design.parasitics.log; tail -3 $(CHECKS)/flat/$$design.parasitics.log; exit 1; }; \
+	done
+	@status=0; \
+	for corner in slow fast; do for mode in func shift mbist; do \
+	    $(FLAT_SETTINGS) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    FLAT_TOP_SPEF=$(CHECKS)/flat/sgr_top_$$corner.spef FLAT_SLICE_SPEF=$(CHECKS)/flat/sgr_slice_$$corner.spef \
+	    FLAT_REPORT=$(CHECKS)/flat/$$mode.$$corner.rpt \
+	    $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat/$$mode.$$corner.log 2>&1 || status=1; \
+	    cat $(CHECKS)/flat/$$mode.$$corner.rpt 2>/dev/null || { echo "FAIL no report, see $(CHECKS)/flat/$$mode.$$corner.log"; status=1; }; \
+	done; done; \
+	exit $$status
+
+# SLVT share, placed cells and utilization of both levels
+check-cells:
+	tclsh scripts/cell_share.tcl $(SLICE) $(CHECK_SLICE_STAGE) $(TOP) $(CHECK_TOP_STAGE)
+
+# The damaged copy has every RVT cell of the slice swapped to SLVT.
+check-cells-broken:
+	@mkdir -p $(CHECKS)/cells
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(SLICE)/$(CHECK_SLICE_STAGE).v > $(CHECKS)/cells/$(CHECK_SLICE_STAGE).v
+	cp $(SLICE)/$(CHECK_SLICE_STAGE).cells.json $(CHECKS)/cells/
+	$(call expect_failure,tclsh scripts/cell_share.tcl $(CHECKS)/cells $(CHECK_SLICE_STAGE) $(CHECKS)/cells $(CHECK_SLICE_STAGE),$(CHECKS)/cells/broken.log,^FAIL SLVT share of all cells)
+
+# Static IR drop at 1.25 times virus power, from sign-off's reports
+check-ir:
+	tclsh scripts/ir_margin.tcl $(BUILD)/signoff/sgr_top/report.json $(BUILD)/signoff/sgr_slice/report.json
+
+# Two damaged reports: a top drop of 2.2% on VDD, which with the slice's 0.4%
+# gives 3.25% at 1.25 times, and a slice report without its drop figures.
+check-ir-broken:
+	@mkdir -p $(CHECKS)/ir
+	@echo '{"checks": {"ir": {"items": [{"name": "drop/VDD", "status": "fail", "text": "2.2 % (at most 2)"}, {"name": "drop/VSS", "status": "pass", "text": "1.1 % (at most 2)"}]}}}' > $(CHECKS)/ir/top.json
+	@echo '{"checks": {"ir": {"items": [{"name": "drop/VDD", "status": "pass", "text": "0.4 % (at most 0.4)"}, {"name": "drop/VSS", "status": "pass", "text": "0.2 % (at most 0.4)"}]}}}' > $(CHECKS)/ir/slice.json
+	@echo '{"checks": {"ir": {"items": []}}}' > $(CHECKS)/ir/slice_empty.json
+	$(call expect_failure,tclsh scripts/ir_margin.tcl $(CHECKS)/ir/top.json $(CHECKS)/ir/slice.json,$(CHECKS)/ir/over.log,^FAIL VDD drops)
+	$(call expect_failure,tclsh scripts/ir_margin.tcl $(CHECKS)/ir/top.json $(CHECKS)/ir/slice_empty.json,$(CHECKS)/ir/missing.log,^FAIL no drop of VDD)

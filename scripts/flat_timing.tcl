@@ -1,0 +1,189 @@
+# ==============================================================================
+# flat_timing.tcl
+# Flat timing of top and slices, one corner and mode
+# ==============================================================================
+# Run by the layout tool. FLAT_CORNER (slow or fast) and FLAT_MODE (func,
+# shift or mbist) select the session; FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST,
+# FLAT_TOP_SPEF and FLAT_SLICE_SPEF name each level's views, and
+# FLAT_CLOCK_BUILT is 1 once both levels have their clock trees. BUILD_DIR and
+# VIEWS_DIR are as for a flow stage.
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow lib common.tcl]
+set_thread_count 2
+
+set corner    $::env(FLAT_CORNER)
+set mode      $::env(FLAT_MODE)
+set window_ps 100.0
+set failures  0
+set report    [open $::env(FLAT_REPORT) w]
+
+proc say {text} {
+    puts $text
+    puts $::report $text
+    flush $::report
+}
+
+proc fail {message} {
+    say "FAIL $message"
+    incr ::failures
+}
+
+foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        say "FAIL missing [expr {[info exists ::env($name)] ? $::env($name) : $name}]"
+        exit 1
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+set corner_names [list $corner]
+define_corners $corner
+foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+read_liberty -corner $corner $views_dir/fakeregfile_128x64.lib
+
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design sgr_top
+
+set slices [lsort -dictionary [lmap cell [get_cells -quiet u_slice*] { get_full_name $cell }]]
+if {[llength $slices] != 8} {
+    say "FAIL [llength $slices] slice instances in the top netlist, expected 8"
+    exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Constraints and parasitics
+# ------------------------------------------------------------------------------
+if {$::env(FLAT_CLOCK_BUILT)} {
+    set ::clock_tree_built 1
+}
+read_sdc $project_dir/constraints/sgr_top/$mode.sdc
+
+# The slice's own constraints derate its typical-only macro view; the top's
+# don't reach inside the slice, so the derate is repeated here.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+read_spef -corner $corner $::env(FLAT_TOP_SPEF)
+foreach slice $slices {
+    read_spef -corner $corner -path $slice $::env(FLAT_SLICE_SPEF)
+}
+
+# ------------------------------------------------------------------------------
+# Whole design
+# ------------------------------------------------------------------------------
+say "flat timing $mode $corner: [llength [get_cells -hierarchical *]] instances"
+say [format "%-28s %10s %10s" "paths" "setup ps" "hold ps"]
+say [format "%-28s %10.1f %10.1f" "all" [worst_slack -max] [worst_slack -min]]
+
+# ------------------------------------------------------------------------------
+# Paths across the slice boundary
+# ------------------------------------------------------------------------------
+# Each row gives the worst flat slack through one group of slice pins, and the
+# arrival at the last top-level pin of that path, which is the top's share.
+proc worst_through {pins side} {
+    set worst ""
+    foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set top_arrival ""
+            foreach point [get_property $end points] {
+                set pin [get_full_name [get_property $point pin]]
+                if {![string match u_slice* $pin]} { set top_arrival [get_property $point arrival] }
+            }
+            set worst [list $slack $top_arrival]
+        }
+    }
+    return $worst
+}
+
+set groups {
+    wr_data     {wr_data in_valid}
+    wr_command  {wr_valid wr_addr}
+    rd_command  {rd_valid rd_en rd_addr rd_op rd_fmt rd_rmode}
+    bist_in     {bist_mode bist_we bist_re bist_addr bist_wdata bist_check bist_expect bist_clear}
+    reset       {core_srst_n}
+    scan_in     {scan_in}
+    res_data    {res_data}
+    bist_fail   {bist_fail}
+    scan_out    {scan_out}
+}
+say [format "%-28s %10s %10s %12s %12s" "slice pins" "setup ps" "hold ps" "top setup" "top hold"]
+dict for {group ports} $groups {
+    set pins {}
+    foreach port $ports {
+        foreach slice $slices { lappend pins {*}[get_pins -quiet "$slice/$port $slice/$port\\\[*\\\]"] }
+    }
+    if {![llength $pins]} {
+        fail "no slice pins of $group"
+        continue
+    }
+    set row {}
+    foreach side {max min} {
+        set worst [worst_through $pins $side]
+        if {$worst eq ""} {
+            dict set row $side [list "-" "-"]
+            continue
+        }
+        dict set row $side $worst
+        if {[lindex $worst 0] < 0} {
+            fail "$group [expr {$side eq "max" ? "setup" : "hold"}] slack [format %.1f [lindex $worst 0]] ps"
+        }
+    }
+    lassign [dict get $row max] setup setup_top
+    lassign [dict get $row min] hold hold_top
+    say [format "%-28s %10s %10s %12s %12s" $group \
+        [expr {[string is double -strict $setup] ? [format %.1f $setup] : $setup}] \
+        [expr {[string is double -strict $hold] ? [format %.1f $hold] : $hold}] \
+        [expr {[string is double -strict $setup_top] ? [format %.1f $setup_top] : "-"}] \
+        [expr {[string is double -strict $hold_top] ? [format %.1f $hold_top] : "-"}]]
+}
+
+# ------------------------------------------------------------------------------
+# Core clock arrival at every register, top and slices
+# ------------------------------------------------------------------------------
+# Macros are left out: their clock pins are no registers of the tree.
+set arrivals {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        fail "no core_clk arrival at [get_full_name $pin]"
+        continue
+    }
+    set level [expr {[string match u_slice* [get_full_name $pin]] ? "slice" : "top"}]
+    dict lappend arrivals $level [list $early $late]
+}
+
+say [format "%-28s %8s %10s %10s %10s" "core_clk registers" "count" "min ps" "max ps" "window ps"]
+set everything {}
+foreach level {top slice} {
+    if {![dict exists $arrivals $level]} {
+        fail "no core_clk registers in the $level"
+        continue
+    }
+    set pairs [dict get $arrivals $level]
+    lappend everything {*}$pairs
+    set low  [tcl::mathfunc::min {*}[lmap pair $pairs { lindex $pair 0 }]]
+    set high [tcl::mathfunc::max {*}[lmap pair $pairs { lindex $pair 1 }]]
+    say [format "%-28s %8d %10.1f %10.1f %10.1f" $level [llength $pairs] $low $high [expr {$high - $low}]]
+}
+if {[llength $everything]} {
+    set low  [tcl::mathfunc::min {*}[lmap pair $everything { lindex $pair 0 }]]
+    set high [tcl::mathfunc::max {*}[lmap pair $everything { lindex $pair 1 }]]
+    set window [expr {$high - $low}]
+    say [format "%-28s %8d %10.1f %10.1f %10.1f" "top and slices" [llength $everything] $low $high $window]
+    if {!$::env(FLAT_CLOCK_BUILT)} {
+        fail "clocks are ideal in these views, so the arrival window is not measured"
+    } elseif {$window > $window_ps} {
+        fail "core_clk arrival window [format %.1f $window] ps, over $window_ps ps"
+    }
+}
+
+if {$failures} {
+    say "flat timing $mode $corner: $failures failed"
+    exit 1
+}
+say "PASS flat timing $mode $corner"
