@@ -9,8 +9,8 @@ module sgr_lane (
   input  wire         scan_en,
   input  wire         in_valid,
   input  wire         in_half,
-  input  wire [2:0]   in_op,
-  input  wire [2:0]   in_fmt,
+  input  wire [5:0]   in_operation,
+  input  wire [4:0]   in_format,
   input  wire [1:0]   in_rmode,
   input  wire [7:0]   in_mask,
   input  wire [255:0] in_data,
@@ -50,73 +50,89 @@ module sgr_lane (
 
   assign out_valid = valid[8];
 
-  // Each stage takes only the decode outputs that it needs
-  /* verilator lint_off PINCONNECTEMPTY */
-
   genvar i;
   genvar g;
   genvar b;
 
+  // Mode bits of stages 1 to 3
+  localparam integer SUM   = 0;
+  localparam integer MIN   = 1;
+  localparam integer MAX   = 2;
+  localparam integer AND   = 3;
+  localparam integer OR    = 4;
+  localparam integer XOR   = 5;
+  localparam integer INT32 = 6;
+  localparam integer FP32  = 7;
+  localparam integer BF16  = 8;
+  localparam integer E4M3  = 9;
+  localparam integer E5M2  = 10;
+
   // ==========================================================================
-  // Stage 1: decode, keys, special values, first compare level
+  // Stage 1: keys, special values, first compare level
   // ==========================================================================
 
-  wire in_sum     = (in_op == 3'd0);
-  wire in_min     = (in_op == 3'd1);
-  wire in_minmax  = (in_op == 3'd1) | (in_op == 3'd2);
-  wire in_bitwise = (in_op == 3'd3) | (in_op == 3'd4) | (in_op == 3'd5);
-  wire in_fp      = (in_fmt >= 3'd1) & (in_fmt <= 3'd4);
-  wire in_bf16    = (in_fmt == 3'd2);
-  wire in_fp8     = (in_fmt == 3'd3) | (in_fmt == 3'd4);
+  wire [13:0] in_mode = {in_half, in_rmode, in_format, in_operation};
 
-  wire [255:0] masked_data;
+  wire in_min     = in_mode[MIN];
+  wire in_max     = in_mode[MAX];
+  wire in_and     = in_mode[AND];
+  wire in_xor     = in_mode[XOR];
+  wire in_minmax  = in_mode[MIN] | in_mode[MAX];
+  wire in_bitwise = in_mode[AND] | in_mode[OR] | in_mode[XOR];
+  wire in_fp      = ~in_mode[INT32];
+  wire in_bf16    = in_mode[BF16];
+  wire in_fp8     = in_mode[E4M3] | in_mode[E5M2];
+  wire in_fp_sum  = in_mode[SUM] & in_fp;
+
+  // Element sign bits other than bit 31
+  wire [3:0] in_element_top = {1'b1, in_fp8, in_bf16 | in_fp8, in_fp8};
+
   wire [255:0] in_keys;
   wire [31:0]  in_sign;
   wire [31:0]  in_nan;
   wire [31:0]  in_inf;
   wire [31:0]  in_zero;
 
-  wire [31:0] byte_msb = in_fp8  ? 32'h8080_8080 :
-                         in_bf16 ? 32'h8000_8000 :
-                                   32'h8000_0000;
-
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_operand_s1
-      wire [31:0] operand = in_mask[i] ? in_data[32*i+31:32*i] : 32'd0;
-      wire [31:0] exponent;
-
-      assign masked_data[32*i+31:32*i] = operand;
+      wire [31:0] operand = in_data[32*i+31:32*i];
 
       sgr_lane_decode u_decode (
-        .operand     (operand),
-        .fmt         (in_fmt),
-        .sign        (in_sign[4*i+3:4*i]),
-        .exponent    (exponent),
-        .is_nan      (in_nan[4*i+3:4*i]),
-        .is_inf      (in_inf[4*i+3:4*i]),
-        .is_zero     (in_zero[4*i+3:4*i]),
-        .significand ()
+        .operand (operand),
+        .bf16    (in_bf16),
+        .e4m3    (in_mode[E4M3]),
+        .e5m2    (in_mode[E5M2]),
+        .sign    (in_sign[4*i+3:4*i]),
+        .is_nan  (in_nan[4*i+3:4*i]),
+        .is_inf  (in_inf[4*i+3:4*i]),
+        .is_zero (in_zero[4*i+3:4*i])
       );
 
-      // Exponent key for sum
-      wire [31:0] sum_key = in_fp8  ? exponent :
-                            in_bf16 ? {exponent[23:16], 8'd0, exponent[7:0], 8'd0} :
-                                      {exponent[7:0], 24'd0};
-
-      // Order-preserving key for min and max
-      wire [31:0] order_key;
-
+      // Order-preserving keys for min and max, magnitudes for the sum
       for (b = 0; b < 4; b = b + 1) begin : g_byte
-        wire element_valid = in_mask[i] & ~(in_fp & in_nan[4*i+b]);
-        wire [7:0] flip = (in_fp & in_sign[4*i+b]) ? 8'hFF : byte_msb[8*b+7:8*b];
-        assign order_key[8*b+7:8*b] = element_valid ? (operand[8*b+7:8*b] ^ flip ^ {8{in_min}}) : 8'd0;
-      end
+        wire element_valid = in_mask[i] & ~(in_fp & in_minmax & in_nan[4*i+b]);
+        wire flip_rest = in_minmax & (in_min ^ (in_fp & in_sign[4*i+b])) | in_and;
+        wire keep_rest = element_valid & (in_minmax | in_bitwise | in_fp_sum);
+        wire flip_top  = in_element_top[b] ? in_max | in_and : flip_rest;
+        wire keep_top  = in_element_top[b] ? element_valid & (in_minmax | in_bitwise) : keep_rest;
 
-      assign in_keys[32*i+31:32*i] = (in_sum & in_fp) ? sum_key :
-                                     in_minmax        ? order_key :
-                                                        32'd0;
+        assign in_keys[32*i+8*b+6:32*i+8*b] = (operand[8*b+6:8*b] ^ {7{flip_rest}}) & {7{keep_rest}};
+        assign in_keys[32*i+8*b+7]          = (operand[8*b+7] ^ flip_top) & keep_top;
+      end
     end
   endgenerate
+
+  // XOR enters the tree as the only nonzero pair
+  reg [31:0] xor_keys;
+
+  integer n;
+
+  always @(*) begin
+    xor_keys = 32'd0;
+    for (n = 0; n < 8; n = n + 1) begin
+      xor_keys = xor_keys ^ in_keys[32*n+:32];
+    end
+  end
 
   wire [127:0] pair_keys;
 
@@ -125,13 +141,16 @@ module sgr_lane (
       sgr_lane_max2 u_max2 (
         .left   (in_keys[64*i+31:64*i]),
         .right  (in_keys[64*i+63:64*i+32]),
-        .fmt    (in_fmt),
+        .bf16   (in_bf16),
+        .fp8    (in_fp8),
+        .merge  (in_bitwise),
+        .clear  (in_xor),
         .larger (pair_keys[32*i+31:32*i])
       );
     end
   endgenerate
 
-  // Special values per group
+  // Special values per byte
   wire [7:0] in_special;
   wire [3:0] in_zero_sign;
 
@@ -162,7 +181,7 @@ module sgr_lane (
                                                                                  2'd0;
 
       assign in_special[2*g+1:2*g] = ~in_fp                   ? 2'd0 :
-                                     in_sum                   ? sum_special :
+                                     in_mode[SUM]             ? sum_special :
                                      (in_minmax & none_valid) ? 2'd1 :
                                                                 2'd0;
 
@@ -170,51 +189,30 @@ module sgr_lane (
     end
   endgenerate
 
-  // Bitwise reductions
-  reg [31:0] and_result;
-  reg [31:0] or_result;
-  reg [31:0] xor_result;
-
-  integer n;
-
-  always @(*) begin
-    and_result = 32'hFFFF_FFFF;
-    or_result  = 32'd0;
-    xor_result = 32'd0;
-    for (n = 0; n < 8; n = n + 1) begin
-      and_result = and_result & (in_data[32*n+:32] | {32{~in_mask[n]}});
-      or_result  = or_result | masked_data[32*n+:32];
-      xor_result = xor_result ^ masked_data[32*n+:32];
-    end
-  end
-
-  wire [31:0] bitwise_result = (in_op == 3'd3) ? and_result :
-                               (in_op == 3'd4) ? or_result :
-                                                 xor_result;
-
-  wire [255:0] in_operands = in_sum     ? masked_data :
-                             in_bitwise ? {224'd0, bitwise_result} :
-                                          256'd0;
-
   reg [255:0] operands_s1;
   reg [127:0] keys_s1;
   reg [7:0]   special_s1;
   reg [3:0]   zero_sign_s1;
-  reg [8:0]   control_s1;
+  reg [7:0]   mask_s1;
+  reg [13:0]  mode_s1;
 
   always @(posedge stage_clk[1]) begin
-    operands_s1  <= in_operands;
-    keys_s1      <= pair_keys;
+    operands_s1  <= in_data;
+    keys_s1      <= {pair_keys[127:32], pair_keys[31:0] | {32{in_xor}} & xor_keys};
     special_s1   <= in_special;
     zero_sign_s1 <= in_zero_sign;
-    control_s1   <= {in_half, in_rmode, in_fmt, in_op};
+    mask_s1      <= in_mask;
+    mode_s1      <= in_mode;
   end
 
   // ==========================================================================
   // Stage 2: largest key
   // ==========================================================================
 
-  wire [2:0] fmt_s1 = control_s1[5:3];
+  wire bitwise_s1 = mode_s1[AND] | mode_s1[OR] | mode_s1[XOR];
+  wire bf16_s1    = mode_s1[BF16];
+  wire fp8_s1     = mode_s1[E4M3] | mode_s1[E5M2];
+
   wire [31:0] quad_low;
   wire [31:0] quad_high;
   wire [31:0] largest_key;
@@ -222,21 +220,30 @@ module sgr_lane (
   sgr_lane_max2 u_max2_low (
     .left   (keys_s1[31:0]),
     .right  (keys_s1[63:32]),
-    .fmt    (fmt_s1),
+    .bf16   (bf16_s1),
+    .fp8    (fp8_s1),
+    .merge  (bitwise_s1),
+    .clear  (1'b0),
     .larger (quad_low)
   );
 
   sgr_lane_max2 u_max2_high (
     .left   (keys_s1[95:64]),
     .right  (keys_s1[127:96]),
-    .fmt    (fmt_s1),
+    .bf16   (bf16_s1),
+    .fp8    (fp8_s1),
+    .merge  (bitwise_s1),
+    .clear  (1'b0),
     .larger (quad_high)
   );
 
   sgr_lane_max2 u_max2_root (
     .left   (quad_low),
     .right  (quad_high),
-    .fmt    (fmt_s1),
+    .bf16   (bf16_s1),
+    .fp8    (fp8_s1),
+    .merge  (bitwise_s1),
+    .clear  (1'b0),
     .larger (largest_key)
   );
 
@@ -244,146 +251,148 @@ module sgr_lane (
   reg [31:0]  key_s2;
   reg [7:0]   special_s2;
   reg [3:0]   zero_sign_s2;
-  reg [8:0]   control_s2;
+  reg [7:0]   mask_s2;
+  reg [13:0]  mode_s2;
 
   always @(posedge stage_clk[2]) begin
     operands_s2  <= operands_s1;
     key_s2       <= largest_key;
     special_s2   <= special_s1;
     zero_sign_s2 <= zero_sign_s1;
-    control_s2   <= control_s1;
+    mask_s2      <= mask_s1;
+    mode_s2      <= mode_s1;
   end
 
   // ==========================================================================
-  // Stage 3: shift amounts, min and max result
+  // Stage 3: distances, min, max and bitwise result
   // ==========================================================================
 
-  wire [2:0] op_s2  = control_s2[2:0];
-  wire [2:0] fmt_s2 = control_s2[5:3];
-  wire fp_s2      = (fmt_s2 >= 3'd1) & (fmt_s2 <= 3'd4);
-  wire bf16_s2    = (fmt_s2 == 3'd2);
-  wire fp8_s2     = (fmt_s2 == 3'd3) | (fmt_s2 == 3'd4);
-  wire fp_sum_s2  = (op_s2 == 3'd0) & fp_s2;
-  wire minmax_s2  = (op_s2 == 3'd1) | (op_s2 == 3'd2);
+  wire sum_s2     = mode_s2[SUM];
+  wire minmax_s2  = mode_s2[MIN] | mode_s2[MAX];
+  wire fp_s2      = ~mode_s2[INT32];
+  wire bf16_s2    = mode_s2[BF16];
+  wire e5m2_s2    = mode_s2[E5M2];
+  wire fp8_s2     = mode_s2[E4M3] | mode_s2[E5M2];
+  wire fp_sum_s2  = sum_s2 & fp_s2;
+  wire int_sum_s2 = sum_s2 & ~fp_s2;
 
-  // Largest exponent of each element position
-  wire [7:0] emax0 = fp8_s2 ? key_s2[7:0] : bf16_s2 ? key_s2[15:8] : key_s2[31:24];
-  wire [4:0] emax1 = key_s2[12:8];
-  wire [7:0] emax2 = fp8_s2 ? key_s2[23:16] : key_s2[31:24];
-  wire [4:0] emax3 = key_s2[28:24];
-
-  wire [191:0] shift_amounts;
-
-  generate
-    for (i = 0; i < 8; i = i + 1) begin : g_operand_s3
-      // Groups 1 and 3 only carry FP8 exponents, which have five bits
-      /* verilator lint_off UNUSEDSIGNAL */
-      wire [31:0] exponent;
-      /* verilator lint_on UNUSEDSIGNAL */
-
-      sgr_lane_decode u_decode (
-        .operand     (operands_s2[32*i+31:32*i]),
-        .fmt         (fmt_s2),
-        .sign        (),
-        .exponent    (exponent),
-        .is_nan      (),
-        .is_inf      (),
-        .is_zero     (),
-        .significand ()
-      );
-
-      wire [7:0] difference0 = emax0 - exponent[7:0];
-      wire [4:0] difference1 = emax1 - exponent[12:8];
-      wire [7:0] difference2 = emax2 - exponent[23:16];
-      wire [4:0] difference3 = emax3 - exponent[28:24];
-
-      // Shifts of 48 or more leave only the sticky bit, so 63 is enough
-      wire [5:0] clamped0 = (|difference0[7:6]) ? 6'd63 : difference0[5:0];
-      wire [5:0] clamped2 = (|difference2[7:6]) ? 6'd63 : difference2[5:0];
-
-      wire [5:0] group0 = clamped0;
-      wire [5:0] group1 = fp8_s2 ? {1'b0, difference1} : clamped0;
-      wire [5:0] group2 = (fp8_s2 | bf16_s2) ? clamped2 : clamped0;
-      wire [5:0] group3 = fp8_s2 ? {1'b0, difference3} : bf16_s2 ? clamped2 : clamped0;
-
-      assign shift_amounts[24*i+23:24*i] = fp_sum_s2 ? {group3, group2, group1, group0} : 24'd0;
-    end
-  endgenerate
-
-  // Undo the key transform for min and max
-  wire [31:0] chosen_key = key_s2 ^ {32{op_s2 == 3'd1}};
+  // Undo the key transform
+  wire [3:0] top_s2 = {1'b1, fp8_s2, bf16_s2 | fp8_s2, fp8_s2};
   wire [31:0] chosen_value;
-
-  wire [31:0] msb_s2 = fp8_s2  ? 32'h8080_8080 :
-                       bf16_s2 ? 32'h8000_8000 :
-                                 32'h8000_0000;
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_unkey
-      wire key_msb = fp8_s2  ? chosen_key[8*b+7] :
-                     bf16_s2 ? chosen_key[16*(b/2)+15] :
-                               chosen_key[31];
-      wire [7:0] flip = (fp_s2 & ~key_msb) ? 8'hFF : msb_s2[8*b+7:8*b];
-      assign chosen_value[8*b+7:8*b] = chosen_key[8*b+7:8*b] ^ flip;
+      wire key_top = fp8_s2  ? key_s2[8*b+7] :
+                     bf16_s2 ? key_s2[16*(b/2)+15] :
+                               key_s2[31];
+      wire flip_rest = minmax_s2 & (fp_s2 ? ~key_top : mode_s2[MIN]) | mode_s2[AND];
+      wire flip_top  = top_s2[b] ? mode_s2[MAX] | mode_s2[AND] : flip_rest;
+      assign chosen_value[8*b+6:8*b] = key_s2[8*b+6:8*b] ^ {7{flip_rest}};
+      assign chosen_value[8*b+7]     = key_s2[8*b+7] ^ flip_top;
     end
   endgenerate
 
+  // Largest exponent of each slot
+  wire [19:0] key_fp8;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_emax
+      assign key_fp8[5*g+4:5*g] = e5m2_s2 ? key_s2[8*g+6:8*g+2] : {1'b0, key_s2[8*g+6:8*g+3]};
+    end
+  endgenerate
+
+  wire [7:0] emax_raw3 = fp8_s2 ? {3'd0, key_fp8[19:15]} : key_s2[30:23];
+  wire [7:0] emax_raw1 = fp8_s2 ? {3'd0, key_fp8[9:5]}   : key_s2[14:7];
+  wire [4:0] emax_raw2 = key_fp8[14:10];
+  wire [4:0] emax_raw0 = key_fp8[4:0];
+
+  wire [7:0] emax3 = {emax_raw3[7:1], emax_raw3[0] | ~|emax_raw3};
+  wire [7:0] emax1 = {emax_raw1[7:1], emax_raw1[0] | ~|emax_raw1};
+  wire [4:0] emax2 = {emax_raw2[4:1], emax_raw2[0] | ~|emax_raw2};
+  wire [4:0] emax0 = {emax_raw0[4:1], emax_raw0[0] | ~|emax_raw0};
+
+  wire [191:0] amounts;
+  wire [31:0]  stickies;
+  wire [255:0] next_operands;
+  wire [7:0]   float_sum;
+  wire [7:0]   integer_path;
+
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_operand_s3
+      sgr_lane_amount u_amount (
+        .operand (operands_s2[32*i+30:32*i]),
+        .emax3   (emax3),
+        .emax1   (emax1),
+        .emax2   (emax2),
+        .emax0   (emax0),
+        .bf16    (bf16_s2),
+        .e4m3    (mode_s2[E4M3]),
+        .e5m2    (e5m2_s2),
+        .amount  (amounts[24*i+23:24*i]),
+        .sticky  (stickies[4*i+3:4*i])
+      );
+
+      assign float_sum[i] = fp_sum_s2 & mask_s2[i];
+
+      // The result of the other operations rides on operand 0
+      if (i == 0) begin : g_result
+        assign next_operands[31:0] = sum_s2 ? operands_s2[31:0] : chosen_value;
+        assign integer_path[0]     = int_sum_s2 & mask_s2[0] | ~sum_s2;
+      end else begin : g_plain
+        assign next_operands[32*i+31:32*i] = operands_s2[32*i+31:32*i];
+        assign integer_path[i]             = int_sum_s2 & mask_s2[i];
+      end
+    end
+  endgenerate
+
+  // Exponents for the result in the layout of the later stages
+  wire [7:0] result_emax0 = fp8_s2 ? {3'd0, emax0} : bf16_s2 ? emax1 : emax3;
+  wire [7:0] result_emax2 = fp8_s2 ? {3'd0, emax2} : emax3;
+
   reg [255:0] operands_s3;
-  reg [191:0] shift_s3;
+  reg [191:0] amount_s3;
+  reg [31:0]  sticky_s3;
+  reg [7:0]   float_sum_s3;
+  reg [7:0]   integer_path_s3;
   reg [25:0]  emax_s3;
   reg [7:0]   special_s3;
   reg [3:0]   zero_sign_s3;
-  reg [8:0]   control_s3;
+  reg [7:0]   control_s3;
 
   always @(posedge stage_clk[3]) begin
-    operands_s3  <= {operands_s2[255:32], minmax_s2 ? chosen_value : operands_s2[31:0]};
-    shift_s3     <= shift_amounts;
-    emax_s3      <= {emax3, emax2, emax1, emax0};
-    special_s3   <= special_s2;
-    zero_sign_s3 <= zero_sign_s2;
-    control_s3   <= control_s2;
+    operands_s3     <= next_operands;
+    amount_s3       <= amounts;
+    sticky_s3       <= stickies;
+    float_sum_s3    <= float_sum;
+    integer_path_s3 <= integer_path;
+    emax_s3         <= {emax3[4:0], result_emax2, emax1[4:0], result_emax0};
+    special_s3      <= special_s2;
+    zero_sign_s3    <= zero_sign_s2;
+    control_s3      <= {mode_s2[13:11], mode_s2[E5M2], mode_s2[E4M3], bf16_s2, mode_s2[FP32], fp_sum_s2};
   end
 
   // ==========================================================================
   // Stage 4: alignment
   // ==========================================================================
 
-  wire [2:0] op_s3  = control_s3[2:0];
-  wire [2:0] fmt_s3 = control_s3[5:3];
-  wire fp_sum_s3 = (op_s3 == 3'd0) & (fmt_s3 >= 3'd1) & (fmt_s3 <= 3'd4);
-
   wire [383:0] aligned_rows;
   wire [31:0]  row_negative;
 
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_operand_s4
-      wire [3:0]  sign;
-      wire [47:0] significand;
-
-      sgr_lane_decode u_decode (
-        .operand     (operands_s3[32*i+31:32*i]),
-        .fmt         (fmt_s3),
-        .sign        (sign),
-        .exponent    (),
-        .is_nan      (),
-        .is_inf      (),
-        .is_zero     (),
-        .significand (significand)
-      );
-
-      wire [47:0] shifted;
-
       sgr_lane_align u_align (
-        .row     (significand),
-        .shift   (shift_s3[24*i+23:24*i]),
-        .fmt     (fmt_s3),
-        .aligned (shifted)
+        .operand      (operands_s3[32*i+31:32*i]),
+        .amount       (amount_s3[24*i+23:24*i]),
+        .sticky       (sticky_s3[4*i+3:4*i]),
+        .fp32         (control_s3[1]),
+        .bf16         (control_s3[2]),
+        .e4m3         (control_s3[3]),
+        .e5m2         (control_s3[4]),
+        .float_sum    (float_sum_s3[i]),
+        .integer_path (integer_path_s3[i]),
+        .aligned      (aligned_rows[48*i+47:48*i]),
+        .negative     (row_negative[4*i+3:4*i])
       );
-
-      // Integer sums and finished results pass the shifter by
-      assign aligned_rows[48*i+47:48*i] = fp_sum_s3 ? shifted : {16'd0, operands_s3[32*i+31:32*i]};
-
-      assign row_negative[4*i+3:4*i] = fp_sum_s3 ? sign : 4'd0;
     end
   endgenerate
 
@@ -392,7 +401,7 @@ module sgr_lane (
   reg [25:0]  emax_s4;
   reg [7:0]   special_s4;
   reg [3:0]   zero_sign_s4;
-  reg [8:0]   control_s4;
+  reg [7:0]   control_s4;
 
   always @(posedge stage_clk[4]) begin
     aligned_s4   <= aligned_rows;
@@ -407,9 +416,8 @@ module sgr_lane (
   // Stage 5: sign fields and carry-save reduction
   // ==========================================================================
 
-  wire [2:0] fmt_s4  = control_s4[5:3];
-  wire bf16_s4 = (fmt_s4 == 3'd2);
-  wire fp8_s4  = (fmt_s4 == 3'd3) | (fmt_s4 == 3'd4);
+  wire bf16_s4 = control_s4[2];
+  wire fp8_s4  = control_s4[3] | control_s4[4];
 
   // BF16 fields leave bits [5:0] of each half empty
   wire [51:0] field_bits = bf16_s4 ? {20'hFFFFF, 6'd0, 20'hFFFFF, 6'd0} : {52{1'b1}};
@@ -461,7 +469,7 @@ module sgr_lane (
   reg [25:0] emax_s5;
   reg [7:0]  special_s5;
   reg [3:0]  zero_sign_s5;
-  reg [8:0]  control_s5;
+  reg [7:0]  control_s5;
 
   always @(posedge stage_clk[5]) begin
     sum_s5       <= sum_out;
@@ -476,11 +484,9 @@ module sgr_lane (
   // Stage 6: carry-propagate add and magnitude
   // ==========================================================================
 
-  wire [2:0] op_s5  = control_s5[2:0];
-  wire [2:0] fmt_s5 = control_s5[5:3];
-  wire bf16_s5   = (fmt_s5 == 3'd2);
-  wire fp8_s5    = (fmt_s5 == 3'd3) | (fmt_s5 == 3'd4);
-  wire fp_sum_s5 = (op_s5 == 3'd0) & (fmt_s5 >= 3'd1) & (fmt_s5 <= 3'd4);
+  wire bf16_s5   = control_s5[2];
+  wire fp8_s5    = control_s5[3] | control_s5[4];
+  wire fp_sum_s5 = control_s5[0];
 
   // A spacer bit between groups passes or stops the carry
   wire [2:0] spacer = fp8_s5  ? 3'b000 :
@@ -523,7 +529,7 @@ module sgr_lane (
   reg [25:0] emax_s6;
   reg [7:0]  special_s6;
   reg [3:0]  zero_sign_s6;
-  reg [8:0]  control_s6;
+  reg [7:0]  control_s6;
 
   always @(posedge stage_clk[6]) begin
     magnitude_s6 <= magnitude;
@@ -538,11 +544,9 @@ module sgr_lane (
   // Stage 7: leading-zero count
   // ==========================================================================
 
-  wire [2:0] op_s6  = control_s6[2:0];
-  wire [2:0] fmt_s6 = control_s6[5:3];
-  wire bf16_s6   = (fmt_s6 == 3'd2);
-  wire fp8_s6    = (fmt_s6 == 3'd3) | (fmt_s6 == 3'd4);
-  wire fp_sum_s6 = (op_s6 == 3'd0) & (fmt_s6 >= 3'd1) & (fmt_s6 <= 3'd4);
+  wire bf16_s6   = control_s6[2];
+  wire fp8_s6    = control_s6[3] | control_s6[4];
+  wire fp_sum_s6 = control_s6[0];
 
   wire [7:0] emax0_s6 = emax_s6[7:0];
   wire [4:0] emax1_s6 = emax_s6[12:8];
@@ -612,7 +616,7 @@ module sgr_lane (
   reg [25:0] emax_s7;
   reg [7:0]  special_s7;
   reg [3:0]  zero_sign_s7;
-  reg [8:0]  control_s7;
+  reg [7:0]  control_s7;
 
   always @(posedge stage_clk[7]) begin
     magnitude_s7 <= magnitude_s6;
@@ -629,10 +633,9 @@ module sgr_lane (
   // Stage 8: normalize
   // ==========================================================================
 
-  wire [2:0] fmt_s7 = control_s7[5:3];
-  wire bf16_s7 = (fmt_s7 == 3'd2);
-  wire e4m3_s7 = (fmt_s7 == 3'd3);
-  wire fp8_s7  = (fmt_s7 == 3'd3) | (fmt_s7 == 3'd4);
+  wire bf16_s7 = control_s7[2];
+  wire e4m3_s7 = control_s7[3];
+  wire fp8_s7  = control_s7[3] | control_s7[4];
 
   wire [52*7-1:0] normal_level;
 
@@ -688,7 +691,7 @@ module sgr_lane (
   reg [3:0]  negative_s8;
   reg [7:0]  special_s8;
   reg [3:0]  zero_sign_s8;
-  reg [8:0]  control_s8;
+  reg [7:0]  control_s8;
 
   always @(posedge stage_clk[8]) begin
     normalized_s8 <= normalized;
@@ -705,10 +708,8 @@ module sgr_lane (
   // Stage 9: round, pack and special values
   // ==========================================================================
 
-  wire [2:0] op_s8    = control_s8[2:0];
-  wire [2:0] fmt_s8   = control_s8[5:3];
-  wire [1:0] rmode_s8 = control_s8[7:6];
-  wire fp_sum_s8 = (op_s8 == 3'd0) & (fmt_s8 >= 3'd1) & (fmt_s8 <= 3'd4);
+  wire       fp_sum_s8 = control_s8[0];
+  wire [1:0] rmode_s8  = control_s8[6:5];
 
   wire [8:0] exponent0_s8 = exponent_s8[8:0];
   wire [8:0] exponent1_s8 = {3'd0, exponent_s8[14:9]};
@@ -820,14 +821,12 @@ module sgr_lane (
   // Result by format
   wire [31:0] fp32_any = fp_sum_s8 | (special_s8[1:0] != 2'd0) ? fp32_result : normalized_s8[31:0];
 
-  assign out_data = (fmt_s8 == 3'd1) ? fp32_any :
-                    (fmt_s8 == 3'd2) ? bf16_result :
-                    (fmt_s8 == 3'd3) ? e4m3_result :
-                    (fmt_s8 == 3'd4) ? e5m2_result :
-                                       normalized_s8[31:0];
+  assign out_data = control_s8[1] ? fp32_any :
+                    control_s8[2] ? bf16_result :
+                    control_s8[3] ? e4m3_result :
+                    control_s8[4] ? e5m2_result :
+                                    normalized_s8[31:0];
 
-  assign out_half = control_s8[8];
-
-  /* verilator lint_on PINCONNECTEMPTY */
+  assign out_half = control_s8[7];
 
 endmodule

@@ -3,15 +3,18 @@
 // Larger of two keys per element
 // ============================================================================
 
+// With merge set both keys pass and are ORed, which the bitwise operations
+// use. With clear set the output is zero.
+
 module sgr_lane_max2 (
   input  wire [31:0] left,
   input  wire [31:0] right,
-  input  wire [2:0]  fmt,
+  input  wire        bf16,
+  input  wire        fp8,
+  input  wire        merge,
+  input  wire        clear,
   output wire [31:0] larger
 );
-
-  wire is_bf16 = (fmt == 3'd2);
-  wire is_fp8  = (fmt == 3'd3) | (fmt == 3'd4);
 
   // Byte compares
   wire [3:0] greater;
@@ -34,14 +37,18 @@ module sgr_lane_max2 (
 
   wire [3:0] take_left;
 
-  assign take_left[3] = is_fp8 ? greater[3] : is_bf16 ? upper_half : whole_word;
-  assign take_left[2] = is_fp8 ? greater[2] : is_bf16 ? upper_half : whole_word;
-  assign take_left[1] = is_fp8 ? greater[1] : is_bf16 ? lower_half : whole_word;
-  assign take_left[0] = is_fp8 ? greater[0] : is_bf16 ? lower_half : whole_word;
+  assign take_left[3] = fp8 ? greater[3] : bf16 ? upper_half : whole_word;
+  assign take_left[2] = fp8 ? greater[2] : bf16 ? upper_half : whole_word;
+  assign take_left[1] = fp8 ? greater[1] : bf16 ? lower_half : whole_word;
+  assign take_left[0] = fp8 ? greater[0] : bf16 ? lower_half : whole_word;
+
+  wire [3:0] pick_left  = (take_left | {4{merge}}) & {4{~clear}};
+  wire [3:0] pick_right = (~take_left | {4{merge}}) & {4{~clear}};
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_select
-      assign larger[8*b+7:8*b] = take_left[b] ? left[8*b+7:8*b] : right[8*b+7:8*b];
+      assign larger[8*b+7:8*b] = ({8{pick_left[b]}} & left[8*b+7:8*b]) |
+                                 ({8{pick_right[b]}} & right[8*b+7:8*b]);
     end
   endgenerate
 

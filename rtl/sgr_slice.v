@@ -226,9 +226,9 @@ module sgr_slice #(
   // Read-data register
   // ==========================================================================
 
-  reg       fetch_valid;
-  reg [7:0] fetch_mask;
-  reg [7:0] fetch_setting;
+  reg        fetch_valid;
+  reg [7:0]  fetch_mask;
+  reg [12:0] fetch_setting;
 
   always @(posedge core_clk) begin
     if (!core_srst_n) begin
@@ -238,14 +238,30 @@ module sgr_slice #(
     end
   end
 
+  // Operation and format decoded to one-hot for the lanes
+  wire [2:0] command_op  = command_setting[2:0];
+  wire [2:0] command_fmt = command_setting[5:3];
+  wire [5:0] operation;
+  wire [4:0] format;
+
+  genvar k;
+  generate
+    for (k = 0; k < 6; k = k + 1) begin : g_operation
+      assign operation[k] = (command_op == k);
+    end
+    for (k = 0; k < 5; k = k + 1) begin : g_format
+      assign format[k] = (command_fmt == k);
+    end
+  endgenerate
+
   always @(posedge core_clk) begin
     fetch_mask    <= command_enable;
-    fetch_setting <= command_setting;
+    fetch_setting <= {command_setting[7:6], format, operation};
   end
 
   wire [511:0] row_data;
   reg [7:0]   row_mask;
-  reg [7:0]   row_setting;
+  reg [12:0]  row_setting;
   reg         row_valid;
 
   generate
@@ -327,9 +343,9 @@ module sgr_slice #(
         .scan_en     (scan_en),
         .in_valid    (row_valid | second_pass),
         .in_half     (second_pass),
-        .in_op       (row_setting[2:0]),
-        .in_fmt      (row_setting[5:3]),
-        .in_rmode    (row_setting[7:6]),
+        .in_operation (row_setting[5:0]),
+        .in_format    (row_setting[10:6]),
+        .in_rmode     (row_setting[12:11]),
         .in_mask     (row_mask),
         .in_data     (lane_data),
         .out_valid   (out_valid),
@@ -388,9 +404,9 @@ module sgr_slice #(
         .scan_en     (scan_en),
         .in_valid    (row_valid),
         .in_half     (1'b0),
-        .in_op       (row_setting[2:0]),
-        .in_fmt      (row_setting[5:3]),
-        .in_rmode    (row_setting[7:6]),
+        .in_operation (row_setting[5:0]),
+        .in_format    (row_setting[10:6]),
+        .in_rmode     (row_setting[12:11]),
         .in_mask     (row_mask),
         .in_data     (low_data),
         .out_valid   (out_valid),
@@ -405,9 +421,9 @@ module sgr_slice #(
         .scan_en     (scan_en),
         .in_valid    (row_valid),
         .in_half     (1'b1),
-        .in_op       (row_setting[2:0]),
-        .in_fmt      (row_setting[5:3]),
-        .in_rmode    (row_setting[7:6]),
+        .in_operation (row_setting[5:0]),
+        .in_format    (row_setting[10:6]),
+        .in_rmode     (row_setting[12:11]),
         .in_mask     (row_mask),
         .in_data     (high_data),
         .out_valid   (),
