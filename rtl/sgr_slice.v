@@ -4,7 +4,7 @@
 // ============================================================================
 
 module sgr_slice #(
-  parameter integer ALIGN_LANES = 2
+  parameter integer ALIGN_LANES = 1
 ) (
   input  wire         core_clk,
   input  wire         core_srst_n,
