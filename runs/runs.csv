@@ -1,0 +1,4 @@
+run,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_worst_ps,overflow,drc,cells,cell_area_um2,record
+lanes2-place,sgr_slice,8e7272e,place,0.0,0.0,-51.7,,,35410,4992.4,2026-12-20-lane-count.rst
+lanes1-place,sgr_slice,8e7272e,place,0.0,0.0,-52.2,,,20082,2877.2,2026-12-20-lane-count.rst
+top-first-place,sgr_top,8e7272e,place,,,,,,22428,3499.0,2026-12-20-lane-count.rst
