@@ -2,24 +2,23 @@
 Seagull-RED design review
 ==========================
 
-1 Findings
-==========
+1 Review of the plan
+====================
 
 The architecture plan was reviewed before design work by reviewers who had no
 part in it and had only the requirements and the plan. Findings DR-1 to DR-12
-come from that review and were fixed in the plan. Cases R2-1 to R2-5 come from
-a second review of the fixed plan and are fixed in the specification. Every row
-below gives the failing case, its severity, the fix and the testbench run or
-record that covers it. Testbench runs are named by their plusarg, the protocol
-models in formal/ run with make model, and the records are kept in runs/.
+below come from that review and were fixed in the plan. Every row gives the
+failing case, its severity, the fix and the testbench run or record that
+covers it. Testbench runs are named by their plusarg, the protocol models in
+formal/ run with make model, and the records are kept in runs/.
 
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | Id    | Failing case                             | Sev.   | Fix                                | Covered by                     |
 +=======+==========================================+========+====================================+================================+
-| DR-1  | Groups {0,1}, {1,2} and {0,2} sent in a  | high   | One global row order for every     | +test=order (both orders),     |
-|       | ring order leave every head waiting for  |        | contributor, and a sticky stall    | message model in formal/. Not  |
-|       | another, and the engine hangs although   |        | flag after 1024 cycles without     | yet run.                       |
-|       | each pair of contributors shares one     |        | progress.                          |                                |
+| DR-1  | Groups {0,1}, {1,2} and {0,2} sent in a  | high   | One global row order for every     | Message model: the ring order  |
+|       | ring order leave every head waiting for  |        | contributor, and a sticky stall    | deadlocks and the global order |
+|       | another, and the engine hangs although   |        | flag after 1024 cycles without     | passes. +test=order (both      |
+|       | each pair of contributors shares one     |        | progress.                          | orders) not yet run.           |
 |       | order.                                   |        |                                    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-2  | Eight FP32 operands of 1.5 overflowed a  | high   | Field of sign, 3 carry bits, p     | Directed vectors of eight      |
@@ -36,12 +35,14 @@ models in formal/ run with make model, and the records are kept in runs/.
 |       | to-back flits wrote one slot.            |        | advances it at the same edge.      |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-5  | A complete row held behind another       | high   | Completion counts every row ahead  | +test=order latency case,      |
-|       | group's row left 54 cycles after its     |        | in the same buffers, plus one      | row_latency_cycles of          |
-|       | last flit, with no bound defined.        |        | cycle per row granted ahead.       | +test=workload. Not yet run.   |
+|       | group's row left 54 cycles after its     |        | in the same buffers, plus a        | row_latency_cycles of          |
+|       | last flit, with no bound defined.        |        | waiting allowance per row granted  | +test=workload. Not yet run.   |
+|       |                                          |        | ahead, two cycles each with one    |                                |
+|       |                                          |        | lane (R3-1).                       |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-6  | One alignment lane halves FP32           | high   | Two lanes is the plan of record.   | First synthesis and placement  |
-|       | throughput, starves the virus and uses   |        | One lane brings a second review    | at both settings in runs/,     |
-|       | the latency reserve.                     |        | and pending items.                 | +test=workload. Not yet run.   |
+| DR-6  | One alignment lane halves FP32           | high   | Lane count set by the placed total | Lane-count placement run       |
+|       | throughput, starves the virus and uses   |        | nearest 206,000. One lane brings a | (one lane chosen), section 3.  |
+|       | the latency reserve.                     |        | further review and pending items.  | +test=workload not yet run.    |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-7  | hresetn held low with the bus idle left  | high   | Every clock gate is open while its | +test=hclk_reset,              |
 |       | the gated group table unreset, and X     |        | domain's reset is asserted.        | +test=tck_reset, four-state    |
@@ -68,27 +69,37 @@ models in formal/ run with make model, and the records are kept in runs/.
 |       | (wr_data 50 ps against 58 ps).           |        | window (wr_data 0.52 ns in,        |                                |
 |       |                                          |        | res_data 0.55 ns out).             |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-12 | The design was sized at synthesis while  | medium | Synthesized and placed estimates   | Cell counts after synthesis    |
-|       | the requirements count about 206,000     |        | per level, both counted, lanes     | and placement in runs/ and the |
-|       | placed cells.                            |        | sized on the placed total.         | specification. Not yet run.    |
+| DR-12 | The design was sized at synthesis while  | medium | Synthesized and placed estimates   | Lane-count placement run,      |
+|       | the requirements count about 206,000     |        | per level, both counted, lanes     | counts in the specification,   |
+|       | placed cells.                            |        | sized on the placed total.         | section 12.                    |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+
+2 Review of the fixed plan
+==========================
+
+The fixed plan was reviewed a second time in the same way. Cases R2-1 to R2-5
+below are fixed in the specification.
+
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| Id    | Failing case                             | Sev.   | Fix                                | Covered by                     |
++=======+==========================================+========+====================================+================================+
 | R2-1  | With trst_n low and tck static, a        | high   | Start bit reset asynchronously by  | Four-state reset simulation    |
 |       | synchronously reset MBIST start bit      |        | trst_n, non-scan.                  | with tck stopped,              |
 |       | powers up at 1, MBIST runs after the     |        |                                    | +test=tck_reset. Not yet run.  |
 |       | core reset and ingress stops.            |        |                                    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R2-2  | After an hclk reset, contributor 0 ten   | high   | STATUS.empty, and no group enabled | +test=hclk_reset with this     |
-|       | flits ahead has them discarded, and once |        | until all contributors stop and    | case, message model. Not yet   |
-|       | groups are re-enabled its row 10 pairs   |        | the buffers drain, then a common   | run.                           |
-|       | with contributor 1's row 0 without an    |        | restart row.                       |                                |
-|       | error.                                   |        |                                    |                                |
+|       | flits ahead has them discarded, and once |        | until all contributors stop and    | case, not yet run. The message |
+|       | groups are re-enabled its row 10 pairs   |        | the buffers drain, then a common   | model passes but matches flits |
+|       | with contributor 1's row 0 without an    |        | restart row.                       | by tag only, so it cannot see  |
+|       | error.                                   |        |                                    | this case.                     |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R2-3  | E5M2 with three guard bits: 1.0 plus     | high   | FP8 fields of 13 bits (E4M3 five   | This vector in the model tests |
 |       | seven operands of 2^-14 under RNE gave   |        | guard bits, E5M2 six).             | and +test=random. Not yet run. |
 |       | 1.25 instead of 1.0.                     |        |                                    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| R2-4  | Flits sent during MBIST were lost with   | high   | Ingress and credit return stay     | +test=mbist, message model.    |
-|       | their credits, so groups hung or rows    |        | closed after any run until a core  | Not yet run.                   |
+| R2-4  | Flits sent during MBIST were lost with   | high   | Ingress and credit return stay     | Message model: no error.       |
+|       | their credits, so groups hung or rows    |        | closed after any run until a core  | +test=mbist not yet run.       |
 |       | paired with the wrong flits.             |        | reset.                             |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R2-5  | A sender leaving reset after the block   | high   | First credit held off for 16       | +test=core_reset with a late   |
@@ -96,9 +107,78 @@ models in formal/ run with make model, and the records are kept in runs/.
 |       |                                          |        | then.                              |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 
-2 Status
+
+3 Review of the one-lane change
+===============================
+
+The choice of one alignment lane changed the plan, so the change was reviewed
+again before layout, by reviewers with no part in it, given only the
+requirements and the plan. Cases R3-1 to R3-8 below come from that review and
+are fixed in the specification and the interface document, or left with the
+reason given.
+
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| Id    | Failing case                             | Sev.   | Fix or reason for none             | Covered by                     |
++=======+==========================================+========+====================================+================================+
+| R3-1  | Contributors spend 128 banked credits at | high   | Rule stated exactly: a row         | +test=workload                 |
+|       | one flit per cycle while the lane drains |        | complete in cycle c and granted in | (row_latency_cycles),          |
+|       | one row per two cycles. In steady virus  |        | cycle d leaves at most 15 + 2 x    | +test=order. Not yet run.      |
+|       | streaming the raw latency reaches about  |        | (rows granted in c+1 to d-1) +     |                                |
+|       | 265 cycles, and a row that completes in  |        | (discards of its contributors'     |                                |
+|       | the gap cycle leaves at 16 under a       |        | heads in that interval) cycles     |                                |
+|       | loosely worded rule.                     |        | after c. row_latency_cycles is net |                                |
+|       |                                          |        | of it. The scheduler must pace     |                                |
+|       |                                          |        | rows at one per two cycles. Credit |                                |
+|       |                                          |        | pacing in hardware not adopted.    |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| R3-2  | The requirements accept two-cycle rows   | medium | None in the design. A one-cycle    | +test=workload                 |
+|       | for FP32 and INT32 only. One lane makes  |        | bitwise row would give egress two  | (rows_per_kcycle). Not yet     |
+|       | every format and operation two-cycle,    |        | latencies and rows that collide.   | run.                           |
+|       | because four BF16 fields need 80 bits    |        | 500 rows per 1,000 cycles in every |                                |
+|       | and eight FP8 fields 104 against the     |        | format goes on the pending list,   |                                |
+|       | lane's 52.                               |        | noting that the acceptance names   |                                |
+|       |                                          |        | FP32 and INT32 only.               |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| R3-3  | in_valid, the raw ing_valid pinned at    | medium | Budgeted as wr_data (520 ps).      | Boundary report of the flat    |
+|       | the middle of the west edge, must reach  |        |                                    | timing script. Not yet run on  |
+|       | every slice's wr_data clock-gate enables |        |                                    | routed views.                  |
+|       | in cycle 0, about 350 um away.           |        |                                    |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| R3-4  | The one-lane virus reads and writes each | medium | Sign-off's power settings add the  | Sign-off IR run of the top,    |
+|       | macro every other cycle, so memory power |        | missing share to every macro       | whose configuration is still   |
+|       | is 64 mW instead of 128 mW, and an IR    |        | (power.macro_mw), so IR drop is    | to set power.macro_mw. Not yet |
+|       | run on it would size the grid for half   |        | judged at 2 mW per macro. The one- | run.                           |
+|       | the requirements' memory load.           |        | lane figure is reported beside it. |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| R3-5  | Discards ahead of a row were missing     | low    | The rule of R3-1 counts discards   | Latency check of the testbench |
+|       | from the waiting allowance. With A on    |        | of the row's contributors' heads.  | on every row. Not yet run.     |
+|       | {0,2} and B on {0,1}, three discards     |        |                                    |                                |
+|       | between them on contributor 0 gave a     |        |                                    |                                |
+|       | latency of 19 against an allowance of    |        |                                    |                                |
+|       | 17.                                      |        |                                    |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| R3-6  | If the round-robin pointer moves in the  | low    | The pointer moves only on a grant, | Not yet run. The cycle model   |
+|       | gap cycle, two groups that are always    |        | and no grant is made in the gap    | grants in every cycle and does |
+|       | ready can starve a third.                |        | cycle (rtl/sgr_tracker.v).         | not cover it.                  |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| R3-7  | The MBIST start bit, reset               | low    | Listed in the specification,       | Scan shift simulation through  |
+|       | asynchronously by trst_n, was missing    |        | section 7.2, with the other        | every chain. Not yet run.      |
+|       | from the non-scan list.                  |        | asynchronous-reset flip-flops of   |                                |
+|       |                                          |        | the TAP.                           |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| R3-8  | After an hclk reset, a late flit of a    | low    | The procedure requires every       | +test=hclk_reset. Not yet run. |
+|       | lagging contributor could pair with the  |        | contributor to have stopped with   |                                |
+|       | next row.                                |        | nothing in flight before           |                                |
+|       |                                          |        | STATUS.empty is read, and all then |                                |
+|       |                                          |        | restart at a common row.           |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+
+4 Status
 ========
 
-No testbench run, protocol model or physical run has been made yet, so every
-finding stands as fixed in the documents and unchecked in the design. This
-table is updated with the run that covers each row as the runs are recorded.
+The lane-count placement run (runs/2026-12-20-lane-count.rst) and one run of
+make model at commit 1df5c09 have been made. In that run the message model
+and the cycle model found no error, and the ring order deadlocked as required.
+No testbench run and no routed or sign-off run has been recorded yet, so every
+other row stands as fixed in the documents and unchecked in the design. The
+tables are updated with the run that covers each row as the runs are recorded.

@@ -61,6 +61,16 @@ The contributors must follow three rules.
 * Software changes a group entry only while it is disabled and no flit of that
   group is buffered.
 
+Each slice has one alignment lane, so the block reduces at most one row every
+two cycles (500 rows per 1,000 cycles) in every operation and format. The
+collective scheduler must issue rows at most one per two cycles to keep every
+row at the fixed latency of 15 cycles. Each contributor can run 128 flits
+ahead on its banked credits, and rows issued faster than the lane drains them
+queue in the buffers. Each row granted ahead of a waiting row then adds two
+cycles to its latency and each discard ahead of it one cycle (interface,
+section 3.6). In steady streaming at one row per cycle the latency reaches
+about 265 cycles.
+
 The stall flag (STATUS bit 16) reports a buffer that has held a flit for 1024
 cycles with no progress, which points to a broken row order or to a
 contributor far behind its partners.
@@ -70,13 +80,16 @@ contributor far behind its partners.
 
 An hclk reset alone disables every group, and the block discards flits as they
 reach the head of their buffers. The contributors may then be at different
-rows. Software restores service in this order.
+rows, and a late flit of a lagging contributor could pair with the next row.
+The sticky error flags are kept. Software restores service in this order.
 
 1. Keep every group disabled and have every contributor stop sending.
-2. Wait until STATUS.empty reads 1, reading no earlier than three hclk cycles
-   after the last flit was presented.
-3. Write 1 to CONTROL bit 0 to clear the flags, then enable the groups.
-4. Restart every contributor at one common row of the global order. The rows
+2. Wait until every contributor has stopped with no flit in flight toward the
+   block.
+3. Read STATUS until STATUS.empty reads 1, starting no earlier than three hclk
+   cycles after the last flit was presented.
+4. Write 1 to CONTROL bit 0 to clear the flags, then enable the groups.
+5. Restart every contributor at one common row of the global order. The rows
    in progress at the reset are lost and must be sent again by the collective
    layer.
 
@@ -88,7 +101,8 @@ bump's pad lands on the block's M9 straps, and M8 and M9 carry power only. The
 block's IR share is 2.4% per rail at virus power (3% at 1.25 times virus power),
 split as 2.0% for the top grid and 0.4% inside the slices. The chip grid above
 the bumps is outside this budget. The macros alone draw about 1.1 W/mm2 when
-read and written every cycle.
+read and written every cycle, and the grid is sized for that load. With one
+lane, steady streaming reads and writes each macro only every other cycle.
 
 7 Pins
 ======
@@ -130,8 +144,9 @@ The block has 18 scan chains at 100 MHz. Chains 0 to 15 are core_clk chains
 through the top and all eight slices, chain 16 is hclk and chain 17 is tck.
 scan_en is also the test enable of every clock gate, and test_mode bypasses the
 core reset synchronizer and holds the macros' enables off. The reset
-synchronizers, the clock-domain synchronizers, the TAP controller, its
-instruction register and the MBIST start bit are not scanned.
+synchronizer, the clock-domain synchronizers, the TAP controller with its
+shift_window flip-flop, the instruction register and the MBIST start bit are
+not scanned.
 
 10 Known limits
 ===============
@@ -139,9 +154,12 @@ instruction register and the MBIST start bit are not scanned.
 * The FP sum rounds the sum of the aligned fields once, which is not always the
   correctly rounded exact sum (interface, section 4.2).
 * An hclk reset alone loses the rows in progress and needs the software
-  procedure of section 5. It may also clear the sticky error flags.
+  procedure of section 5.
 * After any MBIST run, ingress stays closed until a core reset.
-* Rows that wait behind other groups' rows take one cycle longer for each.
+* Throughput is 500 rows per 1,000 cycles in every format, half the
+  requirements' goal of one row per cycle.
+* A row that waits takes two cycles longer for each row granted ahead of it
+  and one cycle longer for each discard ahead of it.
 * tdo has no output enable. The chip's TAP multiplexer provides the
   high-impedance state.
 * Sign-off has not yet been run, and the README lists the open items.

@@ -73,9 +73,10 @@ scan_in             in   18               scan chain inputs
 scan_out            out  18               scan chain outputs
 ==================  ===  =====  ========  ==================================================
 
-``tdo`` has no enable output. Its value outside the Shift-IR and Shift-DR
-states is not specified, and the chip's TAP multiplexer provides the
-high-impedance state. ``egr_data`` is valid only in a cycle in which
+``tdo`` has no enable output, and the chip's TAP multiplexer provides the
+high-impedance state. It comes from a flip-flop on the falling edge of ``tck``
+and is held at 0 outside the Shift and Exit1 states, also from ``trst_n`` up to
+the first shift. ``egr_data`` is valid only in a cycle in which
 ``egr_valid`` is high.
 
 The block has 18 scan chains at the top. Chains 0 to 15 are core_clk chains,
@@ -123,9 +124,10 @@ res_data       out  64     east output register
 
 The slice keeps no pointers. It writes ``wr_data`` of contributor c into buffer
 c at ``wr_addr`` at edge 2 when ``wr_valid[c]`` is set, samples the ``rd_*``
-command at edge 3, reads the buffers in ``rd_en`` at edge 4 and loads
-``res_data`` at edge 14, 11 edges after it sampled ``rd_valid``. With
-``ALIGN_LANES = 1`` it loads ``res_data`` 12 edges after. ``bist_check`` and
+command at edge 3 and reads the buffers in ``rd_en`` at edge 4. It loads the
+low 32 bits of ``res_data`` at edge 14 and the high 32 bits at edge 15, 12
+edges after it sampled ``rd_valid``. ``rd_valid`` is never high in two
+consecutive cycles. ``bist_check`` and
 ``bist_expect`` are given in the same cycle as the ``bist_re`` they refer to,
 and the slice delays them to its read data. A slot is never read and written
 in the same cycle. A slot granted in cycle 2 is read at edge 4 and can be
@@ -142,7 +144,7 @@ tag and data) only while it holds a credit. Each contributor's buffer holds 128
 flits, so contributors can be up to 128 flits apart. Flits of one contributor
 may come in every cycle.
 
-A flit is accepted at edge 1 unless one of the following holds. A flit that is
+A flit is accepted at edge 1 unless one of the conditions below holds. A flit that is
 not accepted is dropped without a credit.
 
 =================================================  ==============================
@@ -196,7 +198,8 @@ and {0,2} sent in a ring order (contributor 0 sends A then C, 1 sends B then A,
 
 The stall flag (STATUS bit 16) is sticky. It is set when at least one buffer
 holds a flit and no row is granted and no flit discarded for 1024 consecutive
-cycles. Note that a contributor more than 1024 cycles late with its part of a
+cycles. A CONTROL clear restarts the count, so a stall that persists sets the
+flag again 1024 cycles later. Note that a contributor more than 1024 cycles late with its part of a
 row also sets it.
 
 3.4 Grants and discards
@@ -218,30 +221,43 @@ group leave in the order in which they were sent. Between groups the grant is
 round robin, so a ready group is granted within eight grants. The testbench
 must not depend on the order between groups beyond this.
 
-With ``ALIGN_LANES = 2`` a grant can be made in every cycle. With
-``ALIGN_LANES = 1`` no grant is made in the cycle after a grant.
+No grant is made in the cycle after a grant (the gap cycle), because the
+slice's single lane (``ALIGN_LANES = 1``) holds every row for two cycles.
+Discards can still happen in the gap cycle. The round-robin search starts one
+past the last granted group and moves only on a grant.
 
 3.5 Result port
 ---------------
 
 ``egr_valid`` is high for one cycle per result row, with ``egr_group`` and
 ``egr_data`` in the same cycle. There is no back-pressure. A row granted in
-cycle n leaves in cycle n+12 (``ALIGN_LANES = 2``) or n+13 (``ALIGN_LANES = 1``).
+cycle n leaves in cycle n+13, so ``egr_valid`` is never high in two
+consecutive cycles.
 
 3.6 Latency and throughput
 --------------------------
 
 A row is complete in the cycle in which the last flit of that row, and of every
 row ahead of it in its contributors' buffers, is presented at the ingress port.
-Taking that cycle as cycle 0, the row is granted in cycle 2 and ``egr_valid`` is
-high in cycle 14, a latency of 14 cycles. The bound is 15 cycles. A complete row
-waits one further cycle for each row granted ahead of it after it became
-complete, and for each flit discarded ahead of it in its contributors' buffers.
-The testbench asserts the bound on every row with these additions.
+Taking that cycle as cycle 0, a row that nothing holds back is granted in
+cycle 2 and ``egr_valid`` is high in cycle 15, a latency of 15 cycles, which is
+the bound.
 
-With every contributor streaming one group, one row leaves per cycle, that is
-1000 rows per 1000 cycles. With ``ALIGN_LANES = 1`` the latency is 15 and every
-row takes two cycles.
+A row complete in cycle c and decided (granted) in cycle d leaves at most
+
+   15 + 2 x (rows granted in cycles c+1 to d-1) + (discards of its
+   contributors' heads in cycles c+1 to d-1)
+
+cycles after cycle c. The testbench asserts this on every row. Its figure
+``row_latency_cycles`` is the largest latency in the run net of that
+allowance, and it must not exceed 15.
+
+At most one row leaves every two cycles, 500 rows per 1,000 cycles, in every
+operation and format. The testbench figure ``rows_per_kcycle`` measures it in
+the steady state of the workload run. Contributors that send a row every cycle
+fill their buffers faster than they drain, and the rows then wait by the
+allowance above. A row keeps its latency of 15 only when rows are issued at
+most one per two cycles.
 
 3.7 Status flags
 ----------------
@@ -257,8 +273,9 @@ discard[c]   a head flit of contributor c is discarded
 stall        a buffer holds a flit, with no grant or discard for 1024 cycles
 ===========  ==========================================================
 
-A write of 1 to CONTROL bit 0 clears all three. If a flag is set by an event in
-the same core cycle in which the clear arrives, the flag stays set.
+A write of 1 to CONTROL bit 0 clears all three and restarts the stall count.
+If a flag is set by an event in the same core cycle in which the clear arrives,
+the flag stays set.
 
 4 Arithmetic
 ============
@@ -519,9 +536,11 @@ synchronized to core_clk and a run is requested when the synchronized bit
 changes from 0 to 1 after the core reset has ended. A start bit that stays 1
 across a core reset does not start a new run. The controller accepts the
 request only when every buffer is empty and no flit is in the ingress
-registers. An accepted start clears done, refused and the fail flags, and sets
+registers. The synchronizer of the start bit is not reset by a core reset, so a
+start bit still at 1 after a core reset shows no rise. An accepted start clears done, refused and the fail flags, and sets
 running. A refused start sets refused and changes nothing else. done is set
-within 2048 core_clk cycles of an accepted start.
+within 2048 core_clk cycles of an accepted start. A run makes 640 writes and
+640 reads in every macro.
 
 Once a run has started, ingress is closed. Flits are ignored and no credits are
 returned until the next core reset, which restores the credits on both sides.
@@ -556,9 +575,9 @@ core       Buffers are emptied and every pipeline is cleared, so rows in flight 
 hclk       Every group entry returns to 0 (disabled), and the core drops its copies within
            the time of section 5.3. Rows already granted complete. Buffered flits are
            discarded as they reach the head, with their credits returned and discard[c]
-           set. STATUS reads 0 until its synchronizers refill. The sticky flags may or may
-           not be cleared, depending on earlier clears, so software clears them after the
-           reset. The AHB slave holds hreadyout high and takes no transfer.
+           set. STATUS reads 0 until its synchronizers refill. The sticky flags are not
+           cleared, because the clear toggle is reloaded from the core's copy while
+           hresetn is low. The AHB slave holds hreadyout high and takes no transfer.
 tck        The TAP enters Test-Logic-Reset with IDCODE selected, and the start bit is
            cleared. A running MBIST stops and ingress stays closed until a core reset.
            MBIST results in the core are kept.
@@ -566,13 +585,16 @@ tck        The TAP enters Test-Logic-Reset with IDCODE selected, and the start b
 
 After an hclk reset alone, the contributors may be at different rows, and a
 group re-enabled at once would pair flits of different rows without an error.
+A late flit of a lagging contributor could also pair with the next row.
 Software therefore restores service as follows.
 
 1. It keeps every group disabled and has every contributor stop sending.
-2. It waits until STATUS.empty reads 1, starting the read no earlier than three
-   hclk cycles after the last flit was presented.
-3. It writes CONTROL to clear the flags and enables the groups.
-4. Every contributor restarts at one common row of the global order.
+2. It waits until every contributor has stopped with no flit in flight toward
+   the block.
+3. It then reads STATUS until STATUS.empty reads 1, starting no earlier than
+   three hclk cycles after the last flit was presented.
+4. It writes CONTROL to clear the flags and enables the groups.
+5. Every contributor restarts at one common row of the global order.
 
 7.2 First access after a reset
 ------------------------------
@@ -600,9 +622,11 @@ AHB write to an enabled entry                       The register takes the write
                                                     The core keeps the fields captured at the enable.
 AHB write within 4 hclk cycles of enabling it       The core copy is undefined. Software must not do this.
 Two groups ready in one cycle                       One is granted, round robin, and the other waits.
+A group ready in the gap cycle after a grant        It waits a cycle. The round-robin pointer does not move.
 Grant and discard in one cycle                      Both take effect on different contributors. Each frees a
                                                     slot and adds one owed credit.
 Flag set and CONTROL clear in one core cycle        The flag stays set.
+Stall continuing across a CONTROL clear             The count restarts, and the flag is set 1024 cycles later.
 Flit to a full buffer in the cycle a slot is freed  Refused, overflow[c] set.
 Credit pulse when core_rst_n falls                  A pulse in progress may last to the next core_clk edge.
                                                     The sender, reset by the same reset, ignores it.

@@ -9,8 +9,9 @@ Seagull-RED is the in-network reduction engine of a switch-attached collective
 NIC. Eight contributor ports deliver 512-bit flits with a group tag. Eight
 identical slices each keep 64 bits of every flit in one 128 x 64 buffer per
 contributor, and once all of a group's contributors have written a row, the
-eight buffers are read together and an eight-operand tree reduces the row. One
-reduced row leaves per cycle on a 512-bit result port while all contributors
+eight buffers are read together and an eight-operand tree reduces the row. Each
+slice has one alignment lane, which reduces a row in two passes, so one reduced
+row leaves every other cycle on a 512-bit result port while all contributors
 stream. The block is built in ASAP7 at 1.1 GHz with 64 SRAM macros and is signed
 off on the static IR drop of a power-virus workload.
 
@@ -27,11 +28,12 @@ The valid bits and tags go to the middle of the column, where the top registers
 each accepted flit's write command (valid, slot), advances that contributor's
 write pointer and writes the tag into a tag FIFO. The row-ready tracker, also in
 the middle of the column, looks at the registered heads of the eight tag FIFOs,
-grants one ready group per cycle and broadcasts the read command north and
-south to all eight slices. Each slice reads the masked buffers, registers the
-read data, reduces it in an eight-stage tree and loads its east output
-register. The top's egress sideband pipeline delivers egr_valid and egr_group
-in the same cycle. Credit return sits next to the tracker and drives
+grants at most one ready group every other cycle and broadcasts the read
+command north and south to all eight slices. Each slice reads the masked
+buffers, registers the read data, passes the low and then the high 32 bits of
+every operand through an eight-stage lane and loads its east output register.
+The top's egress sideband pipeline delivers egr_valid and egr_group in the
+same cycle as the high half. Credit return sits next to the tracker and drives
 ing_credit at the middle of the west edge.
 
 A north band holds the AHB-Lite slave and group table (hclk), the TAP (tck) and
@@ -41,15 +43,16 @@ register pipeline to a collar in every slice.
 1.2 Levels and names
 --------------------
 
-The slice is hardened once and placed eight times. The cell figures are
-planned estimates (section 12).
+The slice is hardened once and placed eight times. The two levels are listed
+below with their planned cell counts and those of the first placement
+(section 12).
 
-=======  =========  =============================  ===================================
-Level    Module     Instances                      Planned placed cells
-=======  =========  =============================  ===================================
-top      sgr_top    one                            14,000 of its own
-slice    sgr_slice  u_slice0 (north) to u_slice7   24,000 each
-=======  =========  =============================  ===================================
+=======  =========  =============================  ==================  ==================
+Level    Module     Instances                      Placed, plan        Placed, first run
+=======  =========  =============================  ==================  ==================
+top      sgr_top    one                            14,000 of its own   22,428 of its own
+slice    sgr_slice  u_slice0 (north) to u_slice7   24,000 each         20,082 each
+=======  =========  =============================  ==================  ==================
 
 Slice s owns row bits 64s+63 to 64s. Inside a slice the buffers are u_buf0 to
 u_buf7 (sgr_buf_ram), one per contributor, each holding the macro as u_ram.
@@ -97,6 +100,18 @@ for the reason given. The interface document carries every one of them.
 +--------------------------------------+----------------------------------------------------------------+
 | A start bit held at 1 across a core  | A start bit left at 1 would otherwise run MBIST again after    |
 | reset does not start MBIST           | every core reset and close ingress.                            |
++--------------------------------------+----------------------------------------------------------------+
+| One alignment lane per slice         | The plan's own rule picks the lane count whose placed total    |
+| (ALIGN_LANES = 1) instead of two     | lies nearest 206,000 cells. One lane gives 183,084 and two     |
+|                                      | lanes 305,708 (section 5.3).                                   |
++--------------------------------------+----------------------------------------------------------------+
+| Every row of every operation and     | Four BF16 fields need 80 bits and eight FP8 fields 104, but    |
+| format takes two cycles, not only    | the lane has 52. A one-pass bitwise row would leave egress     |
+| FP32 and INT32                       | with two latencies, and rows of the two kinds could collide.   |
++--------------------------------------+----------------------------------------------------------------+
+| Latency 15 with no reserve, and two  | The second pass adds one edge, and a row that waits behind     |
+| cycles of waiting for each row       | another holds the lane for two cycles. Discards ahead of a row |
+| granted ahead                        | are counted as well (section 4.2).                             |
 +--------------------------------------+----------------------------------------------------------------+
 
 3 Clocks, resets and modes
@@ -171,28 +186,67 @@ limits.
 4 Pipeline and latency
 ======================
 
+4.1 Edges of one row
+--------------------
+
 The flit is at the port in cycle 0, and edge n ends cycle n-1. The edges of one
-row that completes in cycle 0 are as follows.
+row that completes in cycle 0 and that nothing holds back are as follows.
 
 =====  ==========================================  ====================================================
 Edge   Slice                                       Top
 =====  ==========================================  ====================================================
 1      wr_data registered (in_valid)               write command registered, pointer advanced
-2      buffer write                                tag FIFO write, head state updated
+2      buffer write                                tag FIFO write, head and next-head registers
 3      read command registered                     decision in cycle 2 and broadcast, slot freed
 4      buffer read
-5      read data registered
-6-13   tree stages (section 5.2)                   sideband pipeline carries valid and group
-14     east output register                        egr_valid and egr_group registered
+5      read data registered, held for two cycles
+6-13   lane stages, low 32 bits (section 5.2)      sideband pipeline carries valid and group
+7-14   lane stages, high 32 bits
+14     low half of the east output register
+15     high half of the east output register       egr_valid and egr_group registered
 =====  ==========================================  ====================================================
 
-The row therefore leaves 14 cycles after it completes, one cycle inside the
-bound of 15. The decision and its broadcast to all slices take exactly one
-cycle (cycle 2), and the remaining 13 cycles are fixed by the port registers,
-the SRAM write and read and the tree. The reserve of one cycle is kept for a
-stage that timing closure may need in the tree. A row blocked behind rows
-granted ahead of it waits one cycle for each, and the bound applies to a row
-that nothing holds back.
+The row therefore leaves 15 cycles after it completes, exactly the bound of 15,
+and no cycle is left in reserve. The decision and its broadcast to all slices
+take one cycle (cycle 2). res_data, egr_valid and egr_group follow the grant
+edge by 12 edges. The low half of res_data changes one edge before the high
+half, so egr_data is valid only in the cycle in which egr_valid is high.
+
+4.2 Rows that wait
+------------------
+
+The lane holds a row for two cycles, so the tracker grants nothing in the
+cycle after a grant. A row complete in cycle c and decided in cycle d leaves at
+most 15 + 2 x (rows granted in cycles c+1 to d-1) + (discards of its
+contributors' heads in cycles c+1 to d-1) cycles after cycle c. The testbench asserts this bound on every row
+and prints FIGURE row_latency_cycles as the largest latency net of the
+allowance.
+
+Contributors that stream at one flit per cycle fill the buffers twice as fast
+as the lane drains them. With 128 banked credits each, rows then queue, and in
+steady virus streaming the raw latency reaches about 265 cycles. Every row
+keeps its latency of 15 only when the collective scheduler issues rows at most
+one per two cycles. The block does not pace the credits itself.
+
+4.3 Throughput
+--------------
+
+At most 500 rows per 1,000 cycles leave, in every operation and format, against
+the requirements' goal of 1,000. The requirements accept two-cycle rows for
+FP32 and INT32 only, so the goal stands on the pending list for every format.
+In steady streaming each macro is read and written every other cycle.
+
+4.4 Tag FIFOs and the tracker
+-----------------------------
+
+Each contributor's tag FIFO keeps its head, the next entry and the one after it
+in registers, and the readiness of every group is registered one cycle ahead of
+the decision. A grant pops the head at the same edge at which a write command
+may push, and the pop takes effect first. An empty FIFO loads its head from the
+write command without a bubble. The round-robin search starts one past the
+last granted group, and its pointer moves only on a grant, never in the gap
+cycle. Otherwise two groups that are always ready could keep a third from
+its turn.
 
 5 Slice datapath
 ================
@@ -209,34 +263,57 @@ that the top sends, so all slices stay in step by construction. A fired row
 reads the masked buffers in one cycle, and the read data is registered before
 any logic.
 
-5.2 Lanes and tree
-------------------
+5.2 Lane
+--------
 
-The sizing parameter ALIGN_LANES is 2 (1 is allowed). Each lane reduces one
-32-bit element of the eight operands per cycle, or the two BF16 or four FP8
-elements that fall in its 32 bits, in a 52-bit field. Two BF16 fields take 40
-bits and four FP8 fields 52 bits, so one lane width serves every format. With
-two lanes every format gives one row per cycle.
+ALIGN_LANES is 1 in sgr_slice and sgr_top, and the top passes no override to
+the hardened slice. The lane reduces one 32-bit element of the eight operands
+per cycle, or the two BF16 or four FP8 elements that fall in its 32 bits, in a
+52-bit field. Two BF16 fields take 40 bits and four FP8 fields 52 bits, so one
+lane width serves every format. A row passes through the lane twice, the low
+32 bits of every operand in the first cycle and the high 32 bits in the
+second, while the read-data register holds its value.
 
-The tree has eight stages between the read-data register and the east output
-register. They hold, in order, the special-value decode and exponent compare,
-the alignment shift with its sticky bits, the adder tree, leading-one
-detection and normalization, rounding, and overflow handling and packing. The
-split of these steps over the eight stages is set in the RTL for timing. INT32,
-min, max and the bitwise operations pass through the same stage registers, so
-every operation has the same latency.
+The lane has eight stages between the read-data register and the east output
+register. They hold, in order, the special-value decode and first compare
+level, the largest key, the exponent distances with the min, max and bitwise
+results, the alignment shift with its sticky bits, the sign fields and a
+carry-save reduction, the carry-propagate add, leading-zero count, and the
+rounding and packing. INT32, min, max and the bitwise operations pass through
+the same stage registers, so every operation has the same latency. The east
+output register is split into a low and a high half, each loaded by its own
+pass.
 
-5.3 Why two lanes
------------------
+5.3 Why one lane
+----------------
 
-One lane makes every row take two cycles (low 32 bits, then high 32 bits). The
-FP32 virus then reads each macro only every other cycle, the throughput falls
-to 500 rows per 1000 cycles against the required 1000, and the latency rises
-to 15, with no reserve. The requirements accept one lane only if trial
-synthesis runs large. ALIGN_LANES is set after the first synthesis and
-placement to the value whose total placed cell count lies nearest 206,000. If
-one lane is chosen, the design is reviewed again before layout, and the
-throughput and the virus's access rate go on the pending list.
+ALIGN_LANES takes the value whose placed total of eight slices and the top lies
+nearest 206,000 cells. Both values were synthesized and placed from the same
+RTL, and the top was placed once with the slices as hardened blocks. The
+counts below are from that run (runs/2026-12-20-lane-count.rst).
+
+==========================  ==========  ==========
+Figure                      Two lanes   One lane
+==========================  ==========  ==========
+slice cells, synthesized    32,051      17,964
+slice cells, placed         35,410      20,082
+slice utilization, placed   59.0%       47.9%
+slice worst setup at SS     +21.4 ps    +2.9 ps
+top cells, placed           22,428      22,428
+all cells, placed           305,708     183,084
+distance from 206,000       99,708      22,916
+==========================  ==========  ==========
+
+One lane lies nearer, so it was chosen. With the top and the one-lane slice as
+placed, two lanes would come nearer only below (228,916 - 22,428) / 8 = 25,811
+placed cells per slice, far under the 35,410 measured. The cost is given in
+section 4. Every row takes two cycles, the latency reaches the bound of 15, and
+throughput halves to 500 rows per 1,000 cycles in every format. The FP32 virus then reads
+and writes each macro every other cycle instead of every cycle. The change was
+reviewed again before layout (design review, section 3). The throughput goal,
+extended to every format, and the virus's access rate stand on the pending
+list, with the requirements' acceptance of one lane for FP32 and INT32 as the
+reason.
 
 5.4 Arithmetic
 --------------
@@ -259,11 +336,12 @@ build/ from the kit's Liberty with only the power changed.
 
 The MBIST controller runs March C- on all 64 macros in parallel at core_clk.
 With a 1-bit data background it performs the elements up(w0), up(r0,w1),
-up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), 10 operations per word and
-1280 for the 128 words. With the column pipeline and the read latency a run
-finishes well inside the 2048 cycles that the interface allows. Each slice's
-collar compares the read data with the expected background and keeps one
-sticky fail flag per macro. The TAP starts a run and reads done and the 64 fail
+up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), 10 operations per word, or
+640 writes and 640 reads in every macro of every slice. The commands pass down
+the column through one pipeline stage per slice. With that pipeline and the
+read latency a run finishes well inside the 2048 cycles that the interface
+allows. Each slice's collar compares the read data with the expected
+background and keeps one sticky fail flag per macro. The TAP starts a run and reads done and the 64 fail
 flags. A start is refused unless every buffer is empty and the ingress registers
 hold no flit, so that no stale partial row survives a run.
 
@@ -278,48 +356,69 @@ chains, stitched by location after global placement. The top has S = 18 chains.
 Chain k of the top (k from 0 to 15) runs through the top's own core segment
 and then chain k of u_slice0 to u_slice7. Chain 16 holds the hclk flip-flops and
 chain 17 the tck flip-flops. Scan ports are declared in the RTL so that the
-slice's LEF and RTL agree. The chain lengths below are estimates from the
-planned flip-flop counts.
+slice's LEF and RTL agree. The chain lengths are given below. The slice part
+follows from the 3,462 flip-flops of the one-lane slice at its first placement,
+and the rest are estimates.
 
-======  =====================================  ===================
-Chain   Contents                               Length, estimate
-======  =====================================  ===================
-0-15    top core segment, then eight slices    about 2,300
-16      hclk (group table, AHB slave)          about 200
-17      tck (TAP data registers)               about 110
-======  =====================================  ===================
+======  =====================================  ==========================================
+Chain   Contents                               Length
+======  =====================================  ==========================================
+0-15    top core segment, then eight slices    about 1,730 in the slices, plus the top's
+16      hclk (group table, AHB slave)          about 200, estimate
+17      tck (TAP data registers)               about 110, estimate
+======  =====================================  ==========================================
 
-Sixteen core chains keep a chain near 2,300 flip-flops, 23 us per load at
-100 MHz, while the top needs only 36 scan pins on its south edge.
+Sixteen core chains keep the top to 36 scan pins on its south edge.
 
 7.2 Flip-flops outside the scan chains
 --------------------------------------
 
-A few flip-flops are left out of the chains. Each has a reason.
+The flip-flops below are left out of the chains, each for the reason given.
 
-+--------------------------+------------------------------------------------------------------+
-| Flip-flops               | Reason                                                           |
-+==========================+==================================================================+
-| sgr_reset_sync (two)     | Asynchronous assertion needs DFFASRHQNx1, which has no scan      |
-|                          | input. In test the wrapper bypasses them.                        |
-+--------------------------+------------------------------------------------------------------+
-| sgr_sync stages          | Their inputs come from another clock. Scanning them would mix    |
-|                          | domains in a chain.                                              |
-+--------------------------+------------------------------------------------------------------+
-| TAP controller and       | IEEE 1149.1 requires their asynchronous reset by trst_n, also    |
-| instruction register     | with tck stopped, and ASAP7's scan flip-flops have none.         |
-+--------------------------+------------------------------------------------------------------+
-| MBIST start bit          | Reset asynchronously by trst_n for the same reason (section 2).  |
-+--------------------------+------------------------------------------------------------------+
++--------------------------------+------------------------------------------------------------+
+| Flip-flops                     | Reason                                                     |
++================================+============================================================+
+| sgr_reset_sync, two            | Asynchronous assertion needs DFFASRHQNx1, which has no     |
+|                                | scan input. In test the wrapper bypasses them.             |
++--------------------------------+------------------------------------------------------------+
+| sgr_sync stages, the MBIST     | Their inputs come from another clock. Scanning them would  |
+| start synchronizer included    | mix domains in a chain.                                    |
++--------------------------------+------------------------------------------------------------+
+| TAP controller state (four)    | IEEE 1149.1 requires their asynchronous reset by trst_n,   |
+| and shift_window (one)         | also with tck stopped, and ASAP7's scan flip-flops have    |
+|                                | none. shift_window holds tdo at 0 from trst_n onward.      |
++--------------------------------+------------------------------------------------------------+
+| TAP instruction register       | Reset asynchronously by trst_n, as above.                  |
+| (four)                         |                                                            |
++--------------------------------+------------------------------------------------------------+
+| MBIST start bit (one)          | Reset asynchronously by trst_n, so that it cannot power up |
+|                                | at 1 with tck static and start MBIST (section 2).          |
++--------------------------------+------------------------------------------------------------+
 
 7.3 Clock gates
 ---------------
 
 Clock gates are ICGx1 cells behind sgr_icg, with scan_en as their test enable.
-They gate each contributor's wr_data register (in_valid), the read-data
-register, every tree stage, the east output register, the tag FIFO entries,
-the group table, the MBIST logic and the TAP data registers. Every gate is open
-while its domain's reset is asserted.
+Every gate is open while its domain's reset is asserted. The gates of each
+level are listed below.
+
+=====  ==================================================  =======
+Level  Gated registers                                     Gates
+=====  ==================================================  =======
+slice  wr_data register, one per contributor (in_valid)    8
+slice  read-data register, one per contributor             8
+slice  row settings at the read-data register              1
+slice  lane stages                                         8
+slice  east output register, low and high half             2
+top    group table, three byte lanes per entry             24
+top    core-side capture of the group entries              8
+top    tag storage, one per block of 16 entries            64
+top    tag storage, one per entry within its block         1,024
+top    MBIST controller                                    1
+top    TAP data registers                                  1
+=====  ==================================================  =======
+
+The top's 1,122 gates match the count of its first placement.
 
 8 Floorplan
 ===========
@@ -327,31 +426,38 @@ while its domain's reset is asserted.
 8.1 Slice
 ---------
 
-The slice is long east-west, about 2:1. Its outline follows from the planned
-cell count at 53% starting utilization. The mean cell area is an assumption,
-taken near that of a netlist with one scan flip-flop (SDFHx1, 0.36 um2) in
-six cells and small gates and buffers for the rest. Every figure in this table
-is an estimate to be replaced by the first synthesis.
+The slice is long east-west, 2:1. Its outline follows from the synthesized
+area of the one-lane slice in the lane-count run, at 53% starting utilization,
+unless the ingress pins need more height. They do, so the west edge sets the
+outline.
 
-==================================  =============================  ============
-Quantity                            Derivation                     Value
-==================================  =============================  ============
-placed cells                        plan                           24,000
-mean cell area                      assumed                        0.20 um2
-cell area                           24,000 x 0.20                  4,800 um2
-placement area at 53%               4,800 / 0.53                   9,060 um2
-macro area                          8 x 8.36 x 33.6                2,250 um2
-core area                           9,060 + 2,250                  11,310 um2
-outline at 2:1                      150 x 76                       11,400 um2
-==================================  =============================  ============
+====================================  ======================================  ==============
+Quantity                              Derivation                              Value
+====================================  ======================================  ==============
+cells and macros, synthesized         17,964 cells and 8 macros               4,700 um2
+macro area                            8 x 8.36 x 33.6                         2,247 um2
+core area at 53%                      4,700 / 0.53                            8,868 um2
+core height by area, 2:1              sqrt(8,868 / 2)                         66.6 um
+core height by the wr_data pins       3 x 0.048 x 512 + 2 x 1.0 - 2 x 1.08    73.57 um
+core height, whole rows               273 rows of 0.27 um                     73.71 um
+core width                            2 x 73.71, whole sites                  147.47 um
+outline with 1.08 um margins          149.63 x 75.87                          11,353 um2
+starting utilization                  4,700 / (147.47 x 73.71)                43.2%
+starting utilization, taps included   flow report at floorplan                44.0%
+placed utilization                    first placement, one lane               47.9%
+====================================  ======================================  ==============
+
+The 512 wr_data pins take every third M4 track down the west edge, with a 1 um
+gap at each end, and that sets the height. The slice therefore starts at 44%
+with its tap cells instead of the 53% that its area alone would give.
 
 The eight macros stand in one row along the north edge, flush with it, as
 four facing pairs. In each pair the west macro is mirrored, so that both pin
-edges face a channel of 6 um between them. The row is 4 x (2 x 8.36 + 6) =
-91 um long and starts at the west end, leaving about 59 um east of it for
-the tree's last stages and the output registers. The south band, 76 - 33.6 =
-42 um high, carries the data west to east: wr_data registers at the west edge,
-write data north into the pin channels, read-data registers at the channel
+edges face a channel of about 6 um between them. Each pair, 2 x 8.36 + 6 =
+23 um wide, is centered in one quarter of the core width (36.9 um), so the
+channels spread evenly along the row. The south band, 73.71 - 33.6 = 40 um
+high, carries the data west to east: wr_data registers at the west edge, write
+data north into the pin channels, read-data registers at the channel
 mouths, the tree, and the output registers at the east edge.
 
 The channel width follows from the vertical routes that leave a pair of
@@ -363,45 +469,52 @@ estimate to be checked by the first global route.
 
 The west-edge pins carry 512 wr_data bits aligned with the top's ingress pins,
 so ingress wires cross the column straight, and about 200 command, MBIST,
-scan, clock and reset pins. The 76 um edge offers 1,583 M4 tracks. wr_data
-takes every third M4 track (527 places for 512 pins) and the rest go on M6
-(every third of 1,187 tracks, 396 places). res_data leaves on the east edge,
-aligned with the top's egress pins.
+scan, clock and reset pins. wr_data takes every third M4 track along the whole
+edge, and the rest go on M6 (every third of about 1,150 tracks, 383 places).
+res_data leaves on the east edge, aligned with the top's egress pins.
 
 8.2 Top
 -------
 
 The slices stand north to south in one column, all in R0, with plain channels
-of 10 um, the most the requirements allow. A control column 14 um wide runs
-along the west edge and a north band holds the AHB slave, group table, TAP and
-MBIST controller under their north-edge pins. The outline is derived below and
-is an estimate until the first synthesis of the slice.
+between them. A control column 14 um wide runs along the west edge and a north
+band holds the AHB slave, group table, TAP and MBIST controller under their
+north-edge pins. Slice origins sit on the 8.64 um step that lines up rows, M4
+and M6 tracks, unless that opens a channel wider than 10 um, and then on the
+2.16 um step that lines up rows and M4 tracks. The outline below follows from
+the one-lane slice of section 8.1. The top has not yet been floorplanned with
+that slice, so the figures are derived, not measured.
 
-==================  =====================================  =============
-Quantity            Derivation                             Value
-==================  =====================================  =============
-slice stack         8 x 76 + 7 x 10                        678 um
-north band          cells need about 7 um, set to 22 um    22 um
-height              678 + 22                               700 um
-width               14 (column) + 150 (slice) + 2 (east)   166 um
-area                166 x 700                              0.116 mm2
-==================  =====================================  =============
+==================  ===========================================  ==============
+Quantity            Derivation                                   Value
+==================  ===========================================  ==============
+slice outline       section 8.1                                  149.63 x 75.87
+slice pitch         8.64 um step gives a 10.5 um channel, so     79.92 um
+                    37 x 2.16
+channel             79.92 - 75.87                                4.05 um
+slice stack         7 x 79.92 + 75.87                            635.3 um
+south strip         scan pins, rounded to the step               5.4 um
+north band          at least 20 um, rounded to 2.16 um           21.6 um
+core height         5.4 + 635.3 + 21.6, whole rows               662.3 um
+core width          14 (column) + 149.63 (slice) + 3 (east)      166.6 um
+outline             with 1.08 um margins                         168.8 x 664.5
+area                168.8 x 664.5                                0.112 mm2
+==================  ===========================================  ==============
 
-The north band's cells fill about 7 um of its width. It is set to 22 um so that
-a slice that grows by 2 um in height after its first synthesis does not move the
-top's outline or its north pins.
+The top's own cells (3,499 um2 at its first placement) fit into the column and
+the channels at 53%, so the north band keeps its least height and leaves room
+for a slice that grows.
 
 The column's middle holds the tracker, the tag FIFOs, the write pointers and
 credit logic, with ing_valid, ing_group, ing_credit, core_clk and core_rst_n
-pinned at the middle of the west edge, in the channel between u_slice3 and
-u_slice4 (10 um, 69 places on every third M4 track for 42 pins). Its length
-holds the broadcast repeaters, the MBIST pipeline and the scan links. About 190
-signals run its full length (73 read command, 64 write command, 8 in_valid, 22
+pinned at the middle of the west edge, on the free M4 tracks nearest the
+channel between u_slice3 and u_slice4. Its length holds the broadcast
+repeaters, the MBIST pipeline and the scan links. About 190 signals run its full length (73 read command, 64 write command, 8 in_valid, 22
 MBIST, the scan links and the reset), against 291 M5 and 218 M7 tracks in 14 um.
 
 The top's west edge takes 4,096 ingress data pins, and slice s's 512 lie within
-its own 76 um of rows on every third M4 track (527 places), so they cross the
-column straight into the slice. The egress pins lie on the east edge within
+its own rows on the same M4 tracks as the slice's wr_data pins, so they cross
+the column straight into the slice. The egress pins lie on the east edge within
 each slice's rows. AHB-Lite and the TAP pins sit on the north edge, scan on the
 south edge. Slices route M1 to M6 and the top M1 to M7. M8 and M9 carry power
 only.
@@ -440,8 +553,15 @@ total   2.4%            15.1 mV
 
 The top takes the larger share because its grid carries the whole block's
 current from the bumps to the slices' pins. The memories alone draw 64 x 2 mW =
-128 mW over 0.116 mm2, about 1.1 W/mm2, so an early IR run on the first placed
-top sets the strap widths. The hot spots over the reduction trees and their
+128 mW over 0.112 mm2, about 1.1 W/mm2, so an early IR run on the first placed
+top sets the strap widths.
+
+With one lane the virus reads and writes each macro every other cycle, so its
+activity gives the memories 64 mW instead of 128 mW. An IR run on that
+activity alone would size the grid for half the requirements' memory load.
+Sign-off's power settings therefore add the missing share to every macro
+(power.macro_mw), and IR drop is judged at 2 mW per macro. The one-lane figure
+is reported beside it. The hot spots over the reduction trees and their
 clock buffers are cleared by added straps and vias or by spreading those
 buffers, without giving back setup, hold or skew. The IR maps before and after
 are hand-off items.
@@ -478,7 +598,7 @@ are first budgets, to be checked by the flat timing script at SS and FF.
 +===================+===========+==================================================+========+
 | wr_data           | input     | 410 + 58 (buffer, 14 um wire) + 50 (half skew)   | 520 ps |
 +-------------------+-----------+--------------------------------------------------+--------+
-| in_valid          | input     | as wr_data                                       | 520 ps |
+| in_valid          | input     | as wr_data, but from the middle of the column    | 520 ps |
 +-------------------+-----------+--------------------------------------------------+--------+
 | wr_valid, wr_addr | input     | top register, up to 350 um of column, + 50       | 500 ps |
 +-------------------+-----------+--------------------------------------------------+--------+
@@ -492,40 +612,82 @@ are first budgets, to be checked by the flat timing script at SS and FF.
 The slice keeps 909 - 700 - 30 = 179 ps for its rd_* input paths, so the
 command goes straight to the read-command register at the west edge.
 
+in_valid is the raw ing_valid of cycle 0, pinned at the middle of the west
+edge, and it must reach the wr_data clock-gate enables of every slice in that
+cycle, up to about 350 um away. It is held to the wr_data budget, and the
+boundary report of the flat timing script checks it. That check has not yet
+been run on routed views.
+
 SLVT cells are at most 32% of all cells, counted by the project's script.
 
 12 Cell budget
 ==============
 
-The requirements count cells as placed. Placement adds port buffers (about
-4,800 at the top and 750 per slice), hold buffers on the macros' inputs (the
-macro needs 50 ps of hold at every corner) and clock tree buffers. The counts
-after synthesis and after placement are recorded in the run records and
-entered here.
+The requirements count cells as placed. Placement adds port buffers, hold
+buffers on the macros' inputs (the macro needs 50 ps of hold at every corner)
+and clock tree buffers. The counts after synthesis and after placement are
+recorded in the run records and entered below. The measured figures are from
+the lane-count run with one lane. The top was synthesized with the slices as
+black boxes in a trial, and its placed count is from its first placement,
+before its own repairs.
 
-======  ===================  ==================  ==============  ==============
-Level   Synthesized, plan    Placed, plan        Synthesized     Placed
-======  ===================  ==================  ==============  ==============
-slice   about 22,000         about 24,000        not yet run     not yet run
-top     about 9,000          about 14,000        not yet run     not yet run
-all     about 185,000        about 206,000       not yet run     not yet run
-======  ===================  ==================  ==============  ==============
+======  ============  ============  ============  ============
+Level   Synthesized,  Placed,       Synthesized   Placed
+        plan          plan
+======  ============  ============  ============  ============
+slice   22,000        24,000        17,964        20,082
+top     9,000         14,000        12,488        22,428
+all     185,000       206,000       156,200       183,084
+======  ============  ============  ============  ============
 
-The locked ceilings are twice the planned placed counts (48,000 per slice and
-28,000 for the top).
+The total is 22,916 cells under the requirements' 206,000. Of the top's 22,428
+placed cells, 9,997 are buffers and 1,122 clock gates, and the top is 8,428
+cells over its plan while the one-lane slice is 3,918 under its own. Hold was not
+repaired in either placement (worst -52 ps at SS, at the ports into the
+macros), so the counts will grow. The locked ceilings are twice the planned
+placed counts (48,000 per slice and 28,000 for the top).
 
 13 Protocol models
 ==================
 
-The credit loop, the buffers and row grants are checked in Murphi before the
-RTL (make model, outside CI). The message model takes three contributors,
-three groups with masks {0,1}, {1,2} and {0,2}, and buffers of two slots, the
-smallest size at which a write can meet a read in one buffer and the pointers
-wrap. It leaves out the 128-slot wrap, the hold-off length, the stall counter,
-the clock-domain crossing of the group table and all cycle timing, which the
-cycle-level tracker model and the testbench cover. Their results and the
-decisions they forced are recorded in the run records, and each counterexample
-becomes a testbench case. They have not yet been run.
+The credit loop, the buffers and the row grants are checked in Murphi (make
+model, outside CI). Two models are used.
+
+* The message model has three contributors, three groups with masks {0,1},
+  {1,2} and {0,2}, buffers of two slots and at most three rows in flight. Every
+  step is one atomic message, and a message that its receiver does not expect
+  is an error.
+* The cycle model of the top's pipeline has three contributors, groups {0,1}
+  and {2}, and buffers of three slots. One rule firing is one core_clk cycle,
+  with the tag FIFOs, head registers, pointers and owed counts of the RTL.
+
+Their results from one run of make model at commit 1df5c09 are given below.
+
+=============================  ==========  ==========  ====================================
+Model                          States      Time        Result
+=============================  ==========  ==========  ====================================
+message model                  1,172,504   31 s        no error, every row completes
+message model, ring order      46,281      1 s         deadlock, as required
+cycle model                    55,148      18 s        no error
+=============================  ==========  ==========  ====================================
+
+Writing the models fixed the decisions below, which the RTL follows.
+
+* Each tag FIFO keeps its head and next head in registers.
+* A pop takes effect before a push at the same edge.
+* An empty FIFO loads its head from the write command without a bubble.
+* With senders that use a credit in the cycle after its pulse, a freed slot is
+  written again at edge 6 at the earliest, two edges after its read.
+* The owed count grows by one for every freed slot and falls by one for every
+  credit pulse.
+* The round-robin search starts one past the last granted group.
+
+The models leave out wires in flight, more than one reset or MBIST event per
+run, the 128-slot wrap, the hold-off length, the stall counter and the group
+table crossing. The cycle model also leaves out discards, resets and the
+stages after the macro read, and it grants in every cycle, so the gap cycle of
+the one-lane tracker and its waiting allowance are checked only by the
+testbench.
 
 14 Risks
 ========
@@ -536,5 +698,8 @@ first and each step has its own stage. The decision and broadcast cycle spans
 about 350 um from the middle of the column, so the tracker's logic depth is
 kept short. The write command crosses the same distance to the macros' write
 pins in one cycle, so its registers sit at the column's middle next to the
-ingress valid pins. The FP sum is not the correctly rounded exact sum in every
-case (interface, section 4.2), which the collective layer must accept.
+ingress valid pins. With one lane the completed-row latency equals its bound
+of 15, and no stage can be added to the lane or the ports without breaking it.
+Rows queue whenever the scheduler issues them faster than one per two cycles.
+The FP sum is not the correctly rounded exact sum in every case (interface,
+section 4.2), which the collective layer must accept.
