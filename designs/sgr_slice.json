@@ -1,0 +1,92 @@
+{
+  "top": "sgr_slice",
+  "files": [
+    "rtl/sgr_icg.v",
+    "rtl/sgr_buf_ram.v",
+    "rtl/sgr_bist_collar.v",
+    "rtl/sgr_lane.v",
+    "rtl/sgr_lane_align.v",
+    "rtl/sgr_lane_csa.v",
+    "rtl/sgr_lane_decode.v",
+    "rtl/sgr_lane_lzc13.v",
+    "rtl/sgr_lane_max2.v",
+    "rtl/sgr_lane_round.v",
+    "rtl/sgr_slice.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_srst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sgr_tb",
+    "files": [
+      "rtl/sgr_credit.v",
+      "rtl/sgr_egress.v",
+      "rtl/sgr_group_capture.v",
+      "rtl/sgr_group_table.v",
+      "rtl/sgr_mbist_ctrl.v",
+      "rtl/sgr_reset_sync.v",
+      "rtl/sgr_sync.v",
+      "rtl/sgr_tap.v",
+      "rtl/sgr_top.v",
+      "tb/sgr_tb_pkg.sv",
+      "tb/sgr_tb_ahb.sv",
+      "tb/sgr_tb_tap.sv",
+      "tb/sgr_tb_ingress.sv",
+      "tb/sgr_tb_scoreboard.sv",
+      "tb/sgr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice3",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=gapfree",
+      "+test=core_reset",
+      "+test=hclk_reset",
+      "+test=tck_reset",
+      "+test=errors",
+      "+test=order",
+      "+test=mbist",
+      "+test=mbist_fault +ram_fault=u_slice3.u_buf5.u_ram",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sgr_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sgr_slice/setup.tcl",
+    "sdc": [
+      "constraints/sgr_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "GRAPE-MP: An SIMD Accelerator Board for Multi-precision Arithmetic, section 2.1",
+      "GRAPE9-MPX extension and performance evaluation, section 2, Table 1"
+    ]
+  }
+}
