@@ -6,6 +6,7 @@
     "rtl/sgr_bist_collar.v",
     "rtl/sgr_lane.v",
     "rtl/sgr_lane_align.v",
+    "rtl/sgr_lane_amount.v",
     "rtl/sgr_lane_csa.v",
     "rtl/sgr_lane_decode.v",
     "rtl/sgr_lane_lzc13.v",
@@ -33,11 +34,14 @@
       "rtl/sgr_egress.v",
       "rtl/sgr_group_capture.v",
       "rtl/sgr_group_table.v",
+      "rtl/sgr_ingress.v",
       "rtl/sgr_mbist_ctrl.v",
       "rtl/sgr_reset_sync.v",
       "rtl/sgr_sync.v",
+      "rtl/sgr_tagfifo.v",
       "rtl/sgr_tap.v",
       "rtl/sgr_top.v",
+      "rtl/sgr_tracker.v",
       "tb/sgr_tb_pkg.sv",
       "tb/sgr_tb_ahb.sv",
       "tb/sgr_tb_tap.sv",

@@ -8,8 +8,10 @@
     "rtl/sgr_group_capture.v",
     "rtl/sgr_group_table.v",
     "rtl/sgr_icg.v",
+    "rtl/sgr_ingress.v",
     "rtl/sgr_lane.v",
     "rtl/sgr_lane_align.v",
+    "rtl/sgr_lane_amount.v",
     "rtl/sgr_lane_csa.v",
     "rtl/sgr_lane_decode.v",
     "rtl/sgr_lane_lzc13.v",
@@ -19,8 +21,10 @@
     "rtl/sgr_reset_sync.v",
     "rtl/sgr_slice.v",
     "rtl/sgr_sync.v",
+    "rtl/sgr_tagfifo.v",
     "rtl/sgr_tap.v",
-    "rtl/sgr_top.v"
+    "rtl/sgr_top.v",
+    "rtl/sgr_tracker.v"
   ],
   "inc": [],
   "clocks": [

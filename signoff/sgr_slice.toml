@@ -1,0 +1,44 @@
+# ==============================================================================
+# sgr_slice.toml
+# Sign-off configuration of the reduction slice
+# ==============================================================================
+include = "signoff/sgr_slice.limits.toml"
+design  = "designs/sgr_slice.json"
+patience = 2
+
+[files]
+synth = "build/sgr_slice/1_synth.v"
+def   = "build/sgr_slice/10_eco.def"
+gds   = "build/sgr_slice/10_eco.gds"
+
+# ------------------------------------------------------------------------------
+# Buffer macro
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = { typical = "build/views/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sgr_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sgr_slice/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/sgr_slice/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"

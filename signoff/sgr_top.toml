@@ -1,0 +1,50 @@
+# ==============================================================================
+# sgr_top.toml
+# Sign-off configuration of the top level
+# ==============================================================================
+include  = "signoff/sgr_top.limits.toml"
+design   = "designs/sgr_top.json"
+patience = 4
+
+[files]
+synth = "build/sgr_top/1_synth.v"
+def   = "build/sgr_top/10_eco.def"
+gds   = "build/sgr_top/10_eco.gds"
+
+# ------------------------------------------------------------------------------
+# Hardened slice and buffer macro
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "sgr_slice"
+lef   = "build/views/sgr_slice.lef"
+gds   = "build/sgr_slice/10_eco.gds"
+lib   = { slow = "build/views/sgr_slice_slow.lib", typical = "build/views/sgr_slice_typical.lib", fast = "build/views/sgr_slice_fast.lib" }
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = { typical = "build/views/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sgr_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sgr_top/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/sgr_top/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
