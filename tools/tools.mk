@@ -4,6 +4,7 @@
 # ==============================================================================
 
 THREADS     := 8
+TOP_THREADS := 6
 SYNTH_TOOL  := gatesyn
 PNR_TOOL    := laypnr
 SIM_TOOL    := poppy
