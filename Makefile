@@ -12,6 +12,7 @@ VIEWS      := $(BUILD)/views
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/equiv.mk
 include formal/model.mk
 
 .PHONY: all slice slice-place slice-cts slice-route slice-gds slice-picture slice-views check-slice check-memory-power \
@@ -116,10 +117,9 @@ $(SLICE)/10_eco.gds: $(SLICE)/10_eco.odb flow/lib/stream_gds.py
 	tail -1 $(SLICE)/logs/gds.log
 
 slice-picture: $(BUILD)/sgr_slice.png
-$(BUILD)/sgr_slice.png: $(SLICE)/10_eco.odb flow/sgr_slice/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(SLICE)/10_eco.def IMAGE=$@ \
-	    openroad -no_init -no_splash -gui -exit flow/sgr_slice/picture.tcl > $(SLICE)/logs/picture.log 2>&1 \
-	    || { tail -5 $(SLICE)/logs/picture.log; exit 1; }
+$(BUILD)/sgr_slice.png: $(SLICE)/10_eco.gds flow/sgr_slice/picture.py
+	klayout -zz -r flow/sgr_slice/picture.py -rd gds=$(SLICE)/10_eco.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+	    -rd out=$@ > $(SLICE)/logs/picture.log 2>&1 || { tail -5 $(SLICE)/logs/picture.log; exit 1; }
 
 check-slice: $(SLICE)/5_place.odb
 	tclsh scripts/check_floorplan.tcl $(SLICE) 5_place
@@ -173,9 +173,40 @@ $(eval $(call layout_stage,$(TOP),2_floorplan,$(TOP)/1_synth.v,flow/sgr_top/floo
 $(eval $(call layout_stage,$(TOP),3_scan,$(TOP)/2_floorplan.odb,flow/lib/scan_insert.tcl,$(TOP_FLOW)))
 $(eval $(call layout_stage,$(TOP),4_gplace,$(TOP)/3_scan.odb,flow/lib/global_place.tcl,$(TOP_SDC) $(TOP_FLOW)))
 $(eval $(call layout_stage,$(TOP),5_place,$(TOP)/4_gplace.odb,flow/lib/detail_place.tcl,$(TOP_SDC) $(TOP_FLOW)))
+$(eval $(call layout_stage,$(TOP),6_cts,$(TOP)/5_place.odb,flow/sgr_top/clock.tcl,$(TOP_SDC) $(TOP_FLOW)))
+$(eval $(call layout_stage,$(TOP),7_groute,$(TOP)/6_cts.odb,flow/sgr_top/global_route.tcl,$(TOP_SDC) $(TOP_FLOW)))
+$(eval $(call layout_stage,$(TOP),8_route,$(TOP)/7_groute.odb,flow/lib/detail_route.tcl,$(TOP_SDC) $(TOP_FLOW)))
+$(eval $(call layout_stage,$(TOP),9_fill,$(TOP)/8_route.odb,flow/lib/fill.tcl,$(TOP_SDC) $(TOP_FLOW)))
+$(eval $(call layout_stage,$(TOP),10_eco,$(TOP)/9_fill.odb,flow/sgr_top/eco.tcl,$(TOP_SDC) $(TOP_FLOW)))
 
+.PHONY: top-cts top-route top-gds top-ir top-picture
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/5_place.odb
+top-cts: $(TOP)/6_cts.odb
+top-route: $(TOP)/10_eco.odb
+top-gds: $(TOP)/10_eco.gds
+top-ir: $(TOP)/5_place.ir.json
+top-picture: $(BUILD)/sgr_top.png
+
+# Early IR drop at virus power on the placed top. Each slice draws the virus
+# power of the database that its views come from.
+$(TOP)/slice_power.json: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/sgr_top/slice_power.tcl flow/sgr_top/virus.tcl
+	$(call run_layout,sgr_top,slice_power,flow/sgr_top/slice_power.tcl,SLICE_BUILD_DIR=$(abspath $(SLICE)) POWER_STAGE=$(SLICE_VIEW_STAGE) POWER_OUT=$(abspath $@))
+
+$(TOP)/5_place.ir.json: $(TOP)/5_place.odb $(TOP)/slice_power.json flow/sgr_top/ir.tcl flow/sgr_top/virus.tcl
+	$(call run_layout,sgr_top,ir,flow/sgr_top/ir.tcl,IR_STAGE=5_place SLICE_POWER=$(abspath $(TOP)/slice_power.json))
+
+# The slices' GDS replaces their abstract.
+$(TOP)/10_eco.gds: $(TOP)/10_eco.odb $(SLICE)/10_eco.gds flow/lib/stream_gds.py
+	klayout -zz -r flow/lib/stream_gds.py -rd def=$(TOP)/10_eco.def -rd out=$@ \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(SLICE_GDS_LEFS) $(abspath $(VIEWS)/sgr_slice.lef)" \
+	    -rd gds="$(SLICE_GDS_CELLS) $(abspath $(SLICE)/10_eco.gds)" -rd allow_empty='$(MACRO)' > $(TOP)/logs/gds.log 2>&1 \
+	    || { tail -5 $(TOP)/logs/gds.log; exit 1; }
+	tail -1 $(TOP)/logs/gds.log
+
+$(BUILD)/sgr_top.png: $(TOP)/10_eco.odb flow/sgr_top/picture.py
+	DEF_FILE=$(abspath $(TOP)/10_eco.def) IMAGE=$(abspath $@) VIEWS_DIR=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME) \
+	    klayout -zz -r flow/sgr_top/picture.py > $(TOP)/logs/picture.log 2>&1 || { tail -5 $(TOP)/logs/picture.log; exit 1; }
 
 clean-top:
 	rm -rf $(TOP)
@@ -189,6 +220,63 @@ ci-flow: $(SLICE)/4_gplace.odb
 	tclsh scripts/check_floorplan.tcl $(SLICE) 4_gplace
 	tclsh scripts/slvt_share.tcl $(SLICE)/1_synth.v
 	tclsh scripts/slvt_share.tcl $(SLICE)/4_gplace.v
+
+# The CI flow's last netlist against the slice RTL, with scan held off and its
+# outputs left out of both sides. Placement repair swaps some flops to LVT and
+# SLVT, which synthesis never uses, so their libraries are read too.
+EQUIV      := $(BUILD)/equiv
+EQUIV_LIBS  = $(SYNTH_LIBS) $(foreach vt,LVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_LIB)
+
+.PHONY: ci ci-model ci-function equiv-slice ci-early-slice ci-early-top
+equiv-slice: $(SLICE)/4_gplace.odb
+	$(call run_equiv,sgr_slice,$(abspath $(RTL)),$(abspath $(SLICE)/4_gplace.v),$(abspath $(SLICE)/1_synth/stages),$(EQUIV)/sgr_slice,core_clk,scan_en=0 test_mode=0,scan_out,$(EQUIV_LIBS))
+
+# The checks of the sources share no files with the flow and run beside it.
+# Each step runs in a make of its own with its log in build/ci. A failed step
+# fails the whole, but the later steps still run and are counted.
+CI_SOURCE_STEPS := ci-model ci-function
+CI_FLOW_STEPS   := ci-flow equiv-slice ci-early-slice check-slice ci-early-top
+CI_CORES        ?= 8
+
+ci:
+	@rm -rf $(BUILD)/ci/results
+	@mkdir -p $(BUILD)/ci/results
+	@run_steps() { \
+	    for step in "$$@"; do \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	        echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee $(BUILD)/ci/results/$$step; \
+	    done; \
+	}; \
+	run_steps $(CI_SOURCE_STEPS) & \
+	run_steps $(CI_FLOW_STEPS); \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS); do \
+	    if grep -qs '^PASS' $(BUILD)/ci/results/$$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "$$step:"; \
+	        tail -15 $(BUILD)/ci/$$step.log | sed 's/^/    /'; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q model/
+
+# The slice's configuration runs the bench of the whole top.
+ci-function:
+	signoff run signoff/sgr_slice.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+
+ci-early-slice: $(SLICE)/4_gplace.odb
+	signoff run signoff/sgr_slice.toml -j $(CI_CORES) --early $(SLICE)/4_gplace.def --out $(BUILD)/ci/early-slice
+
+# The configuration names the slice's views of every corner.
+ci-early-top: signoff/sgr_top.toml $(TOP)/1_synth.v $(SLICE_VIEWS)
+	signoff run signoff/sgr_top.toml -j $(CI_CORES) --early $(TOP)/1_synth.v --out $(BUILD)/ci/early-top
 
 FORCE:
 

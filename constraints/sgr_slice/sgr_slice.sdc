@@ -37,20 +37,34 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
+# bist_mode selects the macro pins' source and changes only while the buffers
+# are empty and ingress is closed, so every mode holds it.
 switch $sdc_mode {
     func {
-        # Functional mode: scan shift off, macros enabled
+        # Functional mode: scan shift off, MBIST idle, macros enabled
         set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports bist_mode]
     }
     shift {
-        # Scan shift: every clock gate open, macro enables held off
+        # Scan shift: every clock gate open, MBIST idle, macro enables held off
         set_case_analysis 1 [get_ports scan_en]
         set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports bist_mode]
     }
     mbist {
-        # MBIST owns the macros, scan idle but not held
+        # MBIST owns the macros, scan idle
+        set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 1 [get_ports bist_mode]
+    }
+    flow {
+        # Placement sees both collar inputs. The select and test_mode are held
+        # in every mode above, so their paths to the macro pins are not timed.
+        set_false_path -from [get_ports {bist_mode test_mode}]
+        # scan_en is held in func and mbist and moves only in shift, at 10 ns,
+        # so its setup is never checked at this period. Hold stays.
+        set_false_path -setup -from [get_ports scan_en]
     }
 }
 

@@ -3,7 +3,7 @@
 # Top-level constraints shared by all modes
 # ==============================================================================
 # Units are ps and fF. A mode file sets sdc_mode (func, shift, mbist or flow)
-# and sources this one. The flow mode holds nothing by case analysis.
+# and sources this one. The flow mode holds only test_mode by case analysis.
 
 if {![info exists sdc_mode] || $sdc_mode ni {func shift mbist flow}} {
     error "sgr_top.sdc: source it from a mode file"
@@ -50,8 +50,21 @@ switch $sdc_mode {
         set_case_analysis 1 [get_ports test_mode]
     }
     mbist {
-        # MBIST owns the macros, scan idle but not held
+        # MBIST owns the macros, scan idle
+        set_case_analysis 0 [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
+    }
+    flow {
+        # test_mode is static and only bypasses the reset synchronizer and the
+        # macro enables, which shift mode times at 10 ns. Held at its
+        # functional value here, so that repair does not buffer it for core_clk.
+        set_case_analysis 0 [get_ports test_mode]
+
+        # scan_en only changes between shift and capture, with the scan clock
+        # at 10 ns, so its paths get eleven core periods for setup. Hold stays
+        # at the launch edge, so that shift paths are still repaired for hold.
+        set_multicycle_path -setup 11 -from [get_ports scan_en]
+        set_multicycle_path -hold 10 -from [get_ports scan_en]
     }
 }
 
@@ -121,6 +134,20 @@ set_output_delay {*}$hclk_outside -min 0    [get_ports {scan_out[16]}]
 set_output_delay {*}$tck_outside  -max 5000 [get_ports {scan_out[17]}]
 set_output_delay {*}$tck_outside  -min 0    [get_ports {scan_out[17]}]
 
+# The core chains' ports on the south edge carry data only in shift mode, at
+# the 10 ns scan clock, while their chains reach up to the north end of the
+# column. Outside shift mode their paths get eleven core periods for setup;
+# hold stays at the launch edge.
+if {$sdc_mode ne "shift"} {
+    set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                                 scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+                                 scan_in[13] scan_in[14] scan_in[15]}]
+    set_multicycle_path -setup 11 -from $core_scan_in
+    set_multicycle_path -hold 10 -from $core_scan_in
+    set_multicycle_path -setup 11 -to $core_scan_out
+    set_multicycle_path -hold 10 -to $core_scan_out
+}
+
 # ------------------------------------------------------------------------------
 # Asynchronous resets
 # ------------------------------------------------------------------------------
@@ -130,6 +157,17 @@ set_output_delay {*}$tck_outside  -min 0    [get_ports {scan_out[17]}]
 # apply to an asynchronous input.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# Outside shift mode test_mode = 0 holds the synchronizer's bypass off, so
+# core_rst_n reaches only the synchronizer flops' asynchronous pins. Synthesis
+# merges the bypass into the reset logic behind it, where case analysis no
+# longer blocks it, so the paths on to the synchronous resets, top and slice,
+# are cut here. The place-and-route timer also reaches them through the
+# synchronizer flops' clear arcs.
+if {$sdc_mode ne "shift"} {
+    set_false_path -from [get_ports core_rst_n] -to [all_registers -data_pins]
+    set_false_path -from [get_ports core_rst_n] -to [get_pins {u_slice*/core_srst_n}]
+}
 
 # trst_n resets the TAP controller and instruction register asynchronously,
 # also while tck is stopped; its release is bounded to half a tck period.

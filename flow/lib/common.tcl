@@ -23,14 +23,16 @@ set site_name    asap7sc7p5t
 set row_height   0.270
 set site_width   0.054
 set tap_master   TAPCELL_ASAP7_75t_R
+set rc_rules     $platform_dir/rcx_patterns.rules
 set vt_tags      {R L SL}
+set fill_cells   [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag }]]
 set lib_vts      {RVT LVT SLVT}
 set tech_lef     $kit_lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs    [lmap tag $vt_tags { set _ $kit_lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
 
 # Timing corners, each timed for setup and hold
 set corner_names {slow fast}
-set corner_tags  {slow SS fast FF}
+set corner_tags  {slow SS typical TT fast FF}
 
 # Clock buffers stay RVT, as the flops do.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}

@@ -1,6 +1,6 @@
 # ==============================================================================
 # write_views.tcl
-# Abstract LEF and one corner's timing model of a level
+# Abstract LEF, netlist, parasitics and one corner's timing model
 # ==============================================================================
 # One corner per session: with several loaded, every view takes the slow
 # corner's clock-to-output, which hides hold misses at the parent.
@@ -17,9 +17,25 @@ if {$view_clock_built} {
     set ::clock_tree_built 1
 }
 load_stage $view_stage
-estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# The kit has one set of extraction rules, so every corner's file holds the
+# same parasitics under its own name.
+if {[info exists view_routed] && $view_routed} {
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $views_dir/${design}_$corner.spef
+    read_spef $views_dir/${design}_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
 write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
-if {$corner eq [lindex $::corner_names 0] && $corner eq "slow"} {
+if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    write_verilog $views_dir/$design.v
 }

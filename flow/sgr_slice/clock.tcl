@@ -4,17 +4,26 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/clock_tree.tcl
 
 load_stage 5_place
 
 # ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
-# Clock wires are estimated on M5, where the tree runs, rather than at the
-# platform's average.
+# The macros are taken off the clock net while the tree is built. On a tree of
+# their own they were clocked apart from the registers that drive them, and
+# hold repair on the port paths into them then cost setup.
+set macro_clocks [detach_clock_pins $macro_master {rclk wclk}]
+
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R -max_skew $clock_max_skew
+set clock_tree_options {}
+hook clock_tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew {*}$clock_tree_options
+
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
@@ -24,7 +33,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_R -max
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Macro clocks
+# ------------------------------------------------------------------------------
+attach_to_register_tree $macro_clocks core_clk BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+    $macro_clock_lead slow
+detailed_placement
 estimate_parasitics -placement
+report_stage 6_cts_tree
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -73,10 +73,37 @@ set pair_width    [expr {$pair_step + $macro_width}]
 set pair_pitch    [expr {$core_width / 4.0}]
 set macro_bottom  [expr {floor(($core_top - $macro_height) / $m4_pitch) * $m4_pitch}]
 
+# A column of M4 pins that sits on an M5 track is entered by stacked vias from
+# above, which short at the pins' pitch. Each macro moves by whole sites until
+# its pin column lies midway between two M5 tracks. pin_offset is the pin
+# column's middle measured from the macro's west edge as placed.
+set m5_tracks [track_positions M5]
+set m5_pitch  [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+set m5_first  [lindex $m5_tracks 0]
+proc between_tracks {west pin_offset} {
+    global site_width m5_pitch m5_first
+    set best $west
+    set best_gap -1
+    for {set step -4} {$step <= 4} {incr step} {
+        set x [expr {$west + $step * $site_width}]
+        set phase [expr {fmod($x + $pin_offset - $m5_first, $m5_pitch)}]
+        if {$phase < 0} { set phase [expr {$phase + $m5_pitch}] }
+        set gap [expr {min($phase, $m5_pitch - $phase)}]
+        if {$gap > $best_gap + 1e-6 || (abs($gap - $best_gap) < 1e-6 && abs($step) < abs(($best - $west) / $site_width))} {
+            set best $x
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+set pin_width 0.024
+
 for {set pair 0} {$pair < 4} {incr pair} {
     set west [expr {$core_left + $pair * $pair_pitch + ($pair_pitch - $pair_width) / 2.0}]
     set west [expr {round($west / $site_width) * $site_width}]
     set east [expr {$west + $pair_step}]
+    set west [between_tracks $west [expr {$macro_width - $pin_width / 2.0}]]
+    set east [between_tracks $east [expr {$pin_width / 2.0}]]
     place_macro -macro_name [[dict get $buffers [expr {2 * $pair}]] getName] \
         -location [list $west $macro_bottom] -orientation MY -exact
     place_macro -macro_name [[dict get $buffers [expr {2 * $pair + 1}]] getName] \

@@ -38,6 +38,7 @@ set signal_layers     M2-M6
 set clock_layers      M4-M6
 set top_layer         M6
 set strap_pitch       5.4
+set route_adjustment  0.25
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -55,11 +56,14 @@ set place_density     0.62
 # ------------------------------------------------------------------------------
 # Views for the top
 # ------------------------------------------------------------------------------
-set view_stage        5_place
-set view_clock_built  0
+set view_stage        10_eco
+set view_clock_built  1
+set view_routed       1
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
+set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew    30
-set hold_margin       10
+set hold_margin       5
+set macro_clock_lead  0

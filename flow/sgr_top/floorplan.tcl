@@ -32,6 +32,17 @@ set slice_master [[dict get $slices 0] getMaster]
 set slice_width  [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 set slice_pitch  [expr {ceil(($slice_height + $slice_channel) / $slice_step) * $slice_step}]
+
+# A channel over the most allowed takes the step below. The slices' M6 pins
+# have no access off the top's M6 tracks, so the step is never relaxed.
+if {$slice_pitch - $slice_height > $channel_max} {
+    set slice_pitch [expr {$slice_pitch - $slice_step}]
+}
+set channel [expr {$slice_pitch - $slice_height}]
+if {$channel < $channel_least || $channel > $channel_max} {
+    error [format "no slice pitch on the %.2f um step gives a channel of %.1f to %.1f um" \
+        $slice_step $channel_least $channel_max]
+}
 set stack_height [expr {7 * $slice_pitch + $slice_height}]
 puts [format "slice %.3f x %.3f um, pitch %.3f um, channel %.3f um" \
     $slice_width $slice_height $slice_pitch [expr {$slice_pitch - $slice_height}]]
@@ -46,8 +57,9 @@ set core_width  [expr {$column_width + $slice_width + $east_strip}]
 set logic_area  [expr {[dict get $synthesized cell_area_um2] / $core_utilization}]
 set column_area [expr {($column_width + $east_strip) * $stack_height + 7 * $slice_width * ($slice_pitch - $slice_height)}]
 set north_band  [expr {max($north_band_least, ($logic_area - $column_area) / $core_width)}]
-set north_band  [expr {ceil($north_band / $slice_step) * $slice_step}]
-set core_height [expr {$south_strip + $stack_height + $north_band}]
+set north_band  [expr {ceil($north_band / $row_height) * $row_height}]
+set slice_south [expr {ceil(($core_margin + $south_strip) / $slice_step) * $slice_step}]
+set core_height [expr {$slice_south - $core_margin + $stack_height + $north_band}]
 set rows        [expr {int(ceil($core_height / $row_height))}]
 set sites       [expr {int(ceil($core_width / $site_width))}]
 
@@ -69,7 +81,6 @@ puts [format "die %.3f x %.3f um, north band %.3f um" \
 # u_slice0 is the northmost. All stand in R0, so that every slice's west pins
 # face the control column and its east pins the egress strip.
 set slice_left  [expr {round(($core_left + $column_width) / $site_width) * $site_width}]
-set slice_south [expr {ceil(($core_low + $south_strip) / $slice_step) * $slice_step}]
 for {set index 0} {$index < 8} {incr index} {
     set y [expr {$slice_south + (7 - $index) * $slice_pitch}]
     place_macro -macro_name [[dict get $slices $index] getName] -location [list $slice_left $y] -orientation R0 -exact
@@ -86,11 +97,35 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Power grid
 # ------------------------------------------------------------------------------
 source $flow_dir/sgr_top/grid.tcl
+source $flow_dir/sgr_top/bumps.tcl
 
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 source $flow_dir/sgr_top/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port $held_ports {
+    insert_buffer -buffer_cell $port_buffer -net [[port_net_of $port] getName] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Repair removes buffers that it did not put in, and hold repair puts its own
+# beside them at the port, so the port buffers are kept out of its reach.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer} { lappend port_buffers [$inst getName] }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers: [llength $port_buffers]"
 
 # ------------------------------------------------------------------------------
 # Routing layers and checks

@@ -22,6 +22,7 @@ proc slice_pin_y {slice pin} {
 # Row bit 64s+b of contributor c enters at the height of slice s's wr_data pin
 # 64c+b and leaves at the height of its res_data pin b, so that both cross the
 # column and the strip straight on M4.
+set aligned {}
 for {set index 0} {$index < 8} {incr index} {
     set slice [dict get $slices $index]
     for {set contributor 0} {$contributor < 8} {incr contributor} {
@@ -29,22 +30,42 @@ for {set index 0} {$index < 8} {incr index} {
             set port "ing_data\[[expr {512 * $contributor + 64 * $index + $bit}]\]"
             set y [slice_pin_y $slice "wr_data\[[expr {64 * $contributor + $bit}]\]"]
             place_edge_pin $port M4 west $y
+            lappend aligned $port $y
         }
     }
     for {set bit 0} {$bit < 64} {incr bit} {
+        set port "egr_data\[[expr {64 * $index + $bit}]\]"
         set y [slice_pin_y $slice "res_data\[$bit\]"]
-        place_edge_pin "egr_data\[[expr {64 * $index + $bit}]\]" M4 east $y
+        place_edge_pin $port M4 east $y
+        lappend aligned $port $y
     }
 }
+
+# The pin placer moves a pin to the nearest free track, so each data pin is
+# checked against the height of its slice pin.
+set misplaced {}
+foreach {port y} $aligned {
+    set pin [lindex [[$block findBTerm $port] getBPins] 0]
+    set box [$pin getBBox]
+    set placed [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {abs($placed - $y) > 0.001} { lappend misplaced $port }
+}
+if {[llength $misplaced]} {
+    error "[llength $misplaced] data pins off their slice pins, such as [lrange $misplaced 0 4]"
+}
+puts "data pins: [expr {[llength $aligned] / 2}] level with their slice pins"
 
 # ------------------------------------------------------------------------------
 # Control at the middle of the west and east edges
 # ------------------------------------------------------------------------------
 # These go on M6, above the ingress tracks, on the free tracks nearest the
-# middle of the die.
+# channel between u_slice3 and u_slice4, where the tracker sits.
+set middle_low  [expr {[[[dict get $slices 4] getBBox] yMax] / double($dbu)}]
+set middle_high [expr {[[[dict get $slices 3] getBBox] yMin] / double($dbu)}]
+set middle      [expr {($middle_low + $middle_high) / 2.0}]
+
 proc middle_tracks {edge count} {
-    global die_top pin_edge_gap
-    set middle [expr {$die_top / 2.0}]
+    global die_top pin_edge_gap middle
     set tracks [free_tracks M6 $edge $pin_edge_gap [expr {$die_top - $pin_edge_gap}] 2]
     set ranked [lsort -real -index 1 [lmap y $tracks { list $y [expr {abs($y - $middle)}] }]]
     return [lsort -real -decreasing [lmap entry [lrange $ranked 0 [expr {$count - 1}]] { lindex $entry 0 }]]

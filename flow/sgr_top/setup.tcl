@@ -10,6 +10,10 @@ source $flow_dir/lib/report.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/pins.tcl
 
+# The top runs on its own thread count, so that its results repeat while the
+# slice runs beside it.
+set_thread_count 6
+
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
@@ -28,15 +32,18 @@ set column_width      14.0
 set east_strip        3.0
 set south_strip       4.32
 set north_band_least  20.0
-set slice_channel     5.0
+set slice_channel     4.0
+set channel_least     1.5
+set channel_max       10.0
 set slice_halo        1.0
 set tap_distance      25
 set pin_edge_gap      1.0
 set m4_pitch          0.048
 
-# Slice origins sit on a common multiple of the row height and the M4 track
-# pitch, so that their rows and their ingress pins line up with the top's.
-set slice_step        2.16
+# Slice origins sit on a common multiple of the row height and the M4 and M6
+# track pitches, so that the slices' rows and their M4 and M6 pins line up with
+# the top's tracks.
+set slice_step        8.64
 
 # ------------------------------------------------------------------------------
 # Routing and grid
@@ -47,6 +54,10 @@ set top_layer         M7
 set strap_pitch       5.4
 set bump_pitch        50.0
 set bump_pad          16.0
+set m7_pitch          5.4
+set mesh_width        1.6
+set mesh_spacing      1.0
+set mesh_pitch        5.2
 set supply_pins       0
 
 # ------------------------------------------------------------------------------
@@ -67,6 +78,30 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # Placement
 # ------------------------------------------------------------------------------
 set place_density     0.62
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every port that switches gets a buffer. test_mode is held by case analysis
+# in the flow, which the port buffering skips, so it gets its own.
+set port_buffer       BUFx2_ASAP7_75t_R
+set held_ports        {test_mode}
+
+# ------------------------------------------------------------------------------
+# Clock trees and repair
+# ------------------------------------------------------------------------------
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew    40
+set gate_padding      4
+set hold_margin       5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set route_adjustment  0.25
+
+# Each threshold's rows need fillers of their own implant.
+set fill_cells        [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag }]]
 
 # ------------------------------------------------------------------------------
 # Views

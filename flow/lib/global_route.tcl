@@ -1,0 +1,37 @@
+# ==============================================================================
+# global_route.tcl
+# Stage: global route and repair on its wires
+# ==============================================================================
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] $::env(DESIGN) setup.tcl]
+
+set ::clock_tree_built 1
+load_stage 6_cts
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file [stage_path 7_groute congestion.rpt]
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage 7_groute_before
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+check_placement
+check_supplies
+
+save_stage 7_groute
+write_cell_counts 7_groute
+report_stage 7_groute

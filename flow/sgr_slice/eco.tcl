@@ -1,0 +1,98 @@
+# ==============================================================================
+# eco.tcl
+# Last timing repair on the routed, filled slice
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+load_stage 9_fill
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# Sign-off's own extraction is read where an earlier run left it.
+set signoff_parasitics [file join $project_dir build signoff $design parasitics]
+if {[file exists $signoff_parasitics/slow.spef] && [file exists $signoff_parasitics/fast.spef]} {
+    foreach corner $corner_names {
+        read_spef -corner $corner $signoff_parasitics/$corner.spef
+    }
+    puts "eco: parasitics of the last sign-off run"
+} else {
+    extract_parasitics -for_timing -ext_model_file $rc_rules
+}
+report_stage 10_eco_before
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+proc placement_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+        }
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $snapshot
+}
+
+remove_fillers
+set before [placement_snapshot]
+global_route -start_incremental
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Nets on a new, removed, resized or moved cell lose their wires and are
+# routed again.
+set after [placement_snapshot]
+set touched {}
+dict for {name entry} $after {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $entry 0 2]
+        && [lindex [dict get $before $name] 3] eq [lindex $entry 3]} continue
+    foreach net [lindex $entry 3] { dict set touched $net 1 }
+    if {[dict exists $before $name]} {
+        foreach net [lindex [dict get $before $name] 3] { dict set touched $net 1 }
+    }
+}
+dict for {name entry} $before {
+    if {![dict exists $after $name]} {
+        foreach net [lindex $entry 3] { dict set touched $net 1 }
+    }
+}
+set block [ord::get_db_block]
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: [dict size $touched] nets touched, $rerouted wires taken off"
+
+global_route -end_incremental
+detailed_route -output_drc [stage_path 10_eco drc.rpt] \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+
+# ------------------------------------------------------------------------------
+# Fill and save
+# ------------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement
+check_macros
+check_supplies
+
+save_stage 10_eco
+write_cell_counts 10_eco
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_stage 10_eco
