@@ -48,3 +48,33 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Port budgets of the ports that the specification leaves to the design
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.5]             # core chains; the hclk and tck chains have more
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["hresetn"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 1.0]             # the bus's synchronous reset, timed as an AHB input
+
+[[timing.port]]
+name      = ["tms", "tdi"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 5.0]             # a quarter of the TAP period
+
+[[timing.port]]
+name      = ["tdo"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 5.0]             # from the falling edge of tck
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.41]            # every clock at 10 ns; the functional budgets stay in force
+output_ns = [0.0, 0.365]
