@@ -3,8 +3,8 @@
 // Behavioural model of the 128x64 register file
 // ============================================================================
 
-// Pin names follow the macro's LEF. A plusarg +ram_fault=PATH, where PATH is
-// the tail of an instance path (u_slice3.u_buf5.u_ram), makes bit 5 of
+// Pin names follow the macro's LEF. A plusarg +ram_fault=PATH, where PATH names
+// an instance by the pieces of its path (u_slice3.u_buf5.u_ram), makes bit 5 of
 // address 17 of that instance read as 1.
 
 module fakeregfile_128x64 (
@@ -27,37 +27,50 @@ module fakeregfile_128x64 (
   // Fault injection
   // ==========================================================================
 
-  reg         faulty;
-  reg [2047:0] fault_path;
-  reg [2047:0] own_path;
-  integer     position;
-  integer     tail_length;
+  reg    faulty;
+  string wanted;
+  string own_path;
+  string piece;
+  integer piece_start;
+  integer search_from;
+  integer found_at;
+  integer index;
 
+  // Position of needle in haystack at or after start, or -1
+  function automatic integer find(input string haystack, input string needle, input integer start);
+    integer at;
+    begin
+      find = -1;
+      for (at = start; at + needle.len() <= haystack.len() && find < 0; at = at + 1) begin
+        if (haystack.substr(at, at + needle.len() - 1) == needle) begin
+          find = at;
+        end
+      end
+    end
+  endfunction
+
+  // Each dot-separated piece of the plusarg must appear in the instance path,
+  // in order. A flattened netlist renames the macro (u_u_buf5.u_ram as one
+  // escaped name), so pieces are matched as substrings.
   initial begin
     faulty = 1'b0;
-    if ($value$plusargs("ram_fault=%s", fault_path)) begin
-      $sformat(own_path, "%m");
-
-      // Strings are right-aligned, so compare from the last character
-      tail_length = 0;
-      while (tail_length < 256 && fault_path[8*tail_length +: 8] != 8'd0) begin
-        tail_length = tail_length + 1;
-      end
-
-      faulty = (tail_length > 0);
-      for (position = 0; position < tail_length; position = position + 1) begin
-        if (fault_path[8*position +: 8] != own_path[8*position +: 8]) begin
-          faulty = 1'b0;
+    if ($value$plusargs("ram_fault=%s", wanted)) begin
+      own_path    = $sformatf("%m");
+      faulty      = (wanted.len() > 0);
+      piece_start = 0;
+      search_from = 0;
+      for (index = 0; index <= wanted.len(); index = index + 1) begin
+        if (index == wanted.len() || wanted[index] == ".") begin
+          piece    = wanted.substr(piece_start, index - 1);
+          found_at = find(own_path, piece, search_from);
+          if (found_at < 0) begin
+            faulty = 1'b0;
+          end else begin
+            search_from = found_at + piece.len();
+          end
+          piece_start = index + 1;
         end
       end
-
-      // The match must start at a hierarchy boundary
-      if (faulty && tail_length < 256) begin
-        if (own_path[8*tail_length +: 8] != 8'd0 && own_path[8*tail_length +: 8] != ".") begin
-          faulty = 1'b0;
-        end
-      end
-
       if (faulty) begin
         $display("%m: fault injected, address 17 bit 5 stuck at 1");
       end

@@ -57,27 +57,63 @@ module sgr_slice #(
   // Write data registers
   // ==========================================================================
 
+  // The top's write command reaches the far slices late in its cycle, too
+  // late to meet the macro's 50 ps hold and its setup at once. Command and
+  // data therefore pass one more register here, and the macro writes at edge 3,
+  // still one edge before the earliest read of the slot at edge 4.
   wire [511:0] write_data_q;
 
   generate
     for (c = 0; c < 8; c = c + 1) begin : g_write
-      wire       gated_clk;
+      wire       arrive_clk;
+      wire       hold_clk;
+      reg [63:0] arrived;
       reg [63:0] data;
 
       sgr_icg u_icg (
         .clk         (core_clk),
         .enable      (in_valid[c] | reset_active),
         .test_enable (scan_en),
-        .gated_clk   (gated_clk)
+        .gated_clk   (arrive_clk)
       );
 
-      always @(posedge gated_clk) begin
-        data <= wr_data[64*c+63:64*c];
+      always @(posedge arrive_clk) begin
+        arrived <= wr_data[64*c+63:64*c];
+      end
+
+      sgr_icg u_hold_icg (
+        .clk         (core_clk),
+        .enable      (wr_valid[c] | reset_active),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+      );
+
+      always @(posedge hold_clk) begin
+        data <= arrived;
       end
 
       assign write_data_q[64*c+63:64*c] = data;
     end
   endgenerate
+
+  // ==========================================================================
+  // Write command register
+  // ==========================================================================
+
+  reg [7:0]  write_enable_q;
+  reg [55:0] write_addr_q;
+
+  always @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      write_enable_q <= 8'd0;
+    end else begin
+      write_enable_q <= wr_valid;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    write_addr_q <= wr_addr;
+  end
 
   // ==========================================================================
   // Read command register
@@ -120,8 +156,8 @@ module sgr_slice #(
     .core_clk          (core_clk),
     .core_srst_n       (core_srst_n),
     .test_mode         (test_mode),
-    .func_write_enable (wr_valid),
-    .func_write_addr   (wr_addr),
+    .func_write_enable (write_enable_q),
+    .func_write_addr   (write_addr_q),
     .func_write_data   (write_data_q),
     .func_read_enable  (read_enable),
     .func_read_addr    (command_addr),

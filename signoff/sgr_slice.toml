@@ -42,3 +42,45 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Port budgets, from the top's budgets plus its port buffer, wire and half the
+# skew window
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name      = ["wr_data*", "in_valid*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.52]
+
+[[timing.port]]
+name      = ["wr_valid*", "wr_addr*", "bist_*", "core_srst_n"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["rd_*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.70]
+
+[[timing.port]]
+name      = ["res_data*"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
