@@ -122,8 +122,9 @@ scan_out       out  16     scan chain outputs, tied to 0 in the RTL
 res_data       out  64     east output register
 =============  ===  =====  ===============================================================
 
-The slice keeps no pointers. It writes ``wr_data`` of contributor c into buffer
-c at ``wr_addr`` at edge 2 when ``wr_valid[c]`` is set, samples the ``rd_*``
+The slice keeps no pointers. It registers ``wr_data`` of contributor c at edge
+1, registers it again with ``wr_valid`` and ``wr_addr`` at edge 2, and writes it
+into buffer c at edge 3 when ``wr_valid[c]`` was set, samples the ``rd_*``
 command at edge 3 and reads the buffers in ``rd_en`` at edge 4. It loads the
 low 32 bits of ``res_data`` at edge 14 and the high 32 bits at edge 15, 12
 edges after it sampled ``rd_valid``. ``rd_valid`` is never high in two

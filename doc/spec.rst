@@ -196,8 +196,8 @@ row that completes in cycle 0 and that nothing holds back are as follows.
 Edge   Slice                                       Top
 =====  ==========================================  ====================================================
 1      wr_data registered (in_valid)               write command registered, pointer advanced
-2      buffer write                                tag FIFO write, head and next-head registers
-3      read command registered                     decision in cycle 2 and broadcast, slot freed
+2      write command and data registered again     tag FIFO write, head and next-head registers
+3      buffer write, read command registered       decision in cycle 2 and broadcast, slot freed
 4      buffer read
 5      read data registered, held for two cycles
 6-13   lane stages, low 32 bits (section 5.2)      sideband pipeline carries valid and group
@@ -677,7 +677,11 @@ Writing the models fixed the decisions below, which the RTL follows.
 * A pop takes effect before a push at the same edge.
 * An empty FIFO loads its head from the write command without a bubble.
 * With senders that use a credit in the cycle after its pulse, a freed slot is
-  written again at edge 6 at the earliest, two edges after its read.
+  written again at edge 7 at the earliest, three edges after its read.
+* The slice writes a flit at edge 3 and the earliest read of that slot is at
+  edge 4. The extra write register keeps the top's late write command off the
+  macros' pins, whose 50 ps hold and the 500 ps input budget could not both be
+  met at the first sign-off of the slice.
 * The owed count grows by one for every freed slot and falls by one for every
   credit pulse.
 * The round-robin search starts one past the last granted group.
