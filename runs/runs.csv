@@ -2,3 +2,5 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_worst_ps,overflow,drc,cell
 lanes2-place,sgr_slice,8e7272e,place,0.0,0.0,-51.7,,,35410,4992.4,2026-12-20-lane-count.rst
 lanes1-place,sgr_slice,8e7272e,place,0.0,0.0,-52.2,,,20082,2877.2,2026-12-20-lane-count.rst
 top-first-place,sgr_top,8e7272e,place,,,,,,22428,3499.0,2026-12-20-lane-count.rst
+slice-signoff-1,sgr_slice,750ebd3,signoff,-38.5,-1100,-23.8,0,0,26220,,2026-12-20-slice-first-signoff.rst
+top-route-1,sgr_top,efa46a6,eco,-435,-347000,-8.8,15,0,32975,,2026-12-20-top-first-route.rst
