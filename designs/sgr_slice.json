@@ -66,7 +66,7 @@
       "+test=errors",
       "+test=order",
       "+test=mbist",
-      "+test=mbist_fault +ram_fault=u_slice3.u_buf5.u_ram",
+      "+test=mbist_fault +ram_fault=u_ram",
       "+test=regs"
     ]
   },

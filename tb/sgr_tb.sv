@@ -286,10 +286,15 @@ module sgr_tb;
   localparam int REQUEST_BENCH  = 1;
   localparam int REQUEST_FLIT   = 2;
   localparam int REQUEST_RING   = 3;
+  localparam int REQUEST_FP     = 4;
+
+  localparam int RING_ALL = 0;
+  localparam int RING_ONE = 1;
 
   int         request_kind        [REQUESTS];
   logic [2:0] request_group       [REQUESTS];
   logic [2:0] request_op          [REQUESTS];
+  logic [2:0] request_fmt         [REQUESTS];
   logic [7:0] request_mask        [REQUESTS];
   int         request_block       [REQUESTS];
   int         request_contributor [REQUESTS];
@@ -344,9 +349,16 @@ module sgr_tb;
     request(REQUEST_FLIT, group, 3'd0, 8'd0, ROW_CLOSED, c, 1'b0, 1'b1);
   endfunction
 
-  // Ring order of groups 0, 1, 2
-  function automatic void send_ring();
-    request(REQUEST_RING, 3'd0, 3'd0, 8'd0, 0, 0, 1'b1, 1'b0);
+  function automatic void send_fp_row(input logic [2:0] group, input logic [2:0] fmt,
+                                      input logic [7:0] mask);
+    request(REQUEST_FP, group, OP_SUM, mask, 0, 0, 1'b1, 1'b0);
+    request_fmt[(request_tail - 1) % REQUESTS] = fmt;
+  endfunction
+
+  // Ring order of groups 0, 1, 2, every contributor or only contributor 0
+  // out of the global order
+  function automatic void send_ring(input int variant);
+    request(REQUEST_RING, 3'd0, 3'd0, 8'd0, 0, variant, 1'b1, 1'b0);
   endfunction
 
   function automatic bit feeder_idle();
@@ -388,6 +400,9 @@ module sgr_tb;
             flits[512*k + 64*s +: 64] = line[64*k + 64 +: 64];
           expected[64*s +: 64] = line[63:0];
         end
+      end else if (request_kind[slot] == REQUEST_FP) begin
+        special_row(bench_seed, request_fmt[slot], mask, flits, expected);
+        bench_seed = bench_seed + 1;
       end else begin
         for (int k = 0; k < 8; k++)
           flits[512*k +: 512] = bench_flit(bench_seed, k);
@@ -410,8 +425,12 @@ module sgr_tb;
           rows[2] = u_score.new_row(3'd2, 8'h05, 1'b1, reduce_row(OP_OR, 8'h05, flits));
           for (int k = 0; k < 6; k++) begin
             c = k / 2;
-            r = (k == 0) ? rows[0] : (k == 1) ? rows[2] : (k == 2) ? rows[1] :
-                (k == 3) ? rows[0] : (k == 4) ? rows[2] : rows[1];
+            if (request_contributor[slot] == RING_ALL)
+              r = (k == 0) ? rows[0] : (k == 1) ? rows[2] : (k == 2) ? rows[1] :
+                  (k == 3) ? rows[0] : (k == 4) ? rows[2] : rows[1];
+            else
+              r = (k == 0) ? rows[2] : (k == 1) ? rows[0] : (k == 2) ? rows[0] :
+                  (k == 3) ? rows[1] : (k == 4) ? rows[1] : rows[2];
             u_ingress.push(c, 3'(u_score.row_group[r]), flits[512*c +: 512], r, 1'b0);
           end
         end
@@ -655,6 +674,7 @@ module sgr_tb;
   // Random rows
   localparam int BATCH_ROWS   = 40;
   localparam int VECTOR_GROUPS = 6;
+  localparam int FP_ROWS       = 64;
 
   task automatic test_random();
     int          first;
@@ -674,6 +694,7 @@ module sgr_tb;
     int          sent_vector;
     int          batches;
     int          lagging;
+    logic [7:0]  fp_mask [4];
 
     watchdog_cycles = 40000;
     load_vectors("tests/cases/random.hex", first, blocks);
@@ -774,6 +795,30 @@ module sgr_tb;
       batches++;
     end
     $display("%0d batches, %0d vector rows", batches, total);
+
+    // FP sums at the subnormal boundary and with infinities, every format
+    u_ahb.list_count = 0;
+    for (int g = 0; g < 8; g++)
+      u_ahb.add(ADDR_GROUP0 + 4*g, 1'b1, 3'd2, 32'd0);
+    u_ahb.add_ignored(ADDR_GROUP0, 1'b0, 32'd0, 1'b1);
+    u_ahb.add_ignored(ADDR_GROUP0, 1'b0, 32'd0, 1'b1);
+    for (int g = 0; g < 4; g++) begin
+      fp_mask[g] = 8'(draw());
+      while (popcount8(fp_mask[g]) < 4)
+        fp_mask[g] = fp_mask[g] | (8'd1 << draw_range(0, 7));
+      u_ahb.add(ADDR_GROUP0 + 4*g, 1'b1, 3'd2,
+                group_word(1'b1, OP_SUM, FMT_FP32 + 3'(g), 2'(draw_range(0, 3)), fp_mask[g]));
+    end
+    u_ahb.go();
+    settle();
+    set_rates(50, 100);
+    for (int r = 0; r < 4 * FP_ROWS; r++) begin
+      int g;
+      g = draw_range(0, 3);
+      send_fp_row(3'(g), FMT_FP32 + 3'(g), fp_mask[g]);
+    end
+    wait_drained(3000);
+
     wait_credits("random");
     expect_status(32'h0003_ffff, 32'h0002_0000, "after random rows");
   endtask
@@ -1020,8 +1065,15 @@ module sgr_tb;
   // Error flags
   task automatic test_errors();
     logic [31:0] value;
+    int          start;
+    int          sent;
+    int          egress;
+    int          used;
+    int          hits;
+    bit          stalled;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 24000;
+    used            = -1;
     power_up(1'b0);
     set_group(0, 1'b1, OP_SUM, FMT_INT32, RMODE_RNE, 8'h0f);
     set_group(1, 1'b1, OP_XOR, FMT_INT32, RMODE_RNE, 8'hff);
@@ -1064,19 +1116,103 @@ module sgr_tb;
     while (u_ingress.level(0) != 0)
       @(posedge core_clk);
     expect_status(32'h0001_ffff, 32'h0000_0001, "overflow flag");
+    clear_flags();
+    expect_status(32'h0001_ffff, 32'h0000_0000, "overflow flag after clear");
 
-    // oldest row intact
+    // The oldest row completes in cycle t and is granted in cycle t+2, and
+    // contributor 0 sends to its full buffer in that cycle. The freed
+    // slot's credit is used at once, so the next flit lands in the slot that
+    // the granted row is still reading.
+    u_ingress.pause_until[0] = 1 << 30;
+    send_refused(0, 3'd0);
+    for (int r = 0; r < 8; r++)
+      send_bench_row(3'd0, OP_SUM, 8'h0f);
+    while (!feeder_idle())
+      @(posedge core_clk);
+    repeat (4) @(posedge core_clk);
+    #0.1;
+    start = u_ingress.cycle;
+    sent  = u_ingress.sent[0];
+    for (int c = 1; c < 4; c++)
+      u_ingress.enable[c] = 1'b1;
+    u_ingress.pause_until[0] = start + 2;
+    egress = -1;
+    for (int k = 0; k <= 20 && egress < 0; k++) begin
+      @(negedge core_clk);
+      if (egr_valid === 1'b1)
+        egress = k;
+      if (u_ingress.sent[0] == sent + 2 && used < 0)
+        used = k;
+    end
+    $display("full buffer: row out in cycle t+%0d, next flit of contributor 0 in cycle t+%0d",
+             egress, used);
+    if (egress != ROW_LATENCY)
+      fail($sformatf("oldest row left in cycle t+%0d, not t+%0d, so the refusal missed the decision cycle",
+                     egress, ROW_LATENCY));
+    wait_drained(1000);
+    wait_credits("after overflow");
+    expect_status(32'h0001_ffff, 32'h0000_0001, "overflow flag of the decision cycle");
+    clear_flags();
+    expect_status(32'h0007_ffff, 32'h0002_0000, "flags after second clear");
+
+    // A stall flag set in the cycle in which a clear arrives stays set. The
+    // clear's arrival is fixed by the hclk edge that ends the CONTROL write,
+    // and the stall by the last discard 1024 cycles earlier, so the sweep
+    // of the discard meets the clear's cycle exactly once.
+    for (int c = 1; c < 4; c++)
+      u_ingress.enable[c] = 1'b0;
+    send_bench_row(3'd0, OP_SUM, 8'h0f);
+    while (u_ingress.level(0) != 0)
+      @(posedge core_clk);
+    hits = 0;
+    for (int offset = -3; offset <= 3; offset++) begin
+      stall_clear_attempt(offset, stalled);
+      $display("discard %0d cycles from the stall limit at the clear: stall %b", offset, stalled);
+      if (stalled)
+        hits++;
+    end
+    if (hits != 1)
+      fail($sformatf("stall flag kept after %0d of 7 clears, expected exactly 1", hits));
     for (int c = 1; c < 4; c++)
       u_ingress.enable[c] = 1'b1;
     wait_drained(1000);
-    wait_credits("after overflow");
+    wait_credits("after the stall sweep");
     clear_flags();
-    expect_status(32'h0007_ffff, 32'h0002_0000, "flags after second clear");
+    expect_status(32'h0007_ffff, 32'h0002_0000, "flags after the stall sweep");
+  endtask
+
+  // One discard of contributor 6, then a CONTROL write whose data phase
+  // ends about 1024 cycles after it
+  task automatic stall_clear_attempt(input int offset, output bit stalled);
+    realtime hclk_edge;
+    realtime core_edge;
+    realtime probe;
+    int      r;
+    logic [31:0] value;
+
+    @(posedge hclk);
+    hclk_edge = $realtime + 2.0 * 520;
+    @(posedge core_clk);
+    core_edge = $realtime;
+    core_edge = core_edge + period_ns * $ceil((hclk_edge - core_edge) / period_ns);
+    probe     = core_edge - period_ns * (STALL_CYCLES + 1 - offset);
+    #(probe - $realtime + 0.1);
+    r = u_score.new_row(3'd5, 8'h40, 1'b0, '0);
+    u_ingress.push(6, 3'd5, '0, r, 1'b1);
+    #(hclk_edge - 3.0 - $realtime);
+    u_ahb.list_count = 0;
+    u_ahb.add(ADDR_CONTROL, 1'b1, 3'd2, 32'd1);
+    u_ahb.go(1'b1);
+    repeat (40) @(posedge core_clk);
+    read_reg(ADDR_STATUS, value);
+    stalled = value[STATUS_STALL];
+    clear_flags();
   endtask
 
   // Row order
   task automatic test_order();
     int          blocked;
+    int          first;
     logic [31:0] value;
 
     watchdog_cycles = 12000;
@@ -1111,7 +1247,7 @@ module sgr_tb;
     set_group(1, 1'b1, OP_XOR, FMT_INT32, RMODE_RNE, 8'h06);
     set_group(2, 1'b1, OP_OR, FMT_INT32, RMODE_RNE, 8'h05);
     settle();
-    send_ring();
+    send_ring(RING_ALL);
     repeat (STALL_CYCLES - 100) @(posedge core_clk);
     expect_status(32'h0001_0000, 32'h0000_0000, "stall flag before 1024 cycles");
     repeat (150) @(posedge core_clk);
@@ -1123,6 +1259,15 @@ module sgr_tb;
     core_reset(4);
     expect_status(32'h0003_ffff, 32'h0002_0000, "flags after core reset");
 
+    // only contributor 0 out of order also stalls
+    send_ring(RING_ONE);
+    repeat (STALL_CYCLES + 50) @(posedge core_clk);
+    expect_status(32'h0001_0000, 32'h0001_0000, "stall flag with one contributor out of order");
+    if (u_score.pending_rows() != 3)
+      fail("a row left the block with one contributor out of order");
+    core_reset(4);
+    expect_status(32'h0003_ffff, 32'h0002_0000, "flags after the second core reset");
+
     // global order
     set_rates(40, 100);
     for (int round = 0; round < 60; round++) begin
@@ -1133,12 +1278,43 @@ module sgr_tb;
     wait_drained(2000);
     wait_credits("global order");
     expect_status(32'h0001_ffff, 32'h0000_0000, "no stall in global order");
+
+    // Two groups always ready alternate, because the round-robin pointer
+    // holds in the gap cycle after a grant.
+    for (int g = 0; g < 3; g++)
+      set_group(g, 1'b0, OP_SUM, FMT_INT32, RMODE_RNE, 8'h00);
+    repeat (2) @(posedge hclk);
+    set_group(3, 1'b1, OP_SUM, FMT_INT32, RMODE_RNE, 8'h0f);
+    set_group(4, 1'b1, OP_XOR, FMT_INT32, RMODE_RNE, 8'hf0);
+    settle();
+    full_rate();
+    for (int r = 0; r < 200; r++) begin
+      send_bench_row(3'd3, OP_SUM, 8'h0f);
+      send_bench_row(3'd4, OP_XOR, 8'hf0);
+    end
+    first = u_score.rows_checked;
+    wait (u_score.rows_checked >= first + 40);
+    u_score.arbiter_window = 1'b1;
+    wait (u_score.rows_checked >= first + 340);
+    u_score.arbiter_window = 1'b0;
+    $display("two ready groups: %0d and %0d rows, longest run %0d", u_score.group_rows[3],
+             u_score.group_rows[4], u_score.longest_run);
+    if (u_score.group_rows[3] + u_score.group_rows[4] < 290 || u_score.longest_run != 1)
+      fail($sformatf("two ready groups got %0d and %0d of the grants, longest run %0d",
+                     u_score.group_rows[3], u_score.group_rows[4], u_score.longest_run));
+    wait_drained(2000);
+    wait_credits("two ready groups");
   endtask
 
   // MBIST
   task automatic test_mbist();
-    logic [67:0] status;
-    int          partial;
+    logic [67:0]  status;
+    int           partial;
+    int           refused;
+    int           started;
+    int           r;
+    logic [31:0]  value;
+    logic [127:0] captured;
 
     watchdog_cycles = 30000;
     power_up(1'b1);
@@ -1199,6 +1375,60 @@ module sgr_tb;
     end
     wait_drained(2000);
     wait_credits("after MBIST and core reset");
+
+    // A flit in the cycle in which MBIST starts is ignored. Contributor 4
+    // sends one flit of a row that contributor 5 never completes, k cycles
+    // after the start bit rises, so a flit accepted before the start keeps
+    // its buffer busy and the start is refused.
+    set_group(2, 1'b1, OP_OR, FMT_INT32, RMODE_RNE, 8'h30);
+    settle();
+    u_ingress.enable[5] = 1'b0;
+    u_tap.load_ir(IR_MBIST_CTRL);
+    refused = 0;
+    started = 0;
+    for (int k = 0; k < 6; k++) begin
+      core_reset(4);
+      u_score.expect_closed = 1'b0;
+      repeat (CREDIT_HOLDOFF + 4) @(posedge core_clk);
+      u_tap.shift_dr(1, 128'd0, captured);
+      fork
+        u_tap.shift_dr(1, 128'd1, captured);
+        begin
+          // the start bit changes at the seventh tck edge of the scan
+          repeat (7) @(posedge tck);
+          repeat (k) @(posedge core_clk);
+          #0.1;
+          r = u_score.new_row(3'd2, 8'h30, 1'b1, '0);
+          u_ingress.push(4, 3'd2, bench_flit(k, 4), r, 1'b1);
+        end
+      join
+      repeat (40) @(posedge core_clk);
+      read_reg(ADDR_STATUS, value);
+      $display("flit %0d cycles after the start bit: closed %b empty %b", k,
+               value[STATUS_CLOSED], value[STATUS_EMPTY]);
+      if (value[STATUS_CLOSED] === 1'b1 && value[STATUS_EMPTY] === 1'b1) begin
+        u_score.expect_closed = 1'b1;
+        started++;
+      end else if (value[STATUS_CLOSED] === 1'b0 && value[STATUS_EMPTY] === 1'b0) begin
+        if (started != 0)
+          fail($sformatf("flit %0d cycles after the start bit was taken after a later one was not", k));
+        refused++;
+      end else begin
+        fail($sformatf("flit %0d cycles after the start bit: closed %b with empty %b", k,
+                       value[STATUS_CLOSED], value[STATUS_EMPTY]));
+      end
+    end
+    if (refused == 0 || started == 0)
+      fail($sformatf("start sweep: %0d refused, %0d started, the start cycle was not met",
+                     refused, started));
+    u_tap.shift_dr(1, 128'd0, captured);
+    core_reset(4);
+    u_score.expect_closed = 1'b0;
+    u_ingress.enable[5]   = 1'b1;
+    for (int r = 0; r < 20; r++)
+      send_bench_row(3'd1, OP_AND, 8'hff);
+    wait_drained(1000);
+    wait_credits("after the start sweep");
   endtask
 
   // MBIST fault
@@ -1214,12 +1444,19 @@ module sgr_tb;
       fail("mbist_fault needs +ram_fault=u_sliceS.u_bufB.u_ram");
       return;
     end
-    if ($sscanf(path, "u_slice%d.u_buf%d.u_ram", slice, buffer) != 2) begin
+    // The path names one macro, one buffer in every slice, or every macro.
+    expected = 64'd0;
+    if ($sscanf(path, "u_slice%d.u_buf%d.u_ram", slice, buffer) == 2) begin
+      expected[8*slice + buffer] = 1'b1;
+    end else if ($sscanf(path, "u_buf%d.u_ram", buffer) == 1) begin
+      for (int s = 0; s < 8; s++)
+        expected[8*s + buffer] = 1'b1;
+    end else if (path == "u_ram") begin
+      expected = '1;
+    end else begin
       fail($sformatf("cannot read +ram_fault=%s", path));
       return;
     end
-    expected                  = 64'd0;
-    expected[8*slice + buffer] = 1'b1;
 
     power_up(1'b1);
     mbist_start(1'b1);
@@ -1228,7 +1465,7 @@ module sgr_tb;
       fail($sformatf("MBIST with %s: status %b, fail flags %h, expected %h", path, status[3:0],
                      status[67:4], expected));
     else
-      $display("MBIST flags %s (bit %0d) alone", path, 4 + 8*slice + buffer);
+      $display("MBIST flags %s: %h", path, status[67:4]);
   endtask
 
   // Registers
@@ -1238,6 +1475,7 @@ module sgr_tb;
     logic [31:0]  model;
     logic [127:0] captured;
     logic [3:0]   ir;
+    logic [127:0] through;
 
     watchdog_cycles = 20000;
     power_up(1'b1);
@@ -1325,16 +1563,41 @@ module sgr_tb;
     for (int g = 0; g < 8; g++)
       expect_reg(ADDR_GROUP0 + 4*g, 32'd0, "after hresetn");
 
+    // Sticky flags across hresetn, with the clear toggle at 0 and then at 1.
+    // hresetn falls in the data phase of a write, which must be lost.
+    for (int round = 0; round < 2; round++) begin
+      send_discarded(round, 3'd1);
+      wait_drained(200);
+      expect_status(32'h0000_ffff, 32'h0000_0100 << round, "discard flag before hresetn");
+      @(negedge hclk);
+      u_ahb.list_count = 0;
+      if (round == 0)
+        u_ahb.add(ADDR_GROUP0 + 4*3, 1'b1, 3'd2, 32'h00ff_3771);
+      else
+        u_ahb.add(ADDR_CONTROL, 1'b1, 3'd2, 32'd1);
+      u_ahb.go(1'b1);
+      hresetn = 1'b0;
+      repeat (3) @(negedge hclk);
+      hresetn = 1'b1;
+      expect_reg(ADDR_GROUP0 + 4*3, 32'd0, "write in the data phase at hresetn");
+      expect_status(32'h0000_ffff, 32'h0000_0100 << round, "discard flag after hresetn");
+      clear_flags();
+      expect_status(32'h0000_ffff, 32'h0000_0000, "flags after clear");
+    end
+
     // TAP registers
     u_tap.read_idcode(value);
     if (value !== IDCODE_VALUE)
       fail($sformatf("IDCODE after trst_n: %h", value));
+    // Data shifted in leaves after the register's length, so every stage
+    // of the shift path carries a 0 and a 1.
+    through = {draw(), draw(), draw(), draw()} & ~128'd2 | 128'd1;
     u_tap.shift_ir(IR_IDCODE, ir);
     if (ir !== IR_CAPTURE)
       fail($sformatf("IR captured %b", ir));
-    u_tap.read_idcode(value);
-    if (value !== IDCODE_VALUE)
-      fail($sformatf("IDCODE: %h", value));
+    u_tap.shift_dr(64, through, captured);
+    if (captured[31:0] !== IDCODE_VALUE || captured[63:32] !== through[31:0])
+      fail($sformatf("64 bits through IDCODE: %h, sent %h", captured[63:0], through[31:0]));
     for (int k = 0; k < 3; k++) begin
       logic [3:0] code;
       code = (k == 0) ? IR_BYPASS : (k == 1) ? 4'b0000 : 4'(draw_range(2, 7));
@@ -1344,9 +1607,11 @@ module sgr_tb;
         fail($sformatf("IR %b: 24 bits through BYPASS gave %h", code, captured[23:0]));
     end
     u_tap.load_ir(IR_MBIST_STATUS);
-    u_tap.shift_dr(MBIST_STATUS_LENGTH, 128'd0, captured);
+    u_tap.shift_dr(128, through, captured);
     if (captured[67:0] !== 68'd0)
       fail($sformatf("MBIST_STATUS before any run: %h", captured[67:0]));
+    if (captured[127:68] !== through[59:0])
+      fail($sformatf("128 bits through MBIST_STATUS: %h, sent %h", captured[127:68], through[59:0]));
     u_tap.load_ir(IR_MBIST_CTRL);
     u_tap.shift_dr(1, 128'd0, captured);
     if (captured[0] !== 1'b0)

@@ -76,6 +76,13 @@ module sgr_tb_scoreboard
   int window_flits;
   int last_egress;
 
+  // grant order while two groups are always ready
+  bit         arbiter_window;
+  int         group_rows [8];
+  logic [2:0] run_group;
+  int         run_length;
+  int         longest_run;
+
   initial begin
     next_row        = 0;
     scan_low        = 0;
@@ -94,6 +101,12 @@ module sgr_tb_scoreboard
     window_rows     = 0;
     window_flits    = 0;
     last_egress     = -100;
+    arbiter_window  = 1'b0;
+    run_group       = 3'd0;
+    run_length      = 0;
+    longest_run     = 0;
+    for (int g = 0; g < 8; g++)
+      group_rows[g] = 0;
     for (int g = 0; g < 8; g++) begin
       queue_head[g] = 0;
       queue_tail[g] = 0;
@@ -363,6 +376,14 @@ module sgr_tb_scoreboard
                        GRANT_SPACING));
       last_egress  = cycle;
       egress_total = egress_total + 1;
+    end
+
+    if (arbiter_window && egr_valid === 1'b1 && !reset_at_edge) begin
+      group_rows[egr_group] = group_rows[egr_group] + 1;
+      run_length            = (egr_group == run_group) ? run_length + 1 : 1;
+      run_group             = egr_group;
+      if (run_length > longest_run)
+        longest_run = run_length;
     end
 
     if (window_active) begin
