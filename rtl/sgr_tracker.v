@@ -184,9 +184,9 @@ module sgr_tracker #(
   // Error flags
   // ==========================================================================
 
-  localparam [9:0] STALL_LIMIT = 10'd1023;
+  localparam [10:0] STALL_LIMIT = 11'd1023;
 
-  reg [9:0] idle_count;
+  reg [10:0] idle_count;
 
   wire waiting = (|occupied) & ~grant_any & ~(|drop);
 
@@ -197,16 +197,18 @@ module sgr_tracker #(
       discard    <= 8'd0;
     end else begin
       if (!waiting | clear_flags)
-        idle_count <= 10'd0;
-      else if (idle_count != STALL_LIMIT)
-        idle_count <= idle_count + 10'd1;
+        idle_count <= 11'd0;
+      else if (idle_count != STALL_LIMIT + 11'd1)
+        idle_count <= idle_count + 11'd1;
 
-      // A clear restarts the count, so a stall that persists is flagged
-      // again 1024 cycles later.
-      if (clear_flags)
-        stall <= 1'b0;
-      else if (waiting & (idle_count == STALL_LIMIT))
+      // The count passes the limit once per stall, so the flag is set in one
+      // cycle only, and a clear in that same cycle loses to it. A clear
+      // restarts the count, so a stall that persists is flagged again 1024
+      // cycles later.
+      if (waiting & (idle_count == STALL_LIMIT))
         stall <= 1'b1;
+      else if (clear_flags)
+        stall <= 1'b0;
 
       discard <= drop | (discard & ~{8{clear_flags}});
     end
