@@ -18,43 +18,43 @@ formal/ run with make model, and the records are kept in runs/.
 | DR-1  | Groups {0,1}, {1,2} and {0,2} sent in a  | high   | One global row order for every     | Message model: the ring order  |
 |       | ring order leave every head waiting for  |        | contributor, and a sticky stall    | deadlocks and the global order |
 |       | another, and the engine hangs although   |        | flag after 1024 cycles without     | passes. +test=order (both      |
-|       | each pair of contributors shares one     |        | progress.                          | orders) not yet run.           |
+|       | each pair of contributors shares one     |        | progress.                          | orders) passes (4).            |
 |       | order.                                   |        |                                    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-2  | Eight FP32 operands of 1.5 overflowed a  | high   | Field of sign, 3 carry bits, p     | Directed vectors of eight      |
 |       | field without sign and carry room and    |        | bits and guard bits, with a sticky | largest operands, +test=random |
-|       | gave -4.0, and RUP lost 2^-60 added to   |        | bit for bits shifted out.          | (seeds 1 and 2). Not yet run.  |
+|       | gave -4.0, and RUP lost 2^-60 added to   |        | bit for bits shifted out.          | (seeds 1 and 2). Passes (4).   |
 |       | 1.0.                                     |        |                                    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-3  | Initial and returned credits shared one  | high   | Count of credits owed per          | +test=core_reset with the      |
-|       | pulse, so streaming from the first       |        | contributor, one pulse per cycle   | credit checker. Not yet run.   |
+|       | pulse, so streaming from the first       |        | contributor, one pulse per cycle   | credit checker. Passes (4).    |
 |       | credits lost 124 of them.                |        | while it is above zero.            |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-4  | Slices captured wr_addr one edge after   | high   | The top registers the write        | +test=gapfree. Not yet run.    |
+| DR-4  | Slices captured wr_addr one edge after   | high   | The top registers the write        | +test=gapfree. Passes (4).     |
 |       | the top advanced the pointer, so back-   |        | command with the old pointer and   |                                |
 |       | to-back flits wrote one slot.            |        | advances it at the same edge.      |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-5  | A complete row held behind another       | high   | Completion counts every row ahead  | +test=order latency case,      |
 |       | group's row left 54 cycles after its     |        | in the same buffers, plus a        | row_latency_cycles of          |
-|       | last flit, with no bound defined.        |        | waiting allowance per row granted  | +test=workload. Not yet run.   |
+|       | last flit, with no bound defined.        |        | waiting allowance per row granted  | +test=workload. Passes (4).    |
 |       |                                          |        | ahead, two cycles each with one    |                                |
 |       |                                          |        | lane (R3-1).                       |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-6  | One alignment lane halves FP32           | high   | Lane count set by the placed total | Lane-count placement run       |
 |       | throughput, starves the virus and uses   |        | nearest 206,000. One lane brings a | (one lane chosen), section 3.  |
-|       | the latency reserve.                     |        | further review and pending items.  | +test=workload not yet run.    |
+|       | the latency reserve.                     |        | further review and pending items.  | +test=workload passes (4).     |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-7  | hresetn held low with the bus idle left  | high   | Every clock gate is open while its | +test=hclk_reset,              |
 |       | the gated group table unreset, and X     |        | domain's reset is asserted.        | +test=tck_reset, four-state    |
-|       | reached rd_valid, egr_valid and          |        |                                    | reset simulation. Not yet run. |
+|       | reached rd_valid, egr_valid and          |        |                                    | reset simulation. Passes (4).  |
 |       | ing_credit.                              |        |                                    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-8  | A resynchronized hresetn lost a write in | high   | hresetn used directly, TAP         | +test=regs, +test=tck_reset,   |
 |       | the first cycle after release, and       |        | controller and instruction         | four-state reset simulation.   |
-|       | trst_n did not reset a stopped TAP.      |        | register reset asynchronously by   | Not yet run.                   |
+|       | trst_n did not reset a stopped TAP.      |        | register reset asynchronously by   | Passes (4).                    |
 |       |                                          |        | trst_n.                            |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-9  | trst_n stopped an MBIST run over a half- | medium | MBIST starts only with every       | +test=mbist. Not yet run.      |
+| DR-9  | trst_n stopped an MBIST run over a half- | medium | MBIST starts only with every       | +test=mbist. Passes (4).       |
 |       | written row, which later reduced March   |        | buffer and ingress register empty, |                                |
 |       | patterns without an error.               |        | and a refused start sets a status  |                                |
 |       |                                          |        | bit.                               |                                |
@@ -85,25 +85,25 @@ below are fixed in the specification.
 +=======+==========================================+========+====================================+================================+
 | R2-1  | With trst_n low and tck static, a        | high   | Start bit reset asynchronously by  | Four-state reset simulation    |
 |       | synchronously reset MBIST start bit      |        | trst_n, non-scan.                  | with tck stopped,              |
-|       | powers up at 1, MBIST runs after the     |        |                                    | +test=tck_reset. Not yet run.  |
+|       | powers up at 1, MBIST runs after the     |        |                                    | +test=tck_reset. Passes (4).   |
 |       | core reset and ingress stops.            |        |                                    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R2-2  | After an hclk reset, contributor 0 ten   | high   | STATUS.empty, and no group enabled | +test=hclk_reset with this     |
-|       | flits ahead has them discarded, and once |        | until all contributors stop and    | case, not yet run. The message |
+|       | flits ahead has them discarded, and once |        | until all contributors stop and    | case, passes (4).  The message |
 |       | groups are re-enabled its row 10 pairs   |        | the buffers drain, then a common   | model passes but matches flits |
 |       | with contributor 1's row 0 without an    |        | restart row.                       | by tag only, so it cannot see  |
 |       | error.                                   |        |                                    | this case.                     |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R2-3  | E5M2 with three guard bits: 1.0 plus     | high   | FP8 fields of 13 bits (E4M3 five   | This vector in the model tests |
-|       | seven operands of 2^-14 under RNE gave   |        | guard bits, E5M2 six).             | and +test=random. Not yet run. |
+|       | seven operands of 2^-14 under RNE gave   |        | guard bits, E5M2 six).             | and +test=random. Passes (4).  |
 |       | 1.25 instead of 1.0.                     |        |                                    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R2-4  | Flits sent during MBIST were lost with   | high   | Ingress and credit return stay     | Message model: no error.       |
-|       | their credits, so groups hung or rows    |        | closed after any run until a core  | +test=mbist not yet run.       |
+|       | their credits, so groups hung or rows    |        | closed after any run until a core  | +test=mbist passes (4).        |
 |       | paired with the wrong flits.             |        | reset.                             |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R2-5  | A sender leaving reset after the block   | high   | First credit held off for 16       | +test=core_reset with a late   |
-|       | missed its initial credits.              |        | cycles, senders out of reset by    | sender. Not yet run.           |
+|       | missed its initial credits.              |        | cycles, senders out of reset by    | sender. Passes (4).            |
 |       |                                          |        | then.                              |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 
@@ -122,7 +122,7 @@ reason given.
 +=======+==========================================+========+====================================+================================+
 | R3-1  | Contributors spend 128 banked credits at | high   | Rule stated exactly: a row         | +test=workload                 |
 |       | one flit per cycle while the lane drains |        | complete in cycle c and granted in | (row_latency_cycles),          |
-|       | one row per two cycles. In steady virus  |        | cycle d leaves at most 15 + 2 x    | +test=order. Not yet run.      |
+|       | one row per two cycles. In steady virus  |        | cycle d leaves at most 15 + 2 x    | +test=order. Passes (4).       |
 |       | streaming the raw latency reaches about  |        | (rows granted in c+1 to d-1) +     |                                |
 |       | 265 cycles, and a row that completes in  |        | (discards of its contributors'     |                                |
 |       | the gap cycle leaves at 16 under a       |        | heads in that interval) cycles     |                                |
@@ -151,22 +151,22 @@ reason given.
 |       | the requirements' memory load.           |        | lane figure is reported beside it. |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-5  | Discards ahead of a row were missing     | low    | The rule of R3-1 counts discards   | Latency check of the testbench |
-|       | from the waiting allowance. With A on    |        | of the row's contributors' heads.  | on every row. Not yet run.     |
+|       | from the waiting allowance. With A on    |        | of the row's contributors' heads.  | on every row. Passes (4).      |
 |       | {0,2} and B on {0,1}, three discards     |        |                                    |                                |
 |       | between them on contributor 0 gave a     |        |                                    |                                |
 |       | latency of 19 against an allowance of    |        |                                    |                                |
 |       | 17.                                      |        |                                    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| R3-6  | If the round-robin pointer moves in the  | low    | The pointer moves only on a grant, | Not yet run. The cycle model   |
-|       | gap cycle, two groups that are always    |        | and no grant is made in the gap    | grants in every cycle and does |
-|       | ready can starve a third.                |        | cycle (rtl/sgr_tracker.v).         | not cover it.                  |
+| R3-6  | If the round-robin pointer moves in the  | low    | The pointer moves only on a grant, | +test=order passes (4). The    |
+|       | gap cycle, two groups that are always    |        | and no grant is made in the gap    | cycle model grants every cycle |
+|       | ready can starve a third.                |        | cycle (rtl/sgr_tracker.v).         | and does not cover it.         |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-7  | The MBIST start bit, reset               | low    | Listed in the specification,       | Scan shift simulation through  |
-|       | asynchronously by trst_n, was missing    |        | section 7.2, with the other        | every chain. Not yet run.      |
+|       | asynchronously by trst_n, was missing    |        | section 7.2, with the other        | every chain. Passes (4).       |
 |       | from the non-scan list.                  |        | asynchronous-reset flip-flops of   |                                |
 |       |                                          |        | the TAP.                           |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| R3-8  | After an hclk reset, a late flit of a    | low    | The procedure requires every       | +test=hclk_reset. Not yet run. |
+| R3-8  | After an hclk reset, a late flit of a    | low    | The procedure requires every       | +test=hclk_reset. Passes (4).  |
 |       | lagging contributor could pair with the  |        | contributor to have stopped with   |                                |
 |       | next row.                                |        | nothing in flight before           |                                |
 |       |                                          |        | STATUS.empty is read, and all then |                                |
@@ -176,9 +176,29 @@ reason given.
 4 Status
 ========
 
-The lane-count placement run (runs/2026-12-20-lane-count.rst) and one run of
-make model at commit 1df5c09 have been made. In that run the message model
-and the cycle model found no error, and the ring order deadlocked as required.
-No testbench run and no routed or sign-off run has been recorded yet, so every
-other row stands as fixed in the documents and unchecked in the design. The
-tables are updated with the run that covers each row as the runs are recorded.
+The runs below have been made. All twelve testbench runs pass in Verilator at
+commit 566ff9a (33.6 s in all) and in the four-state simulator, and the
+sign-off command's bench, coverage and mutation checks passed on the bench
+before its last strengthening (runs/runs.csv). A row whose cover reads
+"passes (4)" is covered by one of these runs.
+
+=============================  ============================================
+Run                            Result
+=============================  ============================================
+testbench, twelve runs         every run passes; latency 15, 500 rows per
+                               1,000 cycles
+make model                     both models pass, the ring variant deadlocks
+                               as required
+make check-xreset              no control output unknown after each reset,
+                               on the RTL and the synthesized netlists
+make check-scan-slice, -top    every chain shifts its pattern through
+lane-count placement           one lane chosen (runs/2026-12-20-lane-count.rst)
+slice sign-off, first run      FAIL (runs/2026-12-20-slice-first-signoff.rst)
+make check-flat-timing         not yet run on routed views of both levels
+=============================  ============================================
+
+Some rows remain unchecked in the design. DR-11 and R3-3 wait for the flat
+timing on routed views, and DR-10 and R3-4 for the IR run of a whole sign-off
+on the virus activity. Note that the four-state reset check reads a gated
+clock that turns from 0 to unknown as an edge, so it does not by itself show
+the closed-gate case of DR-7; the hclk_reset and tck_reset runs do.
