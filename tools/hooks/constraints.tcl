@@ -6,3 +6,6 @@
 # Steps and reports aim at sign-off's reading of the layout, so that slack at
 # placement foretells slack after extraction.
 set_signoff_aim
+
+# Settings of one level
+hook ${::design}_constraints
