@@ -15,7 +15,7 @@ include tools/checks.mk
 include tools/equiv.mk
 include formal/model.mk
 
-.PHONY: all slice slice-place slice-cts slice-route slice-gds slice-picture slice-views check-slice check-memory-power \
+.PHONY: all slice slice-place slice-cts slice-route slice-gds slice-picture slice-views slice-ir-map check-slice check-memory-power \
         top-floorplan top-place ci-flow clean-slice clean-top FORCE
 all: slice
 
@@ -120,6 +120,15 @@ slice-picture: $(BUILD)/sgr_slice.png
 $(BUILD)/sgr_slice.png: $(SLICE)/10_eco.gds flow/sgr_slice/picture.py
 	klayout -zz -r flow/sgr_slice/picture.py -rd gds=$(SLICE)/10_eco.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
 	    -rd out=$@ > $(SLICE)/logs/picture.log 2>&1 || { tail -5 $(SLICE)/logs/picture.log; exit 1; }
+
+# Static IR drop of the last sign-off run, against the slice's limit at the
+# typical corner's supply
+SLICE_IR      := $(BUILD)/signoff/sgr_slice/ir
+SLICE_IR_VOLT := 0.7
+SLICE_IR_PCT  := 0.4
+slice-ir-map: $(BUILD)/sgr_slice_ir.png
+$(BUILD)/sgr_slice_ir.png: $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv flow/lib/ir_map.py
+	python3 flow/lib/ir_map.py $(SLICE_IR_VOLT) $(SLICE_IR_PCT) $@ $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv
 
 check-slice: $(SLICE)/5_place.odb
 	tclsh scripts/check_floorplan.tcl $(SLICE) 5_place

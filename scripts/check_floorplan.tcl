@@ -58,10 +58,11 @@ proc json_value {text key} {
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
+# The slice starts at 53% utilization, held within one point either way.
 set targets {
     sgr_slice {
-        utilization {50 57} placed_utilization 70 macros 8 macro_master fakeregfile_128x64
-        channel {5.5 6.5} flush 0.1 top_layer M6 chains 16 west_ports
+        utilization {52 54} placed_utilization 70 macros 8 macro_master fakeregfile_128x64
+        channel {7.6 8.1} flush 0.1 top_layer M6 chains 16 west_ports
         {core_clk core_srst_n in_valid wr_data wr_valid wr_addr rd_ bist_ scan_en test_mode scan_in scan_out}
         east_ports {res_data}
     }
@@ -283,8 +284,11 @@ dict for {name pin} $pins {
     expect {$wanted ne "" && $side eq $wanted} "pin $name on the $side edge, expected $wanted"
 }
 
-# Ingress data: every third M4 track southwards, contributor 0 and bit 0 first
+# Ingress data: bit order southwards, contributor 0 and bit 0 first, on every
+# third M4 track, or on M6 two tracks clear of the next M6 pin
+set layer_pitch {M4 0.144 M6 0.128}
 set previous ""
+set last_y {}
 for {set bit 0} {$bit < 512} {incr bit} {
     set name "wr_data\[$bit\]"
     if {![dict exists $pins $name y]} {
@@ -292,10 +296,16 @@ for {set bit 0} {$bit < 512} {incr bit} {
         break
     }
     set y [dict get $pins $name y]
-    expect {[dict get $pins $name layer] eq "M4"} "$name on [dict get $pins $name layer], not M4"
+    set layer [dict get $pins $name layer]
+    expect {[dict exists $layer_pitch $layer]} "$name on $layer, not M4 or M6"
     if {$previous ne ""} {
-        expect {$previous - $y == round(0.144 * $dbu)} "$name is not one third-track step south of bit [expr {$bit - 1}]"
+        expect {$y < $previous} "$name is not south of bit [expr {$bit - 1}]"
     }
+    if {[dict exists $layer_pitch $layer] && [dict exists $last_y $layer]} {
+        set gap [expr {[dict get $last_y $layer] - $y}]
+        expect {$gap >= round([dict get $layer_pitch $layer] * $dbu)} "$name is [expr {$gap / double($dbu)}] um from the last $layer pin of wr_data"
+    }
+    dict set last_y $layer $y
     set previous $y
 }
 

@@ -48,6 +48,10 @@ report_stage 6_cts_tree
 # ------------------------------------------------------------------------------
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Only the ports that hold repair left bare get a buffer. One on every port
+# crowded the west edge and cost routing and hold.
+buffer_bare_ports $port_buffer
 detailed_placement
 check_placement
 

@@ -12,16 +12,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-# Sign-off's own extraction is read where an earlier run left it.
+# Sign-off's own extraction is read where an earlier run left it on this
+# filled layout, that is, where it is newer than the fill stage. Its files are
+# named by the kit's corner tags.
 set signoff_parasitics [file join $project_dir build signoff $design parasitics]
-if {[file exists $signoff_parasitics/slow.spef] && [file exists $signoff_parasitics/fast.spef]} {
-    foreach corner $corner_names {
-        read_spef -corner $corner $signoff_parasitics/$corner.spef
+set fill_time [file mtime [stage_path 9_fill]]
+set signoff_spefs {}
+foreach corner $corner_names {
+    set spef $signoff_parasitics/[dict get $corner_tags $corner].spef
+    if {[file exists $spef] && [file mtime $spef] > $fill_time} { dict set signoff_spefs $corner $spef }
+}
+if {[dict size $signoff_spefs] == [llength $corner_names]} {
+    dict for {corner spef} $signoff_spefs {
+        read_spef -corner $corner $spef
     }
     puts "eco: parasitics of the last sign-off run"
 } else {
     extract_parasitics -for_timing -ext_model_file $rc_rules
 }
+
 report_stage 10_eco_before
 
 # ------------------------------------------------------------------------------
@@ -46,6 +55,7 @@ global_route -start_incremental
 
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer
 detailed_placement
 check_placement
 
@@ -66,6 +76,13 @@ dict for {name entry} $before {
         foreach net [lindex $entry 3] { dict set touched $net 1 }
     }
 }
+# Nets that the router left with violations lose their wires too.
+set drc_report [open [stage_path 8_route drc.rpt]]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_report]] {
+    dict set touched $name 1
+}
+close $drc_report
+
 set block [ord::get_db_block]
 set rerouted 0
 foreach name [dict keys $touched] {

@@ -14,18 +14,14 @@ set synthesized [write_cell_counts 1_synth]
 # ------------------------------------------------------------------------------
 # Core size from the synthesized area
 # ------------------------------------------------------------------------------
+# Taps are not in the synthesized area. The checkerboard puts about one in
+# every half tap distance of a row, and that share is set aside.
+set tap_master_db [[ord::get_db] findMaster $tap_master]
+set tap_area    [expr {[$tap_master_db getWidth] * [$tap_master_db getHeight] / 1.0e6}]
+set tap_share   [expr {2.0 / $tap_distance * $tap_area / $row_height}]
 set used_area   [expr {[dict get $synthesized cell_area_um2] + [dict get $synthesized macro_area_um2]}]
-set core_area   [expr {$used_area / $core_utilization}]
+set core_area   [expr {$used_area / ($core_utilization - $tap_share)}]
 set core_height [expr {sqrt($core_area / $core_aspect)}]
-
-# The ingress data pins take every third M4 track down the west edge, which
-# sets the least height. The width keeps the aspect.
-set wr_data_bits [llength [get_ports wr_data*]]
-set pin_height  [expr {3 * $m4_pitch * $wr_data_bits + 2 * $pin_edge_gap - 2 * $core_margin}]
-if {$pin_height > $core_height} {
-    puts [format "core height %.2f um set by the ingress pins, %.2f by area" $pin_height $core_height]
-    set core_height $pin_height
-}
 set rows        [expr {int(ceil($core_height / $row_height))}]
 set sites       [expr {int(ceil($core_aspect * $rows * $row_height / $site_width))}]
 
@@ -42,7 +38,7 @@ set core_right  [expr {[$core xMax] / double($dbu)}]
 set core_top    [expr {[$core yMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_width  [expr {$core_right - $core_left}]
-puts [format "core %.3f x %.3f um, %d rows" $core_width [expr {$rows * $row_height}] $rows]
+puts [format "core %.3f x %.3f um, %d rows, %.1f um2 of cells and macros" $core_width [expr {$rows * $row_height}] $rows $used_area]
 
 # ------------------------------------------------------------------------------
 # Macro row
@@ -70,7 +66,10 @@ set macro_height  [expr {[$macro_master_db getHeight] / double($dbu)}]
 # track pitch so that the macro pins meet the tracks.
 set pair_step     [expr {ceil(($macro_width + $macro_channel) / $site_width) * $site_width}]
 set pair_width    [expr {$pair_step + $macro_width}]
-set pair_pitch    [expr {$core_width / 4.0}]
+# Pairs stand a whole number of M5 strap pitches apart, so that the straps
+# cross every pin channel at the same place.
+set pair_pitch    [expr {floor($core_width / 4.0 / $m5_strap_pitch) * $m5_strap_pitch}]
+set pair_margin   [expr {($core_width - 3 * $pair_pitch - $pair_width) / 2.0}]
 set macro_bottom  [expr {floor(($core_top - $macro_height) / $m4_pitch) * $m4_pitch}]
 
 # A column of M4 pins that sits on an M5 track is entered by stacked vias from
@@ -82,24 +81,24 @@ set m5_pitch  [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
 set m5_first  [lindex $m5_tracks 0]
 proc between_tracks {west pin_offset} {
     global site_width m5_pitch m5_first
-    set best $west
+    set best_step 0
     set best_gap -1
     for {set step -4} {$step <= 4} {incr step} {
         set x [expr {$west + $step * $site_width}]
         set phase [expr {fmod($x + $pin_offset - $m5_first, $m5_pitch)}]
         if {$phase < 0} { set phase [expr {$phase + $m5_pitch}] }
-        set gap [expr {min($phase, $m5_pitch - $phase)}]
-        if {$gap > $best_gap + 1e-6 || (abs($gap - $best_gap) < 1e-6 && abs($step) < abs(($best - $west) / $site_width))} {
-            set best $x
+        set gap [expr {round(1e4 * min($phase, $m5_pitch - $phase))}]
+        if {$gap > $best_gap || ($gap == $best_gap && abs($step) < abs($best_step))} {
+            set best_step $step
             set best_gap $gap
         }
     }
-    return $best
+    return [expr {$west + $best_step * $site_width}]
 }
 set pin_width 0.024
 
 for {set pair 0} {$pair < 4} {incr pair} {
-    set west [expr {$core_left + $pair * $pair_pitch + ($pair_pitch - $pair_width) / 2.0}]
+    set west [expr {$core_left + $pair_margin + $pair * $pair_pitch}]
     set west [expr {round($west / $site_width) * $site_width}]
     set east [expr {$west + $pair_step}]
     set west [between_tracks $west [expr {$macro_width - $pin_width / 2.0}]]

@@ -15,7 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch -offset 0.300
+# M5 runs at twice the M6 density. Its phase puts a strap pair just inside
+# the west end of the first pin channel. The macro pairs stand whole strap
+# pitches apart, and the channel width and halo are chosen so that every row
+# end beside a macro then has a pair within about 0.6 um.
+set channel_west [expr {[[[dict get $buffers 0] getBBox] xMax] / double($dbu) + $macro_halo}]
+set m5_offset    [expr {fmod($channel_west + $channel_feed - $core_left, $m5_strap_pitch)}]
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -30,3 +36,32 @@ define_pdn_grid -name buffers -macro -cells $macro_master -halo "$macro_halo $ma
 add_pdn_connect -grid buffers -layers {M4 M5}
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# Row ends beside the macros
+# ------------------------------------------------------------------------------
+# Rows end one halo from each macro, and each such end needs a strap of each
+# net within reach.
+set macro_y [expr {([[[dict get $buffers 0] getBBox] yMin] + [[[dict get $buffers 0] getBBox] yMax]) / 2}]
+foreach net_name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            if {[$wire yMin] > $macro_y || [$wire yMax] < $macro_y} continue
+            lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        }
+    }
+    set farthest 0
+    dict for {column inst} $buffers {
+        set west [expr {[[$inst getBBox] xMin] / double($dbu) - $macro_halo}]
+        set east [expr {[[$inst getBBox] xMax] / double($dbu) + $macro_halo}]
+        set west_reach [tcl::mathfunc::min {*}[lmap x $straps { expr {$x <= $west ? $west - $x : 1e9} }]]
+        set east_reach [tcl::mathfunc::min {*}[lmap x $straps { expr {$x >= $east ? $x - $east : 1e9} }]]
+        set farthest [expr {max($farthest, $west_reach, $east_reach)}]
+        if {max($west_reach, $east_reach) > $row_end_reach} {
+            error "grid: a row end beside [$inst getName] is [format %.2f [expr {max($west_reach, $east_reach)}]] um from a $net_name strap"
+        }
+    }
+    puts [format "grid: row ends beside the macros at most %.2f um from a %s strap" $farthest $net_name]
+}

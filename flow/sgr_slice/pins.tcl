@@ -10,27 +10,21 @@ set data_layer M4
 set ctrl_layer M6
 
 # ------------------------------------------------------------------------------
-# Ingress data, west
+# West edge places
 # ------------------------------------------------------------------------------
-# Every third M4 track from the north, contributor 0 first and bit 0 first in
-# each contributor, as the top's ingress pins run, so that its wires cross the
-# control column straight.
-set data_tracks [lreverse [free_tracks $data_layer west $edge_gap [expr {$die_top - $edge_gap}] 1 0]]
-set wr_data_bits [bus_bits wr_data]
-for {set bit 0} {$bit < [llength $wr_data_bits]} {incr bit} {
-    set track [expr {3 * $bit}]
-    if {$track >= [llength $data_tracks]} {
-        error "wr_data does not fit on the west edge at every third $data_layer track"
-    }
-    place_edge_pin [lindex $wr_data_bits $bit] $data_layer west [lindex $data_tracks $track]
+# Ingress data takes every third M4 track, and control pins go on M6 between
+# the supply straps, on every other track.
+set data_tracks  [lreverse [free_tracks $data_layer west $edge_gap [expr {$die_top - $edge_gap}] 1 0]]
+set data_places  {}
+for {set index 0} {$index < [llength $data_tracks]} {incr index 3} {
+    lappend data_places [list [lindex $data_tracks $index] $data_layer]
 }
+set ctrl_tracks  [lreverse [free_tracks $ctrl_layer west $edge_gap [expr {$die_top - $edge_gap}] 2]]
 
 # ------------------------------------------------------------------------------
-# Control, west
+# Scan, west
 # ------------------------------------------------------------------------------
-# Control pins go on M6 between the supply straps, on every other track. Each
-# scan chain's pair sits in its chain's band of the slice, chain 0 north.
-set ctrl_tracks [lreverse [free_tracks $ctrl_layer west $edge_gap [expr {$die_top - $edge_gap}] 2]]
+# Each scan chain's pair sits in its chain's band of the slice, chain 0 north.
 set chain_count [llength [bus_bits scan_in]]
 set band [expr {[llength $ctrl_tracks] / double($chain_count)}]
 set taken {}
@@ -45,6 +39,32 @@ for {set index 0} {$index < [llength $ctrl_tracks]} {incr index} {
     if {$index ni $taken} { lappend ctrl_free [lindex $ctrl_tracks $index] }
 }
 
+# ------------------------------------------------------------------------------
+# Ingress data, west
+# ------------------------------------------------------------------------------
+# Bits run north to south, contributor 0 and bit 0 first, as the top's ingress
+# pins run, so that its wires cross the control column straight. The bits that
+# the M4 places can't hold go on M6 places spread evenly among them.
+set wr_data_bits [bus_bits wr_data]
+set overflow [expr {[llength $wr_data_bits] - [llength $data_places]}]
+if {$overflow > 0} {
+    set moved [spread $ctrl_free $overflow]
+    foreach position $moved { lappend data_places [list $position $ctrl_layer] }
+    set ctrl_free [lmap position $ctrl_free { expr {$position in $moved ? [continue] : $position} }]
+} else {
+    set data_places [lrange $data_places 0 [expr {[llength $wr_data_bits] - 1}]]
+}
+set data_places [lsort -real -decreasing -index 0 $data_places]
+foreach name $wr_data_bits place $data_places {
+    lassign $place position layer
+    place_edge_pin $name $layer west $position
+}
+puts [format "pins: wr_data on %d %s places and %d %s places" \
+    [expr {[llength $wr_data_bits] - max($overflow, 0)}] $data_layer [expr {max($overflow, 0)}] $ctrl_layer]
+
+# ------------------------------------------------------------------------------
+# Control, west
+# ------------------------------------------------------------------------------
 set ctrl_pins {}
 foreach bus {in_valid wr_valid wr_addr core_clk core_srst_n rd_valid rd_en rd_addr rd_op rd_fmt
              rd_rmode bist_mode bist_we bist_re bist_addr bist_wdata bist_check

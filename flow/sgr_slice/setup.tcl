@@ -9,6 +9,7 @@ source $flow_dir/lib/common.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/pins.tcl
+source $flow_dir/lib/port_buffers.tcl
 
 # ------------------------------------------------------------------------------
 # Files
@@ -25,8 +26,10 @@ set macro_libs    [list $views_dir/$macro_master.lib]
 set core_utilization  0.53
 set core_aspect       2.0
 set core_margin       1.08
-set macro_channel     6.0
-set macro_halo        1.0
+# The channel is 2.44 um more than two M5 strap pitches, which puts the row
+# ends on both sides of every macro at the same place between two straps.
+set macro_channel     7.84
+set macro_halo        0.8
 set tap_distance      25
 set pin_edge_gap      1.0
 set m4_pitch          0.048
@@ -38,6 +41,9 @@ set signal_layers     M2-M6
 set clock_layers      M4-M6
 set top_layer         M6
 set strap_pitch       5.4
+set m5_strap_pitch    2.7
+set channel_feed      0.42
+set row_end_reach     0.7
 set route_adjustment  0.25
 
 # ------------------------------------------------------------------------------
@@ -52,6 +58,7 @@ set scan_domains      {core_clk {0 16}}
 # Placement
 # ------------------------------------------------------------------------------
 set place_density     0.62
+set port_buffer       BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Views for the top
