@@ -4,3 +4,4 @@ lanes1-place,sgr_slice,8e7272e,place,0.0,0.0,-52.2,,,20082,2877.2,2026-12-20-lan
 top-first-place,sgr_top,8e7272e,place,,,,,,22428,3499.0,2026-12-20-lane-count.rst
 slice-signoff-1,sgr_slice,750ebd3,signoff,-38.5,-1100,-23.8,0,0,26220,,2026-12-20-slice-first-signoff.rst
 top-route-1,sgr_top,efa46a6,eco,-435,-347000,-8.8,15,0,32975,,2026-12-20-top-first-route.rst
+slice-signoff-2,sgr_slice,c1886e9,signoff,13.2,0,0.43,0,0,27765,3734.8,2026-12-20-slice-second-signoff.rst
