@@ -31,11 +31,16 @@ proc cell_states {} {
     return $states
 }
 
+# Hold is repaired to no margin here, since the timer's hold slack already
+# counts what switching neighbours take, and setup is repaired again behind
+# it. With the clock stage's 5 ps margin and no second setup repair, the
+# routed top ended further from meeting both setup and hold.
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 0
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -24,8 +24,16 @@ global_route -congestion_report_file [stage_path 7_groute congestion.rpt]
 estimate_parasitics -global_routing
 report_stage 7_groute_before
 
+# Electrical repair leaves the column's command nets alone here. On the
+# global routes it put about 1,200 small buffers into them to sharpen their
+# edges, and the routed top then missed setup by 426 ps rather than 301 ps.
+# The other nets still need it: without it the test_mode net reached 2 ns of
+# slew.
+set column [get_nets [column_nets]]
 global_route -start_incremental
+set_dont_touch $column
 repair_design
+unset_dont_touch $column
 repair_timing -setup
 detailed_placement
 global_route -end_incremental

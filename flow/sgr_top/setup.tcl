@@ -60,6 +60,36 @@ set mesh_spacing      1.0
 set mesh_pitch        5.2
 set supply_pins       0
 
+# Layers of the command nets along the column
+set column_layers     M5-M7
+
+# The nets from the top's logic to the slices' command and reset pins,
+# each with the nets of the buffers ahead of it
+proc column_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {![regexp {^(in_valid|wr_valid|wr_addr|rd_|bist_|core_srst_n)} [[$iterm getMTerm] getName]]} continue
+            while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+                dict set nets [$net getName] 1
+                set driver ""
+                foreach pin [$net getITerms] {
+                    if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+                }
+                if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+                set net NULL
+                foreach pin [$driver getITerms] {
+                    if {[$pin isInputSignal]} { set net [$pin getNet] }
+                }
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
