@@ -276,16 +276,24 @@ ci:
 ci-model:
 	python3 -m pytest -q model/
 
-# The slice's configuration runs the bench of the whole top.
+# The top's configuration holds every RTL unit, so its mutants are drawn over
+# the whole design.
 ci-function:
-	signoff run signoff/sgr_slice.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run signoff/sgr_top.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/function
 
 ci-early-slice: $(SLICE)/4_gplace.odb
 	signoff run signoff/sgr_slice.toml -j $(CI_CORES) --early $(SLICE)/4_gplace.def --out $(BUILD)/ci/early-slice
 
-# The configuration names the slice's views of every corner.
-ci-early-top: signoff/sgr_top.toml $(TOP)/1_synth.v $(SLICE_VIEWS)
-	signoff run signoff/sgr_top.toml -j $(CI_CORES) --early $(TOP)/1_synth.v --out $(BUILD)/ci/early-top
+# CI checks the top's constraints on a netlist synthesized with the slice as a
+# black box, so that it needs no routed slice; the slice then has its RTL's
+# ports and no timing arcs.
+CI_TOP_SYNTH := $(BUILD)/ci/sgr_top_synth
+
+$(CI_TOP_SYNTH)/sgr_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(MACRO_LIB)
+	$(call run_synthesis,sgr_top,$(abspath $(RTL)),$(abspath constraints/sgr_top/flow.sdc),$(abspath $(CI_TOP_SYNTH)),sgr_slice,)
+
+ci-early-top: signoff/sgr_top.toml $(CI_TOP_SYNTH)/sgr_top.v
+	signoff run signoff/sgr_top.toml -j $(CI_CORES) -D slice_views=$(BUILD)/ci/no_views --early $(CI_TOP_SYNTH)/sgr_top.v --out $(BUILD)/ci/early-top
 
 FORCE:
 

@@ -6,6 +6,9 @@ include  = "signoff/sgr_top.limits.toml"
 design   = "designs/sgr_top.json"
 patience = 4
 
+[vars]
+slice_views = "build/views"        # CI's early check points this at an empty folder
+
 [files]
 synth = "build/sgr_top/1_synth.v"
 def   = "build/sgr_top/10_eco.def"
@@ -16,9 +19,9 @@ gds   = "build/sgr_top/10_eco.gds"
 # ------------------------------------------------------------------------------
 [[macro]]
 name  = "sgr_slice"
-lef   = "build/views/sgr_slice.lef"
+lef   = "$slice_views/sgr_slice.lef"
 gds   = "build/sgr_slice/10_eco.gds"
-lib   = { slow = "build/views/sgr_slice_slow.lib", typical = "build/views/sgr_slice_typical.lib", fast = "build/views/sgr_slice_fast.lib" }
+lib   = { slow = "$slice_views/sgr_slice_slow.lib", typical = "$slice_views/sgr_slice_typical.lib", fast = "$slice_views/sgr_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -16,20 +16,29 @@ proc slice_pin_y {slice pin} {
     return [expr {($y + ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
 }
 
+# Layer of a slice pin, so that the top's pin meets it on the same layer
+proc slice_pin_layer {slice pin} {
+    set mterm [[$slice getMaster] findMTerm $pin]
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    return [[$box getTechLayer] getName]
+}
+
 # ------------------------------------------------------------------------------
 # Ingress data and egress data, level with the slice pins
 # ------------------------------------------------------------------------------
-# Row bit 64s+b of contributor c enters at the height of slice s's wr_data pin
-# 64c+b and leaves at the height of its res_data pin b, so that both cross the
-# column and the strip straight on M4.
+# Row bit 64s+b of contributor c enters at the height and on the layer of slice
+# s's wr_data pin 64c+b (M4, or M6 where the slice's M4 tracks ran out) and
+# leaves at the height of its res_data pin b, so that both cross the column and
+# the strip straight.
 set aligned {}
 for {set index 0} {$index < 8} {incr index} {
     set slice [dict get $slices $index]
     for {set contributor 0} {$contributor < 8} {incr contributor} {
         for {set bit 0} {$bit < 64} {incr bit} {
             set port "ing_data\[[expr {512 * $contributor + 64 * $index + $bit}]\]"
-            set y [slice_pin_y $slice "wr_data\[[expr {64 * $contributor + $bit}]\]"]
-            place_edge_pin $port M4 west $y
+            set slice_pin "wr_data\[[expr {64 * $contributor + $bit}]\]"
+            set y [slice_pin_y $slice $slice_pin]
+            place_edge_pin $port [slice_pin_layer $slice $slice_pin] west $y
             lappend aligned $port $y
         }
     }
