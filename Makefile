@@ -407,3 +407,24 @@ check-ir-broken:
 	@echo '{"checks": {"ir": {"items": []}}}' > $(CHECKS)/ir/slice_empty.json
 	$(call expect_failure,tclsh scripts/ir_margin.tcl $(CHECKS)/ir/top.json $(CHECKS)/ir/slice.json,$(CHECKS)/ir/over.log,^FAIL VDD drops)
 	$(call expect_failure,tclsh scripts/ir_margin.tcl $(CHECKS)/ir/top.json $(CHECKS)/ir/slice_empty.json,$(CHECKS)/ir/missing.log,^FAIL no drop of VDD)
+
+# ------------------------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------------------------
+# Both levels to GDS, the sign-off command on the slice and then the top (the
+# top's levels check reads the slice's run), then the project's own checks,
+# which read the runs' reports. A failure stops nothing that follows, and the
+# target fails at the end if any step failed.
+.PHONY: signoff signoff-slice signoff-top
+signoff-slice: slice
+	signoff run signoff/sgr_slice.toml
+
+signoff-top: top-gds top-picture signoff-slice
+	signoff run signoff/sgr_top.toml
+
+signoff:
+	@failed=0; \
+	for step in signoff-slice signoff-top checks; do \
+	    $(MAKE) --no-print-directory $$step || failed=1; \
+	done; \
+	exit $$failed
