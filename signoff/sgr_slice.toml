@@ -84,3 +84,13 @@ output_ns = [0.0, 0.50]
 name      = ["*"]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# With one lane the virus reads and writes each macro every other cycle, so the
+# activity gives 1.0 mW a macro. The other 1.0 mW is added to reach the 2.0 mW
+# of a macro read and written every cycle, the load at which the specification
+# judges the grid.
+[power]
+macro_mw.fakeregfile_128x64 = 1.0
