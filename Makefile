@@ -419,7 +419,7 @@ check-ir-broken:
 signoff-slice: slice
 	signoff run signoff/sgr_slice.toml
 
-signoff-top: top-gds top-picture signoff-slice
+signoff-top: top-gds top-picture signoff/sgr_top.power.toml signoff-slice
 	signoff run signoff/sgr_top.toml
 
 signoff:
@@ -428,3 +428,10 @@ signoff:
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
 	exit $$failed
+
+# Bump feed points for the sign-off's IR check, kept in signoff/ so that the
+# configuration reads them from a checkout.
+signoff/sgr_top.power.toml: $(TOP)/2_floorplan.odb
+	{ echo "# Bump feed points of the top for the sign-off's IR check, generated from the"; \
+	  echo "# top's floorplan by flow/sgr_top/bumps.tcl (make signoff/sgr_top.power.toml)."; \
+	  cat $(TOP)/power_sources.toml; } > $@

@@ -2,7 +2,7 @@
 # sgr_top.toml
 # Sign-off configuration of the top level
 # ==============================================================================
-include  = "signoff/sgr_top.limits.toml"
+include  = ["signoff/sgr_top.limits.toml", "signoff/sgr_top.power.toml"]
 design   = "designs/sgr_top.json"
 patience = 4
 
