@@ -54,3 +54,13 @@ Hold at FF is +0.43 ps on the rd_* input registers; flat timing across the
 levels reads hold inside a block a few picoseconds worse, so the top may see
 it fail. The macro's timing rests on its typical-only view with a 10% derate,
 so the macro paths are estimates.
+
+5 Grid at the specification's memory load
+=========================================
+
+A later run of the power and IR checks alone (commit ccab099, run
+slice-ir-2mw) added 1.0 mW to each macro, so that each draws the 2.0 mW of a
+macro read and written every cycle, which the one-lane virus does every other
+cycle. The slice then drew 35.1 mW (16.1 mW of it in the macros) and dropped
+0.217% at most, against its 0.4% share; at 1.25 times the virus power that is
+0.27%.
