@@ -23,12 +23,12 @@ follows. Every run named here has a record in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +13.2 ps; top -318.7 ps (layout tool's reading) | slice-signoff-2; top-route-2 |
-| Hold at FF | slack >= 0 | slice +0.43 ps; top -2.5 ps (layout tool's reading) | slice-signoff-2; top-route-2 |
+| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +13.2 ps; both levels flat -22.4 ps | slice-signoff-2; flat-1 |
+| Hold at FF | slack >= 0 | slice +0.43 ps; both levels flat +0.5 ps | slice-signoff-2; flat-1 |
 | Placed timing at SS (trial netlist) | within 5% (>= -45 ps) | slice +50.2 ps, top -7.1 ps | slice-signoff-2; top-route-2 (`5_place`) |
 | Completed row to east output register | <= 15 cycles | 15 | bench `+test=workload` |
 | Throughput, all contributors streaming | 1,000 rows per 1,000 cycles | 500 (one lane) | bench `+test=workload` |
-| Core-clock window, slices and top | <= 100 ps | 106 ps at SS (top tree, layout tool's reading) | top-route-1 |
+| Core-clock window, slices and top | <= 100 ps | 147.3 ps at SS, 75.0 ps at FF | flat-1 |
 | SLVT share of all cells | <= 32% | 9.7% (slice 8.8%, top 15.0%) | `make check-cells`, routed databases |
 | Static IR drop at 1.25 x virus power | <= 3% per rail | slice 0.27%; top not yet measured on the virus (vectorless estimate 1.56%) | slice-ir-2mw; top-route-1 |
 | Slice starting utilization | 53% | 52.97% | slice-signoff-2 |
@@ -61,10 +61,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - Throughput is 500 rows per 1,000 cycles against 1,000, because one lane makes
   every row take two cycles. The requirements accept this for FP32 and INT32
   rows; BF16 and FP8 rows are two-cycle too.
-- The routed top misses setup at SS by about 320 ps on the command nets from the
-  column's middle to the far slices, and the core-clock window is 106 ps.
-- The top's whole sign-off, the flat timing on routed views and the IR drop
-  of the top on the virus activity are not yet complete.
+- Flat timing of both routed levels misses setup at SS by 22.4 ps (wr_data
+  into the slices) and the core-clock window by 47 ps at SS; the top's own
+  layout tool, which times the slices by their views, reads its routed setup
+  300 ps worse.
+- The top's whole sign-off and the IR drop of the top on the virus activity
+  are not yet complete.
 - The placed total is 258,372 cells against about 206,000, mostly hold,
   clock and port buffers (the top alone has 23,585 buffers).
 - The RTL is not yet frozen.
