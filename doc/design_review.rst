@@ -59,19 +59,23 @@ formal/ run with make model, and the records are kept in runs/.
 |       | patterns without an error.               |        | and a refused start sets a status  |                                |
 |       |                                          |        | bit.                               |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-10 | The memories alone draw about 1.1 W/mm2  | medium | Split of 2.0% top and 0.4% slice   | IR runs on the first placed    |
-|       | and nearly fill the top's IR share.      |        | at virus power, wide M8 and M9     | top and slice in runs/. Not    |
-|       |                                          |        | straps under every pad, early IR   | yet run.                       |
-|       |                                          |        | run.                               |                                |
+| DR-10 | The memories alone draw about 1.1 W/mm2  | medium | Split of 2.0% top and 0.4% slice   | Slice at 2 mW per macro 0.217% |
+|       | and nearly fill the top's IR share.      |        | at virus power, an M8 and M9 mesh  | against 0.4%, passes (run      |
+|       |                                          |        | of 1.6 um straps under the bumps,  | slice-ir-2mw). Top vectorless  |
+|       |                                          |        | early IR run.                      | 1.03% VDD, 1.25% VSS (run      |
+|       |                                          |        |                                    | top-route-1). Top virus IR not |
+|       |                                          |        |                                    | yet run.                       |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-11 | Slice budgets left the top no room for   | medium | Slice budget is the top's plus     | Flat timing script at SS and   |
-|       | its port buffer, wire or the skew window |        | buffer, wire and half the skew     | FF. Not yet run.               |
-|       | (wr_data 50 ps against 58 ps).           |        | window (wr_data 0.52 ns in,        |                                |
-|       |                                          |        | res_data 0.55 ns out).             |                                |
+| DR-11 | Slice budgets left the top no room for   | medium | Slice budget is the top's plus     | Flat timing at SS and FF (run  |
+|       | its port buffer, wire or the skew window |        | buffer, wire and half the skew     | flat-1): wr_data -22.4 ps at   |
+|       | (wr_data 50 ps against 58 ps).           |        | window (wr_data 0.52 ns in,        | SS, core_clk window 147.3 ps   |
+|       |                                          |        | res_data 0.55 ns out).             | against 100 ps. Still failing. |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-12 | The design was sized at synthesis while  | medium | Synthesized and placed estimates   | Lane-count placement run,      |
-|       | the requirements count about 206,000     |        | per level, both counted, lanes     | counts in the specification,   |
-|       | placed cells.                            |        | sized on the placed total.         | section 12.                    |
+| DR-12 | The design was sized at synthesis while  | medium | Synthesized and placed estimates   | Routed counts in the           |
+|       | the requirements count about 206,000     |        | per level, both counted, lanes     | specification, section 12      |
+|       | placed cells.                            |        | sized on the placed total.         | (runs slice-signoff-2 and      |
+|       |                                          |        |                                    | top-route-2): 258,372 cells,   |
+|       |                                          |        |                                    | the top over its ceiling.      |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 
 2 Review of the fixed plan
@@ -140,15 +144,16 @@ reason given.
 |       |                                          |        | FP32 and INT32 only.               |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-3  | in_valid, the raw ing_valid pinned at    | medium | Budgeted as wr_data (520 ps).      | Boundary report of the flat    |
-|       | the middle of the west edge, must reach  |        |                                    | timing script. Not yet run on  |
-|       | every slice's wr_data clock-gate enables |        |                                    | routed views.                  |
-|       | in cycle 0, about 350 um away.           |        |                                    |                                |
+|       | the middle of the west edge, must reach  |        |                                    | timing script (run flat-1).    |
+|       | every slice's wr_data clock-gate enables |        |                                    | The wr_data group, in_valid    |
+|       | in cycle 0, about 350 um away.           |        |                                    | included, fails by 22.4 ps at  |
+|       |                                          |        |                                    | SS.                            |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| R3-4  | The one-lane virus reads and writes each | medium | Sign-off's power settings add the  | Sign-off IR run of the top,    |
-|       | macro every other cycle, so memory power |        | missing share to every macro       | whose configuration is still   |
-|       | is 64 mW instead of 128 mW, and an IR    |        | (power.macro_mw), so IR drop is    | to set power.macro_mw. Not yet |
-|       | run on it would size the grid for half   |        | judged at 2 mW per macro. The one- | run.                           |
-|       | the requirements' memory load.           |        | lane figure is reported beside it. |                                |
+| R3-4  | The one-lane virus reads and writes each | medium | Sign-off's power settings add the  | Slice at 2 mW per macro        |
+|       | macro every other cycle, so memory power |        | missing share to every macro       | 0.217%, passes (run            |
+|       | is 64 mW instead of 128 mW, and an IR    |        | (power.macro_mw), so IR drop is    | slice-ir-2mw). The top's virus |
+|       | run on it would size the grid for half   |        | judged at 2 mW per macro. The one- | IR run, with power.macro_mw    |
+|       | the requirements' memory load.           |        | lane figure is reported beside it. | set, not yet run.              |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-5  | Discards ahead of a row were missing     | low    | The rule of R3-1 counts discards   | Latency check of the testbench |
 |       | from the waiting allowance. With A on    |        | of the row's contributors' heads.  | on every row. Passes (4).      |
@@ -194,11 +199,23 @@ make check-xreset              no control output unknown after each reset,
 make check-scan-slice, -top    every chain shifts its pattern through
 lane-count placement           one lane chosen (runs/2026-12-20-lane-count.rst)
 slice sign-off, first run      FAIL (runs/2026-12-20-slice-first-signoff.rst)
-make check-flat-timing         not yet run on routed views of both levels
+slice sign-off, second run     FAIL on the control mutants (13 of 20) and
+                               the record only, setup +13.2 ps at SS
+                               (runs/2026-12-20-slice-second-signoff.rst)
+slice IR at 2 mW per macro     0.217% against 0.4%, passes (run
+                               slice-ir-2mw)
+top, second route              -318.7 ps at SS by its own reading
+                               (runs/2026-12-20-top-second-route.rst)
+make check-flat-timing         FAIL, wr_data -22.4 ps at SS, window
+                               147.3 ps at SS against 100 ps
+                               (runs/2026-12-20-flat-timing.rst)
+make ci                        all seven steps pass (runs/2026-12-20-ci.rst)
+top IR on the virus activity   not yet run
 =============================  ============================================
 
-Some rows remain unchecked in the design. DR-11 and R3-3 wait for the flat
-timing on routed views, and DR-10 and R3-4 for the IR run of a whole sign-off
-on the virus activity. Note that the four-state reset check reads a gated
-clock that turns from 0 to unknown as an edge, so it does not by itself show
-the closed-gate case of DR-7; the hclk_reset and tck_reset runs do.
+Some rows remain open. DR-11 and R3-3 fail in the first flat timing, on the
+wr_data group and the core_clk window. DR-10 and R3-4 pass for the slice and
+wait for the top's IR run on the virus activity. Note that the four-state reset
+check reads a gated clock that turns from 0 to unknown as an edge, so it does
+not by itself show the closed-gate case of DR-7; the hclk_reset and tck_reset
+runs do.

@@ -44,14 +44,14 @@ register pipeline to a collar in every slice.
 --------------------
 
 The slice is hardened once and placed eight times. The two levels are listed
-below with their planned cell counts and those of the first placement
+below with their planned cell counts and those of their latest routed runs
 (section 12).
 
 =======  =========  =============================  ==================  ==================
-Level    Module     Instances                      Placed, plan        Placed, first run
+Level    Module     Instances                      Placed, plan        Routed
 =======  =========  =============================  ==================  ==================
-top      sgr_top    one                            14,000 of its own   22,428 of its own
-slice    sgr_slice  u_slice0 (north) to u_slice7   24,000 each         20,082 each
+top      sgr_top    one                            14,000 of its own   36,252 of its own
+slice    sgr_slice  u_slice0 (north) to u_slice7   24,000 each         27,765 each
 =======  =========  =============================  ==================  ==================
 
 Slice s owns row bits 64s+63 to 64s. Inside a slice the buffers are u_buf0 to
@@ -426,52 +426,46 @@ The top's 1,122 gates match the count of its first placement.
 8.1 Slice
 ---------
 
-The slice is long east-west, 2:1. Its outline follows from the synthesized
-area of the one-lane slice in the lane-count run, at 53% starting utilization,
-unless the ingress pins need more height. They do, so the west edge sets the
-outline.
+The slice is long east-west, 2:1. Its core is sized from the synthesized area
+at 53% starting utilization, with the tap cells set aside, and rounded to whole
+rows and sites. The figures below are those of the second sign-off
+(runs/2026-12-20-slice-second-signoff.rst).
 
 ====================================  ======================================  ==============
 Quantity                              Derivation                              Value
 ====================================  ======================================  ==============
-cells and macros, synthesized         17,964 cells and 8 macros               4,700 um2
-macro area                            8 x 8.36 x 33.6                         2,247 um2
-core area at 53%                      4,700 / 0.53                            8,868 um2
-core height by area, 2:1              sqrt(8,868 / 2)                         66.6 um
-core height by the wr_data pins       3 x 0.048 x 512 + 2 x 1.0 - 2 x 1.08    73.57 um
-core height, whole rows               273 rows of 0.27 um                     73.71 um
-core width                            2 x 73.71, whole sites                  147.47 um
-outline with 1.08 um margins          149.63 x 75.87                          11,353 um2
-starting utilization                  4,700 / (147.47 x 73.71)                43.2%
-starting utilization, taps included   flow report at floorplan                44.0%
-placed utilization                    first placement, one lane               47.9%
+cells, synthesized                    19,135 cells and 8 macros
+core height                           area at 53%, 2:1, 254 rows of 0.27 um   68.58 um
+core width                            2 x 68.58, whole sites                  137.16 um
+outline with 1.08 um margins          139.32 x 70.74                          9,856 um2
+starting utilization                  flow report at floorplan                52.97%
+routed utilization                    27,765 cells                            64.3%
 ====================================  ======================================  ==============
 
-The 512 wr_data pins take every third M4 track down the west edge, with a 1 um
-gap at each end, and that sets the height. The slice therefore starts at 44%
-with its tap cells instead of the 53% that its area alone would give.
+The west edge no longer sets the height. 478 of the 512 wr_data pins take
+every third M4 track of the west edge, and the other 34 go on M6, in
+contributor order.
 
-The eight macros stand in one row along the north edge, flush with it, as
-four facing pairs. In each pair the west macro is mirrored, so that both pin
-edges face a channel of about 6 um between them. Each pair, 2 x 8.36 + 6 =
-23 um wide, is centered in one quarter of the core width (36.9 um), so the
-channels spread evenly along the row. The south band, 73.71 - 33.6 = 40 um
-high, carries the data west to east: wr_data registers at the west edge, write
-data north into the pin channels, read-data registers at the channel
-mouths, the tree, and the output registers at the east edge.
+The eight macros stand in one row along the north edge as four facing pairs.
+In each pair the west macro is mirrored, so that both pin edges face a pin
+channel of 7.84 um between them, and every macro has a 0.8 um halo. The
+channel is 2.44 um more than two M5 strap pitches, and the pairs stand a whole
+number of strap pitches apart, so the straps cross every channel at the same
+place and every row end beside a macro lies within 0.61 um of a strap pair.
+The south band, about 35 um high, carries the data west to east: wr_data
+registers at the west edge, write data north into the pin channels, read-data
+registers at the channel mouths, the tree, and the output registers at the
+east edge.
 
-The channel width follows from the vertical routes that leave a pair of
-macros. Each pair brings out about 290 signals (2 x 64 write data, 2 x 64 read
-data and 2 x 16 address, enable and clock). A 6 um channel offers 166 M3 and 125
-M5 tracks, and M5 over the two macros, which block only M1 to M4, adds about
-280 tracks after the power straps. The demand is about half the supply, an
-estimate to be checked by the first global route.
+Each pair brings out about 290 signals (2 x 64 write data, 2 x 64 read data
+and 2 x 16 address, enable and clock), which leave on M3 and M5 in the channel
+and on M5 over the macros, which block only M1 to M4. The routed slice of the
+second sign-off passed its drc and lvs checks with these channels.
 
-The west-edge pins carry 512 wr_data bits aligned with the top's ingress pins,
-so ingress wires cross the column straight, and about 200 command, MBIST,
-scan, clock and reset pins. wr_data takes every third M4 track along the whole
-edge, and the rest go on M6 (every third of about 1,150 tracks, 383 places).
-res_data leaves on the east edge, aligned with the top's egress pins.
+The other west-edge pins, about 200 command, MBIST, scan, clock and reset
+pins, go on M6 with the 34 wr_data bits. The wr_data pins are aligned with the
+top's ingress pins, so ingress wires cross the column straight. res_data
+leaves on the east edge, aligned with the top's egress pins.
 
 8.2 Top
 -------
@@ -479,31 +473,30 @@ res_data leaves on the east edge, aligned with the top's egress pins.
 The slices stand north to south in one column, all in R0, with plain channels
 between them. A control column 14 um wide runs along the west edge and a north
 band holds the AHB slave, group table, TAP and MBIST controller under their
-north-edge pins. Slice origins sit on the 8.64 um step that lines up rows, M4
-and M6 tracks, unless that opens a channel wider than 10 um, and then on the
-2.16 um step that lines up rows and M4 tracks. The outline below follows from
-the one-lane slice of section 8.1. The top has not yet been floorplanned with
-that slice, so the figures are derived, not measured.
+north-edge pins. The slice pitch is a multiple of 8.64 um, which lines up the
+slices' rows and their M4 and M6 pins with the top's tracks. It is never
+relaxed to the 2.16 um step of rows and M4 tracks, because that step left
+1,218 of the slices' pins on no track at the first routed top
+(runs/2026-12-20-top-first-route.rst). The figures below are those of the
+second routed top (runs/2026-12-20-top-second-route.rst).
 
-==================  ===========================================  ==============
+==================  ===========================================  ===============
 Quantity            Derivation                                   Value
-==================  ===========================================  ==============
-slice outline       section 8.1                                  149.63 x 75.87
-slice pitch         8.64 um step gives a 10.5 um channel, so     79.92 um
-                    37 x 2.16
-channel             79.92 - 75.87                                4.05 um
-slice stack         7 x 79.92 + 75.87                            635.3 um
-south strip         scan pins, rounded to the step               5.4 um
-north band          at least 20 um, rounded to 2.16 um           21.6 um
-core height         5.4 + 635.3 + 21.6, whole rows               662.3 um
-core width          14 (column) + 149.63 (slice) + 3 (east)      166.6 um
-outline             with 1.08 um margins                         168.8 x 664.5
-area                168.8 x 664.5                                0.112 mm2
-==================  ===========================================  ==============
+==================  ===========================================  ===============
+slice outline       section 8.1                                  139.32 x 70.74
+slice pitch         70.74 + 4 um channel, rounded up to 8.64 um  77.76 um
+channel             77.76 - 70.74                                7.02 um
+slice stack         7 x 77.76 + 70.74                            615.06 um
+south strip         1.08 + 4.32 rounded up to 8.64, less 1.08    7.56 um
+north band          at least 20 um, whole rows                   20.25 um
+core height         7.56 + 615.06 + 20.25                        642.87 um
+core width          14 (column) + 139.32 (slice) + 3 (east)      156.33 um
+outline             with 1.08 um margins                         158.49 x 645.03
+area                158.49 x 645.03                              0.102 mm2
+==================  ===========================================  ===============
 
-The top's own cells (3,499 um2 at its first placement) fit into the column and
-the channels at 53%, so the north band keeps its least height and leaves room
-for a slice that grows.
+The top's own cells fit into the column and the channels at 53%, so the north
+band keeps its least height.
 
 The column's middle holds the tracker, the tag FIFOs, the write pointers and
 credit logic, with ing_valid, ing_group, ing_credit, core_clk and core_rst_n
@@ -529,42 +522,63 @@ timing view. Every core_clk register, top and slice, must lie within a 100 ps
 window at each corner, as measured by the project's flat timing script. hclk
 and tck have small trees in the north band.
 
+The window is not yet met. The first flat timing of both routed levels
+(runs/2026-12-20-flat-timing.rst) measured the core_clk arrivals below.
+
+=======  ============  ==================  ==========
+Corner   Registers     Arrivals, ps        Window, ps
+=======  ============  ==================  ==========
+SS       top           285.5 to 393.6      108.1
+SS       slices        246.2 to 330.0      83.7
+SS       both          246.2 to 393.6      147.3
+FF       both          134.3 to 209.3      75.0
+=======  ============  ==================  ==========
+
+The top's registers sit on a tree balanced to the slices' timing views, about
+60 ps later than the slices' own registers, and that sets the SS window.
+
 10 Power grid and IR drop
 =========================
 
-Bumps sit at 50 um pitch over the whole die, VDD and VSS alternating. Sign-off
-feeds each rail at its bumps' pads on the top straps, never over every strap.
-The top's grid runs on M7 to M9, with wide M8 and M9 straps under every pad, and
-meets the slices' M6 straps, which are the slices' power pins. Inside the slice,
-the cells' rails are strapped on M5 and M6, and the M5 straps cross the macros
-and drop onto their M4 power pins.
+Bumps sit on a 50 um checkerboard over the whole die, VDD and VSS alternating.
+Sign-off feeds each rail at its bumps' points on the top straps, listed in
+signoff/sgr_top.power.toml, never over every strap. The top's grid has M7
+straps at 5.4 um pitch and an M8 and M9 mesh of 1.6 um straps at 5.2 um pitch
+under the bumps, and M7 meets the slices' M6 straps, which are the slices'
+power pins. Inside the slice the cells' rails are strapped on M5 and M6. The M5
+straps run at 2.7 um pitch, phased to the macro pin channels, and drop onto the
+macros' M4 power pins.
 
 The IR limit is 3% per rail at 1.25 times the virus power. Static drop scales
 with power, so at virus power the limit is 3% / 1.25 = 2.4%. The drops of the
-two levels add, so the limit is shared between them.
+two levels add, so the limit is shared between them. The measured drops are
+given in the table below with their runs.
 
-======  ==============  =====================
-Level   Share           At 0.63 V
-======  ==============  =====================
-top     2.0%            12.6 mV
-slice   0.4%            2.5 mV
-total   2.4%            15.1 mV
-======  ==============  =====================
+======  =======  =========  ======================================  =========================================
+Level   Share    At 0.63 V  Measured                                Run
+======  =======  =========  ======================================  =========================================
+top     2.0%     12.6 mV    1.03% VDD, 1.25% VSS, vectorless        runs/2026-12-20-top-first-route.rst
+slice   0.4%     2.5 mV     0.217% at 2 mW per macro                runs/2026-12-20-slice-second-signoff.rst
+total   2.4%     15.1 mV    not measured
+======  =======  =========  ======================================  =========================================
 
 The top takes the larger share because its grid carries the whole block's
 current from the bumps to the slices' pins. The memories alone draw 64 x 2 mW =
-128 mW over 0.112 mm2, about 1.1 W/mm2, so an early IR run on the first placed
-top sets the strap widths.
+128 mW over 0.102 mm2, about 1.25 W/mm2. On the first routed top a grid with
+one strap pair per bump row dropped 8.05% on VDD and 10.12% on VSS, and the
+mesh above brought that to the figures in the table. That top figure is a
+vectorless estimate at activity 0.5 with 2 mW per macro, taken before the
+second route. The top's IR on the virus activity has not yet been run.
 
 With one lane the virus reads and writes each macro every other cycle, so its
 activity gives the memories 64 mW instead of 128 mW. An IR run on that
 activity alone would size the grid for half the requirements' memory load.
 Sign-off's power settings therefore add the missing share to every macro
-(power.macro_mw), and IR drop is judged at 2 mW per macro. The one-lane figure
-is reported beside it. The hot spots over the reduction trees and their
-clock buffers are cleared by added straps and vias or by spreading those
-buffers, without giving back setup, hold or skew. The IR maps before and after
-are hand-off items.
+(power.macro_mw), and IR drop is judged at 2 mW per macro. With 1.0 mW added
+to each macro the slice drew 35.1 mW and dropped 0.217% at most, or 0.27% at
+1.25 times the virus power (run slice-ir-2mw). Without it the slice dropped
+0.203% on VDD and 0.217% on VSS. The IR maps before and after are hand-off
+items.
 
 11 Timing budgets
 =================
@@ -590,8 +604,8 @@ ahb_*               both       1.0 ns
 
 Each slice budget is the top's budget plus the top's port buffer, its wire and
 half the 100 ps skew window. For ports driven from top registers, the top's
-register and wire take the place of the external budget. The figures below
-are first budgets, to be checked by the flat timing script at SS and FF.
+register and wire take the place of the external budget. The budgets are
+given below.
 
 +-------------------+-----------+--------------------------------------------------+--------+
 | Port              | Direction | Derivation                                       | Budget |
@@ -615,37 +629,60 @@ command goes straight to the read-command register at the west edge.
 in_valid is the raw ing_valid of cycle 0, pinned at the middle of the west
 edge, and it must reach the wr_data clock-gate enables of every slice in that
 cycle, up to about 350 um away. It is held to the wr_data budget, and the
-boundary report of the flat timing script checks it. That check has not yet
-been run on routed views.
+boundary report of the flat timing script checks it in the wr_data group.
 
-SLVT cells are at most 32% of all cells, counted by the project's script.
+The first flat timing of both routed levels, each with its own parasitics
+(runs/2026-12-20-flat-timing.rst), gave the worst setup slacks at SS in func
+mode by slice pin group listed below. Hold in these groups was at least
++82.9 ps.
+
+===============================  ==========
+Pin group                        Setup, SS
+===============================  ==========
+wr_data and in_valid             -22.4 ps
+write command                    +190.4 ps
+read command                     +130.0 ps
+MBIST commands                   +388.7 ps
+res_data                         +59.8 ps
+===============================  ==========
+
+The wr_data group fails, so the slice budgets are not yet met. Over the whole
+design the same run read +7.5 ps of hold at SS, and +185.4 ps of setup and
++0.5 ps of hold at FF. In shift mode it read -102.8 ps of setup at FF, which
+has not been analysed.
+
+SLVT cells are at most 32% of all cells, counted by the project's script. The
+routed slice has 8.8% (runs/2026-12-20-slice-second-signoff.rst), the routed
+top 15.0% of its own cells (runs/2026-12-20-top-second-route.rst), and the
+whole design 9.7%.
 
 12 Cell budget
 ==============
 
 The requirements count cells as placed. Placement adds port buffers, hold
 buffers on the macros' inputs (the macro needs 50 ps of hold at every corner)
-and clock tree buffers. The counts after synthesis and after placement are
-recorded in the run records and entered below. The measured figures are from
-the lane-count run with one lane. The top was synthesized with the slices as
-black boxes in a trial, and its placed count is from its first placement,
-before its own repairs.
+and clock tree buffers. The counts below are those of the slice's second
+sign-off (runs/2026-12-20-slice-second-signoff.rst) and the second routed top
+(runs/2026-12-20-top-second-route.rst). The top's synthesized count is from
+the trial of the lane-count run (runs/2026-12-20-lane-count.rst), with the
+slices as black boxes, and no synthesized total is formed from it.
 
-======  ============  ============  ============  ============
-Level   Synthesized,  Placed,       Synthesized   Placed
+======  ============  ============  ==============  ============
+Level   Synthesized,  Placed,       Synthesized     Routed
         plan          plan
-======  ============  ============  ============  ============
-slice   22,000        24,000        17,964        20,082
-top     9,000         14,000        12,488        22,428
-all     185,000       206,000       156,200       183,084
-======  ============  ============  ============  ============
+======  ============  ============  ==============  ============
+slice   22,000        24,000        19,135          27,765
+top     9,000         14,000        12,488, trial   36,252
+all     185,000       206,000       not formed      258,372
+======  ============  ============  ==============  ============
 
-The total is 22,916 cells under the requirements' 206,000. Of the top's 22,428
-placed cells, 9,997 are buffers and 1,122 clock gates, and the top is 8,428
-cells over its plan while the one-lane slice is 3,918 under its own. Hold was not
-repaired in either placement (worst -52 ps at SS, at the ports into the
-macros), so the counts will grow. The locked ceilings are twice the planned
-placed counts (48,000 per slice and 28,000 for the top).
+The routed total of 8 x 27,765 + 36,252 = 258,372 cells is 52,372 over the
+requirements' 206,000. Of the top's 36,252 routed cells, 23,585 are buffers
+and 1,358 clock gates. The slice is 3,765 cells over its plan and the top
+22,252. The locked cell figures (48,000 and 28,000) are the planned sizes
+against which the sign-off holds each level's synthesized netlist, which may
+hold 1.5 times as many logic cells; both synthesized netlists lie well inside
+(slice 19,135, top's own logic about 12,500).
 
 13 Protocol models
 ==================
