@@ -48,9 +48,9 @@ sdc  = ["constraints/sgr_top/mbist.sdc"]
 # ------------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_slice0/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement; the top's own segment of each core chain now ends at u_slice0's scan inputs"
 
 # ------------------------------------------------------------------------------
 # Port budgets of the ports that the specification leaves to the design
@@ -81,3 +81,34 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.41]            # every clock at 10 ns; the functional budgets stay in force
 output_ns = [0.0, 0.365]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[6]", "ahb_haddr[7]", "ahb_haddr[8]", "ahb_haddr[9]",
+          "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]",
+          "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+          "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+          "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]",
+          "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+          "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot",
+          "ahb_htrans[0]"]
+reason = "AHB-Lite inputs that a zero-wait slave with eight words does not need: the fabric decodes the address above bit 5, bursts and protection change nothing, and htrans[1] alone tells an active transfer"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[7]",
+          "ahb_hwdata[11]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+          "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "write-data bits that fall on no register field: GROUPg uses bits 0, 6:4, 10:8, 13:12 and 23:16, CONTROL bit 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]",
+          "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]",
+          "ahb_hrdata[30]", "ahb_hrdata[31]", "ahb_hresp", "ahb_hreadyout"]
+reason = "read-data bits above the registers' fields read 0; the slave answers every transfer at once with OKAY"

@@ -137,7 +137,9 @@ set_output_delay {*}$tck_outside  -min 0    [get_ports {scan_out[17]}]
 # The core chains' ports on the south edge carry data only in shift mode, at
 # the 10 ns scan clock, while their chains reach up to the north end of the
 # column. Outside shift mode their paths get eleven core periods for setup;
-# hold stays at the launch edge.
+# hold stays at the launch edge. Proof that they carry no data there: with
+# scan_en held at 0, the equivalence check proves the stitched netlist equal
+# to the synthesized one, which has no scan path.
 if {$sdc_mode ne "shift"} {
     set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                                  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
