@@ -51,7 +51,7 @@ foreach box [string trim $blackboxes] {
 read_rtl -top $top {*}$sources
 link_design $top
 
-# The SDC sources the port-budget helper from the sign-off install.
+# The SDC sources the port-budget procedures from the sign-off install.
 read_sdc -read_dir /opt/signoff $sdc
 
 # ------------------------------------------------------------------------------
