@@ -48,9 +48,9 @@ sdc  = ["constraints/sgr_top/mbist.sdc"]
 # ------------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice0/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chains stitched after placement; the top's own segment of each core chain now ends at u_slice0's scan inputs"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
 # ------------------------------------------------------------------------------
 # Port budgets of the ports that the specification leaves to the design
@@ -112,3 +112,41 @@ names  = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]",
           "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]",
           "ahb_hrdata[30]", "ahb_hrdata[31]", "ahb_hresp", "ahb_hreadyout"]
 reason = "read-data bits above the registers' fields read 0; the slave answers every transfer at once with OKAY"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_group_capture.clear_history", "u_group_table.clear_toggle", "u_group_table.gen_entry[*].enable",
+          "u_ingress.overflow", "u_mbist_ctrl.ingress_closed", "u_tap.mbist_start", "u_tracker.discard",
+          "u_tracker.stall"]
+reason = "two-flop synchronizers: group enables and the clear toggle into core_clk, sticky flags into hclk, the MBIST start bit into core_clk"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_mbist_ctrl.done", "u_mbist_ctrl.refused", "u_mbist_ctrl.running"]
+gated_by = ["u_tap.state"]
+reason   = "the MBIST status into tck; the synchronizer sits on the TAP's data-register clock, whose gate the controller state opens"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset_sync.meta", "u_reset_sync.stable"]
+reason = "the core reset asserts asynchronously and is released through the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_group_table.gen_entry[*].op", "u_group_table.gen_entry[*].fmt", "u_group_table.gen_entry[*].rmode",
+          "u_group_table.gen_entry[*].mask"]
+reason = "an entry's fields are held while it is enabled; the core captures them when the entry's synchronized enable rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_slice*.bist_fail"]
+reason = "the fail flags are held once MBIST is done; the TAP captures them only while its synchronized done is 1"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "IEEE 1149.1 reset of the TAP controller, instruction register and MBIST start bit; it may assert at any time, and release leaves the controller in Test-Logic-Reset until tms moves it on a tck edge"
