@@ -9,3 +9,4 @@ top-route-2,sgr_top,cdba7f7,eco,-318.7,-154047,-2.5,11,0,36252,4810.1,2026-12-20
 ci-1,both,2ae028d,ci,,,,,,,,2026-12-20-ci.rst
 slice-ir-2mw,sgr_slice,ccab099,power-ir,,,,,,,,2026-12-20-slice-second-signoff.rst
 flat-1,both,cdba7f7,flat,-22.4,,0.5,,,,,2026-12-20-flat-timing.rst
+top-signoff-1,sgr_top,cdba7f7,signoff,,,,,,36252,4810.1,2026-12-20-top-first-signoff.rst

@@ -30,7 +30,7 @@ follows. Every run named here has a record in [runs/](runs/).
 | Throughput, all contributors streaming | 1,000 rows per 1,000 cycles | 500 (one lane) | bench `+test=workload` |
 | Core-clock window, slices and top | <= 100 ps | 147.3 ps at SS, 75.0 ps at FF | flat-1 |
 | SLVT share of all cells | <= 32% | 9.7% (slice 8.8%, top 15.0%) | `make check-cells`, routed databases |
-| Static IR drop at 1.25 x virus power | <= 3% per rail | slice 0.27%; top not yet measured on the virus (vectorless estimate 1.56%) | slice-ir-2mw; top-route-1 |
+| Static IR drop at 1.25 x virus power | <= 3% per rail | 2.37% (top 1.68% VDD on the virus plus slice 0.217%, times 1.25) | top-signoff-1; slice-ir-2mw |
 | Slice starting utilization | 53% | 52.97% | slice-signoff-2 |
 | Cells as placed, 8 slices and top | about 206,000 | 258,372 (8 x 27,765 + 36,252) | `make check-cells`, routed databases |
 | Bench, coverage, mutants | pass | bench and coverage pass; mutants pass over the whole design, the slice's control draw catches 13 of 20 against 14 | ci-1; slice-signoff-2 |
@@ -65,8 +65,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   into the slices) and the core-clock window by 47 ps at SS; the top's own
   layout tool, which times the slices by their views, reads its routed setup
   300 ps worse.
-- The top's whole sign-off and the IR drop of the top on the virus activity
-  are not yet complete.
+- The top's first whole sign-off passed placement, grid, routing, LVS, power,
+  IR (1.68% VDD, 1.41% VSS against 2.0%), coverage, gate-level simulation and
+  structure, and failed equivalence and the RTL check on the slice scan inputs
+  that the top's chains rewire, crossings on two structures named in the
+  pending list, and 30 undecided tag-FIFO registers.
 - The placed total is 258,372 cells against about 206,000, mostly hold,
   clock and port buffers (the top alone has 23,585 buffers).
 - The RTL is not yet frozen.
