@@ -63,8 +63,8 @@ formal/ run with make model, and the records are kept in runs/.
 |       | and nearly fill the top's IR share.      |        | at virus power, an M8 and M9 mesh  | against 0.4%, passes (run      |
 |       |                                          |        | of 1.6 um straps under the bumps,  | slice-ir-2mw). Top vectorless  |
 |       |                                          |        | early IR run.                      | 1.03% VDD, 1.25% VSS (run      |
-|       |                                          |        |                                    | top-route-1). Top virus IR not |
-|       |                                          |        |                                    | yet run.                       |
+|       |                                          |        |                                    | top-route-1). Top on the virus |
+|       |                                          |        |                                    | 1.68%, passes (top-signoff-1). |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-11 | Slice budgets left the top no room for   | medium | Slice budget is the top's plus     | Flat timing at SS and FF (run  |
 |       | its port buffer, wire or the skew window |        | buffer, wire and half the skew     | flat-1): wr_data -22.4 ps at   |
@@ -151,9 +151,9 @@ reason given.
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-4  | The one-lane virus reads and writes each | medium | Sign-off's power settings add the  | Slice at 2 mW per macro        |
 |       | macro every other cycle, so memory power |        | missing share to every macro       | 0.217%, passes (run            |
-|       | is 64 mW instead of 128 mW, and an IR    |        | (power.macro_mw), so IR drop is    | slice-ir-2mw). The top's virus |
-|       | run on it would size the grid for half   |        | judged at 2 mW per macro. The one- | IR run, with power.macro_mw    |
-|       | the requirements' memory load.           |        | lane figure is reported beside it. | set, not yet run.              |
+|       | is 64 mW instead of 128 mW, and an IR    |        | (power.macro_mw), so IR drop is    | slice-ir-2mw). Top on the virus|
+|       | run on it would size the grid for half   |        | judged at 2 mW per macro. The one- | 1.68%, passes, slices counted  |
+|       | the requirements' memory load.           |        | lane figure is reported beside it. | at their earlier 27.09 mW.     |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-5  | Discards ahead of a row were missing     | low    | The rule of R3-1 counts discards   | Latency check of the testbench |
 |       | from the waiting allowance. With A on    |        | of the row's contributors' heads.  | on every row. Passes (4).      |
@@ -210,12 +210,14 @@ make check-flat-timing         FAIL, wr_data -22.4 ps at SS, window
                                147.3 ps at SS against 100 ps
                                (runs/2026-12-20-flat-timing.rst)
 make ci                        all seven steps pass (runs/2026-12-20-ci.rst)
-top IR on the virus activity   not yet run
+top IR on the virus activity   VDD 1.68%, VSS 1.41% against 2.0%, passes
+                               (runs/2026-12-20-top-first-signoff.rst)
 =============================  ============================================
 
 Some rows remain open. DR-11 and R3-3 fail in the first flat timing, on the
-wr_data group and the core_clk window. DR-10 and R3-4 pass for the slice and
-wait for the top's IR run on the virus activity. Note that the four-state reset
+wr_data group and the core_clk window. DR-10 and R3-4 pass at both levels,
+but the top's run counted each slice at its earlier power without the added
+memory load. Note that the four-state reset
 check reads a gated clock that turns from 0 to unknown as an edge, so it does
 not by itself show the closed-gate case of DR-7; the hclk_reset and tck_reset
 runs do.
