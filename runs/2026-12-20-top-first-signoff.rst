@@ -32,6 +32,11 @@ ir             pass    VDD 1.68% (11.8 mV), VSS 1.41% (9.9 mV), limit 2.0%
 rtl            fail    30 tag-FIFO registers undecided, and the scan inputs
 =============  ======  ==================================================
 
+The timing check had written its func reports when the run was stopped at the
+session's end: setup at SS -148.4 ps, worst from ing_valid across the column to
+the far slices' in_valid, and hold at FF +3.5 ps. The DRC, bench, mutation,
+levels and goals checks and the other modes' timing did not finish.
+
 The IR map of this run is doc/layout/sgr_top_ir_virus.png. The equivalence
 miss is a limit of the configuration, which names inserted scan as ports only;
 the scan shift simulation through every chain stands in. The STATUS.empty bit

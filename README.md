@@ -23,8 +23,8 @@ follows. Every run named here has a record in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +13.2 ps; both levels flat -22.4 ps | slice-signoff-2; flat-1 |
-| Hold at FF | slack >= 0 | slice +0.43 ps; both levels flat +0.5 ps | slice-signoff-2; flat-1 |
+| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +13.2 ps; top -148.4 ps (slices by their views); both levels flat -22.4 ps | slice-signoff-2; top-signoff-1; flat-1 |
+| Hold at FF | slack >= 0 | slice +0.43 ps; top +3.5 ps; both levels flat +0.5 ps | slice-signoff-2; top-signoff-1; flat-1 |
 | Placed timing at SS (trial netlist) | within 5% (>= -45 ps) | slice +50.2 ps, top -7.1 ps | slice-signoff-2; top-route-2 (`5_place`) |
 | Completed row to east output register | <= 15 cycles | 15 | bench `+test=workload` |
 | Throughput, all contributors streaming | 1,000 rows per 1,000 cycles | 500 (one lane) | bench `+test=workload` |
@@ -69,7 +69,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   IR (1.68% VDD, 1.41% VSS against 2.0%), coverage, gate-level simulation and
   structure, and failed equivalence and the RTL check on the slice scan inputs
   that the top's chains rewire, crossings on two structures named in the
-  pending list, and 30 undecided tag-FIFO registers.
+  pending list, and 30 undecided tag-FIFO registers; its func timing read
+  -148.4 ps at SS. Its DRC, the other modes' timing, and its bench and mutation
+  checks had not finished when the session ended.
 - The placed total is 258,372 cells against about 206,000, mostly hold,
   clock and port buffers (the top alone has 23,585 buffers).
 - The RTL is not yet frozen.
