@@ -13,8 +13,9 @@ register description [doc/interface.rst](doc/interface.rst).
 
 **Status: not signed off.** Both levels are synthesized, placed, routed and
 streamed to GDS, and the bench, coverage and mutation checks pass, but neither
-level passes its whole sign-off run yet. The figures below come from commit
-5f98787 and the runs that they name.
+level passes its whole sign-off run yet. The figures below are those of the
+runs that they name, each listed with its commit in runs/runs.csv; this table
+was last brought up to date at commit bf9cba9.
 
 ## Targets and results
 
