@@ -86,7 +86,7 @@ The sticky error flags are kept. Software restores service in this order.
 1. Keep every group disabled and have every contributor stop sending.
 2. Wait until every contributor has stopped with no flit in flight toward the
    block.
-3. Read STATUS until STATUS.empty reads 1, starting no earlier than three hclk
+3. Read STATUS until STATUS.empty reads 1, starting no earlier than four hclk
    cycles after the last flit was presented.
 4. Write 1 to CONTROL bit 0 to clear the flags, then enable the groups.
 5. Restart every contributor at one common row of the global order. The rows

@@ -469,7 +469,10 @@ Bits     Field       Meaning
 18       closed      live, ingress closed after an MBIST start
 =======  ==========  =====================================================
 
-A change in the core reaches STATUS within three hclk cycles. Because each bit
+A change of a core flag reaches STATUS within three hclk cycles. STATUS.empty
+is formed from the buffers' flags and registered once more in core_clk ahead of
+its synchronizer, so it follows within three hclk cycles and one core_clk
+cycle. Because each bit
 is synchronized on its own, one read can show some bits before a change and
 others after it.
 
@@ -593,7 +596,7 @@ Software therefore restores service as follows.
 2. It waits until every contributor has stopped with no flit in flight toward
    the block.
 3. It then reads STATUS until STATUS.empty reads 1, starting no earlier than
-   three hclk cycles after the last flit was presented.
+   four hclk cycles after the last flit was presented.
 4. It writes CONTROL to clear the flags and enables the groups.
 5. Every contributor restarts at one common row of the global order.
 

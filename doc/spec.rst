@@ -155,7 +155,9 @@ core_rst_n asserts asynchronously and is synchronized once, at the top, in
 sgr_reset_sync. Its output core_srst_n is the synchronous reset of every core
 register, top and slice, and reaches them in the same cycle as a timed net.
 With test_mode set, the wrapper passes core_rst_n straight through so that the
-reset is controllable in test. hresetn is deasserted synchronously to hclk by
+reset is controllable in test. The bypass is an instantiated AND gate of
+test_mode and core_rst_n, kept by synthesis, so that with test_mode held at 0
+no timing path runs from core_rst_n into the core's registers. hresetn is deasserted synchronously to hclk by
 the AHB system and is used directly as the hclk domain's synchronous reset,
 timed as an AHB input. A second synchronizer would drop a transfer in the first
 cycle after release. trst_n resets the TAP controller, the instruction

@@ -24,7 +24,19 @@ module sgr_reset_sync (
   end
 
   // The pin drives the reset directly in test mode, so that scan can
-  // control it.
-  assign srst_n = test_mode ? rst_n_async : stable;
+  // control it. The bypass term is a library AND gate of its own: synthesis
+  // keeps an instantiated cell, so with test_mode held at 0 the gate's output
+  // is a constant and timing analysis sees no path from the pin into the
+  // core's registers in functional mode. A mux written in RTL was merged into
+  // the reset's fan-out logic, where that constant no longer blocked the pin.
+  wire bypass;
+
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (test_mode),
+    .B (rst_n_async),
+    .Y (bypass)
+  );
+
+  assign srst_n = bypass | (~test_mode & stable);
 
 endmodule

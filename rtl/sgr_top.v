@@ -242,7 +242,17 @@ module sgr_top #(
     .egr_group   (egr_group)
   );
 
-  assign core_status = {ingress_closed, buffers_empty, stall, discard, overflow};
+  // STATUS.empty is the NOR of the buffers' occupied flags. It is registered
+  // here, in core_clk, so that the hclk synchronizer samples a register and
+  // not the logic over eight of them.
+  reg status_empty;
+
+  always @(posedge core_clk) begin
+    if (!core_srst_n) status_empty <= 1'b1;
+    else              status_empty <= buffers_empty;
+  end
+
+  assign core_status = {ingress_closed, status_empty, stall, discard, overflow};
 
   // ==========================================================================
   // TAP and MBIST

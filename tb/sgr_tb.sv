@@ -551,7 +551,8 @@ module sgr_tb;
                      value, expected));
   endtask
 
-  // A core change shows in STATUS within three hclk cycles.
+  // A core change shows in STATUS within three hclk cycles, and STATUS.empty
+  // within one core_clk cycle more: four hclk cycles cover both.
   task automatic expect_status(input logic [31:0] mask, input logic [31:0] expected,
                                input string what);
     logic [31:0] value;
