@@ -23,6 +23,9 @@ all: slice
 # Sources
 # ------------------------------------------------------------------------------
 RTL        := $(sort $(wildcard rtl/*.v))
+# The slice is built from its own units only, so that a change in the top's
+# RTL does not redo the slice's layout.
+SLICE_RTL  := $(sort rtl/sgr_slice.v rtl/sgr_bist_collar.v rtl/sgr_buf_ram.v rtl/sgr_icg.v $(wildcard rtl/sgr_lane*.v))
 FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl tools/hooks/*.tcl))
 MACRO      := fakeregfile_128x64
 MACRO_LIB  := $(VIEWS)/$(MACRO).lib
@@ -79,11 +82,11 @@ SLICE      := $(BUILD)/sgr_slice
 SLICE_SDC  := $(wildcard constraints/sgr_slice/*.sdc)
 SLICE_FLOW := $(wildcard flow/sgr_slice/*.tcl)
 
-$(SLICE)/1_synth.stamp: $(RTL) $(SLICE_SDC) tools/synth.tcl $(MACRO_LIB) FORCE
+$(SLICE)/1_synth.stamp: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(MACRO_LIB) FORCE
 	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
 
 $(SLICE)/1_synth.v: $(SLICE)/1_synth.stamp
-	$(call run_synthesis,sgr_slice,$(abspath $(RTL)),$(abspath constraints/sgr_slice/flow.sdc),$(abspath $(SLICE)/1_synth))
+	$(call run_synthesis,sgr_slice,$(abspath $(SLICE_RTL)),$(abspath constraints/sgr_slice/flow.sdc),$(abspath $(SLICE)/1_synth))
 	cp $(SLICE)/1_synth/sgr_slice.v $@
 
 $(eval $(call layout_stage,$(SLICE),2_floorplan,$(SLICE)/1_synth.v,flow/sgr_slice/floorplan.tcl,$(SLICE_SDC) $(SLICE_FLOW) $(MACRO_LIB)))
@@ -238,7 +241,7 @@ EQUIV_LIBS  = $(SYNTH_LIBS) $(foreach vt,LVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(
 
 .PHONY: ci ci-model ci-function equiv-slice ci-early-slice ci-early-top
 equiv-slice: $(SLICE)/4_gplace.odb
-	$(call run_equiv,sgr_slice,$(abspath $(RTL)),$(abspath $(SLICE)/4_gplace.v),$(abspath $(SLICE)/1_synth/stages),$(EQUIV)/sgr_slice,core_clk,scan_en=0 test_mode=0,scan_out,$(EQUIV_LIBS))
+	$(call run_equiv,sgr_slice,$(abspath $(SLICE_RTL)),$(abspath $(SLICE)/4_gplace.v),$(abspath $(SLICE)/1_synth/stages),$(EQUIV)/sgr_slice,core_clk,scan_en=0 test_mode=0,scan_out,$(EQUIV_LIBS))
 
 # The checks of the sources share no files with the flow and run beside it.
 # Each step runs in a make of its own with its log in build/ci. A failed step
@@ -276,10 +279,10 @@ ci:
 ci-model:
 	python3 -m pytest -q model/
 
-# The top's configuration holds every RTL unit, so its mutants are drawn over
-# the whole design.
+# The top's configuration holds every RTL unit, so its mutants are drawn and
+# its line and branch coverage counted over the whole design.
 ci-function:
-	signoff run signoff/sgr_top.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run signoff/sgr_top.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
 
 ci-early-slice: $(SLICE)/4_gplace.odb
 	signoff run signoff/sgr_slice.toml -j $(CI_CORES) --early $(SLICE)/4_gplace.def --out $(BUILD)/ci/early-slice
