@@ -355,17 +355,20 @@ hold no flit, so that no stale partial row survives a run.
 
 The design uses full scan. Chains never mix clock domains. Each slice has K = 16
 chains, stitched by location after global placement. The top has S = 18 chains.
-Chain k of the top (k from 0 to 15) runs through the top's own core segment
-and then chain k of u_slice0 to u_slice7. Chain 16 holds the hclk flip-flops and
-chain 17 the tck flip-flops. Scan ports are declared in the RTL so that the
-slice's LEF and RTL agree. The chain lengths are given below. The slice part
+Chain k of the top (k from 0 to 15) runs from scan_in[k] through chain k of
+u_slice0 to u_slice7, as the RTL wires it, and then through the top's own core
+segment to scan_out[k]. The segment goes in after the last slice, not ahead of
+the first, so that every scan pin of every slice keeps the net that the RTL
+gives it and the equivalence check compares the slices' pins unchanged. Chain
+16 holds the hclk flip-flops and chain 17 the tck flip-flops. Scan ports are
+declared in the RTL so that the slice's LEF and RTL agree. The chain lengths are given below. The slice part
 follows from the 3,462 flip-flops of the one-lane slice at its first placement,
 and the rest are estimates.
 
 ======  =====================================  ==========================================
 Chain   Contents                               Length
 ======  =====================================  ==========================================
-0-15    top core segment, then eight slices    about 1,730 in the slices, plus the top's
+0-15    eight slices, then top core segment    about 1,730 in the slices, plus the top's
 16      hclk (group table, AHB slave)          about 200, estimate
 17      tck (TAP data registers)               about 110, estimate
 ======  =====================================  ==========================================

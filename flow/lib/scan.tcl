@@ -137,14 +137,45 @@ proc stitch_domain {flops first_chain count} {
         set high [expr {($band + 1) * $total / $count - 1}]
         set members [lmap entry [lrange $by_y $low $high] { lindex $entry 0 }]
         set chain [expr {$first_chain + $band}]
-        set sink [list port "scan_out\[$chain\]"]
-        if {[info exists ::scan_chain_sinks] && [dict exists $::scan_chain_sinks $chain]} {
-            set sink [dict get $::scan_chain_sinks $chain]
+        if {[info exists ::scan_chain_sources] && [dict exists $::scan_chain_sources $chain]} {
+            lassign [dict get $::scan_chain_sources $chain] name pin
+            insert_chain_after [band_order $members] $name $pin
+        } else {
+            connect_chain [band_order $members] "scan_in\[$chain\]" [list port "scan_out\[$chain\]"]
         }
-        connect_chain [band_order $members] "scan_in\[$chain\]" $sink
         lappend lengths [llength $members]
     }
     return $lengths
+}
+
+# A segment that continues a hardened block's chain: the flops go between the
+# block's scan output pin and whatever that pin drove, which keeps every pin of
+# the block wired as the RTL wires it.
+proc insert_chain_after {flops inst_name pin} {
+    set block [ord::get_db_block]
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old eq "NULL"} { error "scan: $inst_name/$pin drives no net" }
+    set previous [odb::dbNet_create $block "${inst_name}_[string map {[ _ ] {}} $pin]_scan"]
+    $iterm disconnect
+    $iterm connect $previous
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    foreach load [$old getITerms] {
+        $load disconnect
+        $load connect $previous
+    }
+    foreach port [$old getBTerms] {
+        $port disconnect
+        $port connect $previous
+    }
+    odb::dbNet_destroy $old
 }
 
 # The sink is {port NAME} or {pin INSTANCE PIN}.

@@ -98,10 +98,12 @@ set scan_enable       scan_en
 set scan_exclude      {*u_reset_sync.* *_sync.meta* *_sync.stable*}
 # First chain and chain count of each clock domain
 set scan_domains      {core_clk {0 16} hclk {16 1} tck {17 1}}
-# Core chains run through the top's own flops first, then into u_slice0.
-set scan_chain_sinks  {}
+# Core chain k runs from scan_in[k] through chain k of u_slice0 to u_slice7,
+# as the RTL wires it, and then through the top's own core flops of band k to
+# scan_out[k]. The slices' scan pins thus keep the RTL's nets.
+set scan_chain_sources {}
 for {set chain 0} {$chain < 16} {incr chain} {
-    dict set scan_chain_sinks $chain [list pin u_slice0 "scan_in\[$chain\]"]
+    dict set scan_chain_sources $chain [list u_slice7 "scan_out\[$chain\]"]
 }
 
 # ------------------------------------------------------------------------------
