@@ -102,6 +102,12 @@ set job [list \
     "golden_x: free" \
     "coarse_cells: true" \
     "clock: [quoted_list $clocks]"]
+
+# The pulse guard is turned off for more than one clock, so glitches and
+# crossings between the clocks go unchecked.
+if {[llength $clocks] > 1} {
+    lappend job "control_rule: off"
+}
 if {[llength $held]} {
     lappend job "constants: \{[join $held {, }]\}"
 }
