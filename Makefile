@@ -239,15 +239,23 @@ ci-flow: $(SLICE)/4_gplace.odb
 EQUIV      := $(BUILD)/equiv
 EQUIV_LIBS  = $(SYNTH_LIBS) $(foreach vt,LVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_LIB)
 
-.PHONY: ci ci-model ci-function equiv-slice ci-early-slice ci-early-top
+.PHONY: ci ci-model ci-function equiv-slice equiv-top ci-early-slice ci-early-top
 equiv-slice: $(SLICE)/4_gplace.odb
 	$(call run_equiv,sgr_slice,$(abspath $(SLICE_RTL)),$(abspath $(SLICE)/4_gplace.v),$(abspath $(SLICE)/1_synth/stages),$(EQUIV)/sgr_slice,core_clk,scan_en=0 test_mode=0,scan_out,$(EQUIV_LIBS))
+
+# The top's synthesized netlist against its RTL, with the eight slices compared
+# at their pins.
+CI_TOP_SYNTH := $(BUILD)/ci/sgr_top_synth
+TOP_CLOCKS   := core_clk hclk tck
+
+equiv-top: $(CI_TOP_SYNTH)/sgr_top.v
+	$(call run_equiv,sgr_top,$(abspath $(RTL)),$(abspath $(CI_TOP_SYNTH)/sgr_top.v),$(abspath $(CI_TOP_SYNTH)/stages),$(EQUIV)/sgr_top,$(TOP_CLOCKS),scan_en=0 test_mode=0,scan_out,$(EQUIV_LIBS),sgr_slice)
 
 # The checks of the sources share no files with the flow and run beside it.
 # Each step runs in a make of its own with its log in build/ci. A failed step
 # fails the whole, but the later steps still run and are counted.
 CI_SOURCE_STEPS := ci-model ci-function
-CI_FLOW_STEPS   := ci-flow equiv-slice ci-early-slice check-slice ci-early-top
+CI_FLOW_STEPS   := ci-flow equiv-slice ci-early-slice check-slice ci-early-top equiv-top
 CI_CORES        ?= 8
 
 ci:
@@ -290,8 +298,6 @@ ci-early-slice: $(SLICE)/4_gplace.odb
 # CI checks the top's constraints on a netlist synthesized with the slice as a
 # black box, so that it needs no routed slice; the slice then has its RTL's
 # ports and no timing arcs.
-CI_TOP_SYNTH := $(BUILD)/ci/sgr_top_synth
-
 $(CI_TOP_SYNTH)/sgr_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(MACRO_LIB)
 	$(call run_synthesis,sgr_top,$(abspath $(RTL)),$(abspath constraints/sgr_top/flow.sdc),$(abspath $(CI_TOP_SYNTH)),sgr_slice,)
 
