@@ -167,9 +167,14 @@ proc insert_chain_after {flops inst_name pin} {
             [$inst findITerm QN] connect $previous
         }
     }
+    # Port buffers are dont_touch and must be released to be reconnected.
     foreach load [$old getITerms] {
+        set inst [$load getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $load disconnect
         $load connect $previous
+        $inst setDoNotTouch $held
     }
     foreach port [$old getBTerms] {
         $port disconnect
