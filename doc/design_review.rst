@@ -143,11 +143,13 @@ reason given.
 |       | lane's 52.                               |        | noting that the acceptance names   |                                |
 |       |                                          |        | FP32 and INT32 only.               |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| R3-3  | in_valid, the raw ing_valid pinned at    | medium | Budgeted as wr_data (520 ps).      | Boundary report of the flat    |
-|       | the middle of the west edge, must reach  |        |                                    | timing script (run flat-1).    |
-|       | every slice's wr_data clock-gate enables |        |                                    | The wr_data group, in_valid    |
-|       | in cycle 0, about 350 um away.           |        |                                    | included, fails by 22.4 ps at  |
-|       |                                          |        |                                    | SS.                            |
+| R3-3  | in_valid, the raw ing_valid pinned at    | medium | Budgeted as wr_data (520 ps) at    | Run top-signoff-1 read -148.4  |
+|       | the middle of the west edge, must reach  |        | first. The top's first sign-off    | ps at SS on this path. Checked |
+|       | every slice's wr_data clock-gate enables |        | missed it by 148.4 ps, since the   | again by the top's sign-off    |
+|       | in cycle 0, about 350 um away.           |        | 410 ps ingress budget leaves no    | after the change.              |
+|       |                                          |        | time for 350 um. Fixed: in_valid   |                                |
+|       |                                          |        | removed, the arrival register      |                                |
+|       |                                          |        | takes wr_data at every edge.       |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-4  | The one-lane virus reads and writes each | medium | Sign-off's power settings add the  | Slice at 2 mW per macro        |
 |       | macro every other cycle, so memory power |        | missing share to every macro       | 0.217%, passes (run            |

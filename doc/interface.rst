@@ -96,7 +96,6 @@ Port           Dir  Width  Description
 =============  ===  =====  ===============================================================
 core_clk       in   1      clock of every register and of both macro ports
 core_srst_n    in   1      synchronous reset, active low
-in_valid       in   8      raw ing_valid of cycle 0, loads contributor c's wr_data register
 wr_data        in   512    contributor c's 64 bits at 64c+63 to 64c, sampled at edge 1
 wr_valid       in   8      write command for buffer c, cycle 1
 wr_addr        in   56     slot to write in buffer c, cycle 1

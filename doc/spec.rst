@@ -74,9 +74,12 @@ for the reason given. The interface document carries every one of them.
 |                                      | half a last place when 2^g > 14. Four 13-bit fields still fit  |
 |                                      | the 52-bit lane.                                               |
 +--------------------------------------+----------------------------------------------------------------+
-| Slice input in_valid added           | The wr_data register of each contributor loads only when a     |
-|                                      | flit arrives, through its own clock gate. The write command    |
-|                                      | comes a cycle later than the data, so wr_valid cannot serve.   |
+| Slice arrival register not gated     | A clock gate on each contributor's wr_data register would need |
+|                                      | the raw ing_valid in cycle 0 up to 350 um from its pin, after  |
+|                                      | the 410 ps ingress budget. The top's first sign-off missed     |
+|                                      | that path by 148 ps. The register takes wr_data at every edge, |
+|                                      | and the write command's register keeps its gate. Under the     |
+|                                      | virus every gate was open, so its power is unchanged.          |
 +--------------------------------------+----------------------------------------------------------------+
 | Slice input rd_group dropped         | The slice does not use the group. egr_group travels in the     |
 |                                      | top's sideband pipeline.                                       |
@@ -197,7 +200,7 @@ row that completes in cycle 0 and that nothing holds back are as follows.
 =====  ==========================================  ====================================================
 Edge   Slice                                       Top
 =====  ==========================================  ====================================================
-1      wr_data registered (in_valid)               write command registered, pointer advanced
+1      wr_data registered                          write command registered, pointer advanced
 2      write command and data registered again     tag FIFO write, head and next-head registers
 3      buffer write, read command registered       decision in cycle 2 and broadcast, slot freed
 4      buffer read
@@ -410,7 +413,7 @@ level are listed below.
 =====  ==================================================  =======
 Level  Gated registers                                     Gates
 =====  ==================================================  =======
-slice  wr_data register, one per contributor (in_valid)    8
+slice  write-data hold register, one per contributor       8
 slice  read-data register, one per contributor             8
 slice  row settings at the read-data register              1
 slice  lane stages                                         8
@@ -507,7 +510,7 @@ The column's middle holds the tracker, the tag FIFOs, the write pointers and
 credit logic, with ing_valid, ing_group, ing_credit, core_clk and core_rst_n
 pinned at the middle of the west edge, on the free M4 tracks nearest the
 channel between u_slice3 and u_slice4. Its length holds the broadcast
-repeaters, the MBIST pipeline and the scan links. About 190 signals run its full length (73 read command, 64 write command, 8 in_valid, 22
+repeaters, the MBIST pipeline and the scan links. About 180 signals run its full length (73 read command, 64 write command, 22
 MBIST, the scan links and the reset), against 291 M5 and 218 M7 tracks in 14 um.
 
 The top's west edge takes 4,096 ingress data pins, and slice s's 512 lie within
@@ -617,8 +620,6 @@ given below.
 +===================+===========+==================================================+========+
 | wr_data           | input     | 410 + 58 (buffer, 14 um wire) + 50 (half skew)   | 520 ps |
 +-------------------+-----------+--------------------------------------------------+--------+
-| in_valid          | input     | as wr_data, but from the middle of the column    | 520 ps |
-+-------------------+-----------+--------------------------------------------------+--------+
 | wr_valid, wr_addr | input     | top register, up to 350 um of column, + 50       | 500 ps |
 +-------------------+-----------+--------------------------------------------------+--------+
 | rd_*              | input     | decision, broadcast over 350 um, + 50            | 700 ps |
@@ -631,10 +632,9 @@ given below.
 The slice keeps 909 - 700 - 30 = 179 ps for its rd_* input paths, so the
 command goes straight to the read-command register at the west edge.
 
-in_valid is the raw ing_valid of cycle 0, pinned at the middle of the west
-edge, and it must reach the wr_data clock-gate enables of every slice in that
-cycle, up to about 350 um away. It is held to the wr_data budget, and the
-boundary report of the flat timing script checks it in the wr_data group.
+The slice has no ingress valid. Its arrival register takes wr_data at every
+edge, so no signal from the middle of the column has to reach a slice in the
+cycle in which a flit is presented.
 
 The first flat timing of both routed levels, each with its own parasitics
 (runs/2026-12-20-flat-timing.rst), gave the worst setup slacks at SS in func

@@ -10,7 +10,6 @@ module sgr_slice #(
   input  wire         core_srst_n,
 
   // Ingress and write command
-  input  wire [7:0]   in_valid,
   input  wire [511:0] wr_data,
   input  wire [7:0]   wr_valid,
   input  wire [55:0]  wr_addr,
@@ -61,23 +60,21 @@ module sgr_slice #(
   // late to meet the macro's 50 ps hold and its setup at once. Command and
   // data therefore pass one more register here, and the macro writes at edge 3,
   // still one edge before the earliest read of the slot at edge 4.
+  //
+  // The arrival register takes wr_data at every edge. A clock gate opened by
+  // the raw ing_valid would have to see that valid in cycle 0 up to 350 um
+  // from its pin, which the top's 410 ps ingress budget leaves no time for.
+  // Under full traffic every such gate is open anyway, and the virus power
+  // does not change. The hold register keeps its gate on the write command.
   wire [511:0] write_data_q;
 
   generate
     for (c = 0; c < 8; c = c + 1) begin : g_write
-      wire       arrive_clk;
       wire       hold_clk;
       reg [63:0] arrived;
       reg [63:0] data;
 
-      sgr_icg u_icg (
-        .clk         (core_clk),
-        .enable      (in_valid[c] | reset_active),
-        .test_enable (scan_en),
-        .gated_clk   (arrive_clk)
-      );
-
-      always @(posedge arrive_clk) begin
+      always @(posedge core_clk) begin
         arrived <= wr_data[64*c+63:64*c];
       end
 

@@ -329,7 +329,6 @@ module sgr_top #(
   sgr_slice u_slice0 (
     .core_clk    (core_clk),
     .core_srst_n (core_srst_n),
-    .in_valid    (ing_valid),
     .wr_data     (slice_wr_data[0]),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),
@@ -358,7 +357,6 @@ module sgr_top #(
   sgr_slice u_slice1 (
     .core_clk    (core_clk),
     .core_srst_n (core_srst_n),
-    .in_valid    (ing_valid),
     .wr_data     (slice_wr_data[1]),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),
@@ -387,7 +385,6 @@ module sgr_top #(
   sgr_slice u_slice2 (
     .core_clk    (core_clk),
     .core_srst_n (core_srst_n),
-    .in_valid    (ing_valid),
     .wr_data     (slice_wr_data[2]),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),
@@ -416,7 +413,6 @@ module sgr_top #(
   sgr_slice u_slice3 (
     .core_clk    (core_clk),
     .core_srst_n (core_srst_n),
-    .in_valid    (ing_valid),
     .wr_data     (slice_wr_data[3]),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),
@@ -445,7 +441,6 @@ module sgr_top #(
   sgr_slice u_slice4 (
     .core_clk    (core_clk),
     .core_srst_n (core_srst_n),
-    .in_valid    (ing_valid),
     .wr_data     (slice_wr_data[4]),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),
@@ -474,7 +469,6 @@ module sgr_top #(
   sgr_slice u_slice5 (
     .core_clk    (core_clk),
     .core_srst_n (core_srst_n),
-    .in_valid    (ing_valid),
     .wr_data     (slice_wr_data[5]),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),
@@ -503,7 +497,6 @@ module sgr_top #(
   sgr_slice u_slice6 (
     .core_clk    (core_clk),
     .core_srst_n (core_srst_n),
-    .in_valid    (ing_valid),
     .wr_data     (slice_wr_data[6]),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),
@@ -532,7 +525,6 @@ module sgr_top #(
   sgr_slice u_slice7 (
     .core_clk    (core_clk),
     .core_srst_n (core_srst_n),
-    .in_valid    (ing_valid),
     .wr_data     (slice_wr_data[7]),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),

@@ -63,7 +63,7 @@ set targets {
     sgr_slice {
         utilization {52 54} placed_utilization 70 macros 8 macro_master fakeregfile_128x64
         channel {7.6 8.1} flush 0.1 top_layer M6 chains 16 west_ports
-        {core_clk core_srst_n in_valid wr_data wr_valid wr_addr rd_ bist_ scan_en test_mode scan_in scan_out}
+        {core_clk core_srst_n wr_data wr_valid wr_addr rd_ bist_ scan_en test_mode scan_in scan_out}
         east_ports {res_data}
     }
 }

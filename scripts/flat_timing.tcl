@@ -100,7 +100,7 @@ proc worst_through {pins side} {
 }
 
 set groups {
-    wr_data     {wr_data in_valid}
+    wr_data     {wr_data}
     wr_command  {wr_valid wr_addr}
     rd_command  {rd_valid rd_en rd_addr rd_op rd_fmt rd_rmode}
     bist_in     {bist_mode bist_we bist_re bist_addr bist_wdata bist_check bist_expect bist_clear}

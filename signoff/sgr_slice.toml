@@ -48,7 +48,7 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 # skew window
 # ------------------------------------------------------------------------------
 [[timing.port]]
-name      = ["wr_data*", "in_valid*"]
+name      = ["wr_data*"]
 modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.52]
 

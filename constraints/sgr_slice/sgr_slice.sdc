@@ -84,8 +84,8 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Ingress data and valid, straight across the top's control column
-set ingress [get_ports {wr_data[*] in_valid[*]}]
+# Ingress data, straight across the top's control column
+set ingress [get_ports {wr_data[*]}]
 set_input_delay {*}$outside -max 520 $ingress
 set_input_delay {*}$outside -min 0   $ingress
 

@@ -66,7 +66,7 @@ puts [format "pins: wr_data on %d %s places and %d %s places" \
 # Control, west
 # ------------------------------------------------------------------------------
 set ctrl_pins {}
-foreach bus {in_valid wr_valid wr_addr core_clk core_srst_n rd_valid rd_en rd_addr rd_op rd_fmt
+foreach bus {wr_valid wr_addr core_clk core_srst_n rd_valid rd_en rd_addr rd_op rd_fmt
              rd_rmode bist_mode bist_we bist_re bist_addr bist_wdata bist_check
              bist_expect bist_clear bist_fail scan_en test_mode} {
     set ctrl_pins [concat $ctrl_pins [bus_bits $bus]]

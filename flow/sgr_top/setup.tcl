@@ -72,7 +72,7 @@ proc column_nets {} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
-            if {![regexp {^(in_valid|wr_valid|wr_addr|rd_|bist_|core_srst_n)} [[$iterm getMTerm] getName]]} continue
+            if {![regexp {^(wr_valid|wr_addr|rd_|bist_|core_srst_n)} [[$iterm getMTerm] getName]]} continue
             while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
                 dict set nets [$net getName] 1
                 set driver ""
