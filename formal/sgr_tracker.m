@@ -9,8 +9,8 @@
 -- in which a flit is presented (cycle 0).
 --
 --   edge 1  write command register (valid, slot, tag), write pointer advance
---   edge 2  macro write, tag FIFO write, head and next-head registers
---   edge 3  read command register, read pointer advance, owed count
+--   edge 2  tag FIFO write, head and next-head registers, slice write register
+--   edge 3  macro write, read command register, read pointer advance, owed count
 --   edge 4  macro read
 --
 -- Group 0 spans contributors 0 and 1 and group 1 holds contributor 2 alone,
@@ -70,10 +70,13 @@ type
     head_tag   : group;
     next_valid : boolean;
     next_tag   : group;
-    memory     : array [slot] of row_number;
     state      : array [slot] of slot_state;
+    wr_valid   : boolean;
+    wr_slot    : slot;
+    wr_row     : row_number;
 
     -- edge 3
+    memory     : array [slot] of row_number;
     owed       : 0..DEPTH;
     credit     : boolean;
     rd_slot    : slot;
@@ -160,10 +163,13 @@ begin
       undefine l.head_tag;
       l.next_valid := false;
       undefine l.next_tag;
-      undefine l.memory;
       for k : slot do
         l.state[k] := free;
       endfor;
+      l.wr_valid := false;
+      undefine l.wr_slot;
+      undefine l.wr_row;
+      undefine l.memory;
       l.owed := DEPTH;
       l.credit := false;
       undefine l.rd_slot;
@@ -228,9 +234,9 @@ ruleset issue : issue_code; send0 : boolean; send1 : boolean; send2 : boolean do
       for c : contributor do
         if member(rd_group, c) then
           alias l : lanes[c] do
-            assert l.state[l.rd_slot] = granted "slot read before it is written";
-            assert !(l.cmd_valid & l.cmd_slot = l.rd_slot)
+            assert !(l.wr_valid & l.wr_slot = l.rd_slot)
                    "macro read and write on one slot in one cycle";
+            assert !isundefined(l.memory[l.rd_slot]) "slot read before it is written";
             assert l.memory[l.rd_slot] = rd_row "row reads another row's flit";
             l.state[l.rd_slot] := free;
             undefine l.memory[l.rd_slot];
@@ -276,13 +282,27 @@ ruleset issue : issue_code; send0 : boolean; send1 : boolean; send2 : boolean do
           l.owed := l.owed + 1;
         endif;
 
-        -- edge 2: macro and tag FIFO write
+        -- Macro write at edge 3, one edge behind the tag FIFO. A head granted
+        -- in cycle 2 is written at the grant edge and read at edge 4, with no
+        -- edge to spare.
+        if l.wr_valid then
+          assert isundefined(l.memory[l.wr_slot])
+                 "slot written while it holds an unread flit";
+          l.memory[l.wr_slot] := l.wr_row;
+        endif;
+
+        -- edge 2: tag FIFO write and slice write register
+        l.wr_valid := push;
         if push then
-          assert l.state[l.cmd_slot] = free "slot written while it holds an unread flit";
+          assert l.state[l.cmd_slot] = free "tag FIFO slot reused before its read";
           l.state[l.cmd_slot] := written;
-          l.memory[l.cmd_slot] := l.cmd_row;
           l.tags[l.cmd_slot] := l.cmd_tag;
           l.count := l.count + 1;
+          l.wr_slot := l.cmd_slot;
+          l.wr_row := l.cmd_row;
+        else
+          undefine l.wr_slot;
+          undefine l.wr_row;
         endif;
 
         -- Head and next head. A pop moves the prefetched next head up, and
