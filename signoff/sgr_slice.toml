@@ -94,3 +94,12 @@ load_ff   = 4.0
 # judges the grid.
 [power]
 macro_mw.fakeregfile_128x64 = 1.0
+
+# ------------------------------------------------------------------------------
+# Block testbench
+# ------------------------------------------------------------------------------
+[[extra_bench]]
+top      = "sgr_slice_tb"
+files    = ["tb/sgr_slice_tb.sv"]
+plusargs = ["+test=rows +seed=1", "+test=rows +seed=2", "+test=reset +seed=1",
+            "+test=reset +seed=2", "+test=mbist"]
