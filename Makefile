@@ -97,7 +97,24 @@ $(eval $(call layout_stage,$(SLICE),6_cts,$(SLICE)/5_place.odb,flow/sgr_slice/cl
 $(eval $(call layout_stage,$(SLICE),7_groute,$(SLICE)/6_cts.odb,flow/lib/global_route.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 $(eval $(call layout_stage,$(SLICE),8_route,$(SLICE)/7_groute.odb,flow/lib/detail_route.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 $(eval $(call layout_stage,$(SLICE),9_fill,$(SLICE)/8_route.odb,flow/lib/fill.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
-$(eval $(call layout_stage,$(SLICE),10_eco,$(SLICE)/9_fill.odb,flow/sgr_slice/eco.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
+
+# The ECO repairs against sign-off's own extraction of the filled layout, which
+# reads the slice's paths about 35 ps faster than the flow's.
+$(SLICE)/9_fill.parasitics.stamp: $(SLICE)/9_fill.odb signoff/sgr_slice.toml FORCE
+	$(call stamp)
+
+$(SLICE)/9_fill.parasitics/SS.spef: $(SLICE)/9_fill.parasitics.stamp
+	signoff run signoff/sgr_slice.toml --only parasitics -D stage=9_fill -j $(THREADS) --out $(SLICE)/9_fill.signoff \
+	    > $(SLICE)/logs/9_fill.parasitics.log 2>&1 || { tail -5 $(SLICE)/logs/9_fill.parasitics.log; exit 1; }
+	rm -rf $(SLICE)/9_fill.parasitics
+	mkdir -p $(SLICE)/9_fill.parasitics
+	cp $(SLICE)/9_fill.signoff/parasitics/*.spef $(SLICE)/9_fill.parasitics/
+
+$(SLICE)/10_eco.stamp: $(SLICE)/9_fill.odb $(SLICE)/9_fill.parasitics/SS.spef $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
+	$(call stamp)
+
+$(SLICE)/10_eco.odb: $(SLICE)/10_eco.stamp
+	$(call run_layout,sgr_slice,10_eco,flow/sgr_slice/eco.tcl,ECO_PARASITICS=$(abspath $(SLICE)/9_fill.parasitics))
 
 slice-place: $(SLICE)/5_place.odb
 slice-cts: $(SLICE)/6_cts.odb
@@ -189,7 +206,23 @@ $(eval $(call layout_stage,$(TOP),6_cts,$(TOP)/5_place.odb,flow/sgr_top/clock.tc
 $(eval $(call layout_stage,$(TOP),7_groute,$(TOP)/6_cts.odb,flow/sgr_top/global_route.tcl,$(TOP_SDC) $(TOP_FLOW)))
 $(eval $(call layout_stage,$(TOP),8_route,$(TOP)/7_groute.odb,flow/lib/detail_route.tcl,$(TOP_SDC) $(TOP_FLOW)))
 $(eval $(call layout_stage,$(TOP),9_fill,$(TOP)/8_route.odb,flow/lib/fill.tcl,$(TOP_SDC) $(TOP_FLOW)))
-$(eval $(call layout_stage,$(TOP),10_eco,$(TOP)/9_fill.odb,flow/sgr_top/eco.tcl,$(TOP_SDC) $(TOP_FLOW)))
+
+# As at the slice, the ECO repairs against sign-off's own extraction.
+$(TOP)/9_fill.parasitics.stamp: $(TOP)/9_fill.odb signoff/sgr_top.toml FORCE
+	$(call stamp)
+
+$(TOP)/9_fill.parasitics/SS.spef: $(TOP)/9_fill.parasitics.stamp
+	signoff run signoff/sgr_top.toml --only parasitics -D stage=9_fill -j $(THREADS) --out $(TOP)/9_fill.signoff \
+	    > $(TOP)/logs/9_fill.parasitics.log 2>&1 || { tail -5 $(TOP)/logs/9_fill.parasitics.log; exit 1; }
+	rm -rf $(TOP)/9_fill.parasitics
+	mkdir -p $(TOP)/9_fill.parasitics
+	cp $(TOP)/9_fill.signoff/parasitics/*.spef $(TOP)/9_fill.parasitics/
+
+$(TOP)/10_eco.stamp: $(TOP)/9_fill.odb $(TOP)/9_fill.parasitics/SS.spef $(TOP_SDC) $(TOP_FLOW) $(FLOW_LIB) FORCE
+	$(call stamp)
+
+$(TOP)/10_eco.odb: $(TOP)/10_eco.stamp
+	$(call run_layout,sgr_top,10_eco,flow/sgr_top/eco.tcl,ECO_PARASITICS=$(abspath $(TOP)/9_fill.parasitics))
 
 .PHONY: top-cts top-route top-gds top-ir top-picture
 top-floorplan: $(TOP)/2_floorplan.odb

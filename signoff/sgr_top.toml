@@ -8,11 +8,12 @@ patience = 4
 
 [vars]
 slice_views = "build/views"        # CI's early check points this at an empty folder
+stage       = "10_eco"             # the ECO stage reads the parasitics of 9_fill
 
 [files]
 synth = "build/sgr_top/1_synth.v"
-def   = "build/sgr_top/10_eco.def"
-gds   = "build/sgr_top/10_eco.gds"
+def   = "build/sgr_top/$stage.def"
+gds   = "build/sgr_top/$stage.gds"
 
 # ------------------------------------------------------------------------------
 # Hardened slice and buffer macro

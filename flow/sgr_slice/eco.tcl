@@ -12,23 +12,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-# Sign-off's own extraction is read where an earlier run left it on this
-# filled layout, that is, where it is newer than the fill stage. Its files are
-# named by the kit's corner tags.
-set signoff_parasitics [file join $project_dir build signoff $design parasitics]
-set fill_time [file mtime [stage_path 9_fill]]
-set signoff_spefs {}
+# Sign-off's own extraction of the filled layout, one file for each corner
+# named by the kit's corner tags
 foreach corner $corner_names {
-    set spef $signoff_parasitics/[dict get $corner_tags $corner].spef
-    if {[file exists $spef] && [file mtime $spef] > $fill_time} { dict set signoff_spefs $corner $spef }
-}
-if {[dict size $signoff_spefs] == [llength $corner_names]} {
-    dict for {corner spef} $signoff_spefs {
-        read_spef -corner $corner $spef
-    }
-    puts "eco: parasitics of the last sign-off run"
-} else {
-    extract_parasitics -for_timing -ext_model_file $rc_rules
+    set spef [file join $::env(ECO_PARASITICS) [dict get $corner_tags $corner].spef]
+    if {![file exists $spef]} { error "eco: no sign-off parasitics $spef" }
+    read_spef -corner $corner $spef
 }
 
 report_stage 10_eco_before

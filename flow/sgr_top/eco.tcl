@@ -8,7 +8,14 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 9_fill
 set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -for_timing -ext_model_file $rc_rules
+
+# Sign-off's own extraction of the filled layout, one file for each corner
+# named by the kit's corner tags
+foreach corner $corner_names {
+    set spef [file join $::env(ECO_PARASITICS) [dict get $corner_tags $corner].spef]
+    if {![file exists $spef]} { error "eco: no sign-off parasitics $spef" }
+    read_spef -corner $corner $spef
+}
 report_stage 10_eco_before
 
 # ------------------------------------------------------------------------------
