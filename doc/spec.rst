@@ -622,15 +622,21 @@ given below.
 +-------------------+-----------+--------------------------------------------------+--------+
 | wr_valid, wr_addr | input     | top register, up to 350 um of column, + 50       | 500 ps |
 +-------------------+-----------+--------------------------------------------------+--------+
-| rd_*              | input     | decision, broadcast over 350 um, + 50            | 700 ps |
+| rd_*              | input     | decision, broadcast over 350 um, + 50, - 30      | 670 ps |
 +-------------------+-----------+--------------------------------------------------+--------+
 | bist_*            | input     | column pipeline register and wire, + 50          | 500 ps |
 +-------------------+-----------+--------------------------------------------------+--------+
 | res_data          | output    | 455 + 37 (wire, buffer) + 50 (half skew)         | 550 ps |
 +-------------------+-----------+--------------------------------------------------+--------+
 
-The slice keeps 909 - 700 - 30 = 179 ps for its rd_* input paths, so the
-command goes straight to the read-command register at the west edge.
+The slice keeps 909 - 670 - 30 = 209 ps for its rd_* input paths, so the
+command goes straight to the read-command register at the west edge. The
+budget started at 700 ps with no earliest arrival. The first flat timing of
+both levels left the top 130 ps of setup and 83 ps of hold on these pins,
+while the routed slice missed 700 ps by 7 ps, since the hold buffers between
+its pins and the command register took the setup. So 30 ps moved to the
+slice, and the top guarantees that the command arrives no earlier than 40 ps
+after the mean clock.
 
 The slice has no ingress valid. Its arrival register takes wr_data at every
 edge, so no signal from the middle of the column has to reach a slice in the

@@ -6,10 +6,13 @@ include = "signoff/sgr_slice.limits.toml"
 design  = "designs/sgr_slice.json"
 patience = 2
 
+[vars]
+stage = "10_eco"                     # the ECO stage reads the parasitics of 9_fill
+
 [files]
 synth = "build/sgr_slice/1_synth.v"
-def   = "build/sgr_slice/10_eco.def"
-gds   = "build/sgr_slice/10_eco.gds"
+def   = "build/sgr_slice/$stage.def"
+gds   = "build/sgr_slice/$stage.gds"
 
 # ------------------------------------------------------------------------------
 # Buffer macro
@@ -61,7 +64,7 @@ output_ns = [0.0, 0.50]
 [[timing.port]]
 name      = ["rd_*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.70]
+input_ns  = [0.04, 0.67]
 
 [[timing.port]]
 name      = ["res_data*"]

@@ -94,10 +94,14 @@ set command [get_ports {wr_valid[*] wr_addr[*] core_srst_n}]
 set_input_delay {*}$outside -max 500 $command
 set_input_delay {*}$outside -min 0   $command
 
-# Read command, combinational from the tracker's decision
+# Read command, combinational from the tracker's decision. The first flat
+# timing left the top 130 ps of setup and 83 ps of hold on these pins, while
+# the slice's hold buffers on them took the setup of its command register. The
+# budget therefore moves from 700 to 670 ps, and the command arrives no earlier
+# than 40 ps after the mean clock.
 set fired [get_ports {rd_valid rd_en[*] rd_addr[*] rd_op[*] rd_fmt[*] rd_rmode[*]}]
-set_input_delay {*}$outside -max 700 $fired
-set_input_delay {*}$outside -min 0   $fired
+set_input_delay {*}$outside -max 670 $fired
+set_input_delay {*}$outside -min 40  $fired
 
 # MBIST commands from the column pipeline, fail flags back to it
 set bist_in [get_ports {bist_mode bist_we bist_re bist_addr[*] bist_wdata bist_check bist_expect bist_clear}]
