@@ -148,6 +148,12 @@ if {$sdc_mode ne "shift"} {
     set_multicycle_path -hold 10 -from $core_scan_in
     set_multicycle_path -setup 11 -to $core_scan_out
     set_multicycle_path -hold 10 -to $core_scan_out
+
+    # The same holds for each chain's hop from u_slice7's scan output, at the
+    # south end of the column, to the first flop of the top's segment.
+    set slice_scan_out [get_pins {u_slice7/scan_out[*]}]
+    set_multicycle_path -setup 11 -through $slice_scan_out
+    set_multicycle_path -hold 10 -through $slice_scan_out
 }
 
 # ------------------------------------------------------------------------------
@@ -160,12 +166,10 @@ if {$sdc_mode ne "shift"} {
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# Outside shift mode test_mode = 0 holds the synchronizer's bypass off, so
-# core_rst_n reaches only the synchronizer flops' asynchronous pins. Synthesis
-# merges the bypass into the reset logic behind it, where case analysis no
-# longer blocks it, so the paths on to the synchronous resets, top and slice,
-# are cut here. The place-and-route timer also reaches them through the
-# synchronizer flops' clear arcs.
+# Outside shift mode test_mode = 0 holds the synchronizer's bypass gate off,
+# so core_rst_n reaches only the synchronizer flops' asynchronous pins. The
+# timer also reaches the synchronous resets, top and slice, through those
+# flops' clear arcs, which are no data path, so those paths are cut here.
 if {$sdc_mode ne "shift"} {
     set_false_path -from [get_ports core_rst_n] -to [all_registers -data_pins]
     set_false_path -from [get_ports core_rst_n] -to [get_pins {u_slice*/core_srst_n}]
