@@ -74,9 +74,24 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc [stage_path 10_eco drc.rpt] \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1]
+# An ECO's route can leave a few knots, and a further call goes on from its
+# wires. The router writes its report only when violations are left.
+set drc_report [stage_path 10_eco drc.rpt]
+for {set call 1} {$call <= 4} {incr call} {
+    file delete $drc_report
+    detailed_route -output_drc $drc_report \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1]
+    set left 0
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        set left [regexp -all {violation type} [read $channel]]
+        close $channel
+    }
+    puts "eco: route call $call leaves $left violations"
+    if {$left == 0} break
+}
+if {$left > 0} { error "eco: $left routing violations left after $call calls" }
 
 # ------------------------------------------------------------------------------
 # Fill and save
