@@ -33,8 +33,9 @@ if {[lindex $sources 0] eq "-cells"} {
     foreach file [lsort [glob -nocomplain $cell_dir/asap7sc7p5t_*.v]] { lappend file_list $file }
     lappend file_list $cell_dir/empty.v $out_dir/threshold_cells.v
 } else {
-    # RTL needs the clock gate cell only
+    # RTL needs the clock gate and the reset bypass gate only
     lappend file_list [lindex [glob -nocomplain $cell_dir/asap7sc7p5t_SEQ_RVT_*.v] 0]
+    lappend file_list [lindex [glob -nocomplain $cell_dir/asap7sc7p5t_SIMPLE_RVT_*.v] 0]
 }
 foreach file $sources {
     if {![file exists $file]} { fail "missing $file" }
