@@ -99,16 +99,17 @@ $(eval $(call layout_stage,$(SLICE),8_route,$(SLICE)/7_groute.odb,flow/lib/detai
 $(eval $(call layout_stage,$(SLICE),9_fill,$(SLICE)/8_route.odb,flow/lib/fill.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 
 # The ECO repairs against sign-off's own extraction of the filled layout, which
-# reads the slice's paths about 35 ps faster than the flow's.
+# reads the slice's paths about 35 ps faster than the flow's. The files lose
+# their date line, so that the same layout gives the same stamp.
 $(SLICE)/9_fill.parasitics.stamp: $(SLICE)/9_fill.odb signoff/sgr_slice.toml FORCE
 	$(call stamp)
 
 $(SLICE)/9_fill.parasitics/SS.spef: $(SLICE)/9_fill.parasitics.stamp
-	signoff run signoff/sgr_slice.toml --only parasitics -D stage=9_fill -j $(THREADS) --out $(SLICE)/9_fill.signoff \
+	signoff run signoff/sgr_slice.toml --only parasitics -D build=$(BUILD) -D stage=9_fill -j $(THREADS) --out $(SLICE)/9_fill.signoff \
 	    > $(SLICE)/logs/9_fill.parasitics.log 2>&1 || { tail -5 $(SLICE)/logs/9_fill.parasitics.log; exit 1; }
 	rm -rf $(SLICE)/9_fill.parasitics
 	mkdir -p $(SLICE)/9_fill.parasitics
-	cp $(SLICE)/9_fill.signoff/parasitics/*.spef $(SLICE)/9_fill.parasitics/
+	for spef in $(SLICE)/9_fill.signoff/parasitics/*.spef; do sed '/^\*DATE/d' $$spef > $(SLICE)/9_fill.parasitics/$$(basename $$spef); done
 
 $(SLICE)/10_eco.stamp: $(SLICE)/9_fill.odb $(SLICE)/9_fill.parasitics/SS.spef $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
@@ -165,18 +166,33 @@ SLICE_VIEW_STAGE := 10_eco
 SLICE_VIEWS      := $(VIEWS)/sgr_slice.lef $(VIEWS)/sgr_slice_slow.lib $(VIEWS)/sgr_slice_typical.lib \
                     $(VIEWS)/sgr_slice_fast.lib
 
-$(VIEWS)/sgr_slice.stamp: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
+# The views are timed on sign-off's own extraction of the final slice, so that
+# the top reads the slice as sign-off does.
+VIEW_SPEFS := $(SLICE)/$(SLICE_VIEW_STAGE).parasitics
+
+$(VIEW_SPEFS).stamp: $(SLICE)/$(SLICE_VIEW_STAGE).odb signoff/sgr_slice.toml FORCE
+	$(call stamp)
+
+$(VIEW_SPEFS)/SS.spef: $(VIEW_SPEFS).stamp
+	signoff run signoff/sgr_slice.toml --only parasitics -D build=$(BUILD) -D stage=$(SLICE_VIEW_STAGE) -j $(THREADS) \
+	    --out $(SLICE)/$(SLICE_VIEW_STAGE).signoff > $(SLICE)/logs/$(SLICE_VIEW_STAGE).parasitics.log 2>&1 \
+	    || { tail -5 $(SLICE)/logs/$(SLICE_VIEW_STAGE).parasitics.log; exit 1; }
+	rm -rf $(VIEW_SPEFS)
+	mkdir -p $(VIEW_SPEFS)
+	for spef in $(SLICE)/$(SLICE_VIEW_STAGE).signoff/parasitics/*.spef; do sed '/^\*DATE/d' $$spef > $(VIEW_SPEFS)/$$(basename $$spef); done
+
+$(VIEWS)/sgr_slice.stamp: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(VIEW_SPEFS)/SS.spef $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
 
 # The slow session also writes the abstract and the netlist for flat timing.
 $(VIEWS)/sgr_slice_slow.lib $(VIEWS)/sgr_slice.lef $(VIEWS)/sgr_slice.v &: $(VIEWS)/sgr_slice.stamp
-	$(call run_layout,sgr_slice,views_slow,flow/lib/write_views.tcl,VIEW_CORNER=slow)
+	$(call run_layout,sgr_slice,views_slow,flow/lib/write_views.tcl,VIEW_CORNER=slow VIEW_PARASITICS=$(abspath $(VIEW_SPEFS)))
 
 $(VIEWS)/sgr_slice_typical.lib: $(VIEWS)/sgr_slice.stamp
-	$(call run_layout,sgr_slice,views_typical,flow/lib/write_views.tcl,VIEW_CORNER=typical)
+	$(call run_layout,sgr_slice,views_typical,flow/lib/write_views.tcl,VIEW_CORNER=typical VIEW_PARASITICS=$(abspath $(VIEW_SPEFS)))
 
 $(VIEWS)/sgr_slice_fast.lib: $(VIEWS)/sgr_slice.stamp
-	$(call run_layout,sgr_slice,views_fast,flow/lib/write_views.tcl,VIEW_CORNER=fast)
+	$(call run_layout,sgr_slice,views_fast,flow/lib/write_views.tcl,VIEW_CORNER=fast VIEW_PARASITICS=$(abspath $(VIEW_SPEFS)))
 
 slice-views: $(SLICE_VIEWS)
 
@@ -212,11 +228,11 @@ $(TOP)/9_fill.parasitics.stamp: $(TOP)/9_fill.odb signoff/sgr_top.toml FORCE
 	$(call stamp)
 
 $(TOP)/9_fill.parasitics/SS.spef: $(TOP)/9_fill.parasitics.stamp
-	signoff run signoff/sgr_top.toml --only parasitics -D stage=9_fill -j $(THREADS) --out $(TOP)/9_fill.signoff \
+	signoff run signoff/sgr_top.toml --only parasitics -D build=$(BUILD) -D slice_views=$(VIEWS) -D stage=9_fill -j $(THREADS) --out $(TOP)/9_fill.signoff \
 	    > $(TOP)/logs/9_fill.parasitics.log 2>&1 || { tail -5 $(TOP)/logs/9_fill.parasitics.log; exit 1; }
 	rm -rf $(TOP)/9_fill.parasitics
 	mkdir -p $(TOP)/9_fill.parasitics
-	cp $(TOP)/9_fill.signoff/parasitics/*.spef $(TOP)/9_fill.parasitics/
+	for spef in $(TOP)/9_fill.signoff/parasitics/*.spef; do sed '/^\*DATE/d' $$spef > $(TOP)/9_fill.parasitics/$$(basename $$spef); done
 
 $(TOP)/10_eco.stamp: $(TOP)/9_fill.odb $(TOP)/9_fill.parasitics/SS.spef $(TOP_SDC) $(TOP_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)

@@ -7,19 +7,20 @@ design  = "designs/sgr_slice.json"
 patience = 2
 
 [vars]
+build = "build"                      # the build folder, as make names it
 stage = "10_eco"                     # the ECO stage reads the parasitics of 9_fill
 
 [files]
-synth = "build/sgr_slice/1_synth.v"
-def   = "build/sgr_slice/$stage.def"
-gds   = "build/sgr_slice/$stage.gds"
+synth = "$build/sgr_slice/1_synth.v"
+def   = "$build/sgr_slice/$stage.def"
+gds   = "$build/sgr_slice/$stage.gds"
 
 # ------------------------------------------------------------------------------
 # Buffer macro
 # ------------------------------------------------------------------------------
 [[macro]]
 name  = "fakeregfile_128x64"
-lib   = { typical = "build/views/fakeregfile_128x64.lib" }
+lib   = { typical = "$build/views/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.v"]
 
 # ------------------------------------------------------------------------------
@@ -76,6 +77,12 @@ name      = ["scan_*", "test_mode"]
 modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.50]
 output_ns = [0.0, 0.50]
+
+# The read command comes through the same tracker logic in every mode.
+[[timing.port]]
+name      = ["rd_*"]
+modes     = ["shift"]
+input_ns  = [0.04, 0.50]
 
 [[timing.port]]
 name      = ["*"]

@@ -7,13 +7,14 @@ design   = "designs/sgr_top.json"
 patience = 4
 
 [vars]
+build       = "build"              # the build folder, as make names it
 slice_views = "build/views"        # CI's early check points this at an empty folder
 stage       = "10_eco"             # the ECO stage reads the parasitics of 9_fill
 
 [files]
-synth = "build/sgr_top/1_synth.v"
-def   = "build/sgr_top/$stage.def"
-gds   = "build/sgr_top/$stage.gds"
+synth = "$build/sgr_top/1_synth.v"
+def   = "$build/sgr_top/$stage.def"
+gds   = "$build/sgr_top/$stage.gds"
 
 # ------------------------------------------------------------------------------
 # Hardened slice and buffer macro
@@ -21,12 +22,12 @@ gds   = "build/sgr_top/$stage.gds"
 [[macro]]
 name  = "sgr_slice"
 lef   = "$slice_views/sgr_slice.lef"
-gds   = "build/sgr_slice/10_eco.gds"
+gds   = "$build/sgr_slice/10_eco.gds"
 lib   = { slow = "$slice_views/sgr_slice_slow.lib", typical = "$slice_views/sgr_slice_typical.lib", fast = "$slice_views/sgr_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
-lib   = { typical = "build/views/fakeregfile_128x64.lib" }
+lib   = { typical = "$build/views/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.v"]
 
 # ------------------------------------------------------------------------------
@@ -121,8 +122,8 @@ reason = "read-data bits above the registers' fields read 0; the slave answers e
 scheme = "synchroniser"
 from   = ["u_group_capture.clear_history", "u_group_table.clear_toggle", "u_group_table.gen_entry[*].enable",
           "u_ingress.overflow", "u_mbist_ctrl.ingress_closed", "u_tap.mbist_start", "u_tracker.discard",
-          "u_tracker.stall"]
-reason = "two-flop synchronizers: group enables and the clear toggle into core_clk, sticky flags into hclk, the MBIST start bit into core_clk"
+          "u_tracker.stall", "status_empty"]
+reason = "two-flop synchronizers: group enables and the clear toggle into core_clk, sticky flags and the registered empty flag into hclk, the MBIST start bit into core_clk"
 
 [[crossing]]
 scheme   = "synchroniser"

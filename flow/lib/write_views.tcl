@@ -22,11 +22,19 @@ load_stage $view_stage
 # Parasitics
 # ------------------------------------------------------------------------------
 # The kit has one set of extraction rules, so every corner's file holds the
-# same parasitics under its own name.
+# same parasitics under its own name. Where sign-off's own extraction of the
+# layout is given, the view takes it over.
 if {[info exists view_routed] && $view_routed} {
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $views_dir/${design}_$corner.spef
-    read_spef $views_dir/${design}_$corner.spef
+    set spef $views_dir/${design}_$corner.spef
+    if {[info exists ::env(VIEW_PARASITICS)]} {
+        set given [file join $::env(VIEW_PARASITICS) [dict get $corner_tags $corner].spef]
+        if {![file exists $given]} { error "write_views: no sign-off parasitics $given" }
+        file copy -force $given $spef
+    } else {
+        extract_parasitics -ext_model_file $rc_rules
+        write_spef $spef
+    }
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
