@@ -108,11 +108,15 @@ set_input_delay  {*}$hclk_outside -min 0    $ahb_in
 set_output_delay {*}$hclk_outside -max 1000 $ahb_out
 set_output_delay {*}$hclk_outside -min 0    $ahb_out
 
-# TAP, tck; tdo is launched on the falling edge and counts from it
+# TAP, tck; tdo is launched on the falling edge and counts from it. Its gate,
+# shift_window, changes on the rising edge and so has half a period. In shift
+# mode tck runs at the 10 ns scan clock and tdo keeps the 500 ps of every
+# other port there, since half of that period would leave the gate nothing.
+set tdo_budget [expr {$sdc_mode eq "shift" ? 500 : 5000}]
 set_input_delay  {*}$tck_outside -max 5000 [get_ports {tms tdi}]
 set_input_delay  {*}$tck_outside -min 0    [get_ports {tms tdi}]
-set_output_delay {*}$tck_outside -clock_fall -max 5000 [get_ports tdo]
-set_output_delay {*}$tck_outside -clock_fall -min 0    [get_ports tdo]
+set_output_delay {*}$tck_outside -clock_fall -max $tdo_budget [get_ports tdo]
+set_output_delay {*}$tck_outside -clock_fall -min 0           [get_ports tdo]
 
 # Scan: chains 0 to 15 on core_clk, 16 on hclk, 17 on tck
 set core_scan [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]

@@ -54,7 +54,10 @@ set top_layer         M7
 set strap_pitch       5.4
 set bump_pitch        50.0
 set bump_pad          16.0
-set m7_pitch          5.4
+# M7 straps run at half the lower straps' pitch. Sign-off draws each slice's
+# current at the centre of its supply pins, and the denser M7 spreads it from
+# there into the mesh.
+set m7_pitch          2.7
 set mesh_width        1.6
 set mesh_spacing      1.0
 set mesh_pitch        5.2
