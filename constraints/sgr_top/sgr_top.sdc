@@ -148,16 +148,16 @@ if {$sdc_mode ne "shift"} {
     set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                                  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
                                  scan_in[13] scan_in[14] scan_in[15]}]
-    set_multicycle_path -setup 11 -from $core_scan_in
-    set_multicycle_path -hold 10 -from $core_scan_in
-    set_multicycle_path -setup 11 -to $core_scan_out
-    set_multicycle_path -hold 10 -to $core_scan_out
+    set_multicycle_path -setup 11 -from $core_scan_in   ;# scan input, eleven periods
+    set_multicycle_path -hold 10 -from $core_scan_in    ;# scan input, hold at launch
+    set_multicycle_path -setup 11 -to $core_scan_out    ;# scan output, eleven periods
+    set_multicycle_path -hold 10 -to $core_scan_out     ;# scan output, hold at launch
 
     # The same holds for each chain's hop from u_slice7's scan output, at the
     # south end of the column, to the first flop of the top's segment.
     set slice_scan_out [get_pins {u_slice7/scan_out[*]}]
-    set_multicycle_path -setup 11 -through $slice_scan_out
-    set_multicycle_path -hold 10 -through $slice_scan_out
+    set_multicycle_path -setup 11 -through $slice_scan_out  ;# slice scan hop, eleven periods
+    set_multicycle_path -hold 10 -through $slice_scan_out   ;# slice scan hop, hold at launch
 }
 
 # ------------------------------------------------------------------------------
@@ -167,16 +167,16 @@ if {$sdc_mode ne "shift"} {
 # test mode, the core's synchronous resets), so it is bounded to one core
 # period from the port instead of being timed against a clock; hold does not
 # apply to an asynchronous input.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]  ;# asynchronous reset, one period
+set_false_path -hold -from [get_ports core_rst_n]                              ;# asynchronous reset, no hold
 
 # Outside shift mode test_mode = 0 holds the synchronizer's bypass gate off,
 # so core_rst_n reaches only the synchronizer flops' asynchronous pins. The
-# timer also reaches the synchronous resets, top and slice, through those
-# flops' clear arcs, which are no data path, so those paths are cut here.
+# timer also reaches the top's synchronous resets through those flops' clear
+# arcs, which are no data path, so those paths are cut here. The gate's
+# constant output already blocks every path to the slices' reset pins.
 if {$sdc_mode ne "shift"} {
-    set_false_path -from [get_ports core_rst_n] -to [all_registers -data_pins]
-    set_false_path -from [get_ports core_rst_n] -to [get_pins {u_slice*/core_srst_n}]
+    set_false_path -from [get_ports core_rst_n] -to [all_registers -data_pins]  ;# clear arcs, no data
 }
 
 # trst_n resets the TAP controller and instruction register asynchronously,
