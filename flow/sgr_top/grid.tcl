@@ -57,3 +57,46 @@ define_pdn_grid -name slices -macro -cells $macro_master -grid_over_pg_pins -vol
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# M7 over the control column
+# ------------------------------------------------------------------------------
+# Over the slices M7 runs at half the lower straps' pitch, to spread the
+# slices' current into the mesh. Over the control column, whose signals run
+# north to south on M5 and M7, every second strap pair is taken out again with
+# its vias, so that the column keeps the M7 tracks of the lower pitch.
+set column_edge [expr {round(($slice_left - $slice_halo) * $dbu)}]
+set m7_origin   [expr {[[$block getCoreArea] xMin] + round(1.0 * $dbu)}]
+set pair_pitch  [expr {round(2 * $m7_pitch * $dbu)}]
+set removed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        set spare {}
+        foreach box [$swire getWires] {
+            if {[$box xMax] > $column_edge} continue
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                set center [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {(($center - $m7_origin) % $pair_pitch) >= round($m7_pitch * $dbu)} {
+                    dict set spare [$box xMin] [$box xMax]
+                }
+            }
+        }
+        foreach box [$swire getWires] {
+            set center [expr {([$box xMin] + [$box xMax]) / 2}]
+            dict for {low high} $spare {
+                if {$center < $low || $center > $high} continue
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                    if {"M7" ni $layers} continue
+                } elseif {[[$box getTechLayer] getName] ne "M7"} {
+                    continue
+                }
+                odb::dbSBox_destroy $box
+                incr removed
+                break
+            }
+        }
+    }
+}
+puts "grid: $removed M7 shapes and vias taken out over the control column"
