@@ -10,3 +10,9 @@ ci-1,both,2ae028d,ci,,,,,,,,2026-12-20-ci.rst
 slice-ir-2mw,sgr_slice,ccab099,power-ir,,,,,,,,2026-12-20-slice-second-signoff.rst
 flat-1,both,cdba7f7,flat,-22.4,,0.5,,,,,2026-12-20-flat-timing.rst
 top-signoff-1,sgr_top,cdba7f7,signoff,,,,,,36252,4810.1,2026-12-20-top-first-signoff.rst
+slice-signoff-3,sgr_slice,26934e0,signoff,13.2,0,0.43,0,0,,3720.2,2026-12-20-slice-third-signoff.rst
+slice-slack-3a,sgr_slice,2a0f890,signoff-slack,-7.0,-32.3,6.9,,,,,2026-12-20-slice-third-signoff.rst
+slice-slack-3b,sgr_slice,e6a43f2,signoff-slack,-7.0,-32.3,6.6,,,,,2026-12-20-slice-third-signoff.rst
+slice-signoff-4,sgr_slice,2836f9f,signoff,51.3,0,10.6,0,0,27643,3708.2,2026-12-20-slice-third-signoff.rst
+slice-signoff-5,sgr_slice,0b92c88,signoff,51.3,0,10.6,0,0,27643,3708.2,2026-12-20-slice-third-signoff.rst
+top-signoff-2,sgr_top,2836f9f,signoff,-20.5,-258.4,6.1,0,0,36708,5186.7,2026-12-20-top-second-signoff.rst
