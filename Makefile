@@ -333,8 +333,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+PYTHON ?= python3
+
 ci-model:
-	python3 -m pytest -q model/
+	$(PYTHON) -m pytest -q model/
 
 # The top's configuration holds every RTL unit, so its mutants are drawn and
 # its line and branch coverage counted over the whole design.
