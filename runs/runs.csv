@@ -16,3 +16,5 @@ slice-slack-3b,sgr_slice,e6a43f2,signoff-slack,-7.0,-32.3,6.6,,,,,2026-12-20-sli
 slice-signoff-4,sgr_slice,2836f9f,signoff,51.3,0,10.6,0,0,27643,3708.2,2026-12-20-slice-third-signoff.rst
 slice-signoff-5,sgr_slice,0b92c88,signoff,51.3,0,10.6,0,0,27643,3708.2,2026-12-20-slice-third-signoff.rst
 top-signoff-2,sgr_top,2836f9f,signoff,-20.5,-258.4,6.1,0,0,36708,5186.7,2026-12-20-top-second-signoff.rst
+ci-2,both,8b6cd96,ci,,,,,,,,2026-12-20-ci-2.rst
+flat-2,both,9a861d3,flat,-35.3,,5.3,,,,,2026-12-20-flat-timing-2.rst
