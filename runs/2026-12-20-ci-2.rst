@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run record: CI with coverage and the top's equivalence
-=====================================================
+======================================================
 
 ``make ci BUILD=<empty folder> CI_CORES=4`` ran on this machine at commit
 8b6cd96's flow (before the PYTHON setting), from an empty build folder, in
