@@ -136,8 +136,8 @@ reason given.
 |       |                                          |        | pacing in hardware not adopted.    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-2  | The requirements accept two-cycle rows   | medium | None in the design. A one-cycle    | +test=workload                 |
-|       | for FP32 and INT32 only. One lane makes  |        | bitwise row would give egress two  | (rows_per_kcycle). Not yet     |
-|       | every format and operation two-cycle,    |        | latencies and rows that collide.   | run.                           |
+|       | for FP32 and INT32 only. One lane makes  |        | bitwise row would give egress two  | (rows_per_kcycle): 500, on the |
+|       | every format and operation two-cycle,    |        | latencies and rows that collide.   | pending list.                  |
 |       | because four BF16 fields need 80 bits    |        | 500 rows per 1,000 cycles in every |                                |
 |       | and eight FP8 fields 104 against the     |        | format goes on the pending list,   |                                |
 |       | lane's 52.                               |        | noting that the acceptance names   |                                |
@@ -183,43 +183,43 @@ reason given.
 4 Status
 ========
 
-The runs below have been made. All twelve testbench runs pass in Verilator at
-commit 566ff9a (33.6 s in all) and in the four-state simulator, and the
-sign-off command's bench, coverage and mutation checks passed on the bench
-before its last strengthening (runs/runs.csv). A row whose cover reads
-"passes (4)" is covered by one of these runs.
+The runs below have been made. The testbench's twelve runs and the slice's
+own testbench pass under the sign-off command's bench check, and its
+coverage and mutation checks pass at both levels (runs/runs.csv). A row whose
+cover reads "passes (4)" is covered by one of these runs.
 
 =============================  ============================================
 Run                            Result
 =============================  ============================================
 testbench, twelve runs         every run passes; latency 15, 500 rows per
                                1,000 cycles
-make model                     both models pass, the ring variant deadlocks
-                               as required
+slice testbench                rows, resets in traffic and MBIST pass;
+                               catches the slice's control mutants (16 of
+                               20)
+make model                     all models pass, the ring variant deadlocks
+                               as required; the tracker's with the slice's
+                               write at edge 3
 make check-xreset              no control output unknown after each reset,
                                on the RTL and the synthesized netlists
-make check-scan-slice, -top    every chain shifts its pattern through
+make check-scan-slice, -top    every chain shifts its pattern through (16
+                               slice chains, 18 top chains)
 lane-count placement           one lane chosen (runs/2026-12-20-lane-count.rst)
-slice sign-off, first run      FAIL (runs/2026-12-20-slice-first-signoff.rst)
-slice sign-off, second run     FAIL on the control mutants (13 of 20) and
-                               the record only, setup +13.2 ps at SS
-                               (runs/2026-12-20-slice-second-signoff.rst)
-slice IR at 2 mW per macro     0.217% against 0.4%, passes (run
-                               slice-ir-2mw)
-top, second route              -318.7 ps at SS by its own reading
-                               (runs/2026-12-20-top-second-route.rst)
-make check-flat-timing         FAIL, wr_data -22.4 ps at SS, window
-                               147.3 ps at SS against 100 ps
-                               (runs/2026-12-20-flat-timing.rst)
-make ci                        all seven steps pass (runs/2026-12-20-ci.rst)
-top IR on the virus activity   VDD 1.68%, VSS 1.41% against 2.0%, passes
-                               (runs/2026-12-20-top-first-signoff.rst)
+slice sign-off, fifth run      SIGNOFF PASS, setup +51.3 ps, hold +10.6 ps,
+                               IR 0.231%
+                               (runs/2026-12-20-slice-third-signoff.rst)
+top sign-off, third run        see runs/2026-12-20-top-second-signoff.rst;
+                               setup -38.8 ps at SS on the ingress ports
+make check-flat-timing         FAIL, -35.3 ps at SS, res_data -3.8 ps at the
+                               slice pins, window 155.1 ps at SS against
+                               100 ps (runs/2026-12-20-flat-timing-2.rst)
+make ci                        seven of eight steps in one run, the model
+                               step on its own (runs/2026-12-20-ci-2.rst)
 =============================  ============================================
 
-Some rows remain open. DR-11 and R3-3 fail in the first flat timing, on the
-wr_data group and the core_clk window. DR-10 and R3-4 pass at both levels,
-but the top's run counted each slice at its earlier power without the added
-memory load. Note that the four-state reset
-check reads a gated clock that turns from 0 to unknown as an edge, so it does
-not by itself show the closed-gate case of DR-7; the hclk_reset and tck_reset
-runs do.
+Some rows remain open. DR-11 fails in the second flat timing on the core_clk
+window and by 3.8 ps on res_data. R3-3 is fixed: the slice has no in_valid,
+and the wr_data group reads +86.7 ps. DR-10 and R3-4 are judged with each
+slice at its full 36.19 mW in the top's sign-off. Note that the four-state
+reset check reads a gated clock that turns from 0 to unknown as an edge, so it
+does not by itself show the closed-gate case of DR-7; the hclk_reset and
+tck_reset runs do.

@@ -530,20 +530,23 @@ timing view. Every core_clk register, top and slice, must lie within a 100 ps
 window at each corner, as measured by the project's flat timing script. hclk
 and tck have small trees in the north band.
 
-The window is not yet met. The first flat timing of both routed levels
-(runs/2026-12-20-flat-timing.rst) measured the core_clk arrivals below.
+The window is not yet met. The second flat timing of both routed levels
+(runs/2026-12-20-flat-timing-2.rst) measured the core_clk arrivals below.
 
 =======  ============  ==================  ==========
 Corner   Registers     Arrivals, ps        Window, ps
 =======  ============  ==================  ==========
-SS       top           285.5 to 393.6      108.1
-SS       slices        246.2 to 330.0      83.7
-SS       both          246.2 to 393.6      147.3
-FF       both          134.3 to 209.3      75.0
+SS       top           303.4 to 455.6      152.2
+SS       slices        300.4 to 394.3      93.9
+SS       both          300.4 to 455.6      155.1
+FF       both          162.2 to 239.8      77.6
 =======  ============  ==================  ==========
 
-The top's registers sit on a tree balanced to the slices' timing views, about
-60 ps later than the slices' own registers, and that sets the SS window.
+The slices' registers lie inside the top's range. The top's own registers
+spread over 152 ps at SS, the tag FIFOs' gated registers and the MBIST
+pipeline latest, and that sets the window. The tree builder's skew limit of
+40 ps holds its own tree; raised to 85 ps, as its report suggested, the
+registers spread further (158 ps by its timer) and the limit went back.
 
 10 Power grid and IR drop
 =========================
@@ -551,7 +554,9 @@ The top's registers sit on a tree balanced to the slices' timing views, about
 Bumps sit on a 50 um checkerboard over the whole die, VDD and VSS alternating.
 Sign-off feeds each rail at its bumps' points on the top straps, listed in
 signoff/sgr_top.power.toml, never over every strap. The top's grid has M7
-straps at 5.4 um pitch and an M8 and M9 mesh of 1.6 um straps at 5.2 um pitch
+straps at 2.7 um pitch over the slices and 5.4 um over the control column,
+whose signals need the M7 tracks, and an M8 and M9 mesh of 1.6 um straps at
+5.2 um pitch
 under the bumps, and M7 meets the slices' M6 straps, which are the slices'
 power pins. Inside the slice the cells' rails are strapped on M5 and M6. The M5
 straps run at 2.7 um pitch, phased to the macro pin channels, and drop onto the
@@ -642,58 +647,55 @@ The slice has no ingress valid. Its arrival register takes wr_data at every
 edge, so no signal from the middle of the column has to reach a slice in the
 cycle in which a flit is presented.
 
-The first flat timing of both routed levels, each with its own parasitics
-(runs/2026-12-20-flat-timing.rst), gave the worst setup slacks at SS in func
-mode by slice pin group listed below. Hold in these groups was at least
-+82.9 ps.
+The second flat timing of both routed levels, each with its own parasitics
+(runs/2026-12-20-flat-timing-2.rst), gave the worst slacks at SS in func mode
+by slice pin group listed below.
 
-===============================  ==========
-Pin group                        Setup, SS
-===============================  ==========
-wr_data and in_valid             -22.4 ps
-write command                    +190.4 ps
-read command                     +130.0 ps
-MBIST commands                   +388.7 ps
-res_data                         +59.8 ps
-===============================  ==========
+===============================  ==========  =========
+Pin group                        Setup, SS   Hold, SS
+===============================  ==========  =========
+wr_data                          +86.7 ps    +88.5 ps
+write command                    +142.9 ps   +187.1 ps
+read command                     +102.7 ps   +128.6 ps
+MBIST commands                   +403.0 ps   +146.4 ps
+res_data                         -3.8 ps     +85.5 ps
+===============================  ==========  =========
 
-The wr_data group fails, so the slice budgets are not yet met. Over the whole
-design the same run read +7.5 ps of hold at SS, and +185.4 ps of setup and
-+0.5 ps of hold at FF. In shift mode it read -102.8 ps of setup at FF, which
-has not been analysed.
+The res_data group misses by 3.8 ps, so the slice's output budget is not yet
+met at the top. Over the whole design the same run read -35.3 ps of setup and
++13.9 ps of hold at SS, and +189.8 ps of setup and +5.3 ps of hold at FF.
 
 SLVT cells are at most 32% of all cells, counted by the project's script. The
-routed slice has 8.8% (runs/2026-12-20-slice-second-signoff.rst), the routed
-top 15.0% of its own cells (runs/2026-12-20-top-second-route.rst), and the
-whole design 9.7%.
+routed slice has 9.47%, the routed top 29.09% of its own cells, and the whole
+design 12.26% (make check-cells on the builds of runs slice-signoff-5 and
+top-signoff-3).
 
 12 Cell budget
 ==============
 
 The requirements count cells as placed. Placement adds port buffers, hold
 buffers on the macros' inputs (the macro needs 50 ps of hold at every corner)
-and clock tree buffers. The counts below are those of the slice's second
-sign-off (runs/2026-12-20-slice-second-signoff.rst) and the second routed top
-(runs/2026-12-20-top-second-route.rst). The top's synthesized count is from
-the trial of the lane-count run (runs/2026-12-20-lane-count.rst), with the
-slices as black boxes, and no synthesized total is formed from it.
+and clock tree buffers. The counts below are those of the slice's passing
+sign-off (runs/2026-12-20-slice-third-signoff.rst) and of the top of the
+third whole sign-off (runs/2026-12-20-top-second-signoff.rst), both rebuilt
+on the frozen RTL. The top's synthesized count has the slices as black boxes,
+and no synthesized total is formed from it.
 
 ======  ============  ============  ==============  ============
 Level   Synthesized,  Placed,       Synthesized     Routed
         plan          plan
 ======  ============  ============  ==============  ============
-slice   22,000        24,000        19,135          27,765
-top     9,000         14,000        12,488, trial   36,252
-all     185,000       206,000       not formed      258,372
+slice   22,000        24,000        19,131          27,643
+top     9,000         14,000        12,317          36,682
+all     185,000       206,000       not formed      257,826
 ======  ============  ============  ==============  ============
 
-The routed total of 8 x 27,765 + 36,252 = 258,372 cells is 52,372 over the
-requirements' 206,000. Of the top's 36,252 routed cells, 23,585 are buffers
-and 1,358 clock gates. The slice is 3,765 cells over its plan and the top
-22,252. The locked cell figures (48,000 and 28,000) are the planned sizes
-against which the sign-off holds each level's synthesized netlist, which may
-hold 1.5 times as many logic cells; both synthesized netlists lie well inside
-(slice 19,135, top's own logic about 12,500).
+The routed total of 8 x 27,643 + 36,682 = 257,826 cells is 51,826 over the
+requirements' 206,000. Of the top's 36,682 routed cells, 23,861 are buffers
+and 1,331 clock gates. The slice is 3,643 cells over its plan and the top
+22,682. The locked cell figures (48,000 and 28,000) are the planned sizes
+against which the sign-off holds each level's synthesized netlist; both
+synthesized netlists lie well inside.
 
 13 Protocol models
 ==================
@@ -755,3 +757,37 @@ of 15, and no stage can be added to the lane or the ports without breaking it.
 Rows queue whenever the scheduler issues them faster than one per two cycles.
 The FP sum is not the correctly rounded exact sum in every case (interface,
 section 4.2), which the collective layer must accept.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit 2a0f890. The last changes before the freeze came
+from the first whole sign-off of the top: STATUS.empty is registered in
+core_clk ahead of its synchronizer, the test-mode reset bypass is an
+instantiated AND gate that case analysis blocks, and the slice takes wr_data
+at every edge, so the slice has no ingress valid. From here an RTL change
+needs a reason from a sign-off or timing report, a review finding or a failing
+test, and is recorded with it in runs/.
+
+The measured areas at the freeze are given below, from the rebuild of both
+levels on the frozen RTL. Cell areas leave out taps and fill. The slice's
+outline is what 53% starting utilization gives for its synthesized cells and
+macros, and the top's is the slice column with the control column, the egress
+strip and the north band sized for the top's own cells.
+
+=======================  ==============  ===============
+Figure                   Slice           Top
+=======================  ==============  ===============
+Cells, synthesized       19,131          12,317
+Cell area, synthesized   2,647 um2       2,300 um2
+Cells, routed            27,643          36,682
+Cell area, routed        3,708 um2       5,028 um2
+Macro area               2,247 um2       78,844 um2
+                         (8 macros)      (8 slices)
+Outline (die)            139.32 x        158.49 x
+                         70.74 um        645.03 um
+=======================  ==============  ===============
+
+The slice's core is 9,406 um2 and starts at 52.92% utilization. The routed
+figures are those of the slice's passing sign-off (run slice-signoff-5) and of
+the top of run top-signoff-3.
