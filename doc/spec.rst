@@ -570,27 +570,30 @@ given in the table below with their runs.
 ======  =======  =========  ======================================  =========================================
 Level   Share    At 0.63 V  Measured                                Run
 ======  =======  =========  ======================================  =========================================
-top     2.0%     12.6 mV    1.03% VDD, 1.25% VSS, vectorless        runs/2026-12-20-top-first-route.rst
-slice   0.4%     2.5 mV     0.217% at 2 mW per macro                runs/2026-12-20-slice-second-signoff.rst
-total   2.4%     15.1 mV    not measured
+top     2.0%     12.6 mV    1.714% VDD, 1.577% VSS, virus           runs/2026-12-20-top-second-signoff.rst
+slice   0.4%     2.5 mV     0.231% VDD, 0.227% VSS, virus           runs/2026-12-20-slice-third-signoff.rst
+total   2.4%     15.1 mV    1.945% VDD, 1.804% VSS                  the two rows added
 ======  =======  =========  ======================================  =========================================
 
 The top takes the larger share because its grid carries the whole block's
 current from the bumps to the slices' pins. The memories alone draw 64 x 2 mW =
 128 mW over 0.102 mm2, about 1.25 W/mm2. On the first routed top a grid with
 one strap pair per bump row dropped 8.05% on VDD and 10.12% on VSS, and the
-mesh above brought that to the figures in the table. That top figure is a
-vectorless estimate at activity 0.5 with 2 mW per macro, taken before the
-second route. The top's IR on the virus activity has not yet been run.
+mesh above brought that to 1.03% VDD vectorless. On the virus, with each
+slice at its full 36.19 mW, the top dropped 2.241% on VDD at the centre of
+u_slice6's supply pins, where sign-off draws the slice's current, until the
+M7 straps over the slices went to 2.7 um; the table gives the result. At 1.25
+times the virus power the two levels together drop 2.43% on VDD and 2.26% on
+VSS against 3% (scripts/ir_margin.tcl).
 
 With one lane the virus reads and writes each macro every other cycle, so its
 activity gives the memories 64 mW instead of 128 mW. An IR run on that
 activity alone would size the grid for half the requirements' memory load.
 Sign-off's power settings therefore add the missing share to every macro
 (power.macro_mw), and IR drop is judged at 2 mW per macro. With 1.0 mW added
-to each macro the slice drew 35.1 mW and dropped 0.217% at most, or 0.27% at
-1.25 times the virus power (run slice-ir-2mw). Without it the slice dropped
-0.203% on VDD and 0.217% on VSS. The IR maps before and after are hand-off
+to each macro the slice of the frozen RTL drew 36.2 mW and dropped 0.231% at
+most (run slice-signoff-5). The earlier slice dropped 0.203% on VDD and 0.217%
+on VSS without the added load (run slice-ir-2mw). The IR maps before and after are hand-off
 items.
 
 11 Timing budgets

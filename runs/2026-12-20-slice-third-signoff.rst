@@ -91,3 +91,16 @@ a fresh build folder with the flow of commit 0b92c88 (the same layout as run
 Its figures stand in runs/signoff.csv: virus power 36.2 mW (the memories at
 2 mW each), cell area 3,708 um2, 198,600 um of wire, 26,871 timed endpoints.
 The static drop was 0.231% on VDD and 0.227% on VSS against 0.4%.
+
+Run 5 named the build folder by its full path (``-D build=...``), and the
+top's third run, reading that report, counted the slices at their Liberty
+power alone ("the power of sgr_slice is only what Liberty and power.macro_mw
+state"), where its second run had taken each slice's 36.19 mW from the
+slice's report. The path's spelling is the only difference seen between the
+two slice reports; that it is the cause was not confirmed. A sixth run,
+``signoff run signoff/sgr_slice.toml`` with the configuration's own paths,
+repeated the result and also compared its figures with the recorded ones::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sgr_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, goals, faults

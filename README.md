@@ -11,11 +11,13 @@ register description [doc/interface.rst](doc/interface.rst).
 
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
-**Status: not signed off.** Both levels are synthesized, placed, routed and
-streamed to GDS, and the bench, coverage and mutation checks pass, but neither
-level passes its whole sign-off run yet. The figures below are those of the
-runs that they name, each listed with its commit in runs/runs.csv; this table
-was last brought up to date at commit bf9cba9.
+**Status: the slice is signed off, the top is not.** The slice's whole
+sign-off run ends SIGNOFF PASS (runs slice-signoff-5 and -6). The top is
+routed, streamed to GDS and through a whole sign-off run in every mode, which
+misses setup on the ingress ports by 38.8 ps at SS (run top-signoff-3). The
+RTL is frozen at commit 2a0f890. The figures below are those of the runs that
+they name, each listed with its commit in [runs/runs.csv](runs/runs.csv); this
+README was last brought up to date at the commit that adds this sentence.
 
 ## Targets and results
 
@@ -24,17 +26,16 @@ follows. Every run named here has a record in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +13.2 ps; top -148.4 ps (slices by their views); both levels flat -22.4 ps | slice-signoff-2; top-signoff-1; flat-1 |
-| Hold at FF | slack >= 0 | slice +0.43 ps; top +3.5 ps; both levels flat +0.5 ps | slice-signoff-2; top-signoff-1; flat-1 |
-| Placed timing at SS (trial netlist) | within 5% (>= -45 ps) | slice +50.2 ps, top -7.1 ps | slice-signoff-2; top-route-2 (`5_place`) |
+| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +51.3 ps; top -38.8 ps (55 ingress endpoints, slices by their views); both levels flat -35.3 ps | slice-signoff-5; top-signoff-3; flat-2 |
+| Hold at FF | slack >= 0 | slice +10.6 ps; top +5.9 ps; both levels flat +5.3 ps | slice-signoff-5; top-signoff-3; flat-2 |
 | Completed row to east output register | <= 15 cycles | 15 | bench `+test=workload` |
 | Throughput, all contributors streaming | 1,000 rows per 1,000 cycles | 500 (one lane) | bench `+test=workload` |
-| Core-clock window, slices and top | <= 100 ps | 147.3 ps at SS, 75.0 ps at FF | flat-1 |
-| SLVT share of all cells | <= 32% | 9.7% (slice 8.8%, top 15.0%) | `make check-cells`, routed databases |
-| Static IR drop at 1.25 x virus power | <= 3% per rail | 2.37% (top 1.68% VDD on the virus plus slice 0.217%, times 1.25) | top-signoff-1; slice-ir-2mw |
-| Slice starting utilization | 53% | 52.97% | slice-signoff-2 |
-| Cells as placed, 8 slices and top | about 206,000 | 258,372 (8 x 27,765 + 36,252) | `make check-cells`, routed databases |
-| Bench, coverage, mutants | pass | bench and coverage pass; mutants pass over the whole design, the slice's control draw catches 13 of 20 against 14 | ci-1; slice-signoff-2 |
+| Core-clock window, slices and top | <= 100 ps | 155.1 ps at SS, 77.6 ps at FF | flat-2 |
+| SLVT share of all cells | <= 32% | 12.26% (slice 9.47%, top 29.09%) | `make check-cells`, routed databases |
+| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.43%, VSS 2.26% (top 1.714% and 1.577% on the virus with each slice at 36.19 mW, plus the slice's 0.231% and 0.227%, times 1.25) | top-levels-3; slice-signoff-6; `scripts/ir_margin.tcl` |
+| Slice starting utilization | 53% | 52.92% | slice-signoff-5 |
+| Cells as placed, 8 slices and top | about 206,000 | 257,826 (8 x 27,643 + 36,682) | `make check-cells`, routed databases |
+| Bench, coverage, mutants | pass | pass at both levels; the slice's control draw catches 16 of 20 with its own testbench | slice-signoff-5; top-signoff-3; ci-2 |
 
 ## Closed and open
 
@@ -44,47 +45,78 @@ Closed:
   (findings of the plan's review, a second review of the plan and a review of
   the one-lane change, each with the run that covers it).
 - The bit-exact reference model and its vectors, the Murphi models of the
-  flit, credit and tracker protocol, the RTL of both levels and the testbench.
-  All twelve bench runs pass; the virus gives a latency of 15 cycles.
+  flit, credit and tracker protocol (the tracker's with the slice's write at
+  edge 3), the RTL of both levels, the top's testbench and the slice's own
+  testbench. All bench runs pass; the virus gives a latency of 15 cycles.
 - One alignment lane per slice, chosen by the placed cell count
   ([runs/2026-12-20-lane-count.rst](runs/2026-12-20-lane-count.rst)).
-- Constraints by level and mode, the flow of both levels to a routed database
-  and GDS, scan chains stitched by location, the slice's abstract and timing
-  views, and the project's own checks (scan shift, X after reset, flat timing,
-  cells, IR).
-- CI: every step of `make ci` passes from an empty build folder
-  ([runs/2026-12-20-ci.rst](runs/2026-12-20-ci.rst)).
-- The slice's whole sign-off passes every check but two: control mutants and
-  the record ([runs/2026-12-20-slice-second-signoff.rst](runs/2026-12-20-slice-second-signoff.rst)).
+- Both levels through scan, clock trees, routing, ECO and GDS from an empty
+  build folder with `make slice top-gds`; the slice's abstract and one timing
+  view per corner, each written in a session of its own on sign-off's
+  extraction.
+- The slice's whole sign-off: SIGNOFF PASS, with setup +51.3 ps, hold
+  +10.6 ps, IR 0.231% against 0.4%, and its figures recorded in
+  [runs/signoff.csv](runs/signoff.csv)
+  ([runs/2026-12-20-slice-third-signoff.rst](runs/2026-12-20-slice-third-signoff.rst)).
+- The top's whole sign-off in every mode
+  ([runs/2026-12-20-top-second-signoff.rst](runs/2026-12-20-top-second-signoff.rst)):
+  equivalence, DRC, LVS, routing, exceptions, clocks, coverage, gate-level
+  simulation and mutants pass; the RTL and crossings checks are clean and
+  failed only on pending rows that this round made obsolete, now removed. Its
+  power, IR and levels checks, which had counted the slices at Liberty power,
+  pass in a rerun with each slice at 36.19 mW (VDD 1.714%, VSS 1.577% against
+  2.0%).
+- The project's own checks, run on this round's builds: scan shift through
+  all 16 slice chains and 18 top chains (placed netlists), no unknown control
+  output after each reset (RTL and synthesized netlists), SLVT share and cell
+  counts and the IR margin (routed databases and sign-off reports) pass; flat
+  timing ran and fails (below). Each check is seen to fail on a damaged input
+  (`make checks-broken`).
+- CI: coverage and the top's equivalence proof joined it. Seven of its eight
+  steps passed in one run from an empty build folder, and the model step on
+  its own with the interpreter that CI uses
+  ([runs/2026-12-20-ci-2.rst](runs/2026-12-20-ci-2.rst)).
+- The RTL freeze (below).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
+- The top misses setup at SS by 38.8 ps on 55 endpoints, all from the ingress
+  ports into u_ingress. The top's registers lie 107 ps apart by the tree
+  builder's timer, and the hold buffers that the later ingress registers need
+  on the shared input nets take the setup of those clocked ahead of the mean.
+- Flat timing of both routed levels misses setup at SS by 35.3 ps and the
+  core-clock window by 55 ps at SS; the top's own registers spread over
+  152 ps (runs/2026-12-20-flat-timing-2.rst).
 - Throughput is 500 rows per 1,000 cycles against 1,000, because one lane makes
   every row take two cycles. The requirements accept this for FP32 and INT32
   rows; BF16 and FP8 rows are two-cycle too.
-- Flat timing of both routed levels misses setup at SS by 22.4 ps (wr_data
-  into the slices) and the core-clock window by 47 ps at SS; the top's own
-  layout tool, which times the slices by their views, reads its routed setup
-  300 ps worse.
-- The top's first whole sign-off passed placement, grid, routing, LVS, power,
-  IR (1.68% VDD, 1.41% VSS against 2.0%), coverage, gate-level simulation and
-  structure, and failed equivalence and the RTL check on the slice scan inputs
-  that the top's chains rewire, crossings on two structures named in the
-  pending list, and 30 undecided tag-FIFO registers; its func timing read
-  -148.4 ps at SS. Its DRC, the other modes' timing, and its bench and mutation
-  checks had not finished when the session ended.
-- The placed total is 258,372 cells against about 206,000, mostly hold,
-  clock and port buffers (the top alone has 23,585 buffers).
-- The RTL is not yet frozen.
+- The placed total is 257,826 cells against about 206,000, mostly hold,
+  clock and port buffers (the top alone has 23,861 buffers).
+- The top has no rows in runs/signoff.csv until its whole run passes.
+
+## RTL freeze
+
+The RTL is frozen at commit 2a0f890, after the last changes that the first
+whole sign-offs called for: STATUS.empty registered in core_clk, the test-mode
+reset bypass as an instantiated gate, and the slice's arrival register taking
+wr_data at every edge. Later RTL changes need a reason from a report, a review
+or a failing test. Each level's measured areas are given below, from the
+rebuild on the frozen RTL (doc/spec.rst, section 15).
+
+| Level | Cells, synthesized | Cell area, synthesized | Cells, routed | Cell area, routed | Macro area | Outline |
+|---|---|---|---|---|---|---|
+| slice | 19,131 | 2,647 um2 | 27,643 | 3,708 um2 | 2,247 um2 (8 macros) | 139.32 x 70.74 um, 52.92% at start |
+| top | 12,317 | 2,300 um2 | 36,682 | 5,028 um2 | 78,844 um2 (8 slices) | 158.49 x 645.03 um |
 
 ## Building and testing
 
 The test command is `make ci` (CI runs `.ci/run`, which installs its packages
-and calls it). It runs the reference model's tests, the sign-off command's
-lock, design, bench and mutation checks, the slice's flow through global
-placement with its equivalence proof against the RTL, the early constraint
-checks of both levels and the floorplan and scan check, and ends with a line
-`N passed, M failed`.
+and calls it with the system's Python interpreter). It runs the reference
+model's tests, the sign-off command's lock, design, bench, mutation and
+coverage checks, the slice's flow through global placement with its
+equivalence proof against the RTL, the early constraint checks of both levels,
+the floorplan and scan check, and the top's equivalence proof against its RTL,
+and ends with a line `N passed, M failed`.
 
 Other targets:
 
@@ -92,8 +124,16 @@ Other targets:
 |---|---|
 | `make slice` | the slice to GDS, its views (LEF, Liberty per corner, netlist, SPEF) and picture |
 | `make top-gds` | the top to a merged GDS |
-| `make model` | the Murphi models of the flit, credit and tracker protocol (outside CI) |
-| `make checks` | the project's own checks: scan shift, X after reset, flat timing, cells, IR |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then `make checks` |
+| `make equiv-slice`, `make equiv-top` | equivalence proofs of the placed slice and the synthesized top |
+| `make model` | the Murphi models of the flit, credit and tracker protocol (outside CI; needs rumur) |
+| `make checks` | the project's own checks: scan shift, X after reset, flat timing, cells, IR margin |
+| `make checks-broken` | each own check on a damaged input, passing only when the check fails |
+
+Each layout stage is redone when the content of its inputs changes. The ECO
+stage of each level first runs the sign-off command's parasitics check on the
+filled layout and repairs on that extraction, and the slice's views are
+written on the same extraction of the final slice.
 
 The sign-off command `signoff` (installed on the machine, configured in
 [signoff/](signoff/)) is the project's sign-off, and only its SIGNOFF PASS
