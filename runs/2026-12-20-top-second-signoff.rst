@@ -151,6 +151,18 @@ The VDD drop matches the scratch prediction for this grid (1.71%).
 on VSS at 1.25 times virus power, against 3%. The third run's --record rows
 were not kept, since their power figure (20.77 mW) left the slices out.
 
+With the pending list rewritten, ``signoff run signoff/sgr_top.toml --only
+rtl,crossings,slack,goals,levels,record,exceptions`` on the same layout
+returned::
+
+    PASS  rtl          6 of 6 items passed, 286 s
+    PASS  crossings    10 of 10 items passed, 303 s
+    OPEN  slack        61 of 63 items passed, 425 s
+
+The exceptions check, which took an hour in the whole run, and the goals,
+levels and record checks after it had not reported when this record was
+written.
+
 6 Left open
 ===========
 

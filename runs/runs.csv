@@ -21,3 +21,4 @@ flat-2,both,9a861d3,flat,-35.3,,5.3,,,,,2026-12-20-flat-timing-2.rst
 slice-signoff-6,sgr_slice,0b92c88,signoff,51.3,0,10.6,0,0,27643,3708.2,2026-12-20-slice-third-signoff.rst
 top-signoff-3,sgr_top,9a861d3,signoff,-38.8,-950.5,5.9,0,0,36682,5028.2,2026-12-20-top-second-signoff.rst
 top-levels-3,sgr_top,9a861d3,signoff-power-ir-levels,,,,,,,,2026-12-20-top-second-signoff.rst
+top-pending-3,sgr_top,9a861d3,signoff-partial,-38.8,-950.5,5.9,,,,,2026-12-20-top-second-signoff.rst
