@@ -53,6 +53,17 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Sign-off's own extraction of one layout stage: $(1) configuration, $(2) level
+# folder, $(3) stage, $(4) further settings. The SPEF files lose their date
+# line, so that the same layout gives the same stamp.
+define signoff_parasitics
+	signoff run $(1) --only parasitics -D build=$(BUILD) -D stage=$(3) $(4) -j $(THREADS) --out $(2)/$(3).signoff \
+	    > $(2)/logs/$(3).parasitics.log 2>&1 || { tail -5 $(2)/logs/$(3).parasitics.log; exit 1; }
+	rm -rf $(2)/$(3).parasitics
+	mkdir -p $(2)/$(3).parasitics
+	for spef in $(2)/$(3).signoff/parasitics/*.spef; do sed '/^\*DATE/d' $$spef > $(2)/$(3).parasitics/$$(basename $$spef); done
+endef
+
 # One layout stage: $(1) level folder, $(2) stage, $(3) previous database,
 # $(4) script, $(5) further inputs
 define layout_stage
@@ -99,17 +110,12 @@ $(eval $(call layout_stage,$(SLICE),8_route,$(SLICE)/7_groute.odb,flow/lib/detai
 $(eval $(call layout_stage,$(SLICE),9_fill,$(SLICE)/8_route.odb,flow/lib/fill.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 
 # The ECO repairs against sign-off's own extraction of the filled layout, which
-# reads the slice's paths about 35 ps faster than the flow's. The files lose
-# their date line, so that the same layout gives the same stamp.
+# reads the slice's paths about 35 ps faster than the flow's.
 $(SLICE)/9_fill.parasitics.stamp: $(SLICE)/9_fill.odb signoff/sgr_slice.toml FORCE
 	$(call stamp)
 
 $(SLICE)/9_fill.parasitics/SS.spef: $(SLICE)/9_fill.parasitics.stamp
-	signoff run signoff/sgr_slice.toml --only parasitics -D build=$(BUILD) -D stage=9_fill -j $(THREADS) --out $(SLICE)/9_fill.signoff \
-	    > $(SLICE)/logs/9_fill.parasitics.log 2>&1 || { tail -5 $(SLICE)/logs/9_fill.parasitics.log; exit 1; }
-	rm -rf $(SLICE)/9_fill.parasitics
-	mkdir -p $(SLICE)/9_fill.parasitics
-	for spef in $(SLICE)/9_fill.signoff/parasitics/*.spef; do sed '/^\*DATE/d' $$spef > $(SLICE)/9_fill.parasitics/$$(basename $$spef); done
+	$(call signoff_parasitics,signoff/sgr_slice.toml,$(SLICE),9_fill)
 
 $(SLICE)/10_eco.stamp: $(SLICE)/9_fill.odb $(SLICE)/9_fill.parasitics/SS.spef $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
@@ -174,12 +180,7 @@ $(VIEW_SPEFS).stamp: $(SLICE)/$(SLICE_VIEW_STAGE).odb signoff/sgr_slice.toml FOR
 	$(call stamp)
 
 $(VIEW_SPEFS)/SS.spef: $(VIEW_SPEFS).stamp
-	signoff run signoff/sgr_slice.toml --only parasitics -D build=$(BUILD) -D stage=$(SLICE_VIEW_STAGE) -j $(THREADS) \
-	    --out $(SLICE)/$(SLICE_VIEW_STAGE).signoff > $(SLICE)/logs/$(SLICE_VIEW_STAGE).parasitics.log 2>&1 \
-	    || { tail -5 $(SLICE)/logs/$(SLICE_VIEW_STAGE).parasitics.log; exit 1; }
-	rm -rf $(VIEW_SPEFS)
-	mkdir -p $(VIEW_SPEFS)
-	for spef in $(SLICE)/$(SLICE_VIEW_STAGE).signoff/parasitics/*.spef; do sed '/^\*DATE/d' $$spef > $(VIEW_SPEFS)/$$(basename $$spef); done
+	$(call signoff_parasitics,signoff/sgr_slice.toml,$(SLICE),$(SLICE_VIEW_STAGE))
 
 $(VIEWS)/sgr_slice.stamp: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(VIEW_SPEFS)/SS.spef $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
@@ -228,11 +229,7 @@ $(TOP)/9_fill.parasitics.stamp: $(TOP)/9_fill.odb signoff/sgr_top.toml FORCE
 	$(call stamp)
 
 $(TOP)/9_fill.parasitics/SS.spef: $(TOP)/9_fill.parasitics.stamp
-	signoff run signoff/sgr_top.toml --only parasitics -D build=$(BUILD) -D slice_views=$(VIEWS) -D stage=9_fill -j $(THREADS) --out $(TOP)/9_fill.signoff \
-	    > $(TOP)/logs/9_fill.parasitics.log 2>&1 || { tail -5 $(TOP)/logs/9_fill.parasitics.log; exit 1; }
-	rm -rf $(TOP)/9_fill.parasitics
-	mkdir -p $(TOP)/9_fill.parasitics
-	for spef in $(TOP)/9_fill.signoff/parasitics/*.spef; do sed '/^\*DATE/d' $$spef > $(TOP)/9_fill.parasitics/$$(basename $$spef); done
+	$(call signoff_parasitics,signoff/sgr_top.toml,$(TOP),9_fill,-D slice_views=$(VIEWS))
 
 $(TOP)/10_eco.stamp: $(TOP)/9_fill.odb $(TOP)/9_fill.parasitics/SS.spef $(TOP_SDC) $(TOP_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
