@@ -16,8 +16,9 @@ sign-off run ends SIGNOFF PASS (runs slice-signoff-5 and -6). The top is
 routed, streamed to GDS and through a whole sign-off run in every mode, which
 misses setup on the ingress ports by 38.8 ps at SS (run top-signoff-3). The
 RTL is frozen at commit 2a0f890. The figures below are those of the runs that
-they name, each listed with its commit in [runs/runs.csv](runs/runs.csv); this
-README was last brought up to date at the commit that adds this sentence.
+they name, each listed with its commit in [runs/runs.csv](runs/runs.csv): the
+slice built with the flow of commit 0b92c88 and the top with that of commit
+9a861d3, both on the frozen RTL.
 
 ## Targets and results
 
