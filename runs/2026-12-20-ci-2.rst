@@ -27,5 +27,10 @@ ci-function          1038 s   lock, design, bench, mutants and coverage
 The model step failed because python3 on this machine is an interpreter of
 its own without pytest, while CI installs python3-pytest for the system's.
 ``make ci-model PYTHON=/usr/bin/python3`` then passed all 749 tests in 31 s,
-and .ci/run now passes that interpreter. The whole of CI was not run again
-after that change, nor from an empty HOME this time.
+and .ci/run now passes that interpreter.
+
+``.ci/run`` then ran in a fresh clone of commit 2e2bf9e with an empty HOME and
+a PATH of /usr/local/bin, /usr/bin and /bin only, at CI's own eight cores. It
+installed its packages and ended ``8 passed, 0 failed`` in 12 minutes 55
+seconds: ci-model 37 s, ci-flow 44 s, equiv-slice 11 s, ci-early-slice 129 s,
+check-slice 33 s, ci-early-top 253 s, equiv-top 10 s, ci-function 732 s.

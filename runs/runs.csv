@@ -22,3 +22,4 @@ slice-signoff-6,sgr_slice,0b92c88,signoff,51.3,0,10.6,0,0,27643,3708.2,2026-12-2
 top-signoff-3,sgr_top,9a861d3,signoff,-38.8,-950.5,5.9,0,0,36682,5028.2,2026-12-20-top-second-signoff.rst
 top-levels-3,sgr_top,9a861d3,signoff-power-ir-levels,,,,,,,,2026-12-20-top-second-signoff.rst
 top-pending-3,sgr_top,9a861d3,signoff-partial,-38.8,-950.5,5.9,,,,,2026-12-20-top-second-signoff.rst
+ci-3,both,2e2bf9e,ci,,,,,,,,2026-12-20-ci-2.rst

@@ -73,9 +73,8 @@ Closed:
   counts and the IR margin (routed databases and sign-off reports) pass; flat
   timing ran and fails (below). Each check is seen to fail on a damaged input
   (`make checks-broken`).
-- CI: coverage and the top's equivalence proof joined it. Seven of its eight
-  steps passed in one run from an empty build folder, and the model step on
-  its own with the interpreter that CI uses
+- CI: coverage and the top's equivalence proof joined it. `.ci/run` passed
+  all eight steps in a fresh clone with an empty HOME
   ([runs/2026-12-20-ci-2.rst](runs/2026-12-20-ci-2.rst)).
 - The RTL freeze (below).
 
