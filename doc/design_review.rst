@@ -212,8 +212,8 @@ top sign-off, third run        see runs/2026-12-20-top-second-signoff.rst;
 make check-flat-timing         FAIL, -35.3 ps at SS, res_data -3.8 ps at the
                                slice pins, window 155.1 ps at SS against
                                100 ps (runs/2026-12-20-flat-timing-2.rst)
-make ci                        seven of eight steps in one run, the model
-                               step on its own (runs/2026-12-20-ci-2.rst)
+make ci                        all eight steps pass in a fresh clone with
+                               an empty HOME (runs/2026-12-20-ci-2.rst)
 =============================  ============================================
 
 Some rows remain open. DR-11 fails in the second flat timing on the core_clk
