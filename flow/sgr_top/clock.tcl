@@ -88,9 +88,10 @@ detailed_placement
 # ------------------------------------------------------------------------------
 # Port budgets count from the trees' mean arrival once they exist.
 set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+annotate_with_budgets {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 report_stage 6_cts_tree
 
 # ------------------------------------------------------------------------------

@@ -11,10 +11,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Sign-off's own extraction of the filled layout, one file for each corner
 # named by the kit's corner tags
-foreach corner $corner_names {
-    set spef [file join $::env(ECO_PARASITICS) [dict get $corner_tags $corner].spef]
-    if {![file exists $spef]} { error "eco: no sign-off parasitics $spef" }
-    read_spef -corner $corner $spef
+annotate_with_budgets {
+    foreach corner $corner_names {
+        set spef [file join $::env(ECO_PARASITICS) [dict get $corner_tags $corner].spef]
+        if {![file exists $spef]} { error "eco: no sign-off parasitics $spef" }
+        read_spef -corner $corner $spef
+    }
 }
 report_stage 10_eco_before
 

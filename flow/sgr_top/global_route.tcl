@@ -21,7 +21,7 @@ global_route -congestion_report_file [stage_path 7_groute congestion.rpt]
 # Hold is repaired at the clock tree stage only. On the global routes' estimate
 # the tree's arrivals moved by up to 120 ps, and hold repair there added about
 # 16,000 buffers, while the extracted layout then missed hold by 58 ps.
-estimate_parasitics -global_routing
+annotate_with_budgets { estimate_parasitics -global_routing }
 report_stage 7_groute_before
 
 # Electrical repair leaves the column's command nets alone here. On the
