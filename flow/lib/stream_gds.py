@@ -63,4 +63,8 @@ if missing:
 
 vias = sum(1 for cell in stream.each_cell() if cell.name.startswith("VIA"))
 print(f"stream_gds: {stream.cells()} cells, {vias} via cells, top {stream_top.name}")
-stream.write(settings["out"])
+# Without time stamps, the same layout streams to the same bytes, so that a
+# rebuild's GDS can be compared with an earlier one by its hash.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+stream.write(settings["out"], options)
