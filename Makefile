@@ -15,7 +15,7 @@ include tools/checks.mk
 include tools/equiv.mk
 include formal/model.mk
 
-.PHONY: all slice slice-place slice-cts slice-route slice-gds slice-picture slice-views slice-ir-map check-slice check-memory-power \
+.PHONY: all slice slice-place slice-cts slice-route slice-gds slice-picture slice-views slice-ir-map top-ir-map check-slice check-memory-power \
         top-floorplan top-place ci-flow clean-slice clean-top FORCE
 all: slice
 
@@ -26,7 +26,10 @@ RTL        := $(sort $(wildcard rtl/*.v))
 # The slice is built from its own units only, so that a change in the top's
 # RTL does not redo the slice's layout.
 SLICE_RTL  := $(sort rtl/sgr_slice.v rtl/sgr_bist_collar.v rtl/sgr_buf_ram.v rtl/sgr_icg.v $(wildcard rtl/sgr_lane*.v))
-FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl tools/hooks/*.tcl))
+# Scripts that every level runs. A level's own hooks count only for that level,
+# so that a change to the top's settings does not redo the slice's layout.
+LEVEL_HOOKS = $(wildcard tools/hooks/$(1)_*.tcl)
+FLOW_LIB   := $(sort $(wildcard flow/lib/*.tcl) $(filter-out tools/hooks/sgr_%,$(wildcard tools/hooks/*.tcl)))
 MACRO      := fakeregfile_128x64
 MACRO_LIB  := $(VIEWS)/$(MACRO).lib
 
@@ -91,7 +94,7 @@ check-memory-power: $(MACRO_LIB)
 # ------------------------------------------------------------------------------
 SLICE      := $(BUILD)/sgr_slice
 SLICE_SDC  := $(wildcard constraints/sgr_slice/*.sdc)
-SLICE_FLOW := $(wildcard flow/sgr_slice/*.tcl)
+SLICE_FLOW := $(wildcard flow/sgr_slice/*.tcl) $(call LEVEL_HOOKS,sgr_slice)
 
 $(SLICE)/1_synth.stamp: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(MACRO_LIB) FORCE
 	$(call stamp,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
@@ -203,7 +206,7 @@ slice-views: $(SLICE_VIEWS)
 # The slice is a black box in synthesis, timed by its slow view.
 TOP        := $(BUILD)/sgr_top
 TOP_SDC    := $(wildcard constraints/sgr_top/*.sdc)
-TOP_FLOW   := $(wildcard flow/sgr_top/*.tcl)
+TOP_FLOW   := $(wildcard flow/sgr_top/*.tcl) $(call LEVEL_HOOKS,sgr_top)
 
 # The top runs on fewer threads than the slice, so that both can run at once.
 $(TOP)/%: private THREADS := $(TOP_THREADS)
@@ -242,7 +245,22 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/5_place.odb
 top-cts: $(TOP)/6_cts.odb
 top-route: $(TOP)/10_eco.odb
-top-gds: $(TOP)/10_eco.gds
+# Static IR drop of the top's last whole sign-off run, against the top's share
+# of the limit at the typical corner's supply
+TOP_IR      := $(BUILD)/signoff/sgr_top/ir
+TOP_IR_PCT  := 2.0
+top-ir-map: $(BUILD)/sgr_top_ir.png
+$(BUILD)/sgr_top_ir.png: $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv flow/lib/ir_map.py
+	python3 flow/lib/ir_map.py $(SLICE_IR_VOLT) $(TOP_IR_PCT) $@ $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv
+
+# Sign-off's own extraction of the final top, for flat timing across the levels
+$(TOP)/10_eco.parasitics.stamp: $(TOP)/10_eco.odb signoff/sgr_top.toml FORCE
+	$(call stamp)
+
+$(TOP)/10_eco.parasitics/SS.spef: $(TOP)/10_eco.parasitics.stamp
+	$(call signoff_parasitics,signoff/sgr_top.toml,$(TOP),10_eco,-D slice_views=$(VIEWS))
+
+top-gds: $(TOP)/10_eco.gds $(TOP)/10_eco.parasitics/SS.spef
 top-ir: $(TOP)/5_place.ir.json
 top-picture: $(BUILD)/sgr_top.png
 
@@ -363,7 +381,13 @@ FORCE:
 CHECKS            := $(BUILD)/checks
 CHECK_SLICE_STAGE ?= 5_place
 CHECK_TOP_STAGE   ?= 5_place
-FLAT_CLOCK_BUILT  ?= 0
+# Flat timing reads the routed levels on sign-off's own extraction of each;
+# placed stages are read on placement estimates, with ideal clocks unless
+# FLAT_CLOCK_BUILT is 1.
+FLAT_SLICE_STAGE  ?= 10_eco
+FLAT_TOP_STAGE    ?= 10_eco
+FLAT_ROUTED       := $(and $(filter 10_eco,$(FLAT_SLICE_STAGE)),$(filter 10_eco,$(FLAT_TOP_STAGE)))
+FLAT_CLOCK_BUILT  ?= $(if $(FLAT_ROUTED),1,0)
 CHECK_ENV         := FLOW_HOME=$(FLOW_HOME)
 XRESET_MODELS     := models/fakeregfile_128x64.v
 
@@ -418,18 +442,31 @@ check-xreset-broken:
 
 # Flat timing of both levels, every corner and mode
 FLAT_SETTINGS = BUILD_DIR=$(abspath $(CHECKS)/flat) VIEWS_DIR=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME) \
-    FLAT_TOP_NETLIST=$(TOP)/$(CHECK_TOP_STAGE).v FLAT_SLICE_NETLIST=$(SLICE)/$(CHECK_SLICE_STAGE).v \
+    FLAT_TOP_NETLIST=$(TOP)/$(FLAT_TOP_STAGE).v FLAT_SLICE_NETLIST=$(SLICE)/$(FLAT_SLICE_STAGE).v \
     FLAT_CLOCK_BUILT=$(FLAT_CLOCK_BUILT)
 
 check-flat-timing:
+	@rm -rf $(CHECKS)/flat
 	@mkdir -p $(CHECKS)/flat
-	@for level in sgr_slice:$(SLICE):$(CHECK_SLICE_STAGE) sgr_top:$(TOP):$(CHECK_TOP_STAGE); do \
+ifeq ($(FLAT_ROUTED),)
+	@for level in sgr_slice:$(SLICE):$(FLAT_SLICE_STAGE) sgr_top:$(TOP):$(FLAT_TOP_STAGE); do \
 	    IFS=: read design folder stage <<< "$$level"; \
 	    DESIGN=$$design BUILD_DIR=$(abspath .)/$$folder VIEWS_DIR=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME) \
 	    FLAT_STAGE=$$stage FLAT_OUT=$(abspath $(CHECKS)/flat) \
 	    $(CHECK_TIMER) scripts/flat_parasitics.tcl > $(CHECKS)/flat/$$design.parasitics.log 2>&1 \
 	    || { grep "^FAIL" $(CHECKS)/flat/$$design.parasitics.log; tail -3 $(CHECKS)/flat/$$design.parasitics.log; exit 1; }; \
 	done
+else
+	@for corner in slow:SS fast:FF; do \
+	    IFS=: read name tag <<< "$$corner"; \
+	    for level in sgr_slice:$(SLICE) sgr_top:$(TOP); do \
+	        IFS=: read design folder <<< "$$level"; \
+	        spef=$$folder/10_eco.parasitics/$$tag.spef; \
+	        test -s $$spef || { echo "FAIL missing $$spef"; exit 1; }; \
+	        ln -s $(abspath .)/$$spef $(CHECKS)/flat/$${design}_$$name.spef; \
+	    done; \
+	done
+endif
 	@status=0; \
 	for corner in slow fast; do for mode in func shift mbist; do \
 	    $(FLAT_SETTINGS) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
