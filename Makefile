@@ -478,8 +478,11 @@ endif
 	exit $$status
 
 # SLVT share, placed cells and utilization of both levels
+# They count the final, routed databases unless told otherwise.
+CELLS_SLICE_STAGE ?= 10_eco
+CELLS_TOP_STAGE   ?= 10_eco
 check-cells:
-	tclsh scripts/cell_share.tcl $(SLICE) $(CHECK_SLICE_STAGE) $(TOP) $(CHECK_TOP_STAGE)
+	tclsh scripts/cell_share.tcl $(SLICE) $(CELLS_SLICE_STAGE) $(TOP) $(CELLS_TOP_STAGE)
 
 # The damaged copy has every RVT cell of the slice swapped to SLVT.
 check-cells-broken:
