@@ -37,7 +37,8 @@ session's end: setup at SS -148.4 ps, worst from ing_valid across the column to
 the far slices' in_valid, and hold at FF +3.5 ps. The DRC, bench, mutation,
 levels and goals checks and the other modes' timing did not finish.
 
-The IR map of this run is doc/layout/sgr_top_ir_virus.png. The equivalence
+The IR map of this run was committed as doc/layout/sgr_top_ir_virus.png in
+commit d151b2f; that file now holds the map of run top-signoff-5. The equivalence
 miss is a limit of the configuration, which names inserted scan as ports only;
 the scan shift simulation through every chain stands in. The STATUS.empty bit
 is the AND of core registers ahead of its hclk synchronizer and must be

@@ -23,3 +23,11 @@ top-signoff-3,sgr_top,9a861d3,signoff,-38.8,-950.5,5.9,0,0,36682,5028.2,2026-12-
 top-levels-3,sgr_top,9a861d3,signoff-power-ir-levels,,,,,,,,2026-12-20-top-second-signoff.rst
 top-pending-3,sgr_top,9a861d3,signoff-partial,-38.8,-950.5,5.9,,,,,2026-12-20-top-second-signoff.rst
 ci-3,both,2e2bf9e,ci,,,,,,,,2026-12-20-ci-2.rst
+slice-signoff-7,sgr_slice,76cdf76,signoff,51.3,0,10.6,0,0,27643,3708.2,2026-12-20-timing-aim.rst
+top-signoff-4,sgr_top,76cdf76,signoff,10.7,0,6.0,0,0,28978,4240.3,2026-12-20-timing-aim.rst
+flat-3,both,76cdf76,flat,40.6,0,6.0,,,,,2026-12-20-timing-aim.rst
+slice-trial-aim,sgr_slice,c9ba071,signoff-slack,25.2,0,11.4,0,,23660,3360.6,2026-12-20-timing-aim.rst
+slice-signoff-8,sgr_slice,f12ac52,signoff,25.2,0,11.4,0,0,23660,3360.6,2026-12-20-timing-aim.rst
+top-signoff-5,sgr_top,f12ac52,signoff,80.2,0,6.2,0,0,30071,4283.9,2026-12-20-timing-aim.rst
+flat-4,both,f12ac52,flat,24.0,0,6.2,,,,,2026-12-20-timing-aim.rst
+ci-4,both,c971856,ci,,,,,,,,2026-12-20-ci-3.rst
