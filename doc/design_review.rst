@@ -66,16 +66,17 @@ formal/ run with make model, and the records are kept in runs/.
 |       |                                          |        |                                    | top-route-1). Top on the virus |
 |       |                                          |        |                                    | 1.68%, passes (top-signoff-1). |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-11 | Slice budgets left the top no room for   | medium | Slice budget is the top's plus     | Flat timing at SS and FF (run  |
-|       | its port buffer, wire or the skew window |        | buffer, wire and half the skew     | flat-1): wr_data -22.4 ps at   |
-|       | (wr_data 50 ps against 58 ps).           |        | window (wr_data 0.52 ns in,        | SS, core_clk window 147.3 ps   |
-|       |                                          |        | res_data 0.55 ns out).             | against 100 ps. Still failing. |
+| DR-11 | Slice budgets left the top no room for   | medium | Slice budget is the top's plus     | Flat timing on sign-off's      |
+|       | its port buffer, wire or the skew window |        | buffer, wire and half the skew     | extraction (run flat-4): every |
+|       | (wr_data 50 ps against 58 ps).           |        | window (wr_data 0.52 ns in,        | pin group met at SS and FF;    |
+|       |                                          |        | res_data 0.55 ns out).             | core_clk window 130.5 ps at SS |
+|       |                                          |        |                                    | against 100 ps, still open.    |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-12 | The design was sized at synthesis while  | medium | Synthesized and placed estimates   | Routed counts in the           |
 |       | the requirements count about 206,000     |        | per level, both counted, lanes     | specification, section 12      |
-|       | placed cells.                            |        | sized on the placed total.         | (runs slice-signoff-2 and      |
-|       |                                          |        |                                    | top-route-2): 258,372 cells,   |
-|       |                                          |        |                                    | the top over its ceiling.      |
+|       | placed cells.                            |        | sized on the placed total.         | (runs slice-signoff-8 and      |
+|       |                                          |        |                                    | top-signoff-5): 219,351 cells, |
+|       |                                          |        |                                    | the top over its plan.         |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 
 2 Review of the fixed plan
@@ -204,21 +205,24 @@ make check-xreset              no control output unknown after each reset,
 make check-scan-slice, -top    every chain shifts its pattern through (16
                                slice chains, 18 top chains)
 lane-count placement           one lane chosen (runs/2026-12-20-lane-count.rst)
-slice sign-off, fifth run      SIGNOFF PASS, setup +51.3 ps, hold +10.6 ps,
-                               IR 0.231%
-                               (runs/2026-12-20-slice-third-signoff.rst)
-top sign-off, third run        see runs/2026-12-20-top-second-signoff.rst;
-                               setup -38.8 ps at SS on the ingress ports
-make check-flat-timing         FAIL, -35.3 ps at SS, res_data -3.8 ps at the
-                               slice pins, window 155.1 ps at SS against
-                               100 ps (runs/2026-12-20-flat-timing-2.rst)
+slice sign-off, eighth run     SIGNOFF PASS, setup +25.2 ps, hold +11.4 ps,
+                               IR 0.253% (runs/2026-12-20-timing-aim.rst)
+top sign-off, fifth run        SIGNOFF OPEN, only the throughput goal
+                               open; setup +80.2 ps, hold +6.2 ps, IR
+                               1.641%
+                               (runs/2026-12-20-timing-aim.rst)
+make check-flat-timing         FAIL on the core_clk window only, 130.5 ps
+                               at SS against 100 ps; setup +24.0 ps at SS,
+                               hold +6.2 ps at FF, every slice pin group
+                               met (runs/2026-12-20-timing-aim.rst)
 make ci                        all eight steps pass in a fresh clone with
                                an empty HOME (runs/2026-12-20-ci-2.rst)
 =============================  ============================================
 
-Some rows remain open. DR-11 fails in the second flat timing on the core_clk
-window and by 3.8 ps on res_data. R3-3 is fixed: the slice has no in_valid,
-and the wr_data group reads +86.7 ps. DR-10 and R3-4 are judged with each
+Some rows remain open. DR-11 now fails only on the core_clk window: every
+slice pin group meets its budget in flat timing on sign-off's extraction.
+R3-3 is fixed: the slice has no in_valid, and the wr_data group reads
++143.7 ps at SS. DR-10 and R3-4 are judged with each
 slice at its full 36.19 mW in the top's sign-off. Note that the four-state
 reset check reads a gated clock that turns from 0 to unknown as an edge, so it
 does not by itself show the closed-gate case of DR-7; the hclk_reset and

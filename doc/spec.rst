@@ -570,9 +570,9 @@ given in the table below with their runs.
 ======  =======  =========  ======================================  =========================================
 Level   Share    At 0.63 V  Measured                                Run
 ======  =======  =========  ======================================  =========================================
-top     2.0%     12.6 mV    1.714% VDD, 1.577% VSS, virus           runs/2026-12-20-top-second-signoff.rst
-slice   0.4%     2.5 mV     0.231% VDD, 0.227% VSS, virus           runs/2026-12-20-slice-third-signoff.rst
-total   2.4%     15.1 mV    1.945% VDD, 1.804% VSS                  the two rows added
+top     2.0%     12.6 mV    1.641% VDD, 1.514% VSS, virus           runs/2026-12-20-timing-aim.rst (top-signoff-5)
+slice   0.4%     2.5 mV     0.227% VDD, 0.253% VSS, virus           runs/2026-12-20-timing-aim.rst (slice-signoff-8)
+total   2.4%     15.1 mV    1.868% VDD, 1.767% VSS                  the two rows added
 ======  =======  =========  ======================================  =========================================
 
 The top takes the larger share because its grid carries the whole block's
@@ -582,9 +582,14 @@ one strap pair per bump row dropped 8.05% on VDD and 10.12% on VSS, and the
 mesh above brought that to 1.03% VDD vectorless. On the virus, with each
 slice at its full 36.19 mW, the top dropped 2.241% on VDD at the centre of
 u_slice6's supply pins, where sign-off draws the slice's current, until the
-M7 straps over the slices went to 2.7 um; the table gives the result. At 1.25
-times the virus power the two levels together drop 2.43% on VDD and 2.26% on
-VSS against 3% (scripts/ir_margin.tcl).
+M7 straps over the slices went to 2.7 um; the table gives the result, with
+each slice at 34.67 mW. At 1.25 times the virus power the two levels together
+drop 2.34% on VDD and 2.21% on VSS against 3% (scripts/ir_margin.tcl). The
+worst drops lie at the slices' supply pins, where sign-off draws each slice's
+current; among the top's own cells the clock buffers between the slices drop
+most (5.75 mV at clkbuf_leaf_57_core_clk), and inside the slice the clock
+buffers at its west edge (1.77 mV at clkbuf_leaf_48_core_clk on VSS) drop more
+than any cell of the reduction tree (1.16 mV).
 
 With one lane the virus reads and writes each macro every other cycle, so its
 activity gives the memories 64 mW instead of 128 mW. An IR run on that
@@ -592,7 +597,8 @@ activity alone would size the grid for half the requirements' memory load.
 Sign-off's power settings therefore add the missing share to every macro
 (power.macro_mw), and IR drop is judged at 2 mW per macro. With 1.0 mW added
 to each macro the slice of the frozen RTL drew 36.2 mW and dropped 0.231% at
-most (run slice-signoff-5). The earlier slice dropped 0.203% on VDD and 0.217%
+most (run slice-signoff-5), and 34.7 mW and 0.253% once the flow read timing
+as sign-off does (run slice-signoff-8). The earlier slice dropped 0.203% on VDD and 0.217%
 on VSS without the added load (run slice-ir-2mw). The IR maps before and after are hand-off
 items.
 
@@ -650,28 +656,30 @@ The slice has no ingress valid. Its arrival register takes wr_data at every
 edge, so no signal from the middle of the column has to reach a slice in the
 cycle in which a flit is presented.
 
-The second flat timing of both routed levels, each with its own parasitics
-(runs/2026-12-20-flat-timing-2.rst), gave the worst slacks at SS in func mode
-by slice pin group listed below.
+Flat timing of both routed levels, each on the sign-off command's own
+extraction (run flat-4, runs/2026-12-20-timing-aim.rst), gave the worst
+slacks in func mode by slice pin group listed below. The earlier flat runs
+(flat-1, flat-2) read placement estimates of the routed databases and are
+superseded.
 
-===============================  ==========  =========
-Pin group                        Setup, SS   Hold, SS
-===============================  ==========  =========
-wr_data                          +86.7 ps    +88.5 ps
-write command                    +142.9 ps   +187.1 ps
-read command                     +102.7 ps   +128.6 ps
-MBIST commands                   +403.0 ps   +146.4 ps
-res_data                         -3.8 ps     +85.5 ps
-===============================  ==========  =========
+===============================  ==========  =========  =========
+Pin group                        Setup, SS   Hold, SS   Hold, FF
+===============================  ==========  =========  =========
+wr_data                          +143.7 ps   +55.1 ps   +11.3 ps
+write command                    +112.0 ps   +86.3 ps   +22.5 ps
+read command                     +80.5 ps    +67.3 ps   +23.6 ps
+MBIST commands                   +272.1 ps   +143.3 ps  +50.2 ps
+res_data                         +148.7 ps   +67.4 ps   +27.6 ps
+===============================  ==========  =========  =========
 
-The res_data group misses by 3.8 ps, so the slice's output budget is not yet
-met at the top. Over the whole design the same run read -35.3 ps of setup and
-+13.9 ps of hold at SS, and +189.8 ps of setup and +5.3 ps of hold at FF.
+Every group meets its budget at both levels. Over the whole design the same
+run read +24.0 ps of setup and +15.1 ps of hold at SS, and +272.4 ps of setup
+and +6.2 ps of hold at FF.
 
-SLVT cells are at most 32% of all cells, counted by the project's script. The
-routed slice has 9.47%, the routed top 29.09% of its own cells, and the whole
-design 12.26% (make check-cells on the builds of runs slice-signoff-5 and
-top-signoff-3).
+SLVT cells are at most 32% of all cells, counted by the project's script.
+The routed slice has 4.05%, the routed top 12.19% of its own cells, and the
+whole design 5.17% (make check-cells on the build of runs slice-signoff-8 and
+top-signoff-5).
 
 12 Cell budget
 ==============
@@ -679,25 +687,26 @@ top-signoff-3).
 The requirements count cells as placed. Placement adds port buffers, hold
 buffers on the macros' inputs (the macro needs 50 ps of hold at every corner)
 and clock tree buffers. The counts below are those of the slice's passing
-sign-off (runs/2026-12-20-slice-third-signoff.rst) and of the top of the
-third whole sign-off (runs/2026-12-20-top-second-signoff.rst), both rebuilt
-on the frozen RTL. The top's synthesized count has the slices as black boxes,
-and no synthesized total is formed from it.
+sign-off (run slice-signoff-8) and of the top of run top-signoff-5, both on
+the frozen RTL (runs/2026-12-20-timing-aim.rst). The top's synthesized count
+has the slices as black boxes, and no synthesized total is formed from it.
 
 ======  ============  ============  ==============  ============
 Level   Synthesized,  Placed,       Synthesized     Routed
         plan          plan
 ======  ============  ============  ==============  ============
-slice   22,000        24,000        19,131          27,643
-top     9,000         14,000        12,317          36,682
-all     185,000       206,000       not formed      257,826
+slice   22,000        24,000        19,131          23,660
+top     9,000         14,000        12,317          30,071
+all     185,000       206,000       not formed      219,351
 ======  ============  ============  ==============  ============
 
-The routed total of 8 x 27,643 + 36,682 = 257,826 cells is 51,826 over the
-requirements' 206,000. Of the top's 36,682 routed cells, 23,861 are buffers
-and 1,331 clock gates. The slice is 3,643 cells over its plan and the top
-22,682. The locked cell figures (48,000 and 28,000) are the planned sizes
-against which the sign-off holds each level's synthesized netlist; both
+The routed total of 8 x 23,660 + 30,071 = 219,351 cells is 13,351 over the
+requirements' 206,000; it was 257,826 before the flow read timing by the
+libraries' tables alone, as sign-off does. Of the top's 30,071 routed cells,
+14,238 are buffers and 1,308 clock gates; the slice has 3,519 buffers and
+2,876 taps. The slice is within its placed plan, and the top is 16,071 cells
+over its own. The locked cell figures (48,000 and 28,000) are the planned
+sizes against which the sign-off holds each level's synthesized netlist; both
 synthesized netlists lie well inside.
 
 13 Protocol models
@@ -783,8 +792,8 @@ Figure                   Slice           Top
 =======================  ==============  ===============
 Cells, synthesized       19,131          12,317
 Cell area, synthesized   2,647 um2       2,300 um2
-Cells, routed            27,643          36,682
-Cell area, routed        3,708 um2       5,028 um2
+Cells, routed            23,660          30,071
+Cell area, routed        3,361 um2       4,284 um2
 Macro area               2,247 um2       78,844 um2
                          (8 macros)      (8 slices)
 Outline (die)            139.32 x        158.49 x
@@ -792,5 +801,6 @@ Outline (die)            139.32 x        158.49 x
 =======================  ==============  ===============
 
 The slice's core is 9,406 um2 and starts at 52.92% utilization. The routed
-figures are those of the slice's passing sign-off (run slice-signoff-5) and of
-the top of run top-signoff-3.
+figures are those of the slice's passing sign-off (run slice-signoff-8) and of
+the top of run top-signoff-5, built with the flow that reads timing by the
+libraries' tables alone; the RTL is unchanged since the freeze.

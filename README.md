@@ -11,14 +11,16 @@ register description [doc/interface.rst](doc/interface.rst).
 
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
-**Status: the slice is signed off, the top is not.** The slice's whole
-sign-off run ends SIGNOFF PASS (runs slice-signoff-5 and -6). The top is
-routed, streamed to GDS and through a whole sign-off run in every mode, which
-misses setup on the ingress ports by 38.8 ps at SS (run top-signoff-3). The
-RTL is frozen at commit 2a0f890. The figures below are those of the runs that
-they name, each listed with its commit in [runs/runs.csv](runs/runs.csv): the
-slice built with the flow of commit 0b92c88 and the top with that of commit
-9a861d3, both on the frozen RTL.
+**Status: the slice is signed off; the top's whole sign-off ends SIGNOFF
+OPEN, with only the throughput goal open on its pending row.** The slice's
+whole run ends SIGNOFF PASS (run slice-signoff-8). The top's whole run in
+every mode (run top-signoff-5) passes 28 checks, among them setup, hold,
+clocks, IR, DRC, LVS, equivalence, crossings, mutants and levels, and leaves
+only the throughput goal open, on its pending row. The RTL is frozen at commit
+2a0f890. The figures below are those of the runs that they name, each listed
+with its commit in [runs/runs.csv](runs/runs.csv): both levels built with the
+flow of commit f12ac52, on the frozen RTL
+([runs/2026-12-20-timing-aim.rst](runs/2026-12-20-timing-aim.rst)).
 
 ## Targets and results
 
@@ -27,16 +29,16 @@ follows. Every run named here has a record in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +51.3 ps; top -38.8 ps (55 ingress endpoints, slices by their views); both levels flat -35.3 ps | slice-signoff-5; top-signoff-3; flat-2 |
-| Hold at FF | slack >= 0 | slice +10.6 ps; top +5.9 ps; both levels flat +5.3 ps | slice-signoff-5; top-signoff-3; flat-2 |
+| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +25.2 ps; top +80.2 ps (slices by their views); both levels flat +24.0 ps | slice-signoff-8; top-signoff-5; flat-4 |
+| Hold at FF | slack >= 0 | slice +11.4 ps; top +6.2 ps; both levels flat +6.2 ps | slice-signoff-8; top-signoff-5; flat-4 |
 | Completed row to east output register | <= 15 cycles | 15 | bench `+test=workload` |
 | Throughput, all contributors streaming | 1,000 rows per 1,000 cycles | 500 (one lane) | bench `+test=workload` |
-| Core-clock window, slices and top | <= 100 ps | 155.1 ps at SS, 77.6 ps at FF | flat-2 |
-| SLVT share of all cells | <= 32% | 12.26% (slice 9.47%, top 29.09%) | `make check-cells`, routed databases |
-| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.43%, VSS 2.26% (top 1.714% and 1.577% on the virus with each slice at 36.19 mW, plus the slice's 0.231% and 0.227%, times 1.25) | top-levels-3; slice-signoff-6; `scripts/ir_margin.tcl` |
-| Slice starting utilization | 53% | 52.92% | slice-signoff-5 |
-| Cells as placed, 8 slices and top | about 206,000 | 257,826 (8 x 27,643 + 36,682) | `make check-cells`, routed databases |
-| Bench, coverage, mutants | pass | pass at both levels; the slice's control draw catches 16 of 20 with its own testbench | slice-signoff-5; top-signoff-3; ci-2 |
+| Core-clock window, slices and top | <= 100 ps | 130.5 ps at SS, 81.9 ps at FF (earliest early to latest late arrival, 5% derates included) | flat-4 |
+| SLVT share of all cells | <= 32% | 5.17% (slice 4.05%, top 12.19%) | `make check-cells`, routed databases |
+| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.335%, VSS 2.209% (top 1.641% and 1.514% on the virus, plus the slice's 0.227% and 0.253%, times 1.25) | top-signoff-5; slice-signoff-8; `make check-ir` |
+| Slice starting utilization | 53% | 52.92% | slice-signoff-8 |
+| Cells as placed, 8 slices and top | about 206,000 | 219,351 (8 x 23,660 + 30,071) | `make check-cells`, routed databases |
+| Bench, coverage, mutants | pass | pass at both levels; the slice's control draw catches 16 of 20 with its own testbench | slice-signoff-8; top-signoff-5; ci-4 |
 
 ## Closed and open
 
@@ -54,45 +56,44 @@ Closed:
 - Both levels through scan, clock trees, routing, ECO and GDS from an empty
   build folder with `make slice top-gds`; the slice's abstract and one timing
   view per corner, each written in a session of its own on sign-off's
-  extraction.
-- The slice's whole sign-off: SIGNOFF PASS, with setup +51.3 ps, hold
-  +10.6 ps, IR 0.231% against 0.4%, and its figures recorded in
-  [runs/signoff.csv](runs/signoff.csv)
-  ([runs/2026-12-20-slice-third-signoff.rst](runs/2026-12-20-slice-third-signoff.rst)).
-- The top's whole sign-off in every mode
-  ([runs/2026-12-20-top-second-signoff.rst](runs/2026-12-20-top-second-signoff.rst)):
-  equivalence, DRC, LVS, routing, exceptions, clocks, coverage, gate-level
-  simulation and mutants pass; the RTL and crossings checks are clean and
-  failed only on pending rows that this round made obsolete, now removed. Its
-  power, IR and levels checks, which had counted the slices at Liberty power,
-  pass in a rerun with each slice at 36.19 mW (VDD 1.714%, VSS 1.577% against
-  2.0%).
-- The project's own checks, run on this round's builds: scan shift through
-  all 16 slice chains and 18 top chains (placed netlists), no unknown control
-  output after each reset (RTL and synthesized netlists), SLVT share and cell
-  counts and the IR margin (routed databases and sign-off reports) pass; flat
-  timing ran and fails (below). Each check is seen to fail on a damaged input
-  (`make checks-broken`).
-- CI: coverage and the top's equivalence proof joined it. `.ci/run` passed
-  all eight steps in a fresh clone with an empty HOME
-  ([runs/2026-12-20-ci-2.rst](runs/2026-12-20-ci-2.rst)).
+  extraction. The place-and-route steps of both levels read timing by the
+  libraries' tables alone, as sign-off does; under the tool's default aim
+  the top's flow had read its paths up to 280 ps worse than sign-off and
+  filled the top with buffers
+  ([runs/2026-12-20-timing-aim.rst](runs/2026-12-20-timing-aim.rst)).
+- The slice's whole sign-off: SIGNOFF PASS, with setup +25.2 ps, hold
+  +11.4 ps, IR 0.227% VDD and 0.253% VSS against 0.4%, 34.67 mW on the virus,
+  and its figures recorded in [runs/signoff.csv](runs/signoff.csv).
+- The top's whole sign-off in every mode: SIGNOFF OPEN, with setup +80.2 ps
+  at SS and hold +6.2 ps at FF, IR 1.641% VDD and 1.514% VSS against 2.0% on
+  the virus (293.8 mW in all), DRC and LVS clean, control mutants 75% (15 of
+  20), and the goals check open only on the throughput row; its figures are
+  recorded in [runs/signoff.csv](runs/signoff.csv).
+- Flat timing of both routed levels on sign-off's extraction of each: setup
+  +24.0 ps at SS, hold +6.2 ps at FF, every slice-pin group met at both
+  corners (DR-11).
+- The project's own checks on this build: scan shift through all 16 slice
+  chains and 18 top chains (placed netlists), no unknown control output after
+  each reset (RTL and synthesized netlists), SLVT share and cell counts, and
+  the IR margin pass; flat timing fails only on the core-clock window. Each
+  check is seen to fail on a damaged input (`make checks-broken`).
+- CI: `.ci/run` passed all eight steps in a fresh clone of commit c971856,
+  with an empty HOME and only PATH set, in 826 s
+  ([runs/2026-12-20-ci-3.rst](runs/2026-12-20-ci-3.rst)).
 - The RTL freeze (below).
 
-Open, each with its figure in [signoff/pending](signoff/pending):
+Open (the first two with their figures in [signoff/pending](signoff/pending)):
 
-- The top misses setup at SS by 38.8 ps on 55 endpoints, all from the ingress
-  ports into u_ingress. The top's registers lie 107 ps apart by the tree
-  builder's timer, and the hold buffers that the later ingress registers need
-  on the shared input nets take the setup of those clocked ahead of the mean.
-- Flat timing of both routed levels misses setup at SS by 35.3 ps and the
-  core-clock window by 55 ps at SS; the top's own registers spread over
-  152 ps (runs/2026-12-20-flat-timing-2.rst).
+- The core-clock window is 130.5 ps at SS against 100 ps (81.9 ps at FF).
+  The flat script measures from the earliest early to the latest late
+  arrival, so the 5% derates on about 450 ps of insertion take some 40 ps of
+  it; the top's own registers spread over 108.9 ps, the slices' over
+  124.4 ps.
 - Throughput is 500 rows per 1,000 cycles against 1,000, because one lane makes
   every row take two cycles. The requirements accept this for FP32 and INT32
   rows; BF16 and FP8 rows are two-cycle too.
-- The placed total is 257,826 cells against about 206,000, mostly hold,
-  clock and port buffers (the top alone has 23,861 buffers).
-- The top has no rows in runs/signoff.csv until its whole run passes.
+- The placed total is 219,351 cells against about 206,000; the top alone has
+  14,238 buffers.
 
 ## RTL freeze
 
@@ -105,8 +106,8 @@ rebuild on the frozen RTL (doc/spec.rst, section 15).
 
 | Level | Cells, synthesized | Cell area, synthesized | Cells, routed | Cell area, routed | Macro area | Outline |
 |---|---|---|---|---|---|---|
-| slice | 19,131 | 2,647 um2 | 27,643 | 3,708 um2 | 2,247 um2 (8 macros) | 139.32 x 70.74 um, 52.92% at start |
-| top | 12,317 | 2,300 um2 | 36,682 | 5,028 um2 | 78,844 um2 (8 slices) | 158.49 x 645.03 um |
+| slice | 19,131 | 2,647 um2 | 23,660 | 3,361 um2 | 2,247 um2 (8 macros) | 139.32 x 70.74 um, 52.92% at start |
+| top | 12,317 | 2,300 um2 | 30,071 | 4,284 um2 | 78,844 um2 (8 slices) | 158.49 x 645.03 um |
 
 ## Building and testing
 
@@ -123,7 +124,8 @@ Other targets:
 | Target | What it builds |
 |---|---|
 | `make slice` | the slice to GDS, its views (LEF, Liberty per corner, netlist, SPEF) and picture |
-| `make top-gds` | the top to a merged GDS |
+| `make top-gds` | the top to a merged GDS, and the sign-off command's extraction of it for flat timing |
+| `make slice-ir-map`, `make top-ir-map` | pictures of each rail's static IR drop from the level's last whole sign-off run |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then `make checks` |
 | `make equiv-slice`, `make equiv-top` | equivalence proofs of the placed slice and the synthesized top |
 | `make model` | the Murphi models of the flit, credit and tracker protocol (outside CI; needs rumur) |
@@ -133,7 +135,9 @@ Other targets:
 Each layout stage is redone when the content of its inputs changes. The ECO
 stage of each level first runs the sign-off command's parasitics check on the
 filled layout and repairs on that extraction, and the slice's views are
-written on the same extraction of the final slice.
+written on the same extraction of the final slice. Flat timing (`make
+check-flat-timing`) reads that extraction of both final levels; given placed
+stages (FLAT_SLICE_STAGE, FLAT_TOP_STAGE) it reads placement estimates.
 
 The sign-off command `signoff` (installed on the machine, configured in
 [signoff/](signoff/)) is the project's sign-off, and only its SIGNOFF PASS
