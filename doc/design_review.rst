@@ -64,7 +64,10 @@ formal/ run with make model, and the records are kept in runs/.
 |       |                                          |        | of 1.6 um straps under the bumps,  | slice-ir-2mw). Top vectorless  |
 |       |                                          |        | early IR run.                      | 1.03% VDD, 1.25% VSS (run      |
 |       |                                          |        |                                    | top-route-1). Top on the virus |
-|       |                                          |        |                                    | 1.68%, passes (top-signoff-1). |
+|       |                                          |        |                                    | 1.68%, passes (top-signoff-1); |
+|       |                                          |        |                                    | final top 1.641%, slice 0.253% |
+|       |                                          |        |                                    | (top-signoff-5,                |
+|       |                                          |        |                                    | slice-signoff-8).              |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-11 | Slice budgets left the top no room for   | medium | Slice budget is the top's plus     | Flat timing on sign-off's      |
 |       | its port buffer, wire or the skew window |        | buffer, wire and half the skew     | extraction (run flat-4): every |
