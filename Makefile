@@ -152,13 +152,13 @@ $(BUILD)/sgr_slice.png: $(SLICE)/10_eco.gds flow/sgr_slice/picture.py
 	    -rd out=$@ > $(SLICE)/logs/picture.log 2>&1 || { tail -5 $(SLICE)/logs/picture.log; exit 1; }
 
 # Static IR drop of the last sign-off run, against the slice's limit at the
-# typical corner's supply
+# typical corner's supply, which both levels' maps share
+IR_VOLT       := 0.7
 SLICE_IR      := $(BUILD)/signoff/sgr_slice/ir
-SLICE_IR_VOLT := 0.7
 SLICE_IR_PCT  := 0.4
 slice-ir-map: $(BUILD)/sgr_slice_ir.png
 $(BUILD)/sgr_slice_ir.png: $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv flow/lib/ir_map.py
-	python3 flow/lib/ir_map.py $(SLICE_IR_VOLT) $(SLICE_IR_PCT) $@ $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv
+	python3 flow/lib/ir_map.py $(IR_VOLT) $(SLICE_IR_PCT) $@ $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv
 
 check-slice: $(SLICE)/5_place.odb
 	tclsh scripts/check_floorplan.tcl $(SLICE) 5_place
@@ -251,7 +251,7 @@ TOP_IR      := $(BUILD)/signoff/sgr_top/ir
 TOP_IR_PCT  := 2.0
 top-ir-map: $(BUILD)/sgr_top_ir.png
 $(BUILD)/sgr_top_ir.png: $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv flow/lib/ir_map.py
-	python3 flow/lib/ir_map.py $(SLICE_IR_VOLT) $(TOP_IR_PCT) $@ $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv
+	python3 flow/lib/ir_map.py $(IR_VOLT) $(TOP_IR_PCT) $@ $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv
 
 # Sign-off's own extraction of the final top, for flat timing across the levels
 $(TOP)/10_eco.parasitics.stamp: $(TOP)/10_eco.odb signoff/sgr_top.toml FORCE
