@@ -51,7 +51,11 @@ Two smaller faults came to light on the way:
 =======
 
 - Each level's hooks set the timing aim by tables alone (the tools folder;
-  the top first, then the slice after a trial build).
+  the top first, then the slice after a trial build). Later the shared hook
+  took the setting over and the per-level copies went; rebuilt from an empty
+  folder with that flow, both levels' final DEF, netlist, GDS, views and
+  sign-off extraction equalled those of flow commit f12ac52 byte for byte, so
+  the runs below stand for it.
 - The top's tree, global-route and ECO stages annotate their parasitics, read
   the constraints again, and annotate once more (flow/sgr_top/setup.tcl).
 - The top build ends with sign-off's own extraction of its final layout, and

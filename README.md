@@ -19,7 +19,8 @@ clocks, IR, DRC, LVS, equivalence, crossings, mutants and levels, and leaves
 only the throughput goal open, on its pending row. The RTL is frozen at commit
 2a0f890. The figures below are those of the runs that they name, each listed
 with its commit in [runs/runs.csv](runs/runs.csv): both levels built with the
-flow of commit f12ac52, on the frozen RTL
+flow of commit f12ac52, on the frozen RTL; the current flow rebuilds the same
+layouts byte for byte
 ([runs/2026-12-20-timing-aim.rst](runs/2026-12-20-timing-aim.rst)).
 
 ## Targets and results
