@@ -25,3 +25,20 @@ ci-function          791 s    lock, design, bench, mutants and coverage
 ===================  =======  ==========================================
 
 The last line read ``8 passed, 0 failed``, and the script exited 0.
+
+A second run, on commit b7776c9 (the timing aim set once in the shared hook),
+in a fresh clone under the same settings, passed all eight steps in 756
+seconds, each step passing as in the table below.
+
+===================  =======
+Step                 Time
+===================  =======
+ci-model             23 s
+ci-flow              26 s
+equiv-slice          7 s
+ci-early-slice       141 s
+check-slice          22 s
+ci-early-top         274 s
+equiv-top            8 s
+ci-function          728 s
+===================  =======

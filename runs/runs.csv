@@ -31,3 +31,4 @@ slice-signoff-8,sgr_slice,f12ac52,signoff,25.2,0,11.4,0,0,23660,3360.6,2026-12-2
 top-signoff-5,sgr_top,f12ac52,signoff,80.2,0,6.2,0,0,30071,4283.9,2026-12-20-timing-aim.rst
 flat-4,both,f12ac52,flat,24.0,0,6.2,,,,,2026-12-20-timing-aim.rst
 ci-4,both,c971856,ci,,,,,,,,2026-12-20-ci-3.rst
+ci-5,both,b7776c9,ci,,,,,,,,2026-12-20-ci-3.rst

@@ -39,7 +39,7 @@ follows. Every run named here has a record in [runs/](runs/).
 | Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.335%, VSS 2.209% (top 1.641% and 1.514% on the virus, plus the slice's 0.227% and 0.253%, times 1.25) | top-signoff-5; slice-signoff-8; `make check-ir` |
 | Slice starting utilization | 53% | 52.92% | slice-signoff-8 |
 | Cells as placed, 8 slices and top | about 206,000 | 219,351 (8 x 23,660 + 30,071) | `make check-cells`, routed databases |
-| Bench, coverage, mutants | pass | pass at both levels; the slice's control draw catches 16 of 20 with its own testbench | slice-signoff-8; top-signoff-5; ci-4 |
+| Bench, coverage, mutants | pass | pass at both levels; the slice's control draw catches 16 of 20 with its own testbench | slice-signoff-8; top-signoff-5; ci-5 |
 
 ## Closed and open
 
@@ -78,9 +78,9 @@ Closed:
   each reset (RTL and synthesized netlists), SLVT share and cell counts, and
   the IR margin pass; flat timing fails only on the core-clock window. Each
   check is seen to fail on a damaged input (`make checks-broken`).
-- CI: `.ci/run` passed all eight steps in a fresh clone of commit c971856,
-  with an empty HOME and only PATH set, in 826 s
-  ([runs/2026-12-20-ci-3.rst](runs/2026-12-20-ci-3.rst)).
+- CI: `.ci/run` passed all eight steps in a fresh clone of commit b7776c9,
+  with an empty HOME and only PATH set, in 756 s (run ci-5, and earlier of
+  c971856 as ci-4; [runs/2026-12-20-ci-3.rst](runs/2026-12-20-ci-3.rst)).
 - The RTL freeze (below).
 
 Open (the first two with their figures in [signoff/pending](signoff/pending)):
