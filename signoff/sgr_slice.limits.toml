@@ -23,3 +23,7 @@ period_ns = 10.0                   # scan shift at 100 MHz
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]    # hold, setup
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 139.32 x 70.74 um, 53% starting utilization
+max = 9856

@@ -57,9 +57,21 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[goal]]
-figure = "bench_rows_per_kcycle"   # FIGURE rows_per_kcycle of the workload run
-min = 1000                         # one reduced row per cycle while all contributors stream
+figure = "bench_rows_per_kcycle"        # FIGURE rows_per_kcycle of the FP32 sum workload
+min = 500                               # one alignment lane: an FP32 or INT32 row takes two cycles
+
+[[goal]]
+figure = "bench_bf16_rows_per_kcycle"   # FIGURE bf16_rows_per_kcycle, BF16 sum, all contributors streaming
+min = 1000                              # one reduced row per cycle
+
+[[goal]]
+figure = "bench_fp8_rows_per_kcycle"    # FIGURE fp8_rows_per_kcycle, E4M3 and E5M2 sum, all contributors streaming
+min = 1000                              # one reduced row per cycle
 
 [[goal]]
 figure = "bench_row_latency_cycles"   # FIGURE row_latency_cycles
 max = 15                              # completed row to east output register
+
+[[goal]]
+figure = "die_area_um2"                 # outline at RTL freeze: 158.49 x 645.03 um
+max = 102231
