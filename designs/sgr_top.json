@@ -78,14 +78,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=bf16",
+      "+test=fp8",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=gapfree",
-      "+test=core_reset",
-      "+test=hclk_reset",
+      "+test=gapfree+order",
+      "+test=core_reset+hclk_reset",
       "+test=tck_reset",
       "+test=errors",
-      "+test=order",
       "+test=mbist",
       "+test=mbist_fault +ram_fault=u_ram",
       "+test=regs"

@@ -552,7 +552,42 @@ module sgr_slice_tb;
       if (rows_checked == rows_before)
         fail($sformatf("no row was checked after the reset ending at edge %0d", edge_count));
     end
+
+    long_resets();
     drain();
+  endtask
+
+  // Every clock gate is open during reset, so a reset longer than the lane
+  // leaves res_data at one value whatever rows came before it. The settings
+  // on rd_* are held the same through each such reset.
+  task automatic long_resets();
+    logic [2:0]  op;
+    logic [2:0]  fmt;
+    logic [1:0]  rmode;
+    logic [63:0] previous [3];
+    logic [63:0] flushed [3];
+    op    = 3'($urandom_range(5, 0));
+    fmt   = 3'($urandom_range(4, 0));
+    rmode = 2'($urandom);
+    for (int k = 0; k < 3; k++) begin
+      run_traffic($urandom_range(120, 60), 60, 90);
+      previous[k] = res_data;
+      for (int i = 0; i < HIGH_LOAD + 8; i++) begin
+        step();
+        drive_reset_cycle(1'b0, 1'b0);
+        rd_op    = op;
+        rd_fmt   = fmt;
+        rd_rmode = rmode;
+      end
+      step();
+      flushed[k] = res_data;
+      drive_traffic(100, 100);
+      if (flushed[k] !== flushed[0])
+        fail($sformatf("res_data %016h after long reset %0d, %016h after the first (op %0d fmt %0d)",
+                       flushed[k], k, flushed[0], op, fmt));
+    end
+    if (previous[0] === previous[1] && previous[1] === previous[2])
+      $display("long resets: res_data was %016h before each, the check is weak", previous[0]);
   endtask
 
   task automatic bist_cycle(input bit write, input bit read, input int address,

@@ -196,10 +196,42 @@ module sgr_tb;
     return low + int'(draw() % (high - low + 1));
   endfunction
 
+  // Run totals over the tests of one run
+  int run_rows         = 0;
+  int run_latency      = 0;
+  int run_free_latency = 0;
+
+  // Every test of a run judges its own rows, so the scoreboard's figures
+  // are folded into the run totals and restarted between tests.
+  task automatic fold_figures();
+    run_rows         = run_rows + u_score.rows_checked;
+    run_latency      = (u_score.max_latency > run_latency) ? u_score.max_latency : run_latency;
+    run_free_latency = (u_score.max_free_latency > run_free_latency) ? u_score.max_free_latency :
+                                                                       run_free_latency;
+    u_score.rows_checked     = 0;
+    u_score.max_latency      = 0;
+    u_score.max_free_latency = 0;
+    u_score.window_active    = 1'b0;
+    u_score.window_cycles    = 0;
+    u_score.window_rows      = 0;
+    u_score.window_flits     = 0;
+    u_score.arbiter_window   = 1'b0;
+    u_score.run_length       = 0;
+    u_score.longest_run      = 0;
+    for (int g = 0; g < 8; g++)
+      u_score.group_rows[g] = 0;
+  endtask
+
+  task automatic start_test(input string name);
+    test_name = name;
+    fold_figures();
+  endtask
+
   task automatic end_run();
+    fold_figures();
     $display("FIGURE cycles %0d", cycle);
     $display("rows checked %0d, largest row latency %0d cycles, %0d with no row ahead",
-             u_score.rows_checked, u_score.max_latency, u_score.max_free_latency);
+             run_rows, run_latency, run_free_latency);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -209,29 +241,49 @@ module sgr_tb;
     $finish;
   endtask
 
+  // +test=NAME runs one test, +test=NAME+NAME runs several in turn. Each
+  // starts from its own power-up.
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string tests;
+    string names [$];
+    int    start;
+
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = next_random(32'(seed) * 32'h2f6b_3a1d);
     u_ingress.seed(random_state);
-    $display("test %s seed %0d core_clk %0.4f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d core_clk %0.4f ns", tests, seed, period_ns);
 
-    case (test_name)
-      "workload":     test_workload();
-      "random":       test_random();
-      "gapfree":      test_gapfree();
-      "core_reset":   test_core_reset();
-      "hclk_reset":   test_hclk_reset();
-      "tck_reset":    test_tck_reset();
-      "errors":       test_errors();
-      "order":        test_order();
-      "mbist":        test_mbist();
-      "mbist_fault":  test_mbist_fault();
-      "regs":         test_regs();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests.getc(i) == "+") begin
+        names.push_back(tests.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    foreach (names[i]) begin
+      start_test(names[i]);
+      if (names.size() > 1)
+        $display("test %s from cycle %0d", test_name, cycle);
+      case (test_name)
+        "workload":     test_workload();
+        "bf16":         test_bf16();
+        "fp8":          test_fp8();
+        "random":       test_random();
+        "gapfree":      test_gapfree();
+        "core_reset":   test_core_reset();
+        "hclk_reset":   test_hclk_reset();
+        "tck_reset":    test_tck_reset();
+        "errors":       test_errors();
+        "order":        test_order();
+        "mbist":        test_mbist();
+        "mbist_fault":  test_mbist_fault();
+        "regs":         test_regs();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     end_run();
   end
 
@@ -627,49 +679,99 @@ module sgr_tb;
   // Tests
   // ==========================================================================
 
-  // Power virus
-  task automatic test_workload();
-    int   first;
-    int   blocks;
-    int   rows;
-    int   start_cycle;
-    real  start_ns;
-    real  end_ns;
+  // Sustained stream
+  localparam int STREAM_SETTLE = 200;
 
-    watchdog_cycles = 12000;
-    rows            = 8000 / GRANT_SPACING;
-    load_vectors("tests/cases/virus.hex", first, blocks);
+  int  stream_start_cycle;
+  real stream_start_ns;
+  real stream_end_ns;
+
+  // Every contributor streams at full rate. Each header of the file gets a
+  // group of its own, and rows leaving are counted per core cycle from the
+  // 200th row to the 200th before the last.
+  task automatic run_stream(input string file, input int rows, output int per_kcycle);
+    int          first;
+    int          blocks;
+    int          groups;
+    int          group_of [VECTOR_LINES / 8];
+    logic [23:0] header [8];
+    int          base;
+
+    load_vectors(file, first, blocks);
+    groups = 0;
+    for (int b = 0; b < blocks; b++) begin
+      group_of[b] = -1;
+      for (int g = 0; g < groups; g++)
+        if (header[g] == vector_header(first + b))
+          group_of[b] = g;
+      if (group_of[b] < 0 && groups == 8) begin
+        fail($sformatf("%s: more than eight headers", file));
+        return;
+      end
+      if (group_of[b] < 0) begin
+        header[groups] = vector_header(first + b);
+        group_of[b]    = groups;
+        groups++;
+      end
+    end
+
     power_up(1'b0);
-    set_group(0, 1'b1, OP_SUM, FMT_FP32, RMODE_RNE, 8'hff);
+    for (int g = 0; g < groups; g++)
+      set_group(g, 1'b1, header[g][22:20], header[g][18:16], header[g][13:12], header[g][7:0]);
     settle();
     full_rate();
 
+    base = u_score.egress_total;
     for (int r = 0; r < rows; r++)
-      send_vector_row(3'd0, first + (r % blocks));
+      send_vector_row(3'(group_of[r % blocks]), first + (r % blocks));
 
-    wait (u_score.egress_total >= 200);
+    wait (u_score.egress_total >= base + STREAM_SETTLE);
     @(posedge core_clk);
-    start_ns                = $realtime;
-    start_cycle             = cycle;
-    u_score.window_active   = 1'b1;
-    wait (u_score.egress_total >= rows - 200);
+    stream_start_ns       = $realtime;
+    stream_start_cycle    = cycle;
+    u_score.window_active = 1'b1;
+    wait (u_score.egress_total >= base + rows - STREAM_SETTLE);
     @(posedge core_clk);
-    u_score.window_active   = 1'b0;
-    end_ns                  = $realtime;
+    u_score.window_active = 1'b0;
+    stream_end_ns         = $realtime;
     wait_drained(600);
-    wait_credits("workload");
+    wait_credits(file);
 
     // one row and one flit per contributor every GRANT_SPACING cycles
     $display("steady state: %0d cycles from cycle %0d, %0d rows, %0d flits accepted",
-             u_score.window_cycles, start_cycle, u_score.window_rows, u_score.window_flits);
+             u_score.window_cycles, stream_start_cycle, u_score.window_rows, u_score.window_flits);
     if (u_score.window_rows * GRANT_SPACING < u_score.window_cycles - GRANT_SPACING)
       fail($sformatf("steady state: fewer than one row every %0d cycles", GRANT_SPACING));
     if (u_score.window_flits < 8 * u_score.window_rows - 16)
       fail("steady state: fewer than eight flits accepted per row");
-    $display("FIGURE rows_per_kcycle %0d", (u_score.window_rows * 1000) / u_score.window_cycles);
+    per_kcycle = (u_score.window_rows * 1000) / u_score.window_cycles;
+  endtask
+
+  // Power virus, FP32 sum on alternating signs
+  task automatic test_workload();
+    int per_kcycle;
+    watchdog_cycles = cycle + 12000;
+    run_stream("tests/cases/virus.hex", 8000 / GRANT_SPACING, per_kcycle);
+    $display("FIGURE rows_per_kcycle %0d", per_kcycle);
     $display("FIGURE row_latency_cycles %0d", u_score.max_free_latency);
-    $display("FIGURE steady_from_ns %0d", int'(start_ns));
-    $display("FIGURE steady_to_ns %0d", int'(end_ns));
+    $display("FIGURE steady_from_ns %0d", int'(stream_start_ns));
+    $display("FIGURE steady_to_ns %0d", int'(stream_end_ns));
+  endtask
+
+  // BF16 sum
+  task automatic test_bf16();
+    int per_kcycle;
+    watchdog_cycles = cycle + 8000;
+    run_stream("tests/cases/bf16_stream.hex", 3000 / GRANT_SPACING, per_kcycle);
+    $display("FIGURE bf16_rows_per_kcycle %0d", per_kcycle);
+  endtask
+
+  // E4M3 and E5M2 sums in two groups, rows alternating
+  task automatic test_fp8();
+    int per_kcycle;
+    watchdog_cycles = cycle + 8000;
+    run_stream("tests/cases/fp8_stream.hex", 3000 / GRANT_SPACING, per_kcycle);
+    $display("FIGURE fp8_rows_per_kcycle %0d", per_kcycle);
   endtask
 
   // Random rows
@@ -697,10 +799,12 @@ module sgr_tb;
     int          lagging;
     logic [7:0]  fp_mask [4];
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     load_vectors("tests/cases/random.hex", first, blocks);
     load_vectors("tests/cases/directed.hex", more, total);
     total = blocks + total;
+    load_vectors("tests/cases/corners.hex", more, blocks);
+    total = total + blocks;
     if (total > 1024)
       fail($sformatf("%0d vector rows, the test takes 1024", total));
     for (int i = 0; i < total && i < 1024; i++)
@@ -827,7 +931,7 @@ module sgr_tb;
   // Gap-free stream. tck never runs and trst_n stays low, so MBIST must
   // stay idle from any power-up state.
   task automatic test_gapfree();
-    watchdog_cycles = 6000;
+    watchdog_cycles = cycle + 6000;
     power_up(1'b0);
     set_group(0, 1'b1, OP_SUM, FMT_INT32, RMODE_RNE, 8'hff);
     settle();
@@ -854,7 +958,7 @@ module sgr_tb;
   task automatic test_core_reset();
     int   release_cycle;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = cycle + 12000;
     power_up(1'b0);
     set_group(0, 1'b1, OP_SUM, FMT_INT32, RMODE_RNE, 8'hff);
     set_group(1, 1'b1, OP_XOR, FMT_INT32, RMODE_RNE, 8'h5a);
@@ -913,7 +1017,7 @@ module sgr_tb;
     int          blocks;
     logic [7:0]  discarded;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = cycle + 12000;
     load_vectors("tests/cases/virus.hex", first, blocks);
     power_up(1'b0);
     set_group(0, 1'b1, OP_SUM, FMT_FP32, RMODE_RNE, 8'hff);
@@ -990,7 +1094,7 @@ module sgr_tb;
     logic [31:0]  idcode;
     logic [67:0]  status;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     power_up(1'b1);
     set_group(0, 1'b1, OP_SUM, FMT_INT32, RMODE_RNE, 8'hff);
     set_group(2, 1'b1, OP_MAX, FMT_INT32, RMODE_RNE, 8'h81);
@@ -1073,7 +1177,7 @@ module sgr_tb;
     int          hits;
     bit          stalled;
 
-    watchdog_cycles = 24000;
+    watchdog_cycles = cycle + 24000;
     used            = -1;
     power_up(1'b0);
     set_group(0, 1'b1, OP_SUM, FMT_INT32, RMODE_RNE, 8'h0f);
@@ -1216,7 +1320,7 @@ module sgr_tb;
     int          first;
     logic [31:0] value;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = cycle + 12000;
     power_up(1'b0);
     set_group(0, 1'b1, OP_SUM, FMT_INT32, RMODE_RNE, 8'h03);
     set_group(1, 1'b1, OP_XOR, FMT_INT32, RMODE_RNE, 8'h05);
@@ -1317,7 +1421,7 @@ module sgr_tb;
     logic [31:0]  value;
     logic [127:0] captured;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     power_up(1'b1);
     set_group(0, 1'b1, OP_SUM, FMT_INT32, RMODE_RNE, 8'h03);
     set_group(1, 1'b1, OP_AND, FMT_INT32, RMODE_RNE, 8'hff);
@@ -1440,7 +1544,7 @@ module sgr_tb;
     logic [63:0] expected;
     logic [67:0] status;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = cycle + 12000;
     if (!$value$plusargs("ram_fault=%s", path)) begin
       fail("mbist_fault needs +ram_fault=u_sliceS.u_bufB.u_ram");
       return;
@@ -1478,7 +1582,7 @@ module sgr_tb;
     logic [3:0]   ir;
     logic [127:0] through;
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     power_up(1'b1);
 
     // reset values
