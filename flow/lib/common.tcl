@@ -92,6 +92,32 @@ proc read_constraints {} {
 }
 
 # ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+proc repair_hold {margin} {
+    set ::hold_repair_options {}
+    hook hold_repair
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets on the stage's parasitics
+# ------------------------------------------------------------------------------
+# The port budgets count from the register whose clock arrives nearest the
+# mean, and the constraints pick it when they are read: on loading a stage,
+# that is before any parasitics, on bare wires. On the routed top the
+# register so picked lay 10 ps off the one that sign-off picks on its
+# extraction. A stage that repairs therefore annotates its parasitics, reads
+# the constraints again and annotates once more, since a load that the
+# constraints set after the parasitics is timed wrongly until they are read
+# again.
+proc annotate_with_budgets {script} {
+    uplevel 1 $script
+    read_constraints
+    uplevel 1 $script
+}
+
+# ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 proc stage_path {name {suffix odb}} {

@@ -18,13 +18,13 @@ global_route -congestion_report_file [stage_path 7_groute congestion.rpt]
 # ------------------------------------------------------------------------------
 # Repair on global routes
 # ------------------------------------------------------------------------------
-estimate_parasitics -global_routing
+annotate_with_budgets { estimate_parasitics -global_routing }
 report_stage 7_groute_before
 
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -203,16 +203,27 @@ proc connect_chain {flops in_port sink} {
         return
     }
 
-    # The RTL ties the scan outputs low; the tie cell goes once the port is taken.
+    # The RTL ties the scan outputs low. Once the port is taken, the tie cell
+    # and the buffers that synthesis put behind it go, as far as nothing else
+    # reads them.
     set bterm [$block findBTerm $name]
     set old [$bterm getNet]
     $bterm disconnect
     $bterm connect $previous
-    if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        set driver ""
+        set read 0
         foreach iterm [$old getITerms] {
-            set tie [$iterm getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { set read 1 }
         }
+        if {$read || $driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(TIE|BUF|INV)} $master]} break
+        set input "NULL"
+        if {![string match TIE* $master]} { set input [[$inst findITerm A] getNet] }
+        odb::dbInst_destroy $inst
         odb::dbNet_destroy $old
+        set old $input
     }
 }

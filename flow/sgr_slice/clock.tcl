@@ -29,7 +29,8 @@ detailed_placement
 # Constraints behind the tree
 # ------------------------------------------------------------------------------
 # Port budgets count from the tree's mean arrival once it exists, so the
-# constraints are read again.
+# constraints are read again, and once more on the stage's parasitics when
+# the macros are on the tree.
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
@@ -40,14 +41,17 @@ set_wire_rc -clock -layer M5
 attach_to_register_tree $macro_clocks core_clk BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_R \
     $macro_clock_lead slow
 detailed_placement
-estimate_parasitics -placement
+annotate_with_budgets {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 report_stage 6_cts_tree
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Only the ports that hold repair left bare get a buffer. One on every port
 # crowded the west edge and cost routing and hold.

@@ -98,7 +98,7 @@ report_stage 6_cts_tree
 # Repair
 # ------------------------------------------------------------------------------
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 repair_timing -setup
 detailed_placement
 check_placement

@@ -4,6 +4,8 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/eco_route.tcl
+source $flow_dir/lib/clock_tree.tcl
 
 set ::clock_tree_built 1
 load_stage 9_fill
@@ -20,6 +22,46 @@ annotate_with_budgets {
 }
 report_stage 10_eco_before
 
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Slice clock entries
+# ------------------------------------------------------------------------------
+# The tree is balanced on estimated wires. On the routed top of run
+# top-signoff-5 the branches to the slices' clock pins came out up to 43 ps
+# apart at SS, with the slices' own spread only 17 ps: most of the core-clock
+# skew. Every slice has the same view, so equal arrivals at their pins give
+# equal arrivals at their registers. On sign-off's extraction, each slice gets as many clock buffers
+# ahead of its pin as whole buffer delays fit between its arrival and the
+# median of the eight. The median rather than the latest, because the top's
+# own registers span more than the slices then do, and every picosecond that
+# a slice is clocked later costs hold delay on the ingress paths into it.
+proc slice_clock_arrivals {pins} {
+    set arrivals {}
+    foreach pin $pins { dict set arrivals $pin [pin_clock_arrival $pin core_clk slow] }
+    return $arrivals
+}
+set slice_pins [lmap inst [get_cells u_slice*] { get_full_name [get_pins [get_full_name $inst]/core_clk] }]
+set arrivals   [slice_clock_arrivals $slice_pins]
+set sorted     [lsort -real [dict values $arrivals]]
+set count      [llength $sorted]
+set median     [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+dict for {pin arrival} $arrivals {
+    set slice [lindex [split $pin /] 0]
+    set added [expr {max(0, round(($median - $arrival) / $slice_clock_step))}]
+    for {set index 0} {$index < $added} {incr index} {
+        insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $pin] \
+            -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
+    }
+    puts [format "slice clock: %s at %.1f ps, %.1f ps before the median, %d buffers" \
+        $pin $arrival [expr {$median - $arrival}] $added]
+}
+dict for {pin arrival} [slice_clock_arrivals $slice_pins] {
+    puts [format "slice clock: %s at %.1f ps" $pin $arrival]
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -27,84 +69,15 @@ report_stage 10_eco_before
 # whose estimate of the clock trees put 16,000 hold buffers into the top. The
 # kit's delay cells stay barred: freed, they went onto paths that setup needs
 # as well, 300 ps at a time.
-proc cell_states {} {
-    set states {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-            lappend nets [[$iterm getNet] getName]
-        }
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-    }
-    return $states
-}
-
-# Hold is repaired to no margin here, since the timer's hold slack already
-# counts what switching neighbours take, and setup is repaired again behind
-# it. With the clock stage's 5 ps margin and no second setup repair, the
-# routed top ended further from meeting both setup and hold.
-remove_fillers
-set before [cell_states]
-global_route -start_incremental
+#
+# Hold is repaired to a small margin here, and setup again behind it. With
+# the clock stage's 5 ps margin and no second setup repair, the routed top
+# ended further from meeting both setup and hold.
 repair_timing -setup
-repair_timing -hold -hold_margin 0
+repair_hold $eco_hold_margin
 repair_timing -setup
 detailed_placement
 check_placement
 
-# ------------------------------------------------------------------------------
-# Reroute
-# ------------------------------------------------------------------------------
-# Every net of a cell that was added, removed, resized or moved loses its
-# wires, so that the router takes it again.
-set after [cell_states]
-set touched {}
-foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
-    set old {}
-    set new {}
-    if {[dict exists $before $name]} { set old [dict get $before $name] }
-    if {[dict exists $after $name]} { set new [dict get $after $name] }
-    if {$old eq $new} continue
-    foreach net [concat [lindex $old 2] [lindex $new 2]] { dict set touched $net 1 }
-}
-set block [ord::get_db_block]
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-# An ECO's route can leave a few knots, and a further call goes on from its
-# wires. The router writes its report only when violations are left.
-set drc_report [stage_path 10_eco drc.rpt]
-for {set call 1} {$call <= 4} {incr call} {
-    file delete $drc_report
-    detailed_route -output_drc $drc_report \
-        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-        -top_routing_layer [lindex [split $signal_layers -] 1]
-    set left 0
-    if {[file exists $drc_report]} {
-        set channel [open $drc_report]
-        set left [regexp -all {violation type} [read $channel]]
-        close $channel
-    }
-    puts "eco: route call $call leaves $left violations"
-    if {$left == 0} break
-}
-if {$left > 0} { error "eco: $left routing violations left after $call calls" }
-
-# ------------------------------------------------------------------------------
-# Fill and save
-# ------------------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
-check_placement
-check_macros
-check_supplies
-
-save_stage 10_eco
-write_cell_counts 10_eco
-extract_parasitics -for_timing -ext_model_file $rc_rules
-report_stage 10_eco
+# Nets that the detailed route left with violations are routed again too.
+reroute_and_save $before 10_eco [drc_nets [stage_path 8_route drc.rpt]]

@@ -94,24 +94,6 @@ proc column_nets {} {
 }
 
 # ------------------------------------------------------------------------------
-# Port budgets on the stage's parasitics
-# ------------------------------------------------------------------------------
-# The port budgets count from the register whose clock arrives nearest the
-# mean, and the constraints pick it when they are read: on loading a stage,
-# that is before any parasitics, on bare wires. On the routed top the
-# register so picked lay 10 ps off the one that sign-off picks on its
-# extraction. A stage that repairs therefore annotates its parasitics, reads
-# the constraints again and annotates once more, since a load that the
-# constraints set after the parasitics is timed wrongly until they are read
-# again.
-proc annotate_with_budgets {script} {
-    uplevel 1 $script
-    read_constraints
-    uplevel 1 $script
-    puts "port budgets from [get_full_name [lindex [at_mean_arrival core_clk] end]]"
-}
-
-# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 set scan_enable       scan_en
@@ -145,8 +127,16 @@ set held_ports        {test_mode}
 # ------------------------------------------------------------------------------
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew    40
+# Delay cell ahead of an early slice's clock pin, and what one adds to the
+# pin's arrival at SS on sign-off's extraction, its own delay and the load
+# that it puts on the branch
+set slice_clock_buffer BUFx4_ASAP7_75t_R
+set slice_clock_step   40.0
 set gate_padding      4
 set hold_margin       5
+# The ECO repairs hold on sign-off's extraction, which the timer reads within
+# about a picosecond of sign-off, so it keeps less in hand.
+set eco_hold_margin   2
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -155,6 +145,12 @@ set route_adjustment  0.25
 
 # Each threshold's rows need fillers of their own implant.
 set fill_cells        [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag }]]
+
+# ------------------------------------------------------------------------------
+# IR hot spots
+# ------------------------------------------------------------------------------
+# Free sites on either side of a core_clk buffer
+set ir_buffer_padding  8
 
 # ------------------------------------------------------------------------------
 # Views
