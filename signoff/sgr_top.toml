@@ -9,7 +9,7 @@ patience = 4
 [vars]
 build       = "build"              # the build folder, as make names it
 slice_views = "build/views"        # CI's early check points this at an empty folder
-stage       = "10_eco"             # the ECO stage reads the parasitics of 9_fill
+stage       = "11_ir"              # the last stage: clock buffers under the straps
 
 [files]
 synth = "$build/sgr_top/1_synth.v"
@@ -22,7 +22,7 @@ gds   = "$build/sgr_top/$stage.gds"
 [[macro]]
 name  = "sgr_slice"
 lef   = "$slice_views/sgr_slice.lef"
-gds   = "$build/sgr_slice/10_eco.gds"
+gds   = "$build/sgr_slice/11_ir.gds"
 lib   = { slow = "$slice_views/sgr_slice_slow.lib", typical = "$slice_views/sgr_slice_typical.lib", fast = "$slice_views/sgr_slice_fast.lib" }
 
 [[macro]]

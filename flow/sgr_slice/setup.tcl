@@ -61,9 +61,15 @@ set place_density     0.62
 set port_buffer       BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
+# IR hot spots
+# ------------------------------------------------------------------------------
+# Free sites on either side of a core_clk buffer
+set ir_buffer_padding  8
+
+# ------------------------------------------------------------------------------
 # Views for the top
 # ------------------------------------------------------------------------------
-set view_stage        10_eco
+set view_stage        11_ir
 set view_clock_built  1
 set view_routed       1
 
