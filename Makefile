@@ -16,6 +16,7 @@ include tools/equiv.mk
 include formal/model.mk
 
 .PHONY: all slice slice-place slice-cts slice-route slice-gds slice-picture slice-views slice-ir-map top-ir-map check-slice check-memory-power \
+        slice-ir-before top-ir-before ir-hotspots \
         top-floorplan top-place ci-flow clean-slice clean-top FORCE
 all: slice
 
@@ -77,6 +78,16 @@ $(1)/$(2).odb: $(1)/$(2).stamp
 	$$(call run_layout,$(notdir $(1)),$(2),$(4))
 endef
 
+# Sign-off's extraction of a stage as a target: $(1) level folder, $(2) stage,
+# $(3) configuration, $(4) further settings
+define parasitics_stage
+$(1)/$(2).parasitics.stamp: $(1)/$(2).odb $(3) FORCE
+	$$(call stamp)
+
+$(1)/$(2).parasitics/SS.spef: $(1)/$(2).parasitics.stamp
+	$$(call signoff_parasitics,$(3),$(1),$(2),$(4))
+endef
+
 # ------------------------------------------------------------------------------
 # Memory view
 # ------------------------------------------------------------------------------
@@ -112,13 +123,11 @@ $(eval $(call layout_stage,$(SLICE),7_groute,$(SLICE)/6_cts.odb,flow/lib/global_
 $(eval $(call layout_stage,$(SLICE),8_route,$(SLICE)/7_groute.odb,flow/lib/detail_route.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 $(eval $(call layout_stage,$(SLICE),9_fill,$(SLICE)/8_route.odb,flow/lib/fill.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 
-# The ECO repairs against sign-off's own extraction of the filled layout, which
-# reads the slice's paths about 35 ps faster than the flow's.
-$(SLICE)/9_fill.parasitics.stamp: $(SLICE)/9_fill.odb signoff/sgr_slice.toml FORCE
-	$(call stamp)
-
-$(SLICE)/9_fill.parasitics/SS.spef: $(SLICE)/9_fill.parasitics.stamp
-	$(call signoff_parasitics,signoff/sgr_slice.toml,$(SLICE),9_fill)
+# The ECO works on sign-off's own extraction of the filled layout, which reads
+# the slice's paths about 35 ps faster than the flow's.
+$(eval $(call parasitics_stage,$(SLICE),9_fill,signoff/sgr_slice.toml))
+$(eval $(call parasitics_stage,$(SLICE),10_eco,signoff/sgr_slice.toml))
+$(eval $(call parasitics_stage,$(SLICE),11_ir,signoff/sgr_slice.toml))
 
 $(SLICE)/10_eco.stamp: $(SLICE)/9_fill.odb $(SLICE)/9_fill.parasitics/SS.spef $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
@@ -126,10 +135,20 @@ $(SLICE)/10_eco.stamp: $(SLICE)/9_fill.odb $(SLICE)/9_fill.parasitics/SS.spef $(
 $(SLICE)/10_eco.odb: $(SLICE)/10_eco.stamp
 	$(call run_layout,sgr_slice,10_eco,flow/sgr_slice/eco.tcl,ECO_PARASITICS=$(abspath $(SLICE)/9_fill.parasitics))
 
+# The IR stage moves the clock buffers under the straps. The ECO stage stays
+# a target, so that the maps before it can be made again.
+$(SLICE)/11_ir.stamp: $(SLICE)/10_eco.odb $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
+	$(call stamp)
+
+$(SLICE)/11_ir.odb: $(SLICE)/11_ir.stamp
+	$(call run_layout,sgr_slice,11_ir,flow/lib/ir_repair.tcl)
+
+SLICE_FINAL := 11_ir
+
 slice-place: $(SLICE)/5_place.odb
 slice-cts: $(SLICE)/6_cts.odb
-slice-route: $(SLICE)/10_eco.odb
-slice-gds: $(SLICE)/10_eco.gds
+slice-route: $(SLICE)/$(SLICE_FINAL).odb
+slice-gds: $(SLICE)/$(SLICE_FINAL).gds
 slice: slice-gds slice-views slice-picture
 
 # The cells' own GDS replaces their LEF views. The buffer macro has no layout
@@ -139,16 +158,16 @@ SLICE_GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                   $(PLATFORM)/lef/$(MACRO).lef
 SLICE_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SLICE)/10_eco.gds: $(SLICE)/10_eco.odb flow/lib/stream_gds.py
-	klayout -zz -r flow/lib/stream_gds.py -rd def=$(SLICE)/10_eco.def -rd out=$@ \
+$(SLICE)/%.gds: $(SLICE)/%.odb flow/lib/stream_gds.py
+	klayout -zz -r flow/lib/stream_gds.py -rd def=$(SLICE)/$*.def -rd out=$@ \
 	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(SLICE_GDS_LEFS)" \
 	    -rd gds="$(SLICE_GDS_CELLS)" -rd allow_empty='$(MACRO)' > $(SLICE)/logs/gds.log 2>&1 \
 	    || { tail -5 $(SLICE)/logs/gds.log; exit 1; }
 	tail -1 $(SLICE)/logs/gds.log
 
 slice-picture: $(BUILD)/sgr_slice.png
-$(BUILD)/sgr_slice.png: $(SLICE)/10_eco.gds flow/sgr_slice/picture.py
-	klayout -zz -r flow/sgr_slice/picture.py -rd gds=$(SLICE)/10_eco.gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
+$(BUILD)/sgr_slice.png: $(SLICE)/$(SLICE_FINAL).gds flow/sgr_slice/picture.py
+	klayout -zz -r flow/sgr_slice/picture.py -rd gds=$(SLICE)/$(SLICE_FINAL).gds -rd lyp=$(PLATFORM)/KLayout/asap7.lyp \
 	    -rd out=$@ > $(SLICE)/logs/picture.log 2>&1 || { tail -5 $(SLICE)/logs/picture.log; exit 1; }
 
 # Static IR drop of the last sign-off run, against the slice's limit at the
@@ -159,6 +178,17 @@ SLICE_IR_PCT  := 0.4
 slice-ir-map: $(BUILD)/sgr_slice_ir.png
 $(BUILD)/sgr_slice_ir.png: $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv flow/lib/ir_map.py
 	python3 flow/lib/ir_map.py $(IR_VOLT) $(SLICE_IR_PCT) $@ $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv
+
+# The same maps of the ECO stage, before the IR stage, from a sign-off IR run
+# of that stage alone
+SLICE_IR_BEFORE := $(BUILD)/ir_before/sgr_slice
+slice-ir-before: $(BUILD)/sgr_slice_ir_before.png
+$(SLICE_IR_BEFORE)/ir/VDD.voltage.csv: $(SLICE)/10_eco.odb $(SLICE)/10_eco.gds
+	signoff run signoff/sgr_slice.toml --only power,ir -D build=$(BUILD) -D stage=10_eco -j $(THREADS) \
+	    --out $(SLICE_IR_BEFORE) > $(SLICE)/logs/ir_before.log 2>&1 || { tail -5 $(SLICE)/logs/ir_before.log; exit 1; }
+
+$(BUILD)/sgr_slice_ir_before.png: $(SLICE_IR_BEFORE)/ir/VDD.voltage.csv flow/lib/ir_map.py
+	python3 flow/lib/ir_map.py $(IR_VOLT) $(SLICE_IR_PCT) $@ $(SLICE_IR_BEFORE)/ir/VDD.voltage.csv $(SLICE_IR_BEFORE)/ir/VSS.voltage.csv
 
 check-slice: $(SLICE)/5_place.odb
 	tclsh scripts/check_floorplan.tcl $(SLICE) 5_place
@@ -171,19 +201,13 @@ clean-slice:
 # Slice views for the top
 # ------------------------------------------------------------------------------
 # Each corner is written in a session of its own.
-SLICE_VIEW_STAGE := 10_eco
+SLICE_VIEW_STAGE := $(SLICE_FINAL)
 SLICE_VIEWS      := $(VIEWS)/sgr_slice.lef $(VIEWS)/sgr_slice_slow.lib $(VIEWS)/sgr_slice_typical.lib \
                     $(VIEWS)/sgr_slice_fast.lib
 
 # The views are timed on sign-off's own extraction of the final slice, so that
 # the top reads the slice as sign-off does.
 VIEW_SPEFS := $(SLICE)/$(SLICE_VIEW_STAGE).parasitics
-
-$(VIEW_SPEFS).stamp: $(SLICE)/$(SLICE_VIEW_STAGE).odb signoff/sgr_slice.toml FORCE
-	$(call stamp)
-
-$(VIEW_SPEFS)/SS.spef: $(VIEW_SPEFS).stamp
-	$(call signoff_parasitics,signoff/sgr_slice.toml,$(SLICE),$(SLICE_VIEW_STAGE))
 
 $(VIEWS)/sgr_slice.stamp: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(VIEW_SPEFS)/SS.spef $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
@@ -227,12 +251,10 @@ $(eval $(call layout_stage,$(TOP),7_groute,$(TOP)/6_cts.odb,flow/sgr_top/global_
 $(eval $(call layout_stage,$(TOP),8_route,$(TOP)/7_groute.odb,flow/lib/detail_route.tcl,$(TOP_SDC) $(TOP_FLOW)))
 $(eval $(call layout_stage,$(TOP),9_fill,$(TOP)/8_route.odb,flow/lib/fill.tcl,$(TOP_SDC) $(TOP_FLOW)))
 
-# As at the slice, the ECO repairs against sign-off's own extraction.
-$(TOP)/9_fill.parasitics.stamp: $(TOP)/9_fill.odb signoff/sgr_top.toml FORCE
-	$(call stamp)
-
-$(TOP)/9_fill.parasitics/SS.spef: $(TOP)/9_fill.parasitics.stamp
-	$(call signoff_parasitics,signoff/sgr_top.toml,$(TOP),9_fill,-D slice_views=$(VIEWS))
+# As at the slice, the ECO works on sign-off's own extraction.
+$(eval $(call parasitics_stage,$(TOP),9_fill,signoff/sgr_top.toml,-D slice_views=$(VIEWS)))
+$(eval $(call parasitics_stage,$(TOP),10_eco,signoff/sgr_top.toml,-D slice_views=$(VIEWS)))
+$(eval $(call parasitics_stage,$(TOP),11_ir,signoff/sgr_top.toml,-D slice_views=$(VIEWS)))
 
 $(TOP)/10_eco.stamp: $(TOP)/9_fill.odb $(TOP)/9_fill.parasitics/SS.spef $(TOP_SDC) $(TOP_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
@@ -240,11 +262,19 @@ $(TOP)/10_eco.stamp: $(TOP)/9_fill.odb $(TOP)/9_fill.parasitics/SS.spef $(TOP_SD
 $(TOP)/10_eco.odb: $(TOP)/10_eco.stamp
 	$(call run_layout,sgr_top,10_eco,flow/sgr_top/eco.tcl,ECO_PARASITICS=$(abspath $(TOP)/9_fill.parasitics))
 
+$(TOP)/11_ir.stamp: $(TOP)/10_eco.odb $(TOP_SDC) $(TOP_FLOW) $(FLOW_LIB) FORCE
+	$(call stamp)
+
+$(TOP)/11_ir.odb: $(TOP)/11_ir.stamp
+	$(call run_layout,sgr_top,11_ir,flow/lib/ir_repair.tcl)
+
+TOP_FINAL := 11_ir
+
 .PHONY: top-cts top-route top-gds top-ir top-picture
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/5_place.odb
 top-cts: $(TOP)/6_cts.odb
-top-route: $(TOP)/10_eco.odb
+top-route: $(TOP)/$(TOP_FINAL).odb
 # Static IR drop of the top's last whole sign-off run, against the top's share
 # of the limit at the typical corner's supply
 TOP_IR      := $(BUILD)/signoff/sgr_top/ir
@@ -253,14 +283,24 @@ top-ir-map: $(BUILD)/sgr_top_ir.png
 $(BUILD)/sgr_top_ir.png: $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv flow/lib/ir_map.py
 	python3 flow/lib/ir_map.py $(IR_VOLT) $(TOP_IR_PCT) $@ $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv
 
-# Sign-off's own extraction of the final top, for flat timing across the levels
-$(TOP)/10_eco.parasitics.stamp: $(TOP)/10_eco.odb signoff/sgr_top.toml FORCE
-	$(call stamp)
+TOP_IR_BEFORE := $(BUILD)/ir_before/sgr_top
+top-ir-before: $(BUILD)/sgr_top_ir_before.png
+$(TOP_IR_BEFORE)/ir/VDD.voltage.csv: $(TOP)/10_eco.odb $(TOP)/10_eco.gds
+	signoff run signoff/sgr_top.toml --only power,ir -D build=$(BUILD) -D stage=10_eco -j $(THREADS) \
+	    --out $(TOP_IR_BEFORE) > $(TOP)/logs/ir_before.log 2>&1 || { tail -5 $(TOP)/logs/ir_before.log; exit 1; }
 
-$(TOP)/10_eco.parasitics/SS.spef: $(TOP)/10_eco.parasitics.stamp
-	$(call signoff_parasitics,signoff/sgr_top.toml,$(TOP),10_eco,-D slice_views=$(VIEWS))
+$(BUILD)/sgr_top_ir_before.png: $(TOP_IR_BEFORE)/ir/VDD.voltage.csv flow/lib/ir_map.py
+	python3 flow/lib/ir_map.py $(IR_VOLT) $(TOP_IR_PCT) $@ $(TOP_IR_BEFORE)/ir/VDD.voltage.csv $(TOP_IR_BEFORE)/ir/VSS.voltage.csv
 
-top-gds: $(TOP)/10_eco.gds $(TOP)/10_eco.parasitics/SS.spef
+# Worst drop of the clock buffers, the lane and the whole level, before and
+# after the IR stage
+ir-hotspots: $(SLICE_IR_BEFORE)/ir/VDD.voltage.csv $(TOP_IR_BEFORE)/ir/VDD.voltage.csv
+	python3 scripts/ir_hotspots.py $(IR_VOLT) $(SLICE_IR_PCT) $(SLICE_IR_BEFORE)/ir $(SLICE_IR)
+	python3 scripts/ir_hotspots.py $(IR_VOLT) $(TOP_IR_PCT) $(TOP_IR_BEFORE)/ir $(TOP_IR)
+
+# Sign-off's own extraction of the final top is built too, for flat timing
+# across the levels.
+top-gds: $(TOP)/$(TOP_FINAL).gds $(TOP)/$(TOP_FINAL).parasitics/SS.spef
 top-ir: $(TOP)/5_place.ir.json
 top-picture: $(BUILD)/sgr_top.png
 
@@ -273,15 +313,15 @@ $(TOP)/5_place.ir.json: $(TOP)/5_place.odb $(TOP)/slice_power.json flow/sgr_top/
 	$(call run_layout,sgr_top,ir,flow/sgr_top/ir.tcl,IR_STAGE=5_place SLICE_POWER=$(abspath $(TOP)/slice_power.json))
 
 # The slices' GDS replaces their abstract.
-$(TOP)/10_eco.gds: $(TOP)/10_eco.odb $(SLICE)/10_eco.gds flow/lib/stream_gds.py
-	klayout -zz -r flow/lib/stream_gds.py -rd def=$(TOP)/10_eco.def -rd out=$@ \
+$(TOP)/%.gds: $(TOP)/%.odb $(SLICE)/$(SLICE_FINAL).gds flow/lib/stream_gds.py
+	klayout -zz -r flow/lib/stream_gds.py -rd def=$(TOP)/$*.def -rd out=$@ \
 	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(SLICE_GDS_LEFS) $(abspath $(VIEWS)/sgr_slice.lef)" \
-	    -rd gds="$(SLICE_GDS_CELLS) $(abspath $(SLICE)/10_eco.gds)" -rd allow_empty='$(MACRO)' > $(TOP)/logs/gds.log 2>&1 \
+	    -rd gds="$(SLICE_GDS_CELLS) $(abspath $(SLICE)/$(SLICE_FINAL).gds)" -rd allow_empty='$(MACRO)' > $(TOP)/logs/gds.log 2>&1 \
 	    || { tail -5 $(TOP)/logs/gds.log; exit 1; }
 	tail -1 $(TOP)/logs/gds.log
 
-$(BUILD)/sgr_top.png: $(TOP)/10_eco.odb flow/sgr_top/picture.py
-	DEF_FILE=$(abspath $(TOP)/10_eco.def) IMAGE=$(abspath $@) VIEWS_DIR=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME) \
+$(BUILD)/sgr_top.png: $(TOP)/$(TOP_FINAL).odb flow/sgr_top/picture.py
+	DEF_FILE=$(abspath $(TOP)/$(TOP_FINAL).def) IMAGE=$(abspath $@) VIEWS_DIR=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME) \
 	    klayout -zz -r flow/sgr_top/picture.py > $(TOP)/logs/picture.log 2>&1 || { tail -5 $(TOP)/logs/picture.log; exit 1; }
 
 clean-top:
@@ -384,9 +424,9 @@ CHECK_TOP_STAGE   ?= 5_place
 # Flat timing reads the routed levels on sign-off's own extraction of each;
 # placed stages are read on placement estimates, with ideal clocks unless
 # FLAT_CLOCK_BUILT is 1.
-FLAT_SLICE_STAGE  ?= 10_eco
-FLAT_TOP_STAGE    ?= 10_eco
-FLAT_ROUTED       := $(and $(filter 10_eco,$(FLAT_SLICE_STAGE)),$(filter 10_eco,$(FLAT_TOP_STAGE)))
+FLAT_SLICE_STAGE  ?= $(SLICE_FINAL)
+FLAT_TOP_STAGE    ?= $(TOP_FINAL)
+FLAT_ROUTED       := $(and $(filter 10_eco 11_ir,$(FLAT_SLICE_STAGE)),$(filter 10_eco 11_ir,$(FLAT_TOP_STAGE)))
 FLAT_CLOCK_BUILT  ?= $(if $(FLAT_ROUTED),1,0)
 CHECK_ENV         := FLOW_HOME=$(FLOW_HOME)
 XRESET_MODELS     := models/fakeregfile_128x64.v
@@ -459,11 +499,11 @@ ifeq ($(FLAT_ROUTED),)
 else
 	@for corner in slow:SS fast:FF; do \
 	    IFS=: read name tag <<< "$$corner"; \
-	    for level in sgr_slice:$(SLICE) sgr_top:$(TOP); do \
-	        IFS=: read design folder <<< "$$level"; \
-	        spef=$$folder/10_eco.parasitics/$$tag.spef; \
+	    for level in sgr_slice:$(SLICE):$(FLAT_SLICE_STAGE) sgr_top:$(TOP):$(FLAT_TOP_STAGE); do \
+	        IFS=: read design folder stage <<< "$$level"; \
+	        spef=$$folder/$$stage.parasitics/$$tag.spef; \
 	        test -s $$spef || { echo "FAIL missing $$spef"; exit 1; }; \
-	        ln -s $(abspath .)/$$spef $(CHECKS)/flat/$${design}_$$name.spef; \
+	        ln -s "$$(realpath -s $$spef)" $(CHECKS)/flat/$${design}_$$name.spef; \
 	    done; \
 	done
 endif
@@ -479,8 +519,8 @@ endif
 
 # SLVT share, placed cells and utilization of both levels
 # They count the final, routed databases unless told otherwise.
-CELLS_SLICE_STAGE ?= 10_eco
-CELLS_TOP_STAGE   ?= 10_eco
+CELLS_SLICE_STAGE ?= $(SLICE_FINAL)
+CELLS_TOP_STAGE   ?= $(TOP_FINAL)
 check-cells:
 	tclsh scripts/cell_share.tcl $(SLICE) $(CELLS_SLICE_STAGE) $(TOP) $(CELLS_TOP_STAGE)
 
@@ -512,12 +552,18 @@ check-ir-broken:
 # top's levels check reads the slice's run), then the project's own checks,
 # which read the runs' reports. A failure stops nothing that follows, and the
 # target fails at the end if any step failed.
+# The runs record their figures in runs/signoff.csv, at a fixed core count.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS   ?= --record
+
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: slice
-	signoff run signoff/sgr_slice.toml
+	signoff run signoff/sgr_slice.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/sgr_slice
 
 signoff-top: top-gds top-picture signoff/sgr_top.power.toml signoff-slice
-	signoff run signoff/sgr_top.toml
+	signoff run signoff/sgr_top.toml -D build=$(BUILD) -D slice_views=$(VIEWS) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	    --out $(BUILD)/signoff/sgr_top
 
 signoff:
 	@failed=0; \
@@ -532,3 +578,6 @@ signoff/sgr_top.power.toml: $(TOP)/2_floorplan.odb
 	{ echo "# Bump feed points of the top for the sign-off's IR check, generated from the"; \
 	  echo "# top's floorplan by flow/sgr_top/bumps.tcl (make signoff/sgr_top.power.toml)."; \
 	  cat $(TOP)/power_sources.toml; } > $@
+
+# Virus activity and hand-off views
+include handoff.mk
