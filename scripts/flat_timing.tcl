@@ -13,7 +13,7 @@ set_thread_count 2
 
 set corner    $::env(FLAT_CORNER)
 set mode      $::env(FLAT_MODE)
-set window_ps 100.0
+set skew_ps   100.0
 set failures  0
 set report    [open $::env(FLAT_REPORT) w]
 
@@ -142,9 +142,11 @@ dict for {group ports} $groups {
 }
 
 # ------------------------------------------------------------------------------
-# Core clock arrival at every register, top and slices
+# Derated core clock window, for information
 # ------------------------------------------------------------------------------
-# Macros are left out: their clock pins are no registers of the tree.
+# From the earliest early to the latest late arrival at the registers, with
+# the 5% derates that the timing checks apply. The checks remove the common
+# path's share of it, so it is no limit.
 set arrivals {}
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] is_macro]} continue
@@ -157,7 +159,7 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
     dict lappend arrivals $level [list $early $late]
 }
 
-say [format "%-28s %8s %10s %10s %10s" "core_clk registers" "count" "min ps" "max ps" "window ps"]
+say [format "%-28s %8s %10s %10s %10s" "derated window" "count" "min ps" "max ps" "window ps"]
 set everything {}
 foreach level {top slice} {
     if {![dict exists $arrivals $level]} {
@@ -173,13 +175,61 @@ foreach level {top slice} {
 if {[llength $everything]} {
     set low  [tcl::mathfunc::min {*}[lmap pair $everything { lindex $pair 0 }]]
     set high [tcl::mathfunc::max {*}[lmap pair $everything { lindex $pair 1 }]]
-    set window [expr {$high - $low}]
-    say [format "%-28s %8d %10.1f %10.1f %10.1f" "top and slices" [llength $everything] $low $high $window]
-    if {!$::env(FLAT_CLOCK_BUILT)} {
-        fail "clocks are ideal in these views, so the arrival window is not measured"
-    } elseif {$window > $window_ps} {
-        fail "core_clk arrival window [format %.1f $window] ps, over $window_ps ps"
+    say [format "%-28s %8d %10.1f %10.1f %10.1f" "top and slices" [llength $everything] $low $high [expr {$high - $low}]]
+}
+
+# ------------------------------------------------------------------------------
+# Core clock skew
+# ------------------------------------------------------------------------------
+# The spread of the propagated core_clk arrival, rising edge, at every sink:
+# the registers' and the macros' clock pins of the top and all slices, with
+# no derate.
+unset_timing_derate
+set sinks [all_registers -rise_clock core_clk -edge_triggered -clock_pins]
+foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_macro] || [get_property [get_lib_cells -of_objects $cell] name] ne "fakeregfile_128x64"} continue
+    foreach name {rclk wclk} { lappend sinks [get_pins [get_full_name $cell]/$name] }
+}
+set groups {}
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        fail "no core_clk arrival at $name"
+        continue
     }
+    if {[regexp {^(u_slice[0-9]+)/} $name -> slice]} {
+        set group $slice
+    } elseif {[regexp {^\\?gen_fifo} $name]} {
+        set group tag_fifos
+    } else {
+        set group [lindex [split [string trimleft $name \\] ".\[/"] 0]
+        if {![string match u_* $group]} { set group other }
+    }
+    dict lappend groups $group $late
+}
+
+say [format "%-28s %8s %10s %10s %10s" "core_clk sinks, no derate" "count" "min ps" "max ps" "spread ps"]
+set all_sinks {}
+foreach group [lsort -dictionary [dict keys $groups]] {
+    set values [dict get $groups $group]
+    lappend all_sinks {*}$values
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    say [format "%-28s %8d %10.1f %10.1f %10.1f" $group [llength $values] $low $high [expr {$high - $low}]]
+}
+if {[llength $all_sinks]} {
+    set low  [tcl::mathfunc::min {*}$all_sinks]
+    set high [tcl::mathfunc::max {*}$all_sinks]
+    set skew [expr {$high - $low}]
+    say [format "%-28s %8d %10.1f %10.1f %10.1f" "skew" [llength $all_sinks] $low $high $skew]
+    if {!$::env(FLAT_CLOCK_BUILT)} {
+        fail "clocks are ideal in these views, so the skew is not measured"
+    } elseif {$skew > $skew_ps} {
+        fail "core_clk skew [format %.1f $skew] ps, over $skew_ps ps"
+    }
+} else {
+    fail "no core_clk sinks"
 }
 
 if {$failures} {
