@@ -561,13 +561,24 @@ signoff-slice: slice
 	signoff run signoff/sgr_slice.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/sgr_slice
 
-signoff-top: top-gds top-picture signoff/sgr_top.power.toml signoff-slice
+# The top's levels check reads the slice's run, which must be there.
+signoff-top: top-gds top-picture signoff/sgr_top.power.toml
+	@test -s $(BUILD)/signoff/sgr_slice/report.json || { echo "FAIL no sign-off run of the slice in $(BUILD)/signoff"; exit 1; }
 	signoff run signoff/sgr_top.toml -D build=$(BUILD) -D slice_views=$(VIEWS) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/sgr_top
 
+# The top is built while the slice's sign-off runs, since it needs only the
+# slice's views.
 signoff:
 	@failed=0; \
-	for step in signoff-slice signoff-top checks; do \
+	$(MAKE) --no-print-directory slice || failed=1; \
+	mkdir -p $(BUILD); \
+	{ $(MAKE) --no-print-directory top-gds top-picture signoff/sgr_top.power.toml > $(BUILD)/top_build.log 2>&1 \
+	    || touch $(BUILD)/top_build.failed; } & \
+	$(MAKE) --no-print-directory signoff-slice || failed=1; \
+	wait; \
+	if [ -e $(BUILD)/top_build.failed ]; then tail -5 $(BUILD)/top_build.log; failed=1; fi; \
+	for step in signoff-top checks; do \
 	    $(MAKE) --no-print-directory $$step || failed=1; \
 	done; \
 	exit $$failed
