@@ -557,7 +557,10 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?= --record
 
 .PHONY: signoff signoff-slice signoff-top
-signoff-slice: slice
+# The whole run builds the slice first and then calls this target with
+# SLICE_READY=1, so that it does not judge the slice's stamps while the top's
+# build in the background reads them.
+signoff-slice: $(if $(SLICE_READY),,slice)
 	signoff run signoff/sgr_slice.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/sgr_slice
 
@@ -575,7 +578,7 @@ signoff:
 	mkdir -p $(BUILD); \
 	{ $(MAKE) --no-print-directory top-gds top-picture signoff/sgr_top.power.toml > $(BUILD)/top_build.log 2>&1 \
 	    || touch $(BUILD)/top_build.failed; } & \
-	$(MAKE) --no-print-directory signoff-slice || failed=1; \
+	$(MAKE) --no-print-directory signoff-slice SLICE_READY=1 || failed=1; \
 	wait; \
 	if [ -e $(BUILD)/top_build.failed ]; then tail -5 $(BUILD)/top_build.log; failed=1; fi; \
 	for step in signoff-top checks; do \

@@ -74,18 +74,43 @@ foreach slice $slices {
 # ------------------------------------------------------------------------------
 # Whole design
 # ------------------------------------------------------------------------------
+# The port budgets count from the register nearest the mean clock arrival.
+# Flat, that mean takes in the slices' registers too, while the top's
+# sign-off, which sees the slices as blocks, takes the top's own registers
+# only; OpenSTA cannot give an input delay another reference once set. Paths
+# that start or end at a port are therefore shown here for information and
+# judged by the top's sign-off, and this script judges the paths between
+# registers.
+set registers [all_registers]
 say "flat timing $mode $corner: [llength [get_cells -hierarchical *]] instances"
 say [format "%-28s %10s %10s" "paths" "setup ps" "hold ps"]
-say [format "%-28s %10.1f %10.1f" "all" [worst_slack -max] [worst_slack -min]]
+say [format "%-28s %10.1f %10.1f" "all, for information" [worst_slack -max] [worst_slack -min]]
+set judged {}
+foreach side {max min} {
+    set paths [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        fail "no $side paths between registers"
+        dict set judged $side 0.0
+        continue
+    }
+    dict set judged $side [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+say [format "%-28s %10.1f %10.1f" "between registers" [dict get $judged max] [dict get $judged min]]
+if {[dict get $judged max] < 0} { fail "setup slack [format %.1f [dict get $judged max]] ps between registers" }
+if {[dict get $judged min] < 0} { fail "hold slack [format %.1f [dict get $judged min]] ps between registers" }
 
 # ------------------------------------------------------------------------------
 # Paths across the slice boundary
 # ------------------------------------------------------------------------------
 # Each row gives the worst flat slack through one group of slice pins, and the
 # arrival at the last top-level pin of that path, which is the top's share.
-proc worst_through {pins side} {
+# Only paths between registers are judged; a group whose paths all start or
+# end at a port shows them in parentheses.
+proc worst_through {pins side {ends {}}} {
     set worst ""
-    foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set range {}
+    if {[llength $ends]} { set range [list -from $ends -to $ends] }
+    foreach end [find_timing_paths -through $pins {*}$range -path_delay $side -group_path_count 1 -sort_by_slack] {
         set slack [get_property $end slack]
         if {$worst eq "" || $slack < [lindex $worst 0]} {
             set top_arrival ""
@@ -122,21 +147,22 @@ dict for {group ports} $groups {
     }
     set row {}
     foreach side {max min} {
-        set worst [worst_through $pins $side]
-        if {$worst eq ""} {
-            dict set row $side [list "-" "-"]
-            continue
+        set worst [worst_through $pins $side $registers]
+        if {$worst ne ""} {
+            if {[lindex $worst 0] < 0} {
+                fail "$group [expr {$side eq "max" ? "setup" : "hold"}] slack [format %.1f [lindex $worst 0]] ps"
+            }
+            lset worst 0 [format %.1f [lindex $worst 0]]
+        } else {
+            set worst [worst_through $pins $side]
+            if {$worst ne ""} { lset worst 0 "([format %.1f [lindex $worst 0]])" }
         }
+        if {$worst eq ""} { set worst [list "-" "-"] }
         dict set row $side $worst
-        if {[lindex $worst 0] < 0} {
-            fail "$group [expr {$side eq "max" ? "setup" : "hold"}] slack [format %.1f [lindex $worst 0]] ps"
-        }
     }
     lassign [dict get $row max] setup setup_top
     lassign [dict get $row min] hold hold_top
-    say [format "%-28s %10s %10s %12s %12s" $group \
-        [expr {[string is double -strict $setup] ? [format %.1f $setup] : $setup}] \
-        [expr {[string is double -strict $hold] ? [format %.1f $hold] : $hold}] \
+    say [format "%-28s %10s %10s %12s %12s" $group $setup $hold \
         [expr {[string is double -strict $setup_top] ? [format %.1f $setup_top] : "-"}] \
         [expr {[string is double -strict $hold_top] ? [format %.1f $hold_top] : "-"}]]
 }
