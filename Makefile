@@ -437,7 +437,7 @@ XRESET_MODELS     := models/fakeregfile_128x64.v
 
 checks: check-scan-slice check-scan-top check-xreset check-xreset-netlist \
         check-flat-timing check-cells check-ir
-checks-broken: check-scan-broken check-xreset-broken check-cells-broken check-ir-broken
+checks-broken: check-scan-broken check-xreset-broken check-cells-broken check-ir-broken check-flat-broken
 
 # Expect a failure: $(1) command, $(2) log, $(3) line that the failure must print
 define expect_failure
@@ -517,6 +517,13 @@ endif
 	done; done; \
 	exit $$status
 
+# The damaged input is the final levels read as if their clocks were ideal:
+# the skew then cannot be measured, and the check must fail.
+check-flat-broken:
+	$(call expect_failure,$(FLAT_SETTINGS) FLAT_CLOCK_BUILT=0 FLAT_CORNER=slow FLAT_MODE=func \
+	    FLAT_TOP_SPEF=$(TOP)/$(FLAT_TOP_STAGE).parasitics/SS.spef FLAT_SLICE_SPEF=$(SLICE)/$(FLAT_SLICE_STAGE).parasitics/SS.spef \
+	    FLAT_REPORT=$(CHECKS)/flat_broken/func.slow.rpt $(CHECK_TIMER) scripts/flat_timing.tcl,$(CHECKS)/flat_broken/func.slow.log,^FAIL clocks are ideal)
+
 # SLVT share, placed cells and utilization of both levels
 # They count the final, routed databases unless told otherwise.
 CELLS_SLICE_STAGE ?= $(SLICE_FINAL)
@@ -556,7 +563,7 @@ check-ir-broken:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?= --record
 
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top check-flat-broken
 # The whole run builds the slice first and then calls this target with
 # SLICE_READY=1, so that it does not judge the slice's stamps while the top's
 # build in the background reads them.

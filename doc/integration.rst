@@ -6,49 +6,344 @@ Seagull-RED integration notes
 =======
 
 Seagull-RED is delivered as one hard block, sgr_top, which contains eight
-placed instances of the hardened slice sgr_slice. The NIC carries two engines,
-one per switch plane, each an instance of sgr_top. The ports, registers and
-arithmetic are specified in the Seagull-RED interface document, and the
-structure and budgets in the Seagull-RED specification.
+placed instances (u_slice0 in the north to u_slice7 in the south) of the
+hardened slice sgr_slice. The NIC carries two engines, one per switch plane,
+each an instance of sgr_top. Flits enter on the west edge from the switch
+crossbar, and result rows leave on the east edge toward the transmit pipeline.
+The ports, registers and arithmetic are specified in the Seagull-RED interface
+document, and the structure and budgets in the Seagull-RED specification.
 
-2 Views
-=======
+2 Outline and pins
+==================
 
-The Makefile builds the hand-off views of both levels into build/. The
-integrator needs those of sgr_top. The slice views are needed only to rebuild
-the top.
+2.1 Outline
+-----------
 
-=================  ===================================================
-View               Contents
-=================  ===================================================
-GDS                merged layout, slices and macros included
-LEF                abstract with pins, blockages on M1 to M7, power pins
-Liberty            timing model at SS (0.63 V, 100 C) and FF
-netlist            Verilog gate-level netlist
-SPEF               extracted parasitics at each corner
-SDC                constraints per mode (func, shift, mbist)
-=================  ===================================================
+Both levels are rectangles with their origin at the lower left corner. Their
+outlines and layers are given below.
 
-Timing that rests on the macros' typical-only Liberty view carries a 10%
-derate and is an estimate.
+=========  ================  ============  ==============  ====================
+Level      Outline           Area          Signal routing  Supply
+=========  ================  ============  ==============  ====================
+sgr_top    158.49 x 645.03   102,231 um2   M2 to M7        M1, M2, M5 to M9
+sgr_slice  139.32 x 70.74    9,856 um2     M2 to M6        M1, M2, M5, M6
+=========  ================  ============  ==============  ====================
 
-3 Clocks and resets
-===================
+The slices stand in one column, all in R0, at x = 15.066 um and y = 8.64 +
+77.76 (7 - s) um for u_slice s. The 14 um control column lies west of them and
+a north band of 20.25 um above them. M8 and M9 carry the block's power mesh
+over the whole outline, so the chip routes no signals across the block.
 
-core_clk (1.1 GHz), hclk (500 MHz) and tck (50 MHz) are asynchronous to each
-other and must come from independent sources or be constrained as asynchronous
-at the chip level. core_clk enters at the middle of the west edge. In scan
-shift every clock runs at 100 MHz.
+2.2 Top pins
+------------
 
-core_rst_n can be asserted asynchronously and is synchronized inside the
-block. Every contributor's sender and its credit counter must be reset by the
-same core reset and be out of reset within 16 core_clk cycles after core_rst_n
-is released, because the block returns its first credits after that. hresetn
-must be deasserted synchronously to hclk, as AHB-Lite requires, because the
-block uses it without a synchronizer. trst_n must be held low in functional use,
-with tck static, so that MBIST cannot start.
+Every signal pin of sgr_top sits on an edge, as listed below. Positions are in
+um from the block's origin.
 
-4 Traffic rules
+======================================  =====  =====  =================================
+Pins                                    Edge   Layer  Position
+======================================  =====  =====  =================================
+ing_data, 3,824 bits                    west   M4     level with the slices
+ing_data, 272 bits                      west   M6     level with the slices
+ing_valid, ing_group, ing_credit (40)   west   M6     y = 313.36 to 319.25
+core_clk, core_rst_n                    west   M6     y = 313.10 to 313.23
+egr_data (512)                          east   M4     level with the slices
+egr_valid, egr_group (4)                east   M6     y = 315.92 to 316.30
+hclk, hresetn, ahb_* (115)              north  M5     x = 2.08 to 150.49
+tck, trst_n, tms, tdi, tdo (5)          north  M5     x = 151.64 to 156.83
+scan_en, test_mode, scan_in, scan_out   south  M5     x = 3.32 to 155.58
+======================================  =====  =====  =================================
+
+Row bit 64s + b of contributor c (ing_data[512c + 64s + b]) enters at the
+height and on the layer of slice s's wr_data pin 64c + b, so that the ingress
+wires cross the control column straight into the slice. Within each slice's
+rows the ingress pins run from contributor 0 bit 0 in the north to contributor
+7 bit 63 in the south. egr_data[64s + b] leaves at the height of slice s's
+res_data pin b, bit 0 north. The slices' rows and these pins are given below.
+
+=========  ==================  ==================  ==================
+Slice      Rows, y             ing_data, y         egr_data, y
+=========  ==================  ==================  ==================
+u_slice0   552.96 to 623.70    553.98 to 622.67    567.08 to 576.16
+u_slice1   475.20 to 545.94    476.22 to 544.91    489.32 to 498.40
+u_slice2   397.44 to 468.18    398.46 to 467.15    411.56 to 420.64
+u_slice3   319.68 to 390.42    320.70 to 389.39    333.80 to 342.88
+u_slice4   241.92 to 312.66    242.94 to 311.63    256.04 to 265.12
+u_slice5   164.16 to 234.90    165.18 to 233.87    178.28 to 187.36
+u_slice6   86.40 to 157.14     87.42 to 156.11     100.52 to 109.60
+u_slice7   8.64 to 79.38       9.66 to 78.35       22.76 to 31.84
+=========  ==================  ==================  ==================
+
+The middle pins lie next to the channel between u_slice3 and u_slice4, where
+the tracker and credit logic sit. The block has no supply pins on its edges.
+It takes VDD and VSS from the bumps of section 8.
+
+2.3 Slice abstract
+------------------
+
+The slice abstract is needed only to rebuild the top. It blocks M1 to M6 over
+the whole outline and has the pins below, in um from the slice's origin.
+
+==========================================  =====  =====  ===================================
+Pins                                        Edge   Layer  Position
+==========================================  =====  =====  ===================================
+wr_data, 478 bits                           west   M4     every third track, y = 1.02 to 69.71
+wr_data, 34 bits                            west   M6     y = 2.70 to 68.94, among the others
+wr_valid, wr_addr (64)                      west   M6     y = 43.09 to 69.58
+core_clk, core_srst_n                       west   M6     y = 42.45 to 42.83
+rd_* (73)                                   west   M6     y = 11.22 to 41.81
+bist_* (22)                                 west   M6     y = 2.58 to 10.96
+scan_en, test_mode                          west   M6     y = 1.17 to 2.32
+scan_in, scan_out (32)                      west   M6     y = 3.60 to 67.92, each chain's pair
+                                                          in its own band
+res_data (64)                               east   M4     y = 14.12 to 23.20, bit 0 north
+VDD, VSS                                    none   M6     13 straps each, 0.288 um wide,
+                                                          x = 1.08 to 138.24
+==========================================  =====  =====  ===================================
+
+3 Hand-off views
+================
+
+make handoff writes one folder for each level, build/handoff/sgr_top and
+build/handoff/sgr_slice, from the stage that sign-off judged (11_ir, the IR
+stage, or the stage named by HANDOFF_TOP_STAGE and HANDOFF_SLICE_STAGE). It copies the
+files as they stand and rebuilds no layout, so a missing database, extraction
+or map fails the target. The integrator needs the top's folder. The slice's
+folder is needed only to rebuild the top. MANIFEST.tsv in each folder gives
+every file's size, SHA-256 and the commit of the checkout that made it,
+marked -dirty where the checkout had changes, and NOTES.txt holds the caveats
+of section 3.3.
+
+3.1 Views
+---------
+
+Each view is listed below with its use and the way it was made. LEVEL stands
+for sgr_top or sgr_slice, and CORNER for slow (SS, 0.63 V, 100 C), typical
+(TT, 0.70 V, 25 C) or fast (FF, 0.77 V, 0 C).
+
+========  ==============================  ====================  ==============================================
+View      Files                           Use                   Made by
+========  ==============================  ====================  ==============================================
+GDS       gds/LEVEL.gds                   chip merge, DRC and   the routed DEF streamed by KLayout with the
+                                          LVS                   cells' own GDS (flow/lib/stream_gds.py). The
+                                                                top's stream takes each slice from the
+                                                                slice's GDS.
+LEF       lef/LEVEL.lef                   placement and         write_abstract_lef -bloat_occupied_layers on
+                                          routing of the        the final database
+                                          parent
+Liberty   lib/LEVEL_CORNER.lib            timing of the         write_timing_model on sign-off's extraction,
+                                          parent                one corner per session, with the flow mode's
+                                                                constraints (constraints/LEVEL/flow.sdc) and
+                                                                no driving cell on the inputs
+Netlist   netlist/LEVEL.v                 gate-level            write_verilog at the end of the final stage
+                                          simulation and
+                                          equivalence
+SPEF      spef/LEVEL_CORNER.spef          timing of the         sign-off's extraction of the final stage
+                                          parent on the         (signoff run --only parasitics), without its
+                                          block's own wires     date line
+SDC       sdc/func.sdc, shift.sdc,        constraints of each   copies of constraints/LEVEL/ and of the
+          mbist.sdc, LEVEL.sdc, sdc.tcl   mode                  sign-off helper that they source
+Activity  activity/sgr_top_virus.saif,    power and IR          make virus-activity (section 3.2)
+          sgr_top_virus_window.txt        analysis on the
+                                          power virus
+IR maps   ir/before/, ir/after/           static drop of each   sign-off's IR check (voltage tables, V) and
+                                          rail                  flow/lib/ir_map.py (pictures)
+========  ==============================  ====================  ==============================================
+
+The slice's LEF and Liberty are the views that the top was built with, and
+make handoff-slice checks by hash that they were written from the database
+that it hands off.
+
+3.2 Power-virus activity
+------------------------
+
+The activity comes from the testbench's power virus (+test=workload), in which
+all eight contributors stream FP32 sum on alternating-sign data, simulated on
+the RTL. A first run must end in BENCH PASS and gives the steady-state window.
+A second run of the same seed is cut at the window's end and writes the
+switching activity of the DUT (sgr_tb/dut in the file) as SAIF over the window
+alone. The window of the present RTL and testbench is given below.
+
+===========  ===========  =================
+Bound        Time         core_clk cycle
+===========  ===========  =================
+from         406 ns       446
+to           6951 ns      7646
+===========  ===========  =================
+
+Each slice's activity stands under sgr_tb/dut/u_slice0 to u_slice7 in the
+same file. With one lane the virus reads and writes each macro every other
+cycle, which gives 1.0 mW a macro. The grid is judged at 2.0 mW a macro, read
+and written every cycle, so the slice's sign-off adds 1.0 mW to each macro
+(signoff/sgr_slice.toml). Power taken from this activity alone therefore
+falls 64 mW (1.0 mW on each of the 64 macros) below the load of section 8.3.
+
+3.3 Limits of the views
+-----------------------
+
+* The Liberty views are timing models and hold no power data. The LEF
+  abstracts hold no antenna data.
+* The top's timing models leave out path exceptions given with -through or
+  -to, such as the multicycle paths to the core scan outputs and through the
+  slice scan hop, so they are tighter than the constraints there.
+* The three SPEF files of a level hold the same parasitics, because the kit
+  has one set of extraction rules.
+* The mode constraints source the sign-off command's helper by its installed
+  path (/opt/signoff/sdc.tcl). It picks the port budgets' reference register
+  from the clock-tree arrivals. A copy stands in sdc/, from which the chip's
+  constraints must source it.
+* The IR maps before the hot-spot work come from make slice-ir-before and
+  make top-ir-before (sign-off's power and IR checks on the ECO stage), those
+  after it from the whole sign-off run of the final stage. A map that is
+  missing fails make handoff.
+
+4 Clocks
+========
+
+4.1 Clock ports
+---------------
+
+The three clocks are asynchronous to each other and must come from independent
+sources or be declared asynchronous in the chip's constraints. In scan shift
+every clock runs at 10 ns. The clock ports are listed below with the mean
+propagated arrival at the top's own registers, which sign-off computes from
+the layout (run top-signoff-5).
+
+=========  =====  =====  ==================  ========  ========  ===========  ===========
+Clock      Edge   Layer  Position            Period    Shift     Mean, SS     Mean, FF
+=========  =====  =====  ==================  ========  ========  ===========  ===========
+core_clk   west   M6     y = 313.23          0.909 ns  10 ns     see 4.2      see 4.2
+hclk       north  M5     x = 2.08            2.0 ns    10 ns     230.2 ps     129.7 ps
+tck        north  M5     x = 151.64          20 ns     10 ns     425.9 ps     259.3 ps
+=========  =====  =====  ==================  ========  ========  ===========  ===========
+
+core_clk enters at the middle of the west edge, and its tree runs north and
+south along the control column to the top's registers and to each slice's
+clock pin. hclk and tck have small trees in the north band. tdo is launched on
+the falling edge of tck. The chip's tree should deliver core_clk to the
+contributors' sending registers and to the transmit pipeline with the block's
+mean insertion delay, because the port budgets of section 6 count from it.
+
+4.2 Insertion delay and skew
+----------------------------
+
+The core-clock skew is the spread of the propagated arrival of the rising
+core_clk edge at every core_clk sink, which are the clock pins of the
+registers and macros in the top and all eight slices. It is timed flat, with
+sign-off's extraction of both routed levels, at one corner and without
+derates, and the timer's late arrival is taken at each sink. The
+specification's limit is 100 ps at each corner. The arrivals below count from
+the core_clk pin and are those of the layouts of runs slice-signoff-8 and
+top-signoff-5.
+
+======  ==========  ==========  ========  ========================
+Corner  Earliest    Latest      Skew      Mean at top's registers
+        (flat-4)    (flat-4)    (flat-4)  (top-signoff-5)
+======  ==========  ==========  ========  ========================
+SS      383.0 ps    448.7 ps    65.7 ps   408.5 ps
+FF      219.1 ps    264.3 ps    45.2 ps   230.5 ps
+======  ==========  ==========  ========  ========================
+
+5 Resets
+========
+
+The three resets belong to their own clock domains and may be asserted and
+released in any order. No port accepts a transfer while the logic behind it is
+in reset. The requirements on each are listed below.
+
+==========  ============================  ============================================
+Reset       Assertion and release         Required of the chip
+==========  ============================  ============================================
+core_rst_n  asserted asynchronously,      core_clk runs while it is low. Every core
+            released through two          register takes its reset at the first
+            core_clk flip-flops           core_clk edge after it falls.
+hresetn     asserted and deasserted       hclk runs while it is low. The AHB system
+            synchronously to hclk         deasserts it synchronously, because the
+                                          block uses it without a synchronizer.
+trst_n      asserted asynchronously,      Held low with tck static in functional use,
+            also with tck stopped         so that MBIST cannot start. Released at
+                                          least half a tck period before a rising
+                                          edge of tck, or with tck stopped.
+==========  ============================  ============================================
+
+The senders must share the core reset. core_srst_n is released at the second
+core_clk edge that samples core_rst_n high, and cycle 1 is the cycle after that
+edge. ing_credit is low in cycles 1 to 16, and the first of the 128 initial
+credit pulses comes in cycle 17 or 18. Every contributor's sender and its
+credit counter must therefore be reset by the same core reset, clear its
+credit count, and be out of reset and counting pulses within those 16 cycles.
+A sender released later misses credits, which are then lost until the next
+core reset. A flit presented in cycle 1 is accepted. An AHB transfer whose
+address phase falls in the first hclk cycle with hresetn high is taken, and
+the TAP follows tms from the first tck rising edge after trst_n rises.
+
+At power-up all three resets are asserted. core_rst_n is released together with
+the senders, hresetn by the AHB system, and trst_n only for test. A group
+entry written while the core is in reset is captured when the core reset
+ends. An hclk reset alone disables every group and needs the software
+procedure of section 9. A core reset is also the only way to reopen ingress
+after MBIST (section 11).
+
+6 Port budgets
+==============
+
+6.1 Budgets by mode
+-------------------
+
+Each budget is the time that the chip's side takes, outside the block. An
+input budget is the latest arrival of the data at the pin, and an output budget
+is the time that the data needs from the pin to the chip's capturing register.
+Both count from the core_clk, hclk or tck edge at its mean propagated arrival
+at the top's own registers (section 4), and the block's constraints take the
+register whose arrival is nearest that mean as their reference. Every minimum
+is 0, so an input must stay stable until that edge, and an output changes no
+earlier than the edge. The budgets assume a BUFx2_ASAP7_75t_R driving every
+input and 4 fF on every output.
+
+The budgets of the functional and MBIST modes are listed below. Scan shift runs
+every clock at 10 ns with the same budgets, except tdo, which has 500 ps there.
+
+====================================  ==============  =========  ==========
+Ports                                 Clock           Direction  Budget
+====================================  ==============  =========  ==========
+ing_valid, ing_group, ing_data        core_clk        input      410 ps
+ing_credit                            core_clk        output     365 ps
+egr_valid, egr_group, egr_data        core_clk        output     455 ps
+ahb_* inputs, hresetn                 hclk            input      1.0 ns
+ahb_hreadyout, ahb_hresp, ahb_hrdata  hclk            output     1.0 ns
+tms, tdi                              tck             input      5.0 ns
+tdo                                   tck, falling    output     5.0 ns
+scan_en, test_mode, scan_in[15:0]     core_clk        input      500 ps
+scan_out[15:0]                        core_clk        output     500 ps
+scan_in[16], scan_out[16]             hclk            both       1.0 ns
+scan_in[17], scan_out[17]             tck             both       5.0 ns
+====================================  ==============  =========  ==========
+
+Macro timing rests on the kit's typical-only view of the buffer macro with a
+10% derate, so every figure that depends on it is an estimate.
+
+6.2 Timing exceptions
+---------------------
+
+The block's constraints carry the exceptions below in every mode. The chip's
+constraints must treat the same ports and crossings alike. Those of the scan
+ports are given in section 10.
+
+==================================  ====================================  ====================================
+From, to                            Exception                             Reason
+==================================  ====================================  ====================================
+core_rst_n                          at most one core_clk period from the  asynchronous reset into the
+                                    pin, no hold                          synchronizer
+core_rst_n to register data pins    false path, outside shift             test_mode = 0 blocks the bypass,
+                                                                          and the synchronizer's clear arcs
+                                                                          carry no data
+trst_n                              at most half a tck period from the    asynchronous TAP reset
+                                    pin, no hold
+between core_clk, hclk and tck      at most one period of the capturing   two-flop synchronizers or
+                                    clock, clock trees ignored, no hold   qualified crossings
+==================================  ====================================  ====================================
+
+7 Traffic rules
 ===============
 
 The contributors must follow three rules.
@@ -62,20 +357,86 @@ The contributors must follow three rules.
   group is buffered.
 
 Each slice has one alignment lane, so the block reduces at most one row every
-two cycles (500 rows per 1,000 cycles) in every operation and format. The
-collective scheduler must issue rows at most one per two cycles to keep every
-row at the fixed latency of 15 cycles. Each contributor can run 128 flits
-ahead on its banked credits, and rows issued faster than the lane drains them
-queue in the buffers. Each row granted ahead of a waiting row then adds two
-cycles to its latency and each discard ahead of it one cycle (interface,
-section 3.6). In steady streaming at one row per cycle the latency reaches
-about 265 cycles.
+two cycles in every operation and format. The collective scheduler must issue
+rows at most one per two cycles to keep every row at the fixed latency of 15
+cycles. Each contributor can run 128 flits ahead on its banked credits, and
+rows issued faster than the lane drains them queue in the buffers. Each row
+granted ahead of a waiting row then adds two cycles to its latency and each
+discard ahead of it one cycle (interface, section 3.6). In steady streaming at
+one row per cycle the latency reaches about 265 cycles.
 
 The stall flag (STATUS bit 16) reports a buffer that has held a flit for 1024
 cycles with no progress, which points to a broken row order or to a
 contributor far behind its partners.
 
-5 Software after an hclk reset
+8 Power
+=======
+
+8.1 Bumps
+---------
+
+The block is fed from bumps at 50 um pitch over its whole outline, VDD and VSS
+alternating in a checkerboard. There are 3 columns and 13 rows, 20 VDD and 19
+VSS bumps with 16 um pads, centred on the outline. Sign-off fed each rail at
+these positions on the M9 and M8 straps under each pad, so the chip's bumps
+must land there. The positions are given below.
+
+==========  ==================================  =========================
+Bumps       Centres, um                         Net
+==========  ==================================  =========================
+columns     x = 29.245, 79.245, 129.245
+rows        y = 22.515 + 50 j, j = 0 to 12
+bump i, j   column i, row j                     VDD when i + j is even,
+                                                otherwise VSS
+==========  ==================================  =========================
+
+8.2 Supply layers
+-----------------
+
+The supply straps of both levels are listed below. VDD and VSS alternate on
+every layer.
+
+======  =========  ==========  =============================================
+Layer   Level      Direction   Straps
+======  =========  ==========  =============================================
+M9      top        vertical    1.6 um wide, one pair per 5.2 um, bump landing
+M8      top        horizontal  1.6 um wide, one pair per 5.2 um
+M7      top        vertical    0.544 um wide, one pair per 2.7 um over the
+                               slices and per 5.4 um over the control column
+M6      top        horizontal  0.288 um wide, one pair per 5.4 um, own rows
+M6      slice      horizontal  0.288 um wide, one pair per 5.4 um, the
+                               slice's supply pins, joined by the top's M7
+M5      top        vertical    0.120 um wide, one pair per 5.4 um, own rows
+M5      slice      vertical    0.120 um wide, one pair per 2.7 um, joined to
+                               the macros' M4 supply pins
+M1, M2  both       horizontal  cell rails
+======  =========  ==========  =============================================
+
+8.3 IR drop
+-----------
+
+The specification's limit is a static drop of 3% per rail at 1.25 times the
+power-virus power, which is 2.4% at virus power. The drops of the two levels
+add, so the limit is shared between them, 2.0% for the top's grid and 0.4%
+inside the slices, and 1.25 x (2.0% + 0.4%) = 3%. The shares and the drops
+measured on the virus are given below, at 0.63 V.
+
+=======  ==========  ========  ==============  ==============  ===============
+Level    Share       Share     VDD, measured   VSS, measured   Run
+=======  ==========  ========  ==============  ==============  ===============
+top      2.0%        12.6 mV   1.641%          1.514%          top-signoff-5
+slice    0.4%        2.5 mV    0.227%          0.253%          slice-signoff-8
+sum      2.4%        15.1 mV   1.868%          1.767%
+=======  ==========  ========  ==============  ==============  ===============
+
+At 1.25 times the virus power the two levels drop 2.335% on VDD and 2.209% on
+VSS (make check-ir on the same runs). The block drew 293.8 mW on the virus
+(run top-signoff-5), with every macro counted at the specification's 2 mW.
+The drop of the chip's own grid, the bumps and the package is not part of
+these figures and adds to them, so the chip's budget must hold it on top of
+the block's 3%.
+
+9 Software after an hclk reset
 ==============================
 
 An hclk reset alone disables every group, and the block discards flits as they
@@ -93,73 +454,152 @@ The sticky error flags are kept. Software restores service in this order.
    in progress at the reset are lost and must be sent again by the collective
    layer.
 
-6 Power
+10 Scan
 =======
 
-VDD and VSS bumps sit at 50 um pitch over the whole block, alternating. Each
-bump's pad lands on the block's M9 straps, and M8 and M9 carry power only. The
-block's IR share is 2.4% per rail at virus power (3% at 1.25 times virus power),
-split as 2.0% for the top grid and 0.4% inside the slices. The chip grid above
-the bumps is outside this budget. The macros alone draw about 1.1 W/mm2 when
-read and written every cycle, and the grid is sized for that load. With one
-lane, steady streaming reads and writes each macro only every other cycle.
+The block has full scan with 18 chains, which never mix clock domains. Each
+core chain k starts at scan_in[k], runs through chain k of u_slice0 to
+u_slice7 in that order, and ends in the top's own segment before scan_out[k].
+The top's segment comes after the last slice, so that every slice pin keeps
+its net from the RTL. The chains of the build of runs slice-signoff-8 and
+top-signoff-5 are given below.
 
-7 Pins
-======
+=======  ========  =====================================  ==========================
+Chains   Clock     Order                                  Flip-flops
+=======  ========  =====================================  ==========================
+0 to 15  core_clk  u_slice0 to u_slice7, then the top     2,284 to 2,293 (253 or 254
+                                                          per slice, 260 or 261 in
+                                                          the top)
+16       hclk      group table and AHB slave              146
+17       tck       TAP data registers                     73
+=======  ========  =====================================  ==========================
 
-The pins are grouped by edge.
+Two pins set the test state.
 
-=====  ==============================================================
-Edge   Pins
-=====  ==============================================================
-west   ing_data, each slice's 512 bits within that slice's rows
-west   ing_valid, ing_group, ing_credit, core_clk, core_rst_n, middle
-east   egr_data, each slice's 64 bits within its rows, egr_valid, egr_group
-north  AHB-Lite (ahb_*, hclk, hresetn) and TAP (tck, tms, tdi, tdo, trst_n)
-south  scan_en, test_mode, scan_in, scan_out
-=====  ==============================================================
+* scan_en selects the scan input of every scan flip-flop and is the test
+  enable of every clock gate, so the gates are open in shift.
+* test_mode bypasses the core reset synchronizer, so that core_rst_n drives
+  the core's reset directly, and holds the macros' read and write enables off.
 
-The switch crossbar should sit west of the block and the transmit pipeline
-east, so that the 4,096 ingress wires and 512 egress wires run straight.
-
-8 MBIST over the TAP
-====================
-
-The TAP has no boundary-scan register, and its instructions are IDCODE,
-MBIST_CTRL, MBIST_STATUS and BYPASS (interface, section 6). The integrator
-sets the manufacturer field of IDCODE through the IDCODE parameter. A memory
-test runs as follows.
-
-1. Stop all contributors and let the buffers drain, or apply a core reset.
-2. Write 1 to MBIST_CTRL. A start with any flit buffered is refused, and
-   MBIST_STATUS bit 2 is set.
-3. Read MBIST_STATUS until done (bit 0) is set, then read the 64 fail flags.
-4. Write 0 to MBIST_CTRL.
-5. Apply a core reset. Ingress stays closed after a run until then.
-
-9 Scan
-======
-
-The block has 18 scan chains at 100 MHz. Chains 0 to 15 are core_clk chains
-through the top and all eight slices, chain 16 is hclk and chain 17 is tck.
-scan_en is also the test enable of every clock gate, and test_mode bypasses the
-core reset synchronizer and holds the macros' enables off. The reset
+Scan shift is timed with scan_en = 1, test_mode = 1 and every clock at 10 ns
+(100 MHz). In functional use and MBIST both pins must be held at 0. The reset
 synchronizer, the clock-domain synchronizers, the TAP controller with its
 shift_window flip-flop, the instruction register and the MBIST start bit are
 not scanned.
 
-10 Known limits
+Outside shift mode the constraints give the paths below eleven core_clk
+periods for setup and keep hold at the launch edge (multicycle 11 for setup,
+10 for hold). Eleven periods are 9.999 ns, one period of the 10 ns scan clock.
+
+===================================  ================================================
+Paths                                Reason
+===================================  ================================================
+from scan_in[15:0]                   The core chains' south-edge ports carry data
+                                     only in shift, at 10 ns, while the chains reach
+                                     the north end of the column.
+to scan_out[15:0]                    as above
+through u_slice7/scan_out            Each chain's hop from u_slice7 at the south end
+                                     of the column to the first flip-flop of the
+                                     top's segment is a shift path as well.
+from scan_en (placement only)        scan_en changes only between shift and capture,
+                                     with the scan clock at 10 ns.
+===================================  ================================================
+
+These paths carry no functional data. With scan_en held at 0 the equivalence
+check proves the stitched netlist equal to the synthesized one, which has no
+scan path.
+
+11 MBIST through the TAP
+========================
+
+11.1 Instructions
+-----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0001 and resets to IDCODE. The block has no boundary-scan register. Data
+registers shift bit 0 first. The instructions are listed below.
+
+=============  ============  ======  ===================================================
+IR             Register      Length  Contents
+=============  ============  ======  ===================================================
+0001           IDCODE        32      0x15352001 as delivered
+1000           MBIST_CTRL    1       bit 0 start
+1001           MBIST_STATUS  68      MBIST state and fail flags (table below)
+1111, others   BYPASS        1       captures 0
+=============  ============  ======  ===================================================
+
+The manufacturer field of IDCODE (bits 11 to 1) is 0 in the block and is set
+through the sgr_top parameter IDCODE. MBIST_STATUS holds the fields below.
+
+=========  ==========  =======================================================
+Bits       Field       Meaning
+=========  ==========  =======================================================
+0          done        the last accepted run has finished
+1          running     a run is in progress
+2          refused     a start was refused, sticky
+3          any_fail    some fail flag is set, valid with done
+67:4       fail        fail flag of slice s macro c at bit 4 + 8s + c, valid
+                       with done
+=========  ==========  =======================================================
+
+Macro c of slice s is contributor c's buffer in that slice, u_slice s/u_buf c.
+
+11.2 Running a test
+-------------------
+
+MBIST runs March C- on all 64 macros at once, at core_clk, with 640 writes and
+640 reads in every macro. A memory test runs as follows.
+
+1. Release core_rst_n, stop all contributors and let the buffers drain, or
+   apply a core reset.
+2. Select MBIST_CTRL and shift in 1. The start bit is synchronized to core_clk,
+   and its rise requests a run. A start with any flit buffered or in the
+   ingress registers is refused and sets refused.
+3. Select MBIST_STATUS and read it until done is set, within 2048 core_clk
+   cycles of the start, then take any_fail and the 64 fail flags.
+4. Select MBIST_CTRL and shift in 0.
+5. Apply a core reset. Once a run has started, ingress stays closed and no
+   credits are returned until then (STATUS bit 18).
+
+A start bit that falls during a run (a write of 0, Test-Logic-Reset or
+trst_n) stops the run without setting done. A start bit still at 1 across a
+core reset does not start a new run.
+
+12 Known limits
 ===============
 
 * The FP sum rounds the sum of the aligned fields once, which is not always the
   correctly rounded exact sum (interface, section 4.2).
 * An hclk reset alone loses the rows in progress and needs the software
-  procedure of section 5.
+  procedure of section 9.
 * After any MBIST run, ingress stays closed until a core reset.
-* Throughput is 500 rows per 1,000 cycles in every format, half the
-  requirements' goal of one row per cycle.
 * A row that waits takes two cycles longer for each row granted ahead of it
   and one cycle longer for each discard ahead of it.
 * tdo has no output enable. The chip's TAP multiplexer provides the
   high-impedance state.
-* Sign-off has not yet been run, and the README lists the open items.
+
+13 Not signed off
+=================
+
+The slice is signed off (run slice-signoff-8). The top's sign-off ends open
+(run top-signoff-5), and the items below stand open against the
+specification's targets.
+
+=============================  ======================  =================================================  ==============
+Item                           Target                  Figure                                             Source
+=============================  ======================  =================================================  ==============
+BF16 throughput                1,000 rows per 1,000    500, because every row takes two cycles in the     one-lane design
+                               cycles                  one lane (specification, section 5.3)
+FP8 throughput (E4M3, E5M2)    1,000 rows per 1,000    500, as for BF16                                   one-lane design
+                               cycles
+Core-clock window              100 ps                  130.5 ps at SS, 81.9 ps at FF, from the            flat-4
+                                                       earliest early to the latest late arrival
+                                                       with 5% derates
+Cells as placed                about 206,000           219,351 (8 x 23,660 + 30,071)                      slice-signoff-8,
+                                                                                                          top-signoff-5
+=============================  ======================  =================================================  ==============
+
+No run has measured BF16 or FP8 throughput. The testbench's workload measures
+500 rows per 1,000 cycles on FP32 sum (run top-signoff-5). The window row is
+the pending list's measure of the core clock, and the skew of section 4.2 on
+the same layouts is within 100 ps.
