@@ -104,6 +104,10 @@ load_ff   = 4.0
 # judges the grid.
 [power]
 macro_mw.fakeregfile_128x64 = 1.0
+# The virus's steady state alone, as its run prints it: power-up, settling
+# and the drain at the end would thin the activity out.
+from_ns = "steady_from_ns"
+to_ns   = "steady_to_ns"
 
 # ------------------------------------------------------------------------------
 # Block testbench

@@ -31,6 +31,15 @@ lib   = { typical = "$build/views/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.v"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The virus's steady state alone, as its run prints it; the bump feed points
+# stand in sgr_top.power.toml.
+[power]
+from_ns = "steady_from_ns"
+to_ns   = "steady_to_ns"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]
