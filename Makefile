@@ -79,9 +79,10 @@ $(1)/$(2).odb: $(1)/$(2).stamp
 endef
 
 # Sign-off's extraction of a stage as a target: $(1) level folder, $(2) stage,
-# $(3) configuration, $(4) further settings
+# $(3) configuration, $(4) further settings. The extraction follows from the
+# layout alone, so a change to the configuration's checks redoes none.
 define parasitics_stage
-$(1)/$(2).parasitics.stamp: $(1)/$(2).odb $(3) FORCE
+$(1)/$(2).parasitics.stamp: $(1)/$(2).odb FORCE
 	$$(call stamp)
 
 $(1)/$(2).parasitics/SS.spef: $(1)/$(2).parasitics.stamp
