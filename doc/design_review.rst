@@ -230,3 +230,53 @@ slice at its full 36.19 mW in the top's sign-off. Note that the four-state
 reset check reads a gated clock that turns from 0 to unknown as an edge, so it
 does not by itself show the closed-gate case of DR-7; the hclk_reset and
 tck_reset runs do.
+
+5 Surviving mutants
+===================
+
+The sign-off command's mutation check draws 20 control mutants and 30 of all
+kinds at each level. After the bench runs were extended (corner vectors in the
+random runs, repeated resets over a held read command in the slice's reset
+runs), the mutants below of the last draws still survive. Each was read
+against the RTL. Where no sequence at the ports can tell the mutant from the
+design, the argument is given; the one that a port can show is listed as a
+miss.
+
++--------------+------------------------------------------+----------------------------------------------------------+
+| Mutant       | Change                                   | Verdict                                                  |
++==============+==========================================+==========================================================+
+| slice 101,   | The write-data hold gate                 | Equivalent. g_write[c].data has no reset and drives only |
+| slice 107,   | (g_write[c].u_hold_icg) opened during    | the macro's write-data pins. The macro writes it only at |
+| top 103      | reset, or always.                        | the edge after write_enable_q[c] is set, which loads     |
+|              |                                          | from wr_valid[c] outside reset, and at that edge the     |
+|              |                                          | design and the mutant load data with the same word. In   |
+|              |                                          | reset write_enable_q is cleared, so nothing loaded then  |
+|              |                                          | is written, and in MBIST the collar drives the data.     |
++--------------+------------------------------------------+----------------------------------------------------------+
+| top 96,      | The reset term of the tag FIFO's entry   | Equivalent. The entries gen_entry[*].tag have no reset,  |
+| top 105,     | selects and block gates removed or       | and the term only makes them load write_tag in reset.    |
+| top 107      | stuck.                                   | After reset queued and fetch_addr are 0, and an entry is |
+|              |                                          | read only while queued is not 0, so only entries written |
+|              |                                          | since the reset ended are read.                          |
++--------------+------------------------------------------+----------------------------------------------------------+
+| top 106      | The read gate of g_read[7] in u_slice7   | Equivalent at the top's ports. The read-data register is |
+|              | stuck open.                              | used only under a grant's mask, after that grant's own   |
+|              |                                          | read has loaded it; the tracker drives rd_en to 0 but on |
+|              |                                          | a grant. MBIST reads change the macro's output without a |
+|              |                                          | load, but ingress stays closed after MBIST until a core  |
+|              |                                          | reset, which loads the register in both.                 |
++--------------+------------------------------------------+----------------------------------------------------------+
+| top 9        | test_read of macro 7 in u_slice1 stuck   | Equivalent at the top's ports. It adds reads of the      |
+|              | at 1 in the collar's read-enable mux.    | macro during a test only. The compare is armed by the    |
+|              |                                          | unchanged test_read and looks at the read that the       |
+|              |                                          | design also makes at that edge, and the macro's later    |
+|              |                                          | output reaches only the read-data register (as for 106). |
++--------------+------------------------------------------+----------------------------------------------------------+
+| slice 105    | The read gate of g_read[2] closed during | Miss, not equivalent. After a core reset of exactly 11   |
+|              | reset (reset_active inverted).           | edges that starts right after a read command, res_data   |
+|              |                                          | shows a stale word where the design repeats the row in   |
+|              |                                          | flight (2 of 40 such resets in a probe). The interface   |
+|              |                                          | gives res_data no value outside a row and loses rows in  |
+|              |                                          | flight at a core reset, so no test of the specification  |
+|              |                                          | checks it.                                               |
++--------------+------------------------------------------+----------------------------------------------------------+

@@ -233,16 +233,18 @@ registers and macros in the top and all eight slices. It is timed flat, with
 sign-off's extraction of both routed levels, at one corner and without
 derates, and the timer's late arrival is taken at each sink. The
 specification's limit is 100 ps at each corner. The arrivals below count from
-the core_clk pin and are those of the layouts of runs slice-signoff-8 and
-top-signoff-5.
+the core_clk port and are those of the final layouts (run flat-5).
 
 ======  ==========  ==========  ========  ========================
 Corner  Earliest    Latest      Skew      Mean at top's registers
-        (flat-4)    (flat-4)    (flat-4)  (top-signoff-5)
 ======  ==========  ==========  ========  ========================
-SS      383.0 ps    448.7 ps    65.7 ps   408.5 ps
-FF      219.1 ps    264.3 ps    45.2 ps   230.5 ps
+SS      450.5 ps    528.0 ps    77.5 ps   MEAN_SS
+FF      257.1 ps    312.2 ps    55.1 ps   MEAN_FF
 ======  ==========  ==========  ========  ========================
+
+The earliest sinks are the slices' registers at SS and the egress registers at
+FF, the latest the MBIST pipeline's at both corners. The specification,
+section 9.1, gives the arrivals by group.
 
 5 Resets
 ========

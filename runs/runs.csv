@@ -32,3 +32,10 @@ top-signoff-5,sgr_top,f12ac52,signoff,80.2,0,6.2,0,0,30071,4283.9,2026-12-20-tim
 flat-4,both,f12ac52,flat,24.0,0,6.2,,,,,2026-12-20-timing-aim.rst
 ci-4,both,c971856,ci,,,,,,,,2026-12-20-ci-3.rst
 ci-5,both,b7776c9,ci,,,,,,,,2026-12-20-ci-3.rst
+census-1,sgr_top,f12ac52,census,,,,,,30071,,2026-12-21-closure.rst
+irstage-move-1,sgr_slice,work tree,ir,16.5,0.0,2.1,,0,22954,,2026-12-21-closure.rst
+irstage-move-2,sgr_slice,work tree,ir,16.1,0.0,0.7,,0,22954,,2026-12-21-closure.rst
+irstage-room-1,sgr_slice,work tree,ir,16.9,0.0,5.4,,0,22954,,2026-12-21-closure.rst
+trial-eco-1,sgr_top,work tree,eco,56.1,0.0,2.7,,0,26731,,2026-12-21-closure.rst
+flat-5-eco,both,d0a7832,flat,24.3,0,2.5,,,,,2026-12-21-closure.rst
+census-2,sgr_top,d0a7832,census,,,,,,26731,,2026-12-21-closure.rst
