@@ -207,14 +207,14 @@ The three clocks are asynchronous to each other and must come from independent
 sources or be declared asynchronous in the chip's constraints. In scan shift
 every clock runs at 10 ns. The clock ports are listed below with the mean
 propagated arrival at the top's own registers, which sign-off computes from
-the layout (run top-signoff-5).
+the layout (run top-signoff-6).
 
 =========  =====  =====  ==================  ========  ========  ===========  ===========
 Clock      Edge   Layer  Position            Period    Shift     Mean, SS     Mean, FF
 =========  =====  =====  ==================  ========  ========  ===========  ===========
 core_clk   west   M6     y = 313.23          0.909 ns  10 ns     see 4.2      see 4.2
-hclk       north  M5     x = 2.08            2.0 ns    10 ns     230.2 ps     129.7 ps
-tck        north  M5     x = 151.64          20 ns     10 ns     425.9 ps     259.3 ps
+hclk       north  M5     x = 2.08            2.0 ns    10 ns     222.2 ps     128.1 ps
+tck        north  M5     x = 151.64          20 ns     10 ns     382.7 ps     229.1 ps
 =========  =====  =====  ==================  ========  ========  ===========  ===========
 
 core_clk enters at the middle of the west edge, and its tree runs north and
@@ -237,9 +237,10 @@ the core_clk port and are those of the final layouts (run flat-5).
 
 ======  ==========  ==========  ========  ========================
 Corner  Earliest    Latest      Skew      Mean at top's registers
+        (flat-5)    (flat-5)    (flat-5)  (top-signoff-6)
 ======  ==========  ==========  ========  ========================
-SS      450.5 ps    528.0 ps    77.5 ps   MEAN_SS
-FF      257.1 ps    312.2 ps    55.1 ps   MEAN_FF
+SS      450.5 ps    528.0 ps    77.5 ps   481.7 ps
+FF      257.1 ps    312.2 ps    55.1 ps   280.0 ps
 ======  ==========  ==========  ========  ========================
 
 The earliest sinks are the slices' registers at SS and the egress registers at
@@ -421,19 +422,20 @@ The specification's limit is a static drop of 3% per rail at 1.25 times the
 power-virus power, which is 2.4% at virus power. The drops of the two levels
 add, so the limit is shared between them, 2.0% for the top's grid and 0.4%
 inside the slices, and 1.25 x (2.0% + 0.4%) = 3%. The shares and the drops
-measured on the virus are given below, at 0.63 V.
+measured on the virus's steady state are given below, at the typical corner's
+0.7 V.
 
 =======  ==========  ========  ==============  ==============  ===============
 Level    Share       Share     VDD, measured   VSS, measured   Run
 =======  ==========  ========  ==============  ==============  ===============
-top      2.0%        12.6 mV   1.641%          1.514%          top-signoff-5
-slice    0.4%        2.5 mV    0.227%          0.253%          slice-signoff-8
-sum      2.4%        15.1 mV   1.868%          1.767%
+top      2.0%        14.0 mV   1.630%          1.504%          top-signoff-6
+slice    0.4%        2.8 mV    0.220%          0.248%          slice-signoff-9
+sum      2.4%        16.8 mV   1.850%          1.753%
 =======  ==========  ========  ==============  ==============  ===============
 
-At 1.25 times the virus power the two levels drop 2.335% on VDD and 2.209% on
-VSS (make check-ir on the same runs). The block drew 293.8 mW on the virus
-(run top-signoff-5), with every macro counted at the specification's 2 mW.
+At 1.25 times the virus power the two levels drop 2.312% on VDD and 2.191% on
+VSS (make check-ir on the same runs). The block drew 290.7 mW on the virus
+(run top-signoff-6), with every macro counted at the specification's 2 mW.
 The drop of the chip's own grid, the bumps and the package is not part of
 these figures and adds to them, so the chip's budget must hold it on top of
 the block's 3%.
@@ -463,8 +465,8 @@ The block has full scan with 18 chains, which never mix clock domains. Each
 core chain k starts at scan_in[k], runs through chain k of u_slice0 to
 u_slice7 in that order, and ends in the top's own segment before scan_out[k].
 The top's segment comes after the last slice, so that every slice pin keeps
-its net from the RTL. The chains of the build of runs slice-signoff-8 and
-top-signoff-5 are given below.
+its net from the RTL. The chains of the build of runs slice-signoff-9 and
+top-signoff-6 are given below.
 
 =======  ========  =====================================  ==========================
 Chains   Clock     Order                                  Flip-flops
@@ -583,25 +585,21 @@ core reset does not start a new run.
 13 Not signed off
 =================
 
-The slice is signed off (run slice-signoff-8). The top's sign-off ends open
-(run top-signoff-5), and the items below stand open against the
-specification's targets.
+The slice is signed off (runs slice-signoff-9 and, under the release bars,
+slice-release-1). The top's whole sign-off ends open (run top-signoff-6) on
+the two items below, and every other check passes.
 
 =============================  ======================  =================================================  ==============
 Item                           Target                  Figure                                             Source
 =============================  ======================  =================================================  ==============
-BF16 throughput                1,000 rows per 1,000    500, because every row takes two cycles in the     one-lane design
-                               cycles                  one lane (specification, section 5.3)
-FP8 throughput (E4M3, E5M2)    1,000 rows per 1,000    500, as for BF16                                   one-lane design
-                               cycles
-Core-clock window              100 ps                  130.5 ps at SS, 81.9 ps at FF, from the            flat-4
-                                                       earliest early to the latest late arrival
-                                                       with 5% derates
-Cells as placed                about 206,000           219,351 (8 x 23,660 + 30,071)                      slice-signoff-8,
-                                                                                                          top-signoff-5
+BF16 throughput                1,000 rows per 1,000    500, because every row takes two cycles in the     top-signoff-6,
+                               cycles                  one lane (specification, section 5.3)              test=bf16
+FP8 throughput (E4M3, E5M2)    1,000 rows per 1,000    500, as for BF16                                   top-signoff-6,
+                               cycles                                                                     test=fp8
 =============================  ======================  =================================================  ==============
 
-No run has measured BF16 or FP8 throughput. The testbench's workload measures
-500 rows per 1,000 cycles on FP32 sum (run top-signoff-5). The window row is
-the pending list's measure of the core clock, and the skew of section 4.2 on
-the same layouts is within 100 ps.
+FP32 and INT32 rows also take two cycles, which the requirements accept with
+one lane, and the workload measures 500 rows per 1,000 cycles on FP32 sum.
+Two targets of the project's own are missed as well: the IR stage's 10% less
+drop over the clock buffers, and the placed total of about 206,000 cells
+(210,363, the excess all in the top).

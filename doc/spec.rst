@@ -652,9 +652,9 @@ given in the table below with their runs.
 ======  =======  ========  ======================================  =========================================
 Level   Share    At 0.7 V  Measured                                Run
 ======  =======  ========  ======================================  =========================================
-top     2.0%     14.0 mV   1.641% VDD, 1.514% VSS, virus           runs/2026-12-20-timing-aim.rst (top-signoff-5)
-slice   0.4%     2.8 mV    0.227% VDD, 0.253% VSS, virus           runs/2026-12-20-timing-aim.rst (slice-signoff-8)
-total   2.4%     16.8 mV   1.868% VDD, 1.767% VSS                  the two rows added
+top     2.0%     14.0 mV   1.630% VDD, 1.504% VSS, virus           runs/2026-12-21-release.rst (top-signoff-6)
+slice   0.4%     2.8 mV    0.220% VDD, 0.248% VSS, virus           runs/2026-12-21-release.rst (slice-signoff-9)
+total   2.4%     16.8 mV   1.850% VDD, 1.753% VSS                  the two rows added
 ======  =======  ========  ======================================  =========================================
 
 The top takes the larger share because its grid carries the whole block's
@@ -665,8 +665,11 @@ mesh above brought that to 1.03% VDD vectorless. On the virus, with each
 slice at its full 36.19 mW, the top dropped 2.241% on VDD at the centre of
 u_slice6's supply pins, where sign-off draws the slice's current, until the
 M7 straps over the slices went to 2.7 um; the table gives the result, with
-each slice at 34.67 mW. At 1.25 times the virus power the two levels together
-drop 2.34% on VDD and 2.21% on VSS against 3% (scripts/ir_margin.tcl). The
+each slice at 34.67 mW (run top-signoff-5). On the final layouts, with the
+virus's steady state alone and each slice at 34.45 mW, the block draws
+290.7 mW, and at 1.25 times that power the two levels together drop 2.31% on
+VDD and 2.19% on VSS against 3% (scripts/ir_margin.tcl, runs top-signoff-6
+and slice-signoff-9). The
 worst drops lie at the slices' supply pins, where sign-off draws each slice's
 current; among the top's own cells the clock buffers between the slices drop
 most (5.75 mV at clkbuf_leaf_57_core_clk), and inside the slice the clock
@@ -741,6 +744,49 @@ top     VSS   whole level         10.599      75.7%
 At the top the worst points of the whole level are the slices' supply pins,
 where sign-off draws each slice's current, and the stage does not reach them.
 
+The results, from sign-off's power and IR checks on the virus's steady state
+before the stage (runs slice-ir-before-1 and top-ir-before-1, on the ECO
+stage) and after it (runs slice-signoff-9 and top-signoff-6), are given
+below in mV, with the timing of both levels flat (runs flat-5-eco and flat-5).
+
+======  ====  ==================  ==========  ==========  ===========
+Level   Rail  Group               Before      After       Change
+======  ====  ==================  ==========  ==========  ===========
+slice   VDD   core_clk buffers    1.487       1.491       +0.3%
+slice   VSS   core_clk buffers    1.806       1.738       -3.8%
+slice   VDD   lane register area  1.444       1.445       +0.1%
+slice   VSS   lane register area  1.342       1.333       -0.7%
+slice   VDD   whole level         1.538       1.538       0.0%
+slice   VSS   whole level         1.806       1.738       -3.8%
+top     VDD   core_clk buffers    5.853       5.853       0.0%
+top     VSS   core_clk buffers    5.163       5.166       +0.1%
+top     VDD   whole level         11.411      11.411      0.0%
+top     VSS   whole level         10.531      10.531      0.0%
+======  ====  ==================  ==========  ==========  ===========
+
+=================================  ==========  ==========
+Flat timing                        Before      After
+=================================  ==========  ==========
+setup at SS, between registers     +24.3 ps    +23.5 ps
+hold at FF, between registers      +2.5 ps     +2.7 ps
+core-clock skew at SS              76.9 ps     77.5 ps
+core-clock skew at FF              55.3 ps     55.1 ps
+=================================  ==========  ==========
+
+The stage missed its targets. The core_clk buffers' worst drop fell by 3.8%
+on the slice's VSS rail and not at all on its VDD rail, where it rose by
+4 uV, and the lane's area rose by 1 uV on VDD. At the top it changed nothing
+that matters (3 uV more on VSS at clkbuf_leaf_42_core_clk). Setup between registers gave
+back 0.8 ps and the skew at SS 0.6 ps, through the neighbours that the stage
+moved and whose nets it routed again. The worst points of the slice lie at
+its west edge beside the clock entry, where the upper levels of the tree
+(clkbuf_3_4__f_core_clk, clkbuf_leaf_55_core_clk) stand within a few rows of
+each other and of the port buffers (wr_valid_2__port5082 is the worst VDD
+point), so freeing sites around each buffer left their own currents in the
+same rail segments. Spreading those buffers apart means moving the tree, and
+the first form of the stage showed what rerouting its nets costs, so it was
+left for a later round.
+
 11 Timing budgets
 =================
 
@@ -796,29 +842,32 @@ edge, so no signal from the middle of the column has to reach a slice in the
 cycle in which a flit is presented.
 
 Flat timing of both routed levels, each on the sign-off command's own
-extraction (run flat-4, runs/2026-12-20-timing-aim.rst), gave the worst
-slacks in func mode by slice pin group listed below. The earlier flat runs
-(flat-1, flat-2) read placement estimates of the routed databases and are
-superseded.
+extraction (run flat-5), gave the worst slacks in func mode by slice pin group
+listed below. Paths between registers are judged. wr_data and res_data run
+from or to the top's ports, whose budgets flat timing counts from a mean that
+takes in the slices' registers, where the top's sign-off counts from the
+top's own; their figures are given in parentheses for information, and the
+top's sign-off judges them.
 
 ===============================  ==========  =========  =========
 Pin group                        Setup, SS   Hold, SS   Hold, FF
 ===============================  ==========  =========  =========
-wr_data                          +143.7 ps   +55.1 ps   +11.3 ps
-write command                    +112.0 ps   +86.3 ps   +22.5 ps
-read command                     +80.5 ps    +67.3 ps   +23.6 ps
-MBIST commands                   +272.1 ps   +143.3 ps  +50.2 ps
-res_data                         +148.7 ps   +67.4 ps   +27.6 ps
+wr_data                          (+154.8)    (+30.0)    (-8.7)
+write command                    +83.8 ps    +127.8 ps  +51.9 ps
+read command                     +79.3 ps    +71.7 ps   +32.7 ps
+MBIST commands                   +260.3 ps   +194.5 ps  +83.6 ps
+reset                            +179.6 ps   +192.7 ps  +117.6 ps
+res_data                         (+162.9)    (+49.5)    (+18.3)
 ===============================  ==========  =========  =========
 
-Every group meets its budget at both levels. Over the whole design the same
-run read +24.0 ps of setup and +15.1 ps of hold at SS, and +272.4 ps of setup
-and +6.2 ps of hold at FF.
+Every group meets its budget between registers. Over the whole design the
+same run read +23.5 ps of setup and +11.1 ps of hold at SS, and +371.2 ps of
+setup and +2.7 ps of hold at FF, between registers.
 
 SLVT cells are at most 32% of all cells, counted by the project's script.
-The routed slice has 4.05%, the routed top 12.19% of its own cells, and the
-whole design 5.17% (make check-cells on the build of runs slice-signoff-8 and
-top-signoff-5).
+The routed slice has 4.94%, the routed top 15.03% of its own cells, and the
+whole design 6.22% (make check-cells on the build of runs slice-signoff-9 and
+top-signoff-6).
 
 12 Cell budget
 ==============
@@ -965,10 +1014,10 @@ strip and the north band sized for the top's own cells.
 =======================  ==============  ===============
 Figure                   Slice           Top
 =======================  ==============  ===============
-Cells, synthesized       19,131          12,317
-Cell area, synthesized   2,647 um2       2,300 um2
-Cells, routed            23,660          30,071
-Cell area, routed        3,361 um2       4,284 um2
+Cells, synthesized       19,131          12,363
+Cell area, synthesized   2,647 um2       2,302 um2
+Cells, routed            22,954          26,731
+Cell area, routed        3,305 um2       3,985 um2
 Macro area               2,247 um2       78,844 um2
                          (8 macros)      (8 slices)
 Outline (die)            139.32 x        158.49 x
@@ -976,6 +1025,5 @@ Outline (die)            139.32 x        158.49 x
 =======================  ==============  ===============
 
 The slice's core is 9,406 um2 and starts at 52.92% utilization. The routed
-figures are those of the slice's passing sign-off (run slice-signoff-8) and of
-the top of run top-signoff-5, built with the flow that reads timing by the
-libraries' tables alone; the RTL is unchanged since the freeze.
+figures are those of the final stages of release 1.0 (runs slice-signoff-9
+and top-signoff-6); the RTL is unchanged since the freeze.

@@ -39,3 +39,11 @@ irstage-room-1,sgr_slice,work tree,ir,16.9,0.0,5.4,,0,22954,,2026-12-21-closure.
 trial-eco-1,sgr_top,work tree,eco,56.1,0.0,2.7,,0,26731,,2026-12-21-closure.rst
 flat-5-eco,both,d0a7832,flat,24.3,0,2.5,,,,,2026-12-21-closure.rst
 census-2,sgr_top,d0a7832,census,,,,,,26731,,2026-12-21-closure.rst
+slice-ir-before-1,sgr_slice,231b561,ir,,,,,,22954,,2026-12-21-closure.rst
+top-ir-before-1,sgr_top,231b561,ir,,,,,,26731,,2026-12-21-closure.rst
+slice-signoff-9a,sgr_slice,f56d049,signoff,23.9,0,5.0,0,0,22954,3304.7,2026-12-21-release.rst
+slice-signoff-9,sgr_slice,231b561,signoff,23.9,0,5.0,0,0,22954,3304.7,2026-12-21-release.rst
+top-signoff-6,sgr_top,231b561,signoff,79.8,0,2.7,0,0,26731,3985.0,2026-12-21-release.rst
+flat-5,both,231b561,flat,23.5,0,2.7,,,,,2026-12-21-release.rst
+slice-release-1,sgr_slice,231b561,release,23.9,0,5.0,0,0,22954,3304.7,2026-12-21-release.rst
+ci-6,both,21b9022,ci,,,,,,,,2026-12-21-release.rst

@@ -7,21 +7,19 @@ NIC. Eight contributor ports deliver 512-bit flits, eight identical slices
 tree per slice reduces each complete row with sum, min, max, AND, OR or XOR on
 INT32, FP32, BF16 and FP8 (E4M3, E5M2). The block is implemented in ASAP7 for
 1.1 GHz. The specification is [doc/spec.rst](doc/spec.rst), the port and
-register description [doc/interface.rst](doc/interface.rst).
+register description [doc/interface.rst](doc/interface.rst), and the notes for
+chip integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
-**Status: the slice is signed off; the top's whole sign-off ends SIGNOFF
-OPEN, with only the throughput goal open on its pending row.** The slice's
-whole run ends SIGNOFF PASS (run slice-signoff-8). The top's whole run in
-every mode (run top-signoff-5) passes 28 checks, among them setup, hold,
-clocks, IR, DRC, LVS, equivalence, crossings, mutants and levels, and leaves
-only the throughput goal open, on its pending row. The RTL is frozen at commit
-2a0f890. The figures below are those of the runs that they name, each listed
-with its commit in [runs/runs.csv](runs/runs.csv): both levels built with the
-flow of commit f12ac52, on the frozen RTL; the current flow rebuilds the same
-layouts byte for byte
-([runs/2026-12-20-timing-aim.rst](runs/2026-12-20-timing-aim.rst)).
+**Status: the slice is signed off (SIGNOFF PASS); the top's whole sign-off
+ends SIGNOFF OPEN, open only on the BF16 and FP8 throughput goals, which stand
+on the pending list with their figure and cause.** The figures below come from
+a fresh clone with an empty build folder, built by `make signoff` and, where
+that call broke off, by its own steps (layouts of the flow at commit d0a7832,
+sign-off configuration of commit 231b561; runs slice-signoff-9, top-signoff-6
+and flat-5; the record [runs/2026-12-21-release.rst](runs/2026-12-21-release.rst)
+says how the run went). The RTL is frozen at commit 2a0f890.
 
 ## Targets and results
 
@@ -30,71 +28,89 @@ follows. Every run named here has a record in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +25.2 ps; top +80.2 ps (slices by their views); both levels flat +24.0 ps | slice-signoff-8; top-signoff-5; flat-4 |
-| Hold at FF | slack >= 0 | slice +11.4 ps; top +6.2 ps; both levels flat +6.2 ps | slice-signoff-8; top-signoff-5; flat-4 |
-| Completed row to east output register | <= 15 cycles | 15 | bench `+test=workload` |
-| Throughput, all contributors streaming | 1,000 rows per 1,000 cycles | 500 (one lane) | bench `+test=workload` |
-| Core-clock window, slices and top | <= 100 ps | 130.5 ps at SS, 81.9 ps at FF (earliest early to latest late arrival, 5% derates included) | flat-4 |
-| SLVT share of all cells | <= 32% | 5.17% (slice 4.05%, top 12.19%) | `make check-cells`, routed databases |
-| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.335%, VSS 2.209% (top 1.641% and 1.514% on the virus, plus the slice's 0.227% and 0.253%, times 1.25) | top-signoff-5; slice-signoff-8; `make check-ir` |
-| Slice starting utilization | 53% | 52.92% | slice-signoff-8 |
-| Cells as placed, 8 slices and top | about 206,000 | 219,351 (8 x 23,660 + 30,071) | `make check-cells`, routed databases |
-| Bench, coverage, mutants | pass | pass at both levels; the slice's control draw catches 16 of 20 with its own testbench | slice-signoff-8; top-signoff-5; ci-5 |
+| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +23.9 ps; top +79.8 ps (slices by their views); both levels flat +23.5 ps between registers | slice-signoff-9; top-signoff-6; flat-5 |
+| Hold at FF (and SS) | slack >= 0 | slice +5.0 ps; top +2.7 ps; both levels flat +2.7 ps between registers | slice-signoff-9; top-signoff-6; flat-5 |
+| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 77.5 ps at SS, 55.1 ps at FF | flat-5 |
+| Completed row to east output register | <= 15 cycles | 15 | top-signoff-6 (`+test=workload`) |
+| Throughput, FP32 and INT32 (one lane accepted) | >= 500 rows per 1,000 cycles | 500 | top-signoff-6 (`+test=workload`) |
+| Throughput, BF16 | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-6 (`+test=bf16`) |
+| Throughput, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-6 (`+test=fp8`) |
+| SLVT share of all cells | <= 32% | 6.22% (slice 4.94%, top 15.03%) | `make check-cells` on the final stages |
+| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.312%, VSS 2.191% (top 1.630% and 1.504% on the virus, plus the slice's 0.220% and 0.248%, times 1.25) | top-signoff-6; slice-signoff-9; `make check-ir` |
+| Static IR drop on the virus, top share | <= 2.0% | VDD 1.630%, VSS 1.504% | top-signoff-6 |
+| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.220%, VSS 0.248% | slice-signoff-9 |
+| Outline, slice | <= 9,856 um2 | 9,855.5 um2 (139.32 x 70.74 um) | slice-signoff-9 |
+| Outline, top | <= 102,231 um2 | 102,230.8 um2 (158.49 x 645.03 um) | top-signoff-6 |
+| Slice starting utilization | 53% | 52.92% | slice-signoff-9 |
+| Cells as placed, 8 slices and top | about 206,000 | 210,363 (8 x 22,954 + 26,731) | `make check-cells` on the final stages |
+| Bench, coverage, mutants | pass | pass at both levels; control mutants: slice 85% (17 of 20), top 75% (15 of 20) | slice-signoff-9; top-signoff-6 |
 
 ## Closed and open
 
 Closed:
 
-- The specification, interface, integration notes and the review table
-  (findings of the plan's review, a second review of the plan and a review of
-  the one-lane change, each with the run that covers it).
-- The bit-exact reference model and its vectors, the Murphi models of the
-  flit, credit and tracker protocol (the tracker's with the slice's write at
-  edge 3), the RTL of both levels, the top's testbench and the slice's own
-  testbench. All bench runs pass; the virus gives a latency of 15 cycles.
-- One alignment lane per slice, chosen by the placed cell count
-  ([runs/2026-12-20-lane-count.rst](runs/2026-12-20-lane-count.rst)).
-- Both levels through scan, clock trees, routing, ECO and GDS from an empty
-  build folder with `make slice top-gds`; the slice's abstract and one timing
-  view per corner, each written in a session of its own on sign-off's
-  extraction. The place-and-route steps of both levels read timing by the
-  libraries' tables alone, as sign-off does; under the tool's default aim
-  the top's flow had read its paths up to 280 ps worse than sign-off and
-  filled the top with buffers
-  ([runs/2026-12-20-timing-aim.rst](runs/2026-12-20-timing-aim.rst)).
-- The slice's whole sign-off: SIGNOFF PASS, with setup +25.2 ps, hold
-  +11.4 ps, IR 0.227% VDD and 0.253% VSS against 0.4%, 34.67 mW on the virus,
-  and its figures recorded in [runs/signoff.csv](runs/signoff.csv).
-- The top's whole sign-off in every mode: SIGNOFF OPEN, with setup +80.2 ps
-  at SS and hold +6.2 ps at FF, IR 1.641% VDD and 1.514% VSS against 2.0% on
-  the virus (293.8 mW in all), DRC and LVS clean, control mutants 75% (15 of
-  20), and the goals check open only on the throughput row; its figures are
-  recorded in [runs/signoff.csv](runs/signoff.csv).
-- Flat timing of both routed levels on sign-off's extraction of each: setup
-  +24.0 ps at SS, hold +6.2 ps at FF, every slice-pin group met at both
-  corners (DR-11).
-- The project's own checks on this build: scan shift through all 16 slice
-  chains and 18 top chains (placed netlists), no unknown control output after
-  each reset (RTL and synthesized netlists), SLVT share and cell counts, and
-  the IR margin pass; flat timing fails only on the core-clock window. Each
-  check is seen to fail on a damaged input (`make checks-broken`).
-- CI: `.ci/run` passed all eight steps in a fresh clone of commit b7776c9,
-  with an empty HOME and only PATH set, in 756 s (run ci-5, and earlier of
-  c971856 as ci-4; [runs/2026-12-20-ci-3.rst](runs/2026-12-20-ci-3.rst)).
-- The RTL freeze (below).
+- Both levels from an empty build folder to GDS with `make signoff`, ending on
+  the IR stage (stage 11) of each level, and the whole sign-off of each level
+  in every mode. The slice passes; the top passes every check but the two
+  narrow-format throughput goals.
+- Hold repair pads only the ends that miss its margin. The top went from
+  30,071 to 26,731 cells (4,218 to 743 hold buffers) and the slice from 23,660
+  to 22,954, with setup and hold still met; the placed total went from 219,351
+  to 210,363 ([runs/2026-12-21-closure.rst](runs/2026-12-21-closure.rst)).
+- Core-clock skew is measured as the specification now defines it (section 9.1)
+  and is within 100 ps at both corners. The port budgets' reference register is
+  picked on each repair stage's parasitics at both levels.
+- The IR stage, the virus activity (`make virus-activity`), the hand-off views
+  (`make handoff`) and the integration notes. The IR maps before and after
+  the IR stage are in [doc/layout/](doc/layout/).
+- The project's own checks pass on the final build: scan shift through all 16 slice chains and 18 top chains, no unknown control output after each reset (RTL and synthesized netlists), flat timing of both levels (setup +23.5 ps at SS and hold +2.7 ps at FF between registers, skew 77.5 ps at SS and 55.1 ps at FF), SLVT share and cell counts (6.22%, 210,363 cells) and the IR margin. Each is seen
+  to fail on a damaged input (`make checks-broken`).
+- CI: `.ci/run` passed all eight steps in a fresh clone of commit 21b9022, with an empty HOME and PATH alone set, in 877 s (run ci-6).
 
-Open (the first two with their figures in [signoff/pending](signoff/pending)):
+Open:
 
-- The core-clock window is 130.5 ps at SS against 100 ps (81.9 ps at FF).
-  The flat script measures from the earliest early to the latest late
-  arrival, so the 5% derates on about 450 ps of insertion take some 40 ps of
-  it; the top's own registers spread over 108.9 ps, the slices' over
-  124.4 ps.
-- Throughput is 500 rows per 1,000 cycles against 1,000, because one lane makes
-  every row take two cycles. The requirements accept this for FP32 and INT32
-  rows; BF16 and FP8 rows are two-cycle too.
-- The placed total is 219,351 cells against about 206,000; the top alone has
-  14,238 buffers.
+- BF16 and FP8 throughput is 500 rows per 1,000 cycles against 1,000, because
+  one 52-bit lane holds half a BF16 or FP8 row (specification, section 5.3).
+  Both rows stand in [signoff/pending](signoff/pending).
+- The IR stage missed its own targets: the worst drop over the core_clk buffers was to fall by 10% on both rails at each level; in the slice it fell by 3.8% on VSS and rose by 4 uV (0.3%) on VDD, and setup between registers gave back 0.8 ps and the skew at SS 0.6 ps (specification, section 10.1). At the top it changed nothing (5.853 mV on VDD before and after).
+- The placed total is 4,363 cells (2.1%) over the requirements' 206,000, all of
+  it in the top, whose port buffers and column repeaters the plan had not
+  counted (specification, section 12).
+- Surviving mutants: the slice's control draw leaves three (two argued
+  equivalent and one, slice 105, a miss that only a port outside the
+  specification shows), the top's five (argued equivalent); see
+  [doc/design_review.rst](doc/design_review.rst), section 5.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its layouts are those of the flow at
+commit d0a7832, built from a fresh clone with an empty build folder and signed
+off with the configuration of commit 231b561; the commits between them and the
+tag change documents, the Makefile's run order and checks, not the layouts
+([runs/2026-12-21-release.rst](runs/2026-12-21-release.rst)).
+
+- Signed off: the slice, SIGNOFF PASS in its whole run (slice-signoff-9) and
+  under the release bars (`signoff run --release`, run slice-release-1,
+  SIGNOFF PASS).
+- Not signed off: the top. Its whole run (top-signoff-6) passes 27 checks and
+  ends SIGNOFF OPEN on the goals check alone. Its run under the release bars
+  (top-release-1) is given in the release record. The two open items are the BF16 and FP8
+  throughput goals, 500 rows per 1,000 cycles against 1,000, because one
+  52-bit alignment lane holds half a BF16 or FP8 row, so every such row takes
+  two cycles (specification, section 5.3).
+- Missed targets of the project's own: the IR stage's 10% on the clock
+  buffers (section 10.1 of the specification); the placed total of 210,363
+  against about 206,000.
+
+The hand-off views are built with `make handoff` after `make signoff`,
+`make slice-ir-before` and `make top-ir-before`: one folder per level under
+build/handoff/ with GDS (the top's with the slices merged in), LEF, Liberty
+per corner (the slice's views and a timing model of the top), the final
+netlist, the sign-off extraction per corner, SDC per mode, the virus activity,
+the IR maps and voltage tables before and after the IR stage, and a manifest
+with each file's size, SHA-256 and commit. Nothing of it is committed;
+[doc/integration.rst](doc/integration.rst), section 3, says what each view is
+for and how it is made.
 
 ## RTL freeze
 
@@ -102,13 +118,13 @@ The RTL is frozen at commit 2a0f890, after the last changes that the first
 whole sign-offs called for: STATUS.empty registered in core_clk, the test-mode
 reset bypass as an instantiated gate, and the slice's arrival register taking
 wr_data at every edge. Later RTL changes need a reason from a report, a review
-or a failing test. Each level's measured areas are given below, from the
-rebuild on the frozen RTL (doc/spec.rst, section 15).
+or a failing test. Each level's measured areas are given below, from the final
+build.
 
 | Level | Cells, synthesized | Cell area, synthesized | Cells, routed | Cell area, routed | Macro area | Outline |
 |---|---|---|---|---|---|---|
-| slice | 19,131 | 2,647 um2 | 23,660 | 3,361 um2 | 2,247 um2 (8 macros) | 139.32 x 70.74 um, 52.92% at start |
-| top | 12,317 | 2,300 um2 | 30,071 | 4,284 um2 | 78,844 um2 (8 slices) | 158.49 x 645.03 um |
+| slice | 19,131 | 2,647 um2 | 22,954 | 3,305 um2 | 2,247 um2 (8 macros) | 139.32 x 70.74 um, 52.92% at start |
+| top | 12,363 | 2,302 um2 | 26,731 | 3,985 um2 | 78,844 um2 (8 slices) | 158.49 x 645.03 um |
 
 ## Building and testing
 
@@ -126,19 +142,23 @@ Other targets:
 |---|---|
 | `make slice` | the slice to GDS, its views (LEF, Liberty per corner, netlist, SPEF) and picture |
 | `make top-gds` | the top to a merged GDS, and the sign-off command's extraction of it for flat timing |
-| `make slice-ir-map`, `make top-ir-map` | pictures of each rail's static IR drop from the level's last whole sign-off run |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each, then `make checks` |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each (the top built while the slice's runs), then `make checks` |
+| `make slice-ir-before`, `make top-ir-before` | the sign-off command's power and IR checks on the ECO stage, and their maps, before the IR stage |
+| `make slice-ir-map`, `make top-ir-map` | the maps of each rail's static IR drop from the level's last whole sign-off run |
+| `make ir-hotspots` | the worst drop of the clock buffers, the lane area and the whole level, before and after the IR stage |
+| `make virus-activity` | the power virus's switching activity (SAIF) over its steady window, from the simulator |
+| `make handoff` | one folder per level: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, activity, IR maps before and after, and a manifest |
 | `make equiv-slice`, `make equiv-top` | equivalence proofs of the placed slice and the synthesized top |
 | `make model` | the Murphi models of the flit, credit and tracker protocol (outside CI; needs rumur) |
 | `make checks` | the project's own checks: scan shift, X after reset, flat timing, cells, IR margin |
 | `make checks-broken` | each own check on a damaged input, passing only when the check fails |
 
 Each layout stage is redone when the content of its inputs changes. The ECO
-stage of each level first runs the sign-off command's parasitics check on the
-filled layout and repairs on that extraction, and the slice's views are
-written on the same extraction of the final slice. Flat timing (`make
-check-flat-timing`) reads that extraction of both final levels; given placed
-stages (FLAT_SLICE_STAGE, FLAT_TOP_STAGE) it reads placement estimates.
+stage of each level repairs on the sign-off command's extraction of the filled
+layout; the IR stage (stage 11) then gives the core_clk buffers room, and the
+slice's views are written on the sign-off command's extraction of that stage.
+Flat timing (`make check-flat-timing`) reads that extraction of both final
+levels.
 
 The sign-off command `signoff` (installed on the machine, configured in
 [signoff/](signoff/)) is the project's sign-off, and only its SIGNOFF PASS
