@@ -180,16 +180,22 @@ slice-ir-map: $(BUILD)/sgr_slice_ir.png
 $(BUILD)/sgr_slice_ir.png: $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv flow/lib/ir_map.py
 	python3 flow/lib/ir_map.py $(IR_VOLT) $(SLICE_IR_PCT) $@ $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv
 
-# The same maps of the ECO stage, before the IR stage, from a sign-off IR run
-# of that stage alone
+# The same maps of the ECO stage, before the IR stage, from sign-off's power
+# and IR checks of that stage alone: $(1) level, $(2) level folder, $(3) the
+# level's limit in percent, $(4) further settings. The top's power counts
+# each slice with its own whole run's, which must be there.
+define ir_before_maps
+$(BUILD)/ir_before/$(1)/ir/VDD.voltage.csv: $(2)/10_eco.odb $(2)/10_eco.gds
+	signoff run signoff/$(1).toml --only power,ir -D build=$(BUILD) -D stage=10_eco $(4) -j $(THREADS) \
+	    --out $(BUILD)/ir_before/$(1) > $(2)/logs/ir_before.log 2>&1 || { tail -5 $(2)/logs/ir_before.log; exit 1; }
+
+$(BUILD)/$(1)_ir_before.png: $(BUILD)/ir_before/$(1)/ir/VDD.voltage.csv flow/lib/ir_map.py
+	python3 flow/lib/ir_map.py $(IR_VOLT) $(3) $$@ $(BUILD)/ir_before/$(1)/ir/VDD.voltage.csv $(BUILD)/ir_before/$(1)/ir/VSS.voltage.csv
+endef
+
 SLICE_IR_BEFORE := $(BUILD)/ir_before/sgr_slice
 slice-ir-before: $(BUILD)/sgr_slice_ir_before.png
-$(SLICE_IR_BEFORE)/ir/VDD.voltage.csv: $(SLICE)/10_eco.odb $(SLICE)/10_eco.gds
-	signoff run signoff/sgr_slice.toml --only power,ir -D build=$(BUILD) -D stage=10_eco -j $(THREADS) \
-	    --out $(SLICE_IR_BEFORE) > $(SLICE)/logs/ir_before.log 2>&1 || { tail -5 $(SLICE)/logs/ir_before.log; exit 1; }
-
-$(BUILD)/sgr_slice_ir_before.png: $(SLICE_IR_BEFORE)/ir/VDD.voltage.csv flow/lib/ir_map.py
-	python3 flow/lib/ir_map.py $(IR_VOLT) $(SLICE_IR_PCT) $@ $(SLICE_IR_BEFORE)/ir/VDD.voltage.csv $(SLICE_IR_BEFORE)/ir/VSS.voltage.csv
+$(eval $(call ir_before_maps,sgr_slice,$(SLICE),$(SLICE_IR_PCT)))
 
 check-slice: $(SLICE)/5_place.odb
 	tclsh scripts/check_floorplan.tcl $(SLICE) 5_place
@@ -286,12 +292,7 @@ $(BUILD)/sgr_top_ir.png: $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv flo
 
 TOP_IR_BEFORE := $(BUILD)/ir_before/sgr_top
 top-ir-before: $(BUILD)/sgr_top_ir_before.png
-$(TOP_IR_BEFORE)/ir/VDD.voltage.csv: $(TOP)/10_eco.odb $(TOP)/10_eco.gds
-	signoff run signoff/sgr_top.toml --only power,ir -D build=$(BUILD) -D stage=10_eco -j $(THREADS) \
-	    --out $(TOP_IR_BEFORE) > $(TOP)/logs/ir_before.log 2>&1 || { tail -5 $(TOP)/logs/ir_before.log; exit 1; }
-
-$(BUILD)/sgr_top_ir_before.png: $(TOP_IR_BEFORE)/ir/VDD.voltage.csv flow/lib/ir_map.py
-	python3 flow/lib/ir_map.py $(IR_VOLT) $(TOP_IR_PCT) $@ $(TOP_IR_BEFORE)/ir/VDD.voltage.csv $(TOP_IR_BEFORE)/ir/VSS.voltage.csv
+$(eval $(call ir_before_maps,sgr_top,$(TOP),$(TOP_IR_PCT),-D slice_views=$(VIEWS)))
 
 # Worst drop of the clock buffers, the lane and the whole level, before and
 # after the IR stage

@@ -114,7 +114,7 @@ handoff_files = gds/$(1).gds=$(2)/$(3).gds \
     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(1),$(2),$(3),$(4),$(subst :, ,$(corner)))) \
     netlist/$(1).v=$(2)/$(3).v \
     $(foreach mode,func shift mbist $(1),sdc/$(mode).sdc=constraints/$(1)/$(mode).sdc) \
-    $(foreach helper,$(call sdc_helpers,$(1)),sdc/$(notdir $(helper))=$(helper)) \
+    $(foreach script,$(call sdc_sources,$(1)),sdc/$(notdir $(script))=$(script)) \
     activity/$(notdir $(VIRUS_ACTIVITY))=$(VIRUS_ACTIVITY) \
     activity/$(notdir $(VIRUS_WINDOW))=$(VIRUS_WINDOW) \
     $(foreach file,$(5),ir/before/$(notdir $(file))=$(file)) \
@@ -125,13 +125,13 @@ handoff_corner = lib/$(1)_$(firstword $(5)).lib=$(4)/$(1)_$(firstword $(5)).lib 
     spef/$(1)_$(firstword $(5)).spef=$(2)/$(3).parasitics/$(lastword $(5)).spef
 
 # Files outside the project that a level's constraints source by their path
-sdc_helpers = $(sort $(shell sed -n 's|^ *source  *\(/[^ ;]*\).*|\1|p' constraints/$(1)/*.sdc))
+sdc_sources = $(sort $(shell sed -n 's|^ *source  *\(/[^ ;]*\).*|\1|p' constraints/$(1)/*.sdc))
 
 # Notes of every level: $(1) level
 handoff_notes = \
     'note:Every corner of the SPEF holds the same parasitics, because the kit has one set of extraction rules.' \
     'note:The Liberty views are timing models and hold no power data. The LEF abstract holds no antenna data.' \
-    'note:The mode constraints source $(call sdc_helpers,$(1)) by that path. A copy stands in sdc/.' \
+    'note:The mode constraints source $(call sdc_sources,$(1)) by that path. A copy stands in sdc/.' \
     'note:The virus activity reads and writes each macro every other cycle, as one lane does, which gives 1.0 mW a macro. Sign-off adds 1.0 mW a macro to reach the 2.0 mW of a macro read and written every cycle.'
 
 TOP_MODEL_NOTE := 'note:The timing models leave out path exceptions given with -through or -to, such as the multicycle paths to the core scan outputs and through the slice scan hop, so they are tighter than the constraints there.'

@@ -142,7 +142,7 @@ SPEF      spef/LEVEL_CORNER.spef          timing of the         sign-off's extra
                                           parent on the         (signoff run --only parasitics), without its
                                           block's own wires     date line
 SDC       sdc/func.sdc, shift.sdc,        constraints of each   copies of constraints/LEVEL/ and of the
-          mbist.sdc, LEVEL.sdc, sdc.tcl   mode                  sign-off helper that they source
+          mbist.sdc, LEVEL.sdc, sdc.tcl   mode                  sign-off command's SDC script that they source
 Activity  activity/sgr_top_virus.saif,    power and IR          make virus-activity (section 3.2)
           sgr_top_virus_window.txt        analysis on the
                                           power virus
@@ -188,8 +188,8 @@ falls 64 mW (1.0 mW on each of the 64 macros) below the load of section 8.3.
   slice scan hop, so they are tighter than the constraints there.
 * The three SPEF files of a level hold the same parasitics, because the kit
   has one set of extraction rules.
-* The mode constraints source the sign-off command's helper by its installed
-  path (/opt/signoff/sdc.tcl). It picks the port budgets' reference register
+* The mode constraints source the sign-off command's SDC script by its
+  installed path (/opt/signoff/sdc.tcl). It picks the port budgets' reference register
   from the clock-tree arrivals. A copy stands in sdc/, from which the chip's
   constraints must source it.
 * The IR maps before the hot-spot work come from make slice-ir-before and
