@@ -77,8 +77,8 @@ Open:
   it in the top, whose port buffers and column repeaters the plan had not
   counted (specification, section 12).
 - Surviving mutants: the slice's control draw leaves three (two argued
-  equivalent and one, slice 105, a miss that only a port outside the
-  specification shows), the top's five (argued equivalent); see
+  equivalent, and slice 105, a miss that shows only in res_data between rows,
+  which the interface leaves undefined), the top's five (argued equivalent); see
   [doc/design_review.rst](doc/design_review.rst), section 5.
 
 ## Release 1.0
