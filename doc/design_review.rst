@@ -227,7 +227,7 @@ make check-flat-timing         passes: setup +23.5 ps at SS and hold
                                skew 77.5 ps at SS and 55.1 ps at FF (run
                                flat-5)
 make ci                        all eight steps pass in a fresh clone with
-                               an empty HOME, 877 s (run ci-6)
+                               an empty HOME, 888 s (run ci-7)
 =============================  ============================================
 
 DR-11 is closed: every slice pin group meets its budget between registers in

@@ -137,7 +137,15 @@ manifests name commit 3dfbb9f with the suffix -dirty: the only change in the
 clone was runs/signoff.csv, which the runs with --record had rewritten. The
 virus activity covers 406 ns to 6,951 ns (core_clk cycles 446 to 7,646).
 
-6 Not checked
+6 CI
+====
+
+``.ci/run`` passed all eight steps in fresh clones with an empty HOME and
+PATH alone set, on CI_CORES=6: on commit 21b9022 in 877 s (run ci-6) and on
+commit f1e26f3 in 888 s (run ci-7), whose longest step, the sign-off
+command's lock, design, bench, mutants and coverage checks, took 852 s.
+
+7 Not checked
 =============
 
 - make model was not run again; its last run is that of commit 1df5c09.

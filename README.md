@@ -65,7 +65,9 @@ Closed:
   the IR stage are in [doc/layout/](doc/layout/).
 - The project's own checks pass on the final build: scan shift through all 16 slice chains and 18 top chains, no unknown control output after each reset (RTL and synthesized netlists), flat timing of both levels (setup +23.5 ps at SS and hold +2.7 ps at FF between registers, skew 77.5 ps at SS and 55.1 ps at FF), SLVT share and cell counts (6.22%, 210,363 cells) and the IR margin. Each is seen
   to fail on a damaged input (`make checks-broken`).
-- CI: `.ci/run` passed all eight steps in a fresh clone of commit 21b9022, with an empty HOME and PATH alone set, in 877 s (run ci-6).
+- CI: `.ci/run` passed all eight steps in a fresh clone of commit f1e26f3,
+  with an empty HOME and PATH alone set, in 888 s (run ci-7; ci-6 on 21b9022
+  in 877 s).
 
 Open:
 
