@@ -61,7 +61,7 @@ top whole sign-off (top-signoff-6)                     88 min
 maps before the IR stage, slice and top                15 and 18 min
 own checks (make checks, then make check-ir)           about 15 min
 slice under the release bars (slice-release-1)         29 min
-top under the release bars (top-release-1)             running at this record
+top under the release bars (top-release-1)             88 min
 make handoff (views of the top, folders)               2 min
 =====================================================  ===============
 
@@ -84,9 +84,11 @@ and those under the release bars:
 ::
 
     SIGNOFF PASS sgr_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    (top-release-1 was still running when this record was written)
+    SIGNOFF FAIL sgr_top (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The lock check has nothing to compare in a clone outside the project's usual
+Under the release bars an open item fails, so the top's run fails on the two
+pending goals and on nothing else; its record check, which compares the
+figures with runs/signoff.csv, passed. The lock check has nothing to compare in a clone outside the project's usual
 place; the limits files of the clone are those of the project. The goals
 check of the top reads:
 

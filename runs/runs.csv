@@ -48,3 +48,4 @@ flat-5,both,231b561,flat,23.5,0,2.7,,,,,2026-12-21-release.rst
 slice-release-1,sgr_slice,231b561,release,23.9,0,5.0,0,0,22954,3304.7,2026-12-21-release.rst
 ci-6,both,21b9022,ci,,,,,,,,2026-12-21-release.rst
 ci-7,both,f1e26f3,ci,,,,,,,,2026-12-21-release.rst
+top-release-1,sgr_top,231b561,release,79.8,0,2.7,0,0,26731,3985.0,2026-12-21-release.rst

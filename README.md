@@ -95,8 +95,10 @@ tag change documents, the Makefile's run order and checks, not the layouts
   under the release bars (`signoff run --release`, run slice-release-1,
   SIGNOFF PASS).
 - Not signed off: the top. Its whole run (top-signoff-6) passes 27 checks and
-  ends SIGNOFF OPEN on the goals check alone. Its run under the release bars
-  (top-release-1) is given in the release record. The two open items are the BF16 and FP8
+  ends SIGNOFF OPEN on the goals check alone. Under the release bars (run
+  top-release-1), where an open item fails, it ends SIGNOFF FAIL with 28
+  checks passed and the goals check failed, on the same two rows. The two open
+  items are the BF16 and FP8
   throughput goals, 500 rows per 1,000 cycles against 1,000, because one
   52-bit alignment lane holds half a BF16 or FP8 row, so every such row takes
   two cycles (specification, section 5.3).
