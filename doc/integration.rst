@@ -600,6 +600,6 @@ FP8 throughput (E4M3, E5M2)    1,000 rows per 1,000    500, as for BF16         
 
 FP32 and INT32 rows also take two cycles, which the requirements accept with
 one lane, and the workload measures 500 rows per 1,000 cycles on FP32 sum.
-Two targets of the project's own are missed as well: the IR stage's 10% less
-drop over the clock buffers, and the placed total of about 206,000 cells
-(210,363, the excess all in the top).
+The IR stage's own target of 10% less drop over the clock buffers is missed
+too, and the placed total stands at 210,363 cells against the requirements'
+about 206,000, the excess all in the top.

@@ -102,9 +102,9 @@ tag change documents, the Makefile's run order and checks, not the layouts
   throughput goals, 500 rows per 1,000 cycles against 1,000, because one
   52-bit alignment lane holds half a BF16 or FP8 row, so every such row takes
   two cycles (specification, section 5.3).
-- Missed targets of the project's own: the IR stage's 10% on the clock
-  buffers (section 10.1 of the specification); the placed total of 210,363
-  against about 206,000.
+- Also missed: the IR stage's own target of 10% less drop over the clock
+  buffers (specification, section 10.1), and the requirements' placed total
+  of about 206,000 cells, which stands at 210,363.
 
 The hand-off views are built with `make handoff` after `make signoff`,
 `make slice-ir-before` and `make top-ir-before`: one folder per level under
