@@ -700,8 +700,73 @@ specification's 2 mW.
 10.1 Hot spots
 --------------
 
-Stage 11 of each level works on the routed, filled database of the ECO stage
-and clears room around the clock buffers. It finds its targets by query, as
+A hot spot is a cell whose drop stands above the cells around it. Its excess
+is its drop less the median drop of all other cells, fillers and taps
+included, whose pin lies within 10 um of its own, on one rail, from
+sign-off's IR results on the virus (ir/VDD.voltage.csv and VSS.voltage.csv
+of the run, with each cell at its worst point). A hot spot is cleared when its
+excess is gone. The script scripts/ir_hotspots.py computes it for two groups.
+The clock group holds every buffer, inverter and clock gate reached from the
+core_clk port through buffers, inverters and clock gates, found in the layout's
+DEF. The lane group holds every cell of the slice's lane (u_lane0), clock gates
+and clones included. The script also gives the worst drop over the clock
+group, over the lane's register area (the box that holds 96% of the lane's
+cells) and over the whole level. It fails on a missing file or column, an
+unparsed line, or a clock tree of fewer than ten cells, and make
+check-hotspots-broken shows it failing on a voltage table with one damaged
+line. make ir-hotspots compares the plan 1.0 layouts with the last sign-off
+runs.
+
+The targets below were set before the sign-off runs of section 10.2.
+Release 1.0's final layouts stand as the reference (runs slice-signoff-9,
+top-signoff-6 and flat-5).
+
+==========================================  ==========================================
+Figure, at each level and on each rail      Target against release 1.0
+==========================================  ==========================================
+mean of the ten worst excesses, clock group at most half
+mean of the ten worst excesses, lane group  at most half (slice only)
+worst drop, clock group                     no worse
+worst drop, lane register area              no worse (slice only)
+worst drop, whole level                     no worse
+setup at SS, flat, between registers        no worse than +23.5 ps
+hold at FF, flat, between registers         no worse than +2.7 ps
+core-clock skew, flat, SS and FF            no worse than 77.5 ps and 55.1 ps
+top port budgets                            met
+==========================================  ==========================================
+
+Release 1.0's figures by the script are given below in uV, from the runs
+named above.
+
+======  ====  ============================  ==========
+Level   Rail  Figure                        Release 1.0
+======  ====  ============================  ==========
+slice   VDD   ten worst excesses, clock     1,112.7
+slice   VSS   ten worst excesses, clock     1,170.2
+slice   VDD   ten worst excesses, lane      736.0
+slice   VSS   ten worst excesses, lane      666.3
+slice   VDD   worst drop, clock             1,491
+slice   VSS   worst drop, clock             1,738
+slice   VDD   worst drop, lane area         1,445
+slice   VSS   worst drop, lane area         1,333
+slice   VDD   worst drop, level             1,538
+slice   VSS   worst drop, level             1,738
+top     VDD   ten worst excesses, clock     1,505.5
+top     VSS   ten worst excesses, clock     1,499.2
+top     VDD   worst drop, clock             5,853
+top     VSS   worst drop, clock             5,166
+top     VDD   worst drop, level             11,411
+top     VSS   worst drop, level             10,531
+======  ====  ============================  ==========
+
+10.3 Release 1.0's IR stage
+---------------------------
+
+Release 1.0 ended each level with stage 11, which make still builds with
+POWER_PLAN=1.0.
+
+It works on the routed, filled database of the ECO stage and clears room
+around the clock buffers. It finds its targets by query, as
 every buffer and inverter of the core_clk tree reached from the clock port,
 keeps each of them in place, and gives it eight free sites on both sides.
 Legalization moves the neighbours out, and their nets are routed again. The
@@ -786,6 +851,7 @@ point), so freeing sites around each buffer left their own currents in the
 same rail segments. Spreading those buffers apart means moving the tree, and
 the first form of the stage showed what rerouting its nets costs, so it was
 left for a later round.
+
 
 11 Timing budgets
 =================
