@@ -9,6 +9,11 @@ FLOW_HOME  ?= /opt/orfs/flow
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
 KIT_LIBS   := $(PLATFORM)/lib/NLDM
 VIEWS      := $(BUILD)/views
+# Power plan of the layouts: 1.1, or release 1.0's grid and IR stage
+POWER_PLAN ?= 1.1
+ifeq ($(filter 1.0 1.1,$(POWER_PLAN)),)
+$(error POWER_PLAN must be 1.0 or 1.1)
+endif
 
 include tools/tools.mk
 include tools/checks.mk
@@ -72,10 +77,10 @@ endef
 # $(4) script, $(5) further inputs
 define layout_stage
 $(1)/$(2).stamp: $(3) $(5) $$(FLOW_LIB) FORCE
-	$$(call stamp)
+	$$(call stamp,$(POWER_PLAN))
 
 $(1)/$(2).odb: $(1)/$(2).stamp
-	$$(call run_layout,$(notdir $(1)),$(2),$(4))
+	$$(call run_layout,$(notdir $(1)),$(2),$(4),POWER_PLAN=$(POWER_PLAN))
 endef
 
 # Sign-off's extraction of a stage as a target: $(1) level folder, $(2) stage,
@@ -131,20 +136,21 @@ $(eval $(call parasitics_stage,$(SLICE),10_eco,signoff/sgr_slice.toml))
 $(eval $(call parasitics_stage,$(SLICE),11_ir,signoff/sgr_slice.toml))
 
 $(SLICE)/10_eco.stamp: $(SLICE)/9_fill.odb $(SLICE)/9_fill.parasitics/SS.spef $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
-	$(call stamp)
+	$(call stamp,$(POWER_PLAN))
 
 $(SLICE)/10_eco.odb: $(SLICE)/10_eco.stamp
-	$(call run_layout,sgr_slice,10_eco,flow/sgr_slice/eco.tcl,ECO_PARASITICS=$(abspath $(SLICE)/9_fill.parasitics))
+	$(call run_layout,sgr_slice,10_eco,flow/sgr_slice/eco.tcl,ECO_PARASITICS=$(abspath $(SLICE)/9_fill.parasitics) POWER_PLAN=$(POWER_PLAN))
 
-# The IR stage moves the clock buffers under the straps. The ECO stage stays
-# a target, so that the maps before it can be made again.
+# Release 1.0's IR stage frees sites around the clock buffers on the routed
+# database. Plan 1.1 builds its remedy into the grid and the global-route
+# stage, and its last stage is the ECO.
 $(SLICE)/11_ir.stamp: $(SLICE)/10_eco.odb $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
 
 $(SLICE)/11_ir.odb: $(SLICE)/11_ir.stamp
-	$(call run_layout,sgr_slice,11_ir,flow/lib/ir_repair.tcl)
+	$(call run_layout,sgr_slice,11_ir,flow/lib/ir_repair.tcl,POWER_PLAN=$(POWER_PLAN))
 
-SLICE_FINAL := 11_ir
+SLICE_FINAL := $(if $(filter 1.0,$(POWER_PLAN)),11_ir,10_eco)
 
 slice-place: $(SLICE)/5_place.odb
 slice-cts: $(SLICE)/6_cts.odb
@@ -180,22 +186,27 @@ slice-ir-map: $(BUILD)/sgr_slice_ir.png
 $(BUILD)/sgr_slice_ir.png: $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv flow/lib/ir_map.py
 	python3 flow/lib/ir_map.py $(IR_VOLT) $(SLICE_IR_PCT) $@ $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv
 
-# The same maps of the ECO stage, before the IR stage, from sign-off's power
-# and IR checks of that stage alone: $(1) level, $(2) level folder, $(3) the
-# level's limit in percent, $(4) further settings. The top's power counts
-# each slice with its own whole run's, which must be there.
-define ir_before_maps
-$(BUILD)/ir_before/$(1)/ir/VDD.voltage.csv: $(2)/10_eco.odb $(2)/10_eco.gds
-	signoff run signoff/$(1).toml --only power,ir -D build=$(BUILD) -D stage=10_eco $(4) -j $(THREADS) \
-	    --out $(BUILD)/ir_before/$(1) > $(2)/logs/ir_before.log 2>&1 || { tail -5 $(2)/logs/ir_before.log; exit 1; }
+# The same maps of release 1.0's power plan, from sign-off's power and IR
+# checks alone on layouts built with POWER_PLAN=1.0 in a folder of their own:
+# $(1) level, $(2) the level's limit in percent, $(3) further settings. The
+# slice's run lies where the top's power looks for each slice's own.
+BEFORE_BUILD := $(BUILD)/plan-1.0
+IR_BEFORE    := $(BEFORE_BUILD)/signoff
 
-$(BUILD)/$(1)_ir_before.png: $(BUILD)/ir_before/$(1)/ir/VDD.voltage.csv flow/lib/ir_map.py
-	python3 flow/lib/ir_map.py $(IR_VOLT) $(3) $$@ $(BUILD)/ir_before/$(1)/ir/VDD.voltage.csv $(BUILD)/ir_before/$(1)/ir/VSS.voltage.csv
+$(BEFORE_BUILD)/sgr_slice/11_ir.gds $(BEFORE_BUILD)/sgr_top/11_ir.gds: FORCE
+	$(MAKE) --no-print-directory POWER_PLAN=1.0 BUILD=$(BEFORE_BUILD) $@
+
+define ir_before_maps
+$(IR_BEFORE)/$(1)/ir/VDD.voltage.csv: $(BEFORE_BUILD)/$(1)/11_ir.gds
+	signoff run signoff/$(1).toml --only power,ir -D build=$(BEFORE_BUILD) -D stage=11_ir $(3) -j $(THREADS) \
+	    --out $(IR_BEFORE)/$(1) > $(BEFORE_BUILD)/$(1)/logs/ir.log 2>&1 || { tail -5 $(BEFORE_BUILD)/$(1)/logs/ir.log; exit 1; }
+
+$(BUILD)/$(1)_ir_before.png: $(IR_BEFORE)/$(1)/ir/VDD.voltage.csv flow/lib/ir_map.py
+	python3 flow/lib/ir_map.py $(IR_VOLT) $(2) $$@ $(IR_BEFORE)/$(1)/ir/VDD.voltage.csv $(IR_BEFORE)/$(1)/ir/VSS.voltage.csv
 endef
 
-SLICE_IR_BEFORE := $(BUILD)/ir_before/sgr_slice
 slice-ir-before: $(BUILD)/sgr_slice_ir_before.png
-$(eval $(call ir_before_maps,sgr_slice,$(SLICE),$(SLICE_IR_PCT)))
+$(eval $(call ir_before_maps,sgr_slice,$(SLICE_IR_PCT)))
 
 check-slice: $(SLICE)/5_place.odb
 	tclsh scripts/check_floorplan.tcl $(SLICE) 5_place
@@ -217,17 +228,17 @@ SLICE_VIEWS      := $(VIEWS)/sgr_slice.lef $(VIEWS)/sgr_slice_slow.lib $(VIEWS)/
 VIEW_SPEFS := $(SLICE)/$(SLICE_VIEW_STAGE).parasitics
 
 $(VIEWS)/sgr_slice.stamp: $(SLICE)/$(SLICE_VIEW_STAGE).odb $(VIEW_SPEFS)/SS.spef $(SLICE_SDC) $(SLICE_FLOW) $(FLOW_LIB) FORCE
-	$(call stamp)
+	$(call stamp,$(SLICE_VIEW_STAGE))
 
 # The slow session also writes the abstract and the netlist for flat timing.
 $(VIEWS)/sgr_slice_slow.lib $(VIEWS)/sgr_slice.lef $(VIEWS)/sgr_slice.v &: $(VIEWS)/sgr_slice.stamp
-	$(call run_layout,sgr_slice,views_slow,flow/lib/write_views.tcl,VIEW_CORNER=slow VIEW_PARASITICS=$(abspath $(VIEW_SPEFS)))
+	$(call run_layout,sgr_slice,views_slow,flow/lib/write_views.tcl,VIEW_CORNER=slow VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_PARASITICS=$(abspath $(VIEW_SPEFS)) POWER_PLAN=$(POWER_PLAN))
 
 $(VIEWS)/sgr_slice_typical.lib: $(VIEWS)/sgr_slice.stamp
-	$(call run_layout,sgr_slice,views_typical,flow/lib/write_views.tcl,VIEW_CORNER=typical VIEW_PARASITICS=$(abspath $(VIEW_SPEFS)))
+	$(call run_layout,sgr_slice,views_typical,flow/lib/write_views.tcl,VIEW_CORNER=typical VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_PARASITICS=$(abspath $(VIEW_SPEFS)) POWER_PLAN=$(POWER_PLAN))
 
 $(VIEWS)/sgr_slice_fast.lib: $(VIEWS)/sgr_slice.stamp
-	$(call run_layout,sgr_slice,views_fast,flow/lib/write_views.tcl,VIEW_CORNER=fast VIEW_PARASITICS=$(abspath $(VIEW_SPEFS)))
+	$(call run_layout,sgr_slice,views_fast,flow/lib/write_views.tcl,VIEW_CORNER=fast VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_PARASITICS=$(abspath $(VIEW_SPEFS)) POWER_PLAN=$(POWER_PLAN))
 
 slice-views: $(SLICE_VIEWS)
 
@@ -259,23 +270,24 @@ $(eval $(call layout_stage,$(TOP),8_route,$(TOP)/7_groute.odb,flow/lib/detail_ro
 $(eval $(call layout_stage,$(TOP),9_fill,$(TOP)/8_route.odb,flow/lib/fill.tcl,$(TOP_SDC) $(TOP_FLOW)))
 
 # As at the slice, the ECO works on sign-off's own extraction.
-$(eval $(call parasitics_stage,$(TOP),9_fill,signoff/sgr_top.toml,-D slice_views=$(VIEWS)))
-$(eval $(call parasitics_stage,$(TOP),10_eco,signoff/sgr_top.toml,-D slice_views=$(VIEWS)))
-$(eval $(call parasitics_stage,$(TOP),11_ir,signoff/sgr_top.toml,-D slice_views=$(VIEWS)))
+TOP_SIGNOFF_VARS := -D slice_views=$(VIEWS) -D slice_stage=$(SLICE_FINAL)
+$(eval $(call parasitics_stage,$(TOP),9_fill,signoff/sgr_top.toml,$(TOP_SIGNOFF_VARS)))
+$(eval $(call parasitics_stage,$(TOP),10_eco,signoff/sgr_top.toml,$(TOP_SIGNOFF_VARS)))
+$(eval $(call parasitics_stage,$(TOP),11_ir,signoff/sgr_top.toml,$(TOP_SIGNOFF_VARS)))
 
 $(TOP)/10_eco.stamp: $(TOP)/9_fill.odb $(TOP)/9_fill.parasitics/SS.spef $(TOP_SDC) $(TOP_FLOW) $(FLOW_LIB) FORCE
-	$(call stamp)
+	$(call stamp,$(POWER_PLAN))
 
 $(TOP)/10_eco.odb: $(TOP)/10_eco.stamp
-	$(call run_layout,sgr_top,10_eco,flow/sgr_top/eco.tcl,ECO_PARASITICS=$(abspath $(TOP)/9_fill.parasitics))
+	$(call run_layout,sgr_top,10_eco,flow/sgr_top/eco.tcl,ECO_PARASITICS=$(abspath $(TOP)/9_fill.parasitics) POWER_PLAN=$(POWER_PLAN))
 
 $(TOP)/11_ir.stamp: $(TOP)/10_eco.odb $(TOP_SDC) $(TOP_FLOW) $(FLOW_LIB) FORCE
 	$(call stamp)
 
 $(TOP)/11_ir.odb: $(TOP)/11_ir.stamp
-	$(call run_layout,sgr_top,11_ir,flow/lib/ir_repair.tcl)
+	$(call run_layout,sgr_top,11_ir,flow/lib/ir_repair.tcl,POWER_PLAN=$(POWER_PLAN))
 
-TOP_FINAL := 11_ir
+TOP_FINAL := $(if $(filter 1.0,$(POWER_PLAN)),11_ir,10_eco)
 
 .PHONY: top-cts top-route top-gds top-ir top-picture
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -290,15 +302,18 @@ top-ir-map: $(BUILD)/sgr_top_ir.png
 $(BUILD)/sgr_top_ir.png: $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv flow/lib/ir_map.py
 	python3 flow/lib/ir_map.py $(IR_VOLT) $(TOP_IR_PCT) $@ $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv
 
-TOP_IR_BEFORE := $(BUILD)/ir_before/sgr_top
 top-ir-before: $(BUILD)/sgr_top_ir_before.png
-$(eval $(call ir_before_maps,sgr_top,$(TOP),$(TOP_IR_PCT),-D slice_views=$(VIEWS)))
+$(IR_BEFORE)/sgr_top/ir/VDD.voltage.csv: $(IR_BEFORE)/sgr_slice/ir/VDD.voltage.csv
+$(eval $(call ir_before_maps,sgr_top,$(TOP_IR_PCT),-D slice_views=$(BEFORE_BUILD)/views -D slice_stage=11_ir))
 
-# Worst drop of the clock buffers, the lane and the whole level, before and
-# after the IR stage
-ir-hotspots: $(SLICE_IR_BEFORE)/ir/VDD.voltage.csv $(TOP_IR_BEFORE)/ir/VDD.voltage.csv
-	python3 scripts/ir_hotspots.py $(IR_VOLT) $(SLICE_IR_PCT) $(SLICE_IR_BEFORE)/ir $(SLICE_IR)
-	python3 scripts/ir_hotspots.py $(IR_VOLT) $(TOP_IR_PCT) $(TOP_IR_BEFORE)/ir $(TOP_IR)
+# Hot spots of both levels, plan 1.0 against the last sign-off runs: the
+# worst drop and the worst excesses over the clock tree and the lane
+# (specification, section 10.1)
+ir-hotspots: $(IR_BEFORE)/sgr_slice/ir/VDD.voltage.csv $(IR_BEFORE)/sgr_top/ir/VDD.voltage.csv
+	python3 scripts/ir_hotspots.py $(IR_VOLT) $(SLICE_IR_PCT) $(IR_BEFORE)/sgr_slice/ir $(BEFORE_BUILD)/sgr_slice/11_ir.def \
+	    $(SLICE_IR) $(SLICE)/$(SLICE_FINAL).def $(BUILD)/ir_hotspots_slice.csv
+	python3 scripts/ir_hotspots.py $(IR_VOLT) $(TOP_IR_PCT) $(IR_BEFORE)/sgr_top/ir $(BEFORE_BUILD)/sgr_top/11_ir.def \
+	    $(TOP_IR) $(TOP)/$(TOP_FINAL).def $(BUILD)/ir_hotspots_top.csv
 
 # Sign-off's own extraction of the final top is built too, for flat timing
 # across the levels.
@@ -433,13 +448,13 @@ FLAT_CLOCK_BUILT  ?= $(if $(FLAT_ROUTED),1,0)
 CHECK_ENV         := FLOW_HOME=$(FLOW_HOME)
 XRESET_MODELS     := models/fakeregfile_128x64.v
 
-.PHONY: checks checks-broken check-scan-slice check-scan-top check-scan-broken \
+.PHONY: checks checks-broken check-hotspots-broken check-scan-slice check-scan-top check-scan-broken \
         check-xreset check-xreset-netlist check-xreset-broken check-flat-timing \
         check-cells check-cells-broken check-ir check-ir-broken
 
 checks: check-scan-slice check-scan-top check-xreset check-xreset-netlist \
         check-flat-timing check-cells check-ir
-checks-broken: check-scan-broken check-xreset-broken check-cells-broken check-ir-broken check-flat-broken
+checks-broken: check-scan-broken check-xreset-broken check-cells-broken check-ir-broken check-flat-broken check-hotspots-broken
 
 # Expect a failure: $(1) command, $(2) log, $(3) line that the failure must print
 define expect_failure
@@ -554,6 +569,15 @@ check-ir-broken:
 	$(call expect_failure,tclsh scripts/ir_margin.tcl $(CHECKS)/ir/top.json $(CHECKS)/ir/slice.json,$(CHECKS)/ir/over.log,^FAIL VDD drops)
 	$(call expect_failure,tclsh scripts/ir_margin.tcl $(CHECKS)/ir/top.json $(CHECKS)/ir/slice_empty.json,$(CHECKS)/ir/missing.log,^FAIL no drop of VDD)
 
+# The hot-spot measure on the slice's final IR results, once with a voltage
+# table whose line 1000 has lost its voltage
+check-hotspots-broken:
+	@mkdir -p $(CHECKS)/hotspots/ir
+	cp $(SLICE_IR)/VDD.voltage.csv $(CHECKS)/hotspots/ir/VDD.voltage.csv
+	sed '1000s/,[^,]*$$/,/' $(SLICE_IR)/VSS.voltage.csv > $(CHECKS)/hotspots/ir/VSS.voltage.csv
+	$(call expect_failure,python3 scripts/ir_hotspots.py $(IR_VOLT) $(SLICE_IR_PCT) $(SLICE_IR) $(SLICE)/$(SLICE_FINAL).def \
+	    $(CHECKS)/hotspots/ir $(SLICE)/$(SLICE_FINAL).def,$(CHECKS)/hotspots/broken.log,^FAIL ir_hotspots: .*unparsed line 1000)
+
 # ------------------------------------------------------------------------------
 # Sign-off of every level
 # ------------------------------------------------------------------------------
@@ -570,13 +594,13 @@ SIGNOFF_FLAGS   ?= --record
 # SLICE_READY=1, so that it does not judge the slice's stamps while the top's
 # build in the background reads them.
 signoff-slice: $(if $(SLICE_READY),,slice)
-	signoff run signoff/sgr_slice.toml -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	signoff run signoff/sgr_slice.toml -D build=$(BUILD) -D stage=$(SLICE_FINAL) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/sgr_slice
 
 # The top's levels check reads the slice's run, which must be there.
 signoff-top: top-gds top-picture signoff/sgr_top.power.toml
 	@test -s $(BUILD)/signoff/sgr_slice/report.json || { echo "FAIL no sign-off run of the slice in $(BUILD)/signoff"; exit 1; }
-	signoff run signoff/sgr_top.toml -D build=$(BUILD) -D slice_views=$(VIEWS) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	signoff run signoff/sgr_top.toml -D build=$(BUILD) -D stage=$(TOP_FINAL) $(TOP_SIGNOFF_VARS) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/sgr_top
 
 # The top is built while the slice's sign-off runs, since it needs only the

@@ -62,9 +62,9 @@ HANDOFF_THREADS     ?= 4
 HANDOFF_CORNERS     := slow:SS typical:TT fast:FF
 
 # IR maps and voltage tables of each level, before and after the hot-spot work
-HANDOFF_SLICE_IR_BEFORE ?= $(BUILD)/sgr_slice_ir_before.png $(SLICE_IR_BEFORE)/ir/VDD.voltage.csv $(SLICE_IR_BEFORE)/ir/VSS.voltage.csv
+HANDOFF_SLICE_IR_BEFORE ?= $(BUILD)/sgr_slice_ir_before.png $(IR_BEFORE)/sgr_slice/ir/VDD.voltage.csv $(IR_BEFORE)/sgr_slice/ir/VSS.voltage.csv
 HANDOFF_SLICE_IR_AFTER  ?= $(BUILD)/sgr_slice_ir.png $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv
-HANDOFF_TOP_IR_BEFORE   ?= $(BUILD)/sgr_top_ir_before.png $(TOP_IR_BEFORE)/ir/VDD.voltage.csv $(TOP_IR_BEFORE)/ir/VSS.voltage.csv
+HANDOFF_TOP_IR_BEFORE   ?= $(BUILD)/sgr_top_ir_before.png $(IR_BEFORE)/sgr_top/ir/VDD.voltage.csv $(IR_BEFORE)/sgr_top/ir/VSS.voltage.csv
 HANDOFF_TOP_IR_AFTER    ?= $(BUILD)/sgr_top_ir.png $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv
 
 # Content stamp over inputs that are read but not made here: $(1) files

@@ -8,7 +8,7 @@ patience = 2
 
 [vars]
 build = "build"                      # the build folder, as make names it
-stage = "11_ir"                      # the last stage: clock buffers under the straps
+stage = "10_eco"                     # the last stage, as make passes it
 
 [files]
 synth = "$build/sgr_slice/1_synth.v"

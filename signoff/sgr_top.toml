@@ -9,7 +9,8 @@ patience = 4
 [vars]
 build       = "build"              # the build folder, as make names it
 slice_views = "build/views"        # CI's early check points this at an empty folder
-stage       = "11_ir"              # the last stage: clock buffers under the straps
+stage       = "10_eco"             # the last stage, as make passes it
+slice_stage = "10_eco"             # the slice's last stage, as make passes it
 
 [files]
 synth = "$build/sgr_top/1_synth.v"
@@ -22,7 +23,7 @@ gds   = "$build/sgr_top/$stage.gds"
 [[macro]]
 name  = "sgr_slice"
 lef   = "$slice_views/sgr_slice.lef"
-gds   = "$build/sgr_slice/11_ir.gds"
+gds   = "$build/sgr_slice/$slice_stage.gds"
 lib   = { slow = "$slice_views/sgr_slice_slow.lib", typical = "$slice_views/sgr_slice_typical.lib", fast = "$slice_views/sgr_slice_fast.lib" }
 
 [[macro]]

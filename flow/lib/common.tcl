@@ -17,6 +17,15 @@ set build_dir    $::env(BUILD_DIR)
 set views_dir    $::env(VIEWS_DIR)
 
 # ------------------------------------------------------------------------------
+# Power plan
+# ------------------------------------------------------------------------------
+# 1.1 adds half-pitch straps over the slice's lane band and strap pairs over
+# the core_clk tree's cells before global routing. 1.0 is release 1.0's grid
+# with its IR stage on the routed database.
+set power_plan   [expr {[info exists ::env(POWER_PLAN)] ? $::env(POWER_PLAN) : "1.1"}]
+if {$power_plan ni {1.0 1.1}} { error "common: power plan $power_plan is neither 1.0 nor 1.1" }
+
+# ------------------------------------------------------------------------------
 # Kit
 # ------------------------------------------------------------------------------
 set site_name    asap7sc7p5t

@@ -9,6 +9,17 @@ set ::clock_tree_built 1
 load_stage 6_cts
 
 # ------------------------------------------------------------------------------
+# Strap pairs over the clock tree
+# ------------------------------------------------------------------------------
+# Every core_clk buffer, inverter and clock gate gets a strap pair of its own
+# before any signal is routed. The pairs stand on a lattice of 0.45 um from
+# the grid's pairs, a third of the slice's half pitch.
+if {$power_plan ne "1.0"} {
+    source $flow_dir/lib/local_straps.tcl
+    add_local_straps [clock_tree_cells core_clk] 0.120 0.072 0.45
+}
+
+# ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -16,6 +16,7 @@ set ::sgr_timing_views 1
 if {$view_clock_built} {
     set ::clock_tree_built 1
 }
+if {$view_stage eq ""} { error "write_views: no stage to write the views from" }
 load_stage $view_stage
 
 # ------------------------------------------------------------------------------

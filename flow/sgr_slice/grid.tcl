@@ -65,3 +65,17 @@ foreach net_name {VDD VSS} {
     }
     puts [format "grid: row ends beside the macros at most %.2f um from a %s strap" $farthest $net_name]
 }
+
+# ------------------------------------------------------------------------------
+# Lane band
+# ------------------------------------------------------------------------------
+# The lane's registers and tree fill the band south of the macros. There a
+# cell's current reaches M5 through the stacks at the ends of its rail
+# segment, each of about 20 ohm through three single-row via levels, so the
+# band gets a strap pair between every two of the grid's, halving the segments
+# and doubling the stacks.
+if {$power_plan ne "1.0"} {
+    source $flow_dir/lib/local_straps.tcl
+    add_band_straps [expr {$core_bottom + 2 * $row_height}] [expr {$macro_bottom - $macro_halo}] \
+        $core_left [expr {$core_left + $core_width}]
+}

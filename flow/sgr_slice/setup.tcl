@@ -69,7 +69,8 @@ set ir_buffer_padding  8
 # ------------------------------------------------------------------------------
 # Views for the top
 # ------------------------------------------------------------------------------
-set view_stage        11_ir
+# The stage comes from make, since it follows the power plan.
+set view_stage        [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : ""}]
 set view_clock_built  1
 set view_routed       1
 

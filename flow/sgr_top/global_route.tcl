@@ -9,6 +9,23 @@ set ::clock_tree_built 1
 load_stage 6_cts
 
 # ------------------------------------------------------------------------------
+# Strap pairs over the clock tree
+# ------------------------------------------------------------------------------
+# Every core_clk buffer and inverter, and every clock gate of drive 3 and up,
+# gets a strap pair of its own before any signal is routed. The 1,020 tag FIFO
+# entry gates (ICGx1 and ICGx2, three registers each) are left out. With pairs
+# over them, and M5 at half the pitch, 1,900 edges of the column went over
+# capacity at global route and setup there fell by 60 ps.
+if {$power_plan ne "1.0"} {
+    source $flow_dir/lib/local_straps.tcl
+    set strapped [lmap inst [clock_tree_cells core_clk] {
+        if {[regexp {^ICGx[12]_} [[$inst getMaster] getName]]} continue
+        set inst
+    }]
+    add_local_straps $strapped 0.120 0.072 0.45
+}
+
+# ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $signal_layers -clock $clock_layers
