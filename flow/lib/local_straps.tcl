@@ -199,10 +199,21 @@ proc add_local_straps {insts width spacing lattice {wide_cells {}} {wide_pairs 1
             if {$y0 < $high && $y1 > $low} { lappend taken $x0 }
         }
         set step [expr {round(floor(($center - $width - $spacing / 2 - $origin) / double($lattice)))}]
+        # A slot must lie over both of the cell's rails, which end at the
+        # macros' halos in the slice's pin channels.
         set slots {}
-        for {set candidate [expr {$step - 2}]} {$candidate <= $step + 3} {incr candidate} {
+        for {set candidate [expr {$step - 3}]} {$candidate <= $step + 4} {incr candidate} {
             set x0 [expr {$origin + $candidate * $lattice}]
             if {$x0 in $taken} continue
+            set over 0
+            foreach net $nets index {0 1} {
+                set sx0 [expr {$x0 + $index * ($width + $spacing)}]
+                foreach rail [dict get $shapes($net) M2] {
+                    lassign $rail rx0 ry0 rx1 ry1
+                    if {$ry0 >= $low && $ry1 <= $high && $rx0 <= $sx0 && $rx1 >= $sx0 + $width} { incr over; break }
+                }
+            }
+            if {$over < 2} continue
             lappend slots [list [expr {abs($x0 + $width + $spacing / 2 - $center)}] $x0]
         }
         set want 1
