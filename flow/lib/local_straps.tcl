@@ -170,7 +170,15 @@ proc add_local_straps {insts width spacing lattice {wide_cells {}} {wide_pairs 1
         }
     }
     if {![llength $pairs]} { error "local_straps: no M5 strap pairs in the grid" }
-    lassign [lindex $pairs 0] origin y0 y1 nets
+
+    # The lattice takes the phase that most of the grid's pairs share; the
+    # grid builder may add a pair off that phase at the core's edge.
+    set phases {}
+    foreach pair $pairs { dict incr phases [expr {[lindex $pair 0] % $lattice}] }
+    set origin [lindex [lsort -integer -stride 2 -index 1 -decreasing $phases] 0]
+    foreach pair $pairs {
+        if {[lindex $pair 0] % $lattice == $origin} { set nets [lindex $pair 3]; break }
+    }
     set blocks {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -198,13 +206,18 @@ proc add_local_straps {insts width spacing lattice {wide_cells {}} {wide_pairs 1
             lassign $pair x0 y0 y1 order
             if {$y0 < $high && $y1 > $low} { lappend taken $x0 }
         }
+        set apart [expr {2 * ($width + $spacing)}]
         set step [expr {round(floor(($center - $width - $spacing / 2 - $origin) / double($lattice)))}]
         # A slot must lie over both of the cell's rails, which end at the
         # macros' halos in the slice's pin channels.
         set slots {}
         for {set candidate [expr {$step - 3}]} {$candidate <= $step + 4} {incr candidate} {
             set x0 [expr {$origin + $candidate * $lattice}]
-            if {$x0 in $taken} continue
+            set clear 1
+            foreach other $taken {
+                if {abs($other - $x0) < $apart} { set clear 0 }
+            }
+            if {!$clear} continue
             set over 0
             foreach net $nets index {0 1} {
                 set sx0 [expr {$x0 + $index * ($width + $spacing)}]
