@@ -250,8 +250,14 @@ kinds at each level. After the bench runs were extended (corner vectors in the
 random runs, repeated resets over a held read command in the slice's reset
 runs), the mutants below of the last draws still survive. Each was read
 against the RTL. Where no sequence at the ports can tell the mutant from the
-design, the argument is given; the one that a port can show is listed as a
-miss.
+design, the argument is given; those that a port can show are listed as
+misses. Slice 97, 99 and 104 are caught by the slice's own bench, which does
+not count at a release, and survive the design's own bench (the top's), so the
+slice's control figure at a release stays at 14 of 20, exactly the bar. No
+check of the top's ports against the specification can catch them: a probe
+of every top output over the slice's twelve runs and 80 core resets of 1 to
+20 edges found no difference for 97 and 99, and for 104 only egr_data with
+egr_valid low.
 
 +--------------+------------------------------------------+----------------------------------------------------------+
 | Mutant       | Change                                   | Verdict                                                  |
@@ -282,6 +288,28 @@ miss.
 |              |                                          | unchanged test_read and looks at the read that the       |
 |              |                                          | design also makes at that edge, and the macro's later    |
 |              |                                          | output reaches only the read-data register (as for 106). |
++--------------+------------------------------------------+----------------------------------------------------------+
+| slice 97     | The collar's compare armed by test_read  | Equivalent at the top's ports. The top's MBIST           |
+|              | alone (u_bist.test_read stuck at 1 in    | controller drives bist_check and bist_re of a slice from |
+|              | test_active & test_read).                | one wire, and the collar registers both with one reset,  |
+|              |                                          | so test_check always equals test_read. The slice's own   |
+|              |                                          | bench catches it by driving bist_check without bist_re.  |
++--------------+------------------------------------------+----------------------------------------------------------+
+| slice 99     | command_valid without its reset          | Equivalent in functional mode. The reset synchronizer    |
+|              | (core_srst_n stuck at 1 in its reset     | holds core_srst_n low for two edges or more. The         |
+|              | condition).                              | tracker's ready register clears at the first, so         |
+|              |                                          | rd_valid is 0 by the second, where command_valid reloads |
+|              |                                          | 0. With test_mode a one-edge reset can leave a row of    |
+|              |                                          | empty mask on egr_data with egr_valid low. The slice's   |
+|              |                                          | own bench catches it with a one-edge reset at its port.  |
++--------------+------------------------------------------+----------------------------------------------------------+
+| slice 104    | reset_active held at 0 (core_srst_n      | Miss, not equivalent, of the same kind as slice 105. The |
+|              | stuck at 1 in ~core_srst_n).             | gated registers keep their contents through a reset, and |
+|              |                                          | every one is loaded by its own valid before it is used,  |
+|              |                                          | so only egr_data with egr_valid low differs (from the    |
+|              |                                          | first cycle after power-up). The interface gives         |
+|              |                                          | egr_data no value outside a row. The slice's own bench   |
+|              |                                          | catches it on res_data after a long reset.               |
 +--------------+------------------------------------------+----------------------------------------------------------+
 | slice 105    | The read gate of g_read[2] closed during | Miss, not equivalent. After a core reset of exactly 11   |
 |              | reset (reset_active inverted).           | edges that starts right after a read command, res_data   |
