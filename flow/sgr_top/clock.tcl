@@ -70,7 +70,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set clock_tree_options {}
 hook clock_tree
-hook sgr_top_clock_tree
+if {$power_plan ne "1.0"} { hook sgr_top_clock_tree }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew {*}$clock_tree_options
 
