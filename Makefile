@@ -186,11 +186,13 @@ slice-ir-map: $(BUILD)/sgr_slice_ir.png
 $(BUILD)/sgr_slice_ir.png: $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv flow/lib/ir_map.py
 	python3 flow/lib/ir_map.py $(IR_VOLT) $(SLICE_IR_PCT) $@ $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv
 
-# The same maps of release 1.0's power plan, from sign-off's power and IR
-# checks alone on layouts built with POWER_PLAN=1.0 in a folder of their own:
-# $(1) level, $(2) the level's limit in percent, $(3) further settings. The
-# slice's run lies where the top's power looks for each slice's own.
+# The same maps of release 1.0's power plan, from sign-off on layouts built
+# with POWER_PLAN=1.0 in a folder of their own: $(1) level, $(2) the level's
+# limit in percent, $(3) further settings. The top's power counts each slice
+# with its own whole run's, which it looks for in that folder, so the slice
+# gets a whole run and the top its power and IR checks alone.
 BEFORE_BUILD := $(BUILD)/plan-1.0
+COMMA        := ,
 IR_BEFORE    := $(BEFORE_BUILD)/signoff
 
 $(BEFORE_BUILD)/sgr_slice/11_ir.gds $(BEFORE_BUILD)/sgr_top/11_ir.gds: FORCE
@@ -198,7 +200,7 @@ $(BEFORE_BUILD)/sgr_slice/11_ir.gds $(BEFORE_BUILD)/sgr_top/11_ir.gds: FORCE
 
 define ir_before_maps
 $(IR_BEFORE)/$(1)/ir/VDD.voltage.csv: $(BEFORE_BUILD)/$(1)/11_ir.gds
-	signoff run signoff/$(1).toml --only power,ir -D build=$(BEFORE_BUILD) -D stage=11_ir $(3) -j $(THREADS) \
+	signoff run signoff/$(1).toml -D build=$(BEFORE_BUILD) -D stage=11_ir $(3) -j $(THREADS) \
 	    --out $(IR_BEFORE)/$(1) > $(BEFORE_BUILD)/$(1)/logs/ir.log 2>&1 || { tail -5 $(BEFORE_BUILD)/$(1)/logs/ir.log; exit 1; }
 
 $(BUILD)/$(1)_ir_before.png: $(IR_BEFORE)/$(1)/ir/VDD.voltage.csv flow/lib/ir_map.py
@@ -206,7 +208,7 @@ $(BUILD)/$(1)_ir_before.png: $(IR_BEFORE)/$(1)/ir/VDD.voltage.csv flow/lib/ir_ma
 endef
 
 slice-ir-before: $(BUILD)/sgr_slice_ir_before.png
-$(eval $(call ir_before_maps,sgr_slice,$(SLICE_IR_PCT)))
+$(eval $(call ir_before_maps,sgr_slice,$(SLICE_IR_PCT),))
 
 check-slice: $(SLICE)/5_place.odb
 	tclsh scripts/check_floorplan.tcl $(SLICE) 5_place
@@ -304,7 +306,7 @@ $(BUILD)/sgr_top_ir.png: $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv flo
 
 top-ir-before: $(BUILD)/sgr_top_ir_before.png
 $(IR_BEFORE)/sgr_top/ir/VDD.voltage.csv: $(IR_BEFORE)/sgr_slice/ir/VDD.voltage.csv
-$(eval $(call ir_before_maps,sgr_top,$(TOP_IR_PCT),-D slice_views=$(BEFORE_BUILD)/views -D slice_stage=11_ir))
+$(eval $(call ir_before_maps,sgr_top,$(TOP_IR_PCT),--only power$(COMMA)ir -D slice_views=$(BEFORE_BUILD)/views -D slice_stage=11_ir))
 
 # Hot spots of both levels, plan 1.0 against the last sign-off runs: the
 # worst drop and the worst excesses over the clock tree and the lane
