@@ -105,8 +105,9 @@ VDD, VSS                                    none   M6     13 straps each, 0.288 
 ================
 
 make handoff writes one folder for each level, build/handoff/sgr_top and
-build/handoff/sgr_slice, from the stage that sign-off judged (11_ir, the IR
-stage, or the stage named by HANDOFF_TOP_STAGE and HANDOFF_SLICE_STAGE). It copies the
+build/handoff/sgr_slice, from the stage that sign-off judged (10_eco, the last
+stage of power plan 1.1, or the stage named by HANDOFF_TOP_STAGE and
+HANDOFF_SLICE_STAGE). It copies the
 files as they stand and rebuilds no layout, so a missing database, extraction
 or map fails the target. The integrator needs the top's folder. The slice's
 folder is needed only to rebuild the top. MANIFEST.tsv in each folder gives
@@ -192,10 +193,11 @@ falls 64 mW (1.0 mW on each of the 64 macros) below the load of section 8.3.
   installed path (/opt/signoff/sdc.tcl). It picks the port budgets' reference register
   from the clock-tree arrivals. A copy stands in sdc/, from which the chip's
   constraints must source it.
-* The IR maps before the hot-spot work come from make slice-ir-before and
-  make top-ir-before (sign-off's power and IR checks on the ECO stage), those
-  after it from the whole sign-off run of the final stage. A map that is
-  missing fails make handoff.
+* The IR maps before the hot-spot work are those of release 1.0's power plan,
+  from make slice-ir-before and make top-ir-before (layouts built with
+  POWER_PLAN=1.0, a whole sign-off of that slice and the power and IR checks
+  of that top), those after it from the whole sign-off run of the final stage.
+  A map that is missing fails make handoff.
 
 4 Clocks
 ========
@@ -206,15 +208,16 @@ falls 64 mW (1.0 mW on each of the 64 macros) below the load of section 8.3.
 The three clocks are asynchronous to each other and must come from independent
 sources or be declared asynchronous in the chip's constraints. In scan shift
 every clock runs at 10 ns. The clock ports are listed below with the mean
-propagated arrival at the top's own registers, which sign-off computes from
-the layout (run top-signoff-6).
+late rising arrival at the top's own registers, read by the flow's timer with
+the flow's constraints on sign-off's extraction of release 1.1's top, one
+corner a session.
 
 =========  =====  =====  ==================  ========  ========  ===========  ===========
 Clock      Edge   Layer  Position            Period    Shift     Mean, SS     Mean, FF
 =========  =====  =====  ==================  ========  ========  ===========  ===========
 core_clk   west   M6     y = 313.23          0.909 ns  10 ns     see 4.2      see 4.2
-hclk       north  M5     x = 2.08            2.0 ns    10 ns     222.2 ps     128.1 ps
-tck        north  M5     x = 151.64          20 ns     10 ns     382.7 ps     229.1 ps
+hclk       north  M5     x = 2.08            2.0 ns    10 ns     239.4 ps     136.6 ps
+tck        north  M5     x = 151.64          20 ns     10 ns     609.9 ps     350.0 ps
 =========  =====  =====  ==================  ========  ========  ===========  ===========
 
 core_clk enters at the middle of the west edge, and its tree runs north and
@@ -233,18 +236,18 @@ registers and macros in the top and all eight slices. It is timed flat, with
 sign-off's extraction of both routed levels, at one corner and without
 derates, and the timer's late arrival is taken at each sink. The
 specification's limit is 100 ps at each corner. The arrivals below count from
-the core_clk port and are those of the final layouts (run flat-5).
+the core_clk port and are those of release 1.1's layouts (run flat-6). The
+mean at the top's registers is read as in section 4.1.
 
 ======  ==========  ==========  ========  ========================
 Corner  Earliest    Latest      Skew      Mean at top's registers
-        (flat-5)    (flat-5)    (flat-5)  (top-signoff-6)
 ======  ==========  ==========  ========  ========================
-SS      450.5 ps    528.0 ps    77.5 ps   481.7 ps
-FF      257.1 ps    312.2 ps    55.1 ps   280.0 ps
+SS      402.4 ps    477.7 ps    75.3 ps   464.5 ps
+FF      231.7 ps    285.8 ps    54.1 ps   263.4 ps
 ======  ==========  ==========  ========  ========================
 
-The earliest sinks are the slices' registers at SS and the egress registers at
-FF, the latest the MBIST pipeline's at both corners. The specification,
+The earliest sinks are u_slice4's registers at both corners, the latest the
+MBIST pipeline's. The specification,
 section 9.1, gives the arrivals by group.
 
 5 Resets
@@ -428,14 +431,14 @@ measured on the virus's steady state are given below, at the typical corner's
 =======  ==========  ========  ==============  ==============  ===============
 Level    Share       Share     VDD, measured   VSS, measured   Run
 =======  ==========  ========  ==============  ==============  ===============
-top      2.0%        14.0 mV   1.630%          1.504%          top-signoff-6
-slice    0.4%        2.8 mV    0.220%          0.248%          slice-signoff-9
-sum      2.4%        16.8 mV   1.850%          1.753%
+top      2.0%        14.0 mV   1.638%          1.511%          top-signoff-7
+slice    0.4%        2.8 mV    0.169%          0.159%          slice-signoff-10
+sum      2.4%        16.8 mV   1.807%          1.671%
 =======  ==========  ========  ==============  ==============  ===============
 
-At 1.25 times the virus power the two levels drop 2.312% on VDD and 2.191% on
-VSS (make check-ir on the same runs). The block drew 290.7 mW on the virus
-(run top-signoff-6), with every macro counted at the specification's 2 mW.
+At 1.25 times the virus power the two levels drop 2.259% on VDD and 2.088% on
+VSS (make check-ir on the same runs). The block drew 292.4 mW on the virus
+(run top-signoff-7), with every macro counted at the specification's 2 mW.
 The drop of the chip's own grid, the bumps and the package is not part of
 these figures and adds to them, so the chip's budget must hold it on top of
 the block's 3%.
@@ -465,8 +468,8 @@ The block has full scan with 18 chains, which never mix clock domains. Each
 core chain k starts at scan_in[k], runs through chain k of u_slice0 to
 u_slice7 in that order, and ends in the top's own segment before scan_out[k].
 The top's segment comes after the last slice, so that every slice pin keeps
-its net from the RTL. The chains of the build of runs slice-signoff-9 and
-top-signoff-6 are given below.
+its net from the RTL. The chains of the build of runs slice-signoff-10 and
+top-signoff-7 are given below.
 
 =======  ========  =====================================  ==========================
 Chains   Clock     Order                                  Flip-flops
@@ -585,21 +588,22 @@ core reset does not start a new run.
 13 Not signed off
 =================
 
-The slice is signed off (runs slice-signoff-9 and, under the release bars,
-slice-release-1). The top's whole sign-off ends open (run top-signoff-6) on
+The slice is signed off (runs slice-signoff-10 and, under the release bars,
+slice-release-2). The top's whole sign-off ends open (run top-signoff-7) on
 the two items below, and every other check passes.
 
 =============================  ======================  =================================================  ==============
 Item                           Target                  Figure                                             Source
 =============================  ======================  =================================================  ==============
-BF16 throughput                1,000 rows per 1,000    500, because every row takes two cycles in the     top-signoff-6,
+BF16 throughput                1,000 rows per 1,000    500, because every row takes two cycles in the     top-signoff-7,
                                cycles                  one lane (specification, section 5.3)              test=bf16
-FP8 throughput (E4M3, E5M2)    1,000 rows per 1,000    500, as for BF16                                   top-signoff-6,
+FP8 throughput (E4M3, E5M2)    1,000 rows per 1,000    500, as for BF16                                   top-signoff-7,
                                cycles                                                                     test=fp8
 =============================  ======================  =================================================  ==============
 
 FP32 and INT32 rows also take two cycles, which the requirements accept with
 one lane, and the workload measures 500 rows per 1,000 cycles on FP32 sum.
-The IR stage's own target of 10% less drop over the clock buffers is missed
-too, and the placed total stands at 210,363 cells against the requirements'
-about 206,000, the excess all in the top.
+Two of the hot-spot targets of release 1.1 are missed (specification, section
+10.2), as is flat hold at FF against release 1.0 by 0.5 ps, and the placed
+total stands at 212,429 cells against the requirements' about 206,000, the
+excess all in the top.

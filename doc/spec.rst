@@ -619,16 +619,43 @@ u_slice7          412.0 to 428.6  462.2 to 487.2  244.6 to 254.5  272.5 to 294.1
 skew              65.7            77.5            45.2            55.1
 ================  ==============  ==============  ==============  ==============
 
-The limit is met at both corners, with 22.5 ps to spare at SS. On the final
-layouts the eight slices' clock pins lay within 14 ps of each other on
+The limit is met at both corners, with 22.5 ps to spare at SS. On release
+1.0's final layouts the eight slices' clock pins lay within 14 ps of each other on
 sign-off's extraction, so the ECO stage added no buffer ahead of them, and the
 slices span 36.7 ps at SS, each slice's own registers 25.0 ps. The latest
 sinks at both corners are the MBIST pipeline's and the tag FIFOs' gated
 registers, and the top's gated branches (tag FIFOs, ingress, egress, MBIST)
 now spread over 50 to 61 ps each at SS, against 19 to 30 ps before. The whole
 tree is also about 60 ps later than on the earlier layouts, from the
-clock-tree stage on. Both came with the new placement of the top, and their
-cause was not isolated.
+clock-tree stage on.
+
+The cause lies in the tree builder's wire estimate, not in the slices' views
+(their LEF is the same and their clock latency within 3 ps) nor in the
+builder's settings, which were unchanged. Both trees balanced all groups
+within 9 to 16 ps on that estimate. On the later tree the root drives a
+single BUFx16f 30 um away (35.6 ps more) and the south half of the column
+runs through five to seven north-south trunks in a row to reach sinks 200 to
+375 um up the column. Extraction reads each such trunk in the 14 um column
+6.5 to 10 ps slower than the estimate, and the east-west trunks along the
+channels 1 to 10 ps faster, so the 2,294 top sinks behind the southern chain
+came out 38 to 52 ps late, and every group with sinks in both places spread
+by about 50 ps. On the earlier tree the sinks with the most column trunks
+gained 5 to 12 ps on average. The tree is later because its latency follows
+the tag FIFO entry registers behind two clock gates, which sit one buffer
+level deeper, and the slices are delayed to match. Plan 1.1 gives the top's
+tree builder an estimate from the extraction rules (a level hook in tools/).
+On a copy of release 1.0's placed top, at global route, that brought the
+gated branches' spread from 47 to 60 ps to 13 to 20 ps and the top's
+registers from 67.7 ps to 24.2 ps, with the tree 5 ps later.
+
+On release 1.1's layouts (run flat-6) the core-clock skew is 75.3 ps at SS
+(402.4 to 477.7 ps) and 54.1 ps at FF (231.7 to 285.8 ps). The top's gated
+branches spread 24.4 ps (tag FIFOs), 16.6 ps (u_ingress), 9.6 ps (u_egress)
+and 32.5 ps (u_mbist_ctrl) at SS, and the top's registers arrive 428.0 to
+477.7 ps, about 30 to 50 ps earlier than on release 1.0's. The skew is now set
+by the earliest slices (u_slice4 and u_slice5 from 402.4 ps, the eight slices'
+earliest registers within 22 ps of each other) against the MBIST pipeline's
+gated registers.
 
 10 Power grid and IR drop
 =========================
@@ -652,9 +679,9 @@ given in the table below with their runs.
 ======  =======  ========  ======================================  =========================================
 Level   Share    At 0.7 V  Measured                                Run
 ======  =======  ========  ======================================  =========================================
-top     2.0%     14.0 mV   1.630% VDD, 1.504% VSS, virus           runs/2026-12-21-release.rst (top-signoff-6)
-slice   0.4%     2.8 mV    0.220% VDD, 0.248% VSS, virus           runs/2026-12-21-release.rst (slice-signoff-9)
-total   2.4%     16.8 mV   1.850% VDD, 1.753% VSS                  the two rows added
+top     2.0%     14.0 mV   1.638% VDD, 1.511% VSS, virus           runs/2026-12-21-release-1.1.rst (top-signoff-7)
+slice   0.4%     2.8 mV    0.169% VDD, 0.159% VSS, virus           runs/2026-12-21-release-1.1.rst (slice-signoff-10)
+total   2.4%     16.8 mV   1.807% VDD, 1.671% VSS                  the two rows added
 ======  =======  ========  ======================================  =========================================
 
 The top takes the larger share because its grid carries the whole block's
@@ -665,16 +692,16 @@ mesh above brought that to 1.03% VDD vectorless. On the virus, with each
 slice at its full 36.19 mW, the top dropped 2.241% on VDD at the centre of
 u_slice6's supply pins, where sign-off draws the slice's current, until the
 M7 straps over the slices went to 2.7 um; the table gives the result, with
-each slice at 34.67 mW (run top-signoff-5). On the final layouts, with the
-virus's steady state alone and each slice at 34.45 mW, the block draws
-290.7 mW, and at 1.25 times that power the two levels together drop 2.31% on
-VDD and 2.19% on VSS against 3% (scripts/ir_margin.tcl, runs top-signoff-6
-and slice-signoff-9). The
-worst drops lie at the slices' supply pins, where sign-off draws each slice's
-current; among the top's own cells the clock buffers between the slices drop
-most (5.75 mV at clkbuf_leaf_57_core_clk), and inside the slice the clock
-buffers at its west edge (1.77 mV at clkbuf_leaf_48_core_clk on VSS) drop more
-than any cell of the reduction tree (1.16 mV).
+each slice at 34.67 mW (run top-signoff-5). On release 1.1's layouts, with
+the virus's steady state alone and each slice at 34.61 mW, the block draws
+292.4 mW, and at 1.25 times that power the two levels together drop 2.259% on
+VDD and 2.088% on VSS against 3% (scripts/ir_margin.tcl, runs top-signoff-7
+and slice-signoff-10). The worst drops lie at the slices' supply pins, where
+sign-off draws each slice's current. Among the top's own cells the clock
+buffers drop most (4.71 mV on VDD), and inside the slice the macro clock
+buffers at the tops of the pin channels (0.87 mV on VDD), more than any cell
+of the lane (0.54 mV on VDD, 0.64 mV on VSS). Section 10.2 gives both
+releases' figures.
 
 With one lane the virus reads and writes each macro every other cycle, so its
 activity gives the memories 64 mW instead of 128 mW. An IR run on that
@@ -721,19 +748,19 @@ The targets below were set before the sign-off runs of section 10.2.
 Release 1.0's final layouts stand as the reference (runs slice-signoff-9,
 top-signoff-6 and flat-5).
 
-==========================================  ==========================================
-Figure, at each level and on each rail      Target against release 1.0
-==========================================  ==========================================
-mean of the ten worst excesses, clock group at most half
-mean of the ten worst excesses, lane group  at most half (slice only)
-worst drop, clock group                     no worse
-worst drop, lane register area              no worse (slice only)
-worst drop, whole level                     no worse
-setup at SS, flat, between registers        no worse than +23.5 ps
-hold at FF, flat, between registers         no worse than +2.7 ps
-core-clock skew, flat, SS and FF            no worse than 77.5 ps and 55.1 ps
-top port budgets                            met
-==========================================  ==========================================
+==============================================  ====================================
+Figure, at each level and on each rail          Target against release 1.0
+==============================================  ====================================
+mean of the ten worst excesses, clock group     at most half
+mean of the ten worst excesses, lane group      at most half (slice only)
+worst drop, clock group                         no worse
+worst drop, lane register area                  no worse (slice only)
+worst drop, whole level                         no worse
+setup at SS, flat, between registers            no worse than +23.5 ps
+hold at FF, flat, between registers             no worse than +2.7 ps
+core-clock skew, flat, SS and FF                no worse than 77.5 ps and 55.1 ps
+top port budgets                                met
+==============================================  ====================================
 
 Release 1.0's figures by the script are given below in uV, from the runs
 named above.
@@ -758,6 +785,126 @@ top     VSS   worst drop, clock             5,166
 top     VDD   worst drop, level             11,411
 top     VSS   worst drop, level             10,531
 ======  ====  ============================  ==========
+
+10.2 Power plan 1.1
+-------------------
+
+The drop at a hot spot comes from the via stacks, not from the straps. A cell
+takes its current from the M1 and M2 rails, and the rails reach M5 only
+through the stacks where they cross an M5 strap of their net. A stack has
+three cuts of V2, two of V3 and two of V4 (about 20 ohm at the extraction
+rules' 17.2 and 11.8 ohm a cut), the M5 strap runs up to 2.7 um to the
+nearest M6 strap of its net (about 7 ohm more), and the rails themselves have
+about 28 ohm/um (M1 and M2 of 18 nm in parallel). On release 1.0's maps the
+worst clock cells of the slice were the eight macro clock buffers (BUFx12,
+about 33 uW each on the virus) at the west end of their channel rows, and
+their drop rose over the last 0.2 um of rail to the nearest stack. The clock
+buffers drop more than their neighbours because each draws several times a
+register's current through the same one or two stacks.
+
+Plan 1.1 therefore adds stacks where the current is drawn, before any signal
+is routed, so that every repair and routing stage sees them.
+
+* Grid stage, slice: the band south of the macros, which holds the lane's
+  registers and tree, gets one more M5 strap pair between every two of the
+  grid's, at 1.35 um, with a stack at every rail and M6 strap of its net
+  (100 straps). The pin channels keep the grid's pitch, since their M5 carries
+  the macros' signals.
+* First step of the global-route stage, both levels: every buffer, inverter
+  and clock gate of the core_clk tree, found from the clock port, gets an M5
+  strap pair of its own over it, as wide as the grid's and run from its rails
+  to the nearest M6 strap of each net above and below, with a stack at every
+  rail of its net that it crosses. The pairs stand on a lattice of 0.45 um
+  from the grid's pairs, so that two pairs coincide or stand at least 0.138 um
+  apart, and never cross a block that uses M5 (the slices at the top). Where
+  pairs coincide the strap and the stacks are laid once. At the top the 1,020
+  tag FIFO entry gates (ICGx1 and ICGx2, three registers each) get none, which
+  leaves 383 of the 1,454 tree cells with pairs.
+
+A first top of plan 1.1 also ran M5 at 2.7 um rather than 5.4 um in the
+channels, the column and the north band, and gave every tree cell a pair.
+At global route 1,915 gcell edges then went over the adjusted
+capacity, against none on release 1.0's top, and setup there fell from
++74.7 ps to +14.3 ps, so the top keeps release 1.0's grid and the entry gates
+go without pairs. On release 1.0's top the 383 pairs alone read the ten
+worst clock excesses 55% lower on VDD and 61% lower on VSS by the flow's
+analysis.
+
+Each step was judged first on release 1.0's routed layouts with sign-off's
+cell powers and the flow's own drop analysis, which read up to about 20% more
+drop than sign-off's. The straps over the clock cells alone took the slice's ten
+worst clock excesses down by about a third and the top's by about half, and
+the band took the lane's down by about a fifth, both together by about half.
+A second and a third pair over the BUFx12 and larger cells took the slice's
+clock figure from 37% to 47% and 52% less on VDD, but only to 38% and 44% less
+on VSS. One pair a cell was kept, to leave the channels' M5 to the macros'
+signals. Spreading the tree's upper levels at clock tree synthesis was not
+tried.
+
+The results of release 1.1 against release 1.0 are given below in uV, by
+scripts/ir_hotspots.py on sign-off's IR checks of the virus (runs
+slice-signoff-9 and top-signoff-6 before, slice-signoff-10 and top-signoff-7
+after).
+
+======  ====  ============================  ==========  ==========  ========  ======
+Level   Rail  Figure                        1.0         1.1         Change    Target
+======  ====  ============================  ==========  ==========  ========  ======
+slice   VDD   ten worst excesses, clock     1,112.7     682.0       -38.7%    missed
+slice   VSS   ten worst excesses, clock     1,170.2     711.6       -39.2%    missed
+slice   VDD   ten worst excesses, lane      736.0       280.4       -61.9%    met
+slice   VSS   ten worst excesses, lane      666.3       280.7       -57.9%    met
+slice   VDD   worst drop, clock             1,491       873         -41.4%    met
+slice   VSS   worst drop, clock             1,738       829         -52.3%    met
+slice   VDD   worst drop, lane area         1,445       539         -62.7%    met
+slice   VSS   worst drop, lane area         1,333       639         -52.1%    met
+slice   VDD   worst drop, level             1,538       1,185       -23.0%    met
+slice   VSS   worst drop, level             1,738       1,115       -35.8%    met
+top     VDD   ten worst excesses, clock     1,505.5     539.4       -64.2%    met
+top     VSS   ten worst excesses, clock     1,499.2     533.2       -64.4%    met
+top     VDD   worst drop, clock             5,853       4,707       -19.6%    met
+top     VSS   worst drop, clock             5,166       4,011       -22.4%    met
+top     VDD   worst drop, level             11,411      11,464      +0.5%     missed
+top     VSS   worst drop, level             10,531      10,580      +0.5%     missed
+======  ====  ============================  ==========  ==========  ========  ======
+
+Two figures missed their targets. In the slice the eight macro clock
+buffers (BUFx12 at the macros' clock pins, 32.8 uW each on the virus) are
+still the ten worst clock excesses but two, at 735 to 739 uV on VDD and 814 to
+818 uV on VSS. Each has a grid stack on each rail within 0.2 um of its pin and
+its own pair's within 0.5 um, and its own current of 47 uA still meets about
+15 ohm of rail, stack and strap. On the flow's analysis one more pair over
+each of them took the clock figure down by only 9% more, so halving its
+excess would take several times the stacks within the cell's width, more than
+the pair spacing leaves. A smaller
+last buffer would change the macros' clock arrival, which the clock-tree
+stage sets for hold, and was not tried. At the top the worst drop of the
+level lies, as in release 1.0, at the slices' supply pins, where sign-off
+draws each slice's whole current, and it rose by 0.5% because each slice now
+draws 34.61 mW against 34.44 mW. The grid and the straps do not reach those
+points.
+
+The timing of both levels, flat on sign-off's extraction (runs flat-5 and
+flat-6), and the top's own sign-off (runs top-signoff-6 and top-signoff-7)
+are given below.
+
+=======================================  ==========  ==========  ======
+Figure                                   1.0         1.1         Target
+=======================================  ==========  ==========  ======
+setup at SS, flat, between registers     +23.5 ps    +31.4 ps    met
+hold at FF, flat, between registers      +2.7 ps     +2.2 ps     missed
+core-clock skew, flat, SS                77.5 ps     75.3 ps     met
+core-clock skew, flat, FF                55.1 ps     54.1 ps     met
+top's setup, ports included              +79.8 ps    +54.9 ps
+top's hold, ports included               +2.7 ps     +2.1 ps
+top port budgets                         met         met         met
+=======================================  ==========  ==========  ======
+
+Hold at FF between registers missed its target by 0.5 ps. The worst path is a
+scan-shift step inside the top's tag FIFO 7 (gen_entry[14].tag[1] to
+gen_entry[96].tag[0], Q to SI, +2.16 ps), which the top's own sign-off also
+reads at +2.1 ps. The ECO stage repairs hold on the top to a margin of 2 ps,
+so a path at +2.2 ps is left as it is. Release 1.0's top had no path that
+close. A larger ECO margin was not tried for this release.
 
 10.3 Release 1.0's IR stage
 ---------------------------
@@ -941,21 +1088,26 @@ top-signoff-6).
 The requirements count cells as placed. Placement adds port buffers, hold
 buffers on the macros' inputs (the macro needs 50 ps of hold at every corner)
 and clock tree buffers. The counts below are those of the final stage of each
-level from the flow of commit d0a7832 on the frozen RTL (runs slice-signoff-9
-and top-signoff-6). The top's synthesized count has the slices as black boxes,
-and no synthesized total is formed from it.
+level on the frozen RTL, for release 1.0 (flow of commit d0a7832, runs
+slice-signoff-9 and top-signoff-6) and release 1.1 (commit 6770f69, runs
+slice-signoff-10 and top-signoff-7). The top's synthesized count has the
+slices as black boxes, and no synthesized total is formed from it.
 
-======  ============  ============  ==============  ============
-Level   Synthesized,  Placed,       Synthesized     Routed
-        plan          plan
-======  ============  ============  ==============  ============
-slice   22,000        24,000        19,131          22,954
-top     9,000         27,000        12,363          26,731
-all     185,000       206,000       not formed      210,363
-======  ============  ============  ==============  ============
+======  ============  ============  ==============  ============  ============
+Level   Synthesized,  Placed,       Synthesized,    Routed,       Routed,
+        plan          plan          1.1             1.0           1.1
+======  ============  ============  ==============  ============  ============
+slice   22,000        24,000        19,131          22,954        23,070
+top     9,000         27,000        12,353          26,731        27,869
+all     185,000       206,000       not formed      210,363       212,429
+======  ============  ============  ==============  ============  ============
 
-The top's placed plan was 14,000 and is now 27,000. The buffers and inverters
-of the routed top were counted by kind (scripts/buffer_census.tcl, the kind
+Release 1.1's top holds 1,138 cells more than release 1.0's, 829 of them hold
+buffers placed by the clock-tree stage's hold repair (1,318 against 489),
+where the tree is now built on the extraction rules' estimate. Which paths
+took them was not counted. The slice holds 116 more. The top's placed plan was
+14,000 and is now 27,000. The buffers and inverters of release 1.0's routed
+top were counted by kind (scripts/buffer_census.tcl, the kind
 taken from the name that each flow step gives its cells) and are given in the
 following table with the chains that carry most of each.
 
@@ -1013,14 +1165,17 @@ model, outside CI). Two models are used.
   and {2}, and buffers of three slots. One rule firing is one core_clk cycle,
   with the tag FIFOs, head registers, pointers and owed counts of the RTL.
 
-Their results from one run of make model at commit 1df5c09 are given below.
+Their results from one run of make model on the models of commit 3732a97
+(two threads) are given below. The ring variant stops at its first deadlock;
+it had explored 46,281 states before it at commit 1df5c09, and the cycle model
+has modelled the slice's write register since commit 22c783d.
 
 =============================  ==========  ==========  ====================================
 Model                          States      Time        Result
 =============================  ==========  ==========  ====================================
-message model                  1,172,504   31 s        no error, every row completes
-message model, ring order      46,281      1 s         deadlock, as required
-cycle model                    55,148      18 s        no error
+message model                  1,172,504   35 s        no error, every row completes
+message model, ring order      172,689     1 s         deadlock, as required
+cycle model                    78,764      31 s        no error
 =============================  ==========  ==========  ====================================
 
 Writing the models fixed the decisions below, which the RTL follows.
