@@ -49,3 +49,11 @@ slice-release-1,sgr_slice,231b561,release,23.9,0,5.0,0,0,22954,3304.7,2026-12-21
 ci-6,both,21b9022,ci,,,,,,,,2026-12-21-release.rst
 ci-7,both,f1e26f3,ci,,,,,,,,2026-12-21-release.rst
 top-release-1,sgr_top,231b561,release,79.8,0,2.7,0,0,26731,3985.0,2026-12-21-release.rst
+slice-plan11-dev,sgr_slice,3732a97,signoff,35.8,0,5.2,0,0,23070,3313.6,2026-12-21-release-1.1.rst
+ci-8,both,9374e60,ci,,,,,,,,2026-12-21-release-1.1.rst
+slice-signoff-10,sgr_slice,6770f69,signoff,35.8,0,5.2,0,0,23070,3313.6,2026-12-21-release-1.1.rst
+top-signoff-7,sgr_top,6770f69,signoff,54.9,0,2.1,0,0,27869,4017.4,2026-12-21-release-1.1.rst
+flat-6,both,6770f69,flat,31.4,0,2.2,,,,,2026-12-21-release-1.1.rst
+slice-release-2,sgr_slice,6770f69,release,35.8,0,5.2,0,0,23070,3313.6,2026-12-21-release-1.1.rst
+slice-plan10-1,sgr_slice,9374e60,signoff,23.9,0,5.0,0,0,22954,3304.7,2026-12-21-release-1.1.rst
+top-plan10-ir-1,sgr_top,9374e60,ir,,,,,,26731,,2026-12-21-release-1.1.rst

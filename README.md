@@ -12,14 +12,13 @@ chip integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
-**Status: the slice is signed off (SIGNOFF PASS); the top's whole sign-off
-ends SIGNOFF OPEN, open only on the BF16 and FP8 throughput goals, which stand
-on the pending list with their figure and cause.** The figures below come from
-a fresh clone with an empty build folder, built by `make signoff` and, where
-that call broke off, by its own steps (layouts of the flow at commit d0a7832,
-sign-off configuration of commit 231b561; runs slice-signoff-9, top-signoff-6
-and flat-5; the record [runs/2026-12-21-release.rst](runs/2026-12-21-release.rst)
-says how the run went). The RTL is frozen at commit 2a0f890.
+**Status: release 1.1. The slice is signed off (SIGNOFF PASS); the top's whole
+sign-off ends SIGNOFF OPEN, open only on the BF16 and FP8 throughput goals,
+which stand on the pending list with their figure and cause.** The figures
+below come from one unbroken `make signoff` in a fresh clone of commit 6770f69
+with an empty build folder (2 h 11 min; runs slice-signoff-10, top-signoff-7
+and flat-6; record [runs/2026-12-21-release-1.1.rst](runs/2026-12-21-release-1.1.rst)).
+The RTL is frozen at commit 2a0f890.
 
 ## Targets and results
 
@@ -28,65 +27,115 @@ follows. Every run named here has a record in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +23.9 ps; top +79.8 ps (slices by their views); both levels flat +23.5 ps between registers | slice-signoff-9; top-signoff-6; flat-5 |
-| Hold at FF (and SS) | slack >= 0 | slice +5.0 ps; top +2.7 ps; both levels flat +2.7 ps between registers | slice-signoff-9; top-signoff-6; flat-5 |
-| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 77.5 ps at SS, 55.1 ps at FF | flat-5 |
-| Completed row to east output register | <= 15 cycles | 15 | top-signoff-6 (`+test=workload`) |
-| Throughput, FP32 and INT32 (one lane accepted) | >= 500 rows per 1,000 cycles | 500 | top-signoff-6 (`+test=workload`) |
-| Throughput, BF16 | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-6 (`+test=bf16`) |
-| Throughput, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-6 (`+test=fp8`) |
-| SLVT share of all cells | <= 32% | 6.22% (slice 4.94%, top 15.03%) | `make check-cells` on the final stages |
-| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.312%, VSS 2.191% (top 1.630% and 1.504% on the virus, plus the slice's 0.220% and 0.248%, times 1.25) | top-signoff-6; slice-signoff-9; `make check-ir` |
-| Static IR drop on the virus, top share | <= 2.0% | VDD 1.630%, VSS 1.504% | top-signoff-6 |
-| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.220%, VSS 0.248% | slice-signoff-9 |
-| Outline, slice | <= 9,856 um2 | 9,855.5 um2 (139.32 x 70.74 um) | slice-signoff-9 |
-| Outline, top | <= 102,231 um2 | 102,230.8 um2 (158.49 x 645.03 um) | top-signoff-6 |
-| Slice starting utilization | 53% | 52.92% | slice-signoff-9 |
-| Cells as placed, 8 slices and top | about 206,000 | 210,363 (8 x 22,954 + 26,731) | `make check-cells` on the final stages |
-| Bench, coverage, mutants | pass | pass at both levels; control mutants: slice 85% (17 of 20), top 75% (15 of 20) | slice-signoff-9; top-signoff-6 |
+| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +35.8 ps; top +54.9 ps (slices by their views); both levels flat +31.4 ps between registers | slice-signoff-10; top-signoff-7; flat-6 |
+| Hold at FF (and SS) | slack >= 0 | slice +5.2 ps; top +2.1 ps; both levels flat +2.2 ps between registers | slice-signoff-10; top-signoff-7; flat-6 |
+| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 75.3 ps at SS, 54.1 ps at FF | flat-6 |
+| Completed row to east output register | <= 15 cycles | 15 | top-signoff-7 (`+test=workload`) |
+| Throughput, FP32 and INT32 (one lane accepted) | >= 500 rows per 1,000 cycles | 500 | top-signoff-7 (`+test=workload`) |
+| Throughput, BF16 | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-7 (`+test=bf16`) |
+| Throughput, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-7 (`+test=fp8`) |
+| SLVT share of all cells | <= 32% | 4.76% (slice 3.39%, top 13.86%) | `make check-cells` in the same run |
+| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.259%, VSS 2.088% (top 1.638% and 1.511% on the virus, plus the slice's 0.169% and 0.159%, times 1.25) | top-signoff-7; slice-signoff-10; `make check-ir` |
+| Static IR drop on the virus, top share | <= 2.0% | VDD 1.638%, VSS 1.511% | top-signoff-7 |
+| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.169%, VSS 0.159% | slice-signoff-10 |
+| Outline, slice | <= 9,856 um2 | 9,855.5 um2 (139.32 x 70.74 um) | slice-signoff-10 |
+| Outline, top | <= 102,231 um2 | 102,230.8 um2 (158.49 x 645.03 um) | top-signoff-7 |
+| Slice starting utilization | 53% | 52.92% | slice-signoff-10 |
+| Cells as placed, 8 slices and top | about 206,000 | 212,429 (8 x 23,070 + 27,869) | `make check-cells` in the same run |
+| Bench, coverage, mutants | pass | pass at both levels; control mutants: slice 85% (17 of 20; 14 of 20 by the design's own bench, which binds at a release), top 75% (15 of 20) | slice-signoff-10; top-signoff-7 |
+
+The hot spots of release 1.0, against the targets of specification section
+10.1 (sign-off's IR checks on the virus, ten worst excesses of a cell's drop
+over the median of its neighbours within 10 um):
+
+| Level | Figure | Release 1.0 | Release 1.1 | Target |
+|---|---|---|---|---|
+| slice | ten worst excesses, clock cells, VDD / VSS | 1,112.7 / 1,170.2 uV | 682.0 / 711.6 uV (-39%) | halved: **missed** |
+| slice | ten worst excesses, lane cells, VDD / VSS | 736.0 / 666.3 uV | 280.4 / 280.7 uV (-62%, -58%) | halved: met |
+| slice | worst drop, clock / lane area / level, VDD | 1,491 / 1,445 / 1,538 uV | 873 / 539 / 1,185 uV | no worse: met |
+| slice | worst drop, clock / lane area / level, VSS | 1,738 / 1,333 / 1,738 uV | 829 / 639 / 1,115 uV | no worse: met |
+| top | ten worst excesses, clock cells, VDD / VSS | 1,505.5 / 1,499.2 uV | 539.4 / 533.2 uV (-64%) | halved: met |
+| top | worst drop, clock cells, VDD / VSS | 5,853 / 5,166 uV | 4,707 / 4,011 uV | no worse: met |
+| top | worst drop, level, VDD / VSS | 11,411 / 10,531 uV | 11,464 / 10,580 uV (+0.5%) | no worse: **missed** |
 
 ## Closed and open
 
-Closed:
+Closed in release 1.1:
 
-- Both levels from an empty build folder to GDS with `make signoff`, ending on
-  the IR stage (stage 11) of each level, and the whole sign-off of each level
-  in every mode. The slice passes; the top passes every check but the two
-  narrow-format throughput goals.
-- Hold repair pads only the ends that miss its margin. The top went from
-  30,071 to 26,731 cells (4,218 to 743 hold buffers) and the slice from 23,660
-  to 22,954, with setup and hold still met; the placed total went from 219,351
-  to 210,363 ([runs/2026-12-21-closure.rst](runs/2026-12-21-closure.rst)).
-- Core-clock skew is measured as the specification now defines it (section 9.1)
-  and is within 100 ps at both corners. The port budgets' reference register is
-  picked on each repair stage's parasitics at both levels.
-- The IR stage, the virus activity (`make virus-activity`), the hand-off views
-  (`make handoff`) and the integration notes. The IR maps before and after
-  the IR stage are in [doc/layout/](doc/layout/).
-- The project's own checks pass on the final build: scan shift through all 16 slice chains and 18 top chains, no unknown control output after each reset (RTL and synthesized netlists), flat timing of both levels (setup +23.5 ps at SS and hold +2.7 ps at FF between registers, skew 77.5 ps at SS and 55.1 ps at FF), SLVT share and cell counts (6.22%, 210,363 cells) and the IR margin. Each is seen
-  to fail on a damaged input (`make checks-broken`).
-- CI: `.ci/run` passed all eight steps in a fresh clone of commit f1e26f3,
-  with an empty HOME and PATH alone set, in 888 s (run ci-7; ci-6 on 21b9022
-  in 877 s).
+- The hot-spot remedy is built in before signal routing (power plan 1.1,
+  specification section 10.2): a strap pair at half pitch over the slice's
+  lane band in the grid stage, and a strap pair with via stacks over every
+  core_clk buffer, inverter and clock gate as the first step of global
+  routing (at the top, all but the 1,020 tag FIFO entry gates). Release 1.0's
+  grid and IR stage still build with `POWER_PLAN=1.0`, and its maps rebuild
+  byte for byte. The before and after maps are in [doc/layout/](doc/layout/).
+- The cause of release 1.0's skew growth is found: the tree builder's wire
+  estimate read the control column's trunks 5 to 10 ps faster each than
+  extraction, and the southern half of the tree ran through five to seven of
+  them (specification, section 9.1). The top's tree builder now estimates
+  from the extraction rules (a hook in [tools/](tools/)); the gated branches
+  spread 10 to 33 ps instead of 50 to 61 ps, and the skew is 75.3 ps at SS.
+- The hot-spot measure (`scripts/ir_hotspots.py`, `make ir-hotspots`) and its
+  check on a damaged input (`make check-hotspots-broken`).
+- `make model` fails plainly without rumur and ran again (specification,
+  section 13); the before-map folder is named once in the Makefile.
+- The project's own checks pass on the release build: scan shift through all
+  16 slice chains and 18 top chains, no unknown control output after each
+  reset (RTL and synthesized netlists), flat timing (setup +31.4 ps at SS,
+  hold +2.2 ps at FF between registers, skew 75.3 ps at SS and 54.1 ps at FF),
+  SLVT share and cell counts (4.76%, 212,429 cells) and the IR margin.
+- CI: `.ci/run` passed all eight steps in a fresh clone of commit 9374e60,
+  with an empty HOME and PATH alone set, in 1,122 s (run ci-8), with other
+  runs on the machine at the same time.
 
 Open:
 
 - BF16 and FP8 throughput is 500 rows per 1,000 cycles against 1,000, because
   one 52-bit lane holds half a BF16 or FP8 row (specification, section 5.3).
   Both rows stand in [signoff/pending](signoff/pending).
-- The IR stage missed its own targets: the worst drop over the core_clk buffers was to fall by 10% on both rails at each level; in the slice it fell by 3.8% on VSS and rose by 4 uV (0.3%) on VDD, and setup between registers gave back 0.8 ps and the skew at SS 0.6 ps (specification, section 10.1). At the top it changed nothing (5.853 mV on VDD before and after).
-- The placed total is 4,363 cells (2.1%) over the requirements' 206,000, all of
-  it in the top, whose port buffers and column repeaters the plan had not
-  counted (specification, section 12).
-- Surviving mutants: the slice's control draw leaves three (two argued
-  equivalent, and slice 105, a miss that shows only in res_data between rows,
-  which the interface leaves undefined), the top's five (argued equivalent); see
+- Two hot-spot targets are missed (table above). In the slice the eight macro
+  clock buffers (BUFx12, 47 uA each) keep about 0.74 to 0.82 mV of excess with
+  a stack on each rail within 0.5 um; at the top the level's worst drop, at
+  the slices' supply pins, rose 0.5% with each slice's power (34.61 mW
+  against 34.44 mW). Specification, section 10.2, gives the reasons.
+- Flat hold at FF between registers is +2.2 ps against release 1.0's +2.7 ps,
+  a miss of 0.5 ps on a scan-shift step inside the top's tag FIFO, which the
+  top's ECO leaves since it is above its 2 ps margin.
+- The placed total is 6,429 cells (3.1%) over the requirements' 206,000, all
+  of it in the top. Release 1.1's top has 1,138 cells more than release 1.0's,
+  829 of them hold buffers of the clock-tree stage since the tree is built on
+  the extraction rules' estimate (specification, section 12).
+- Surviving mutants: the slice's control draw leaves three to its whole bench
+  (two argued equivalent, and slice 105, a miss that shows only in res_data
+  between rows) and six to the design's own bench alone, which binds at a
+  release (slice 97 and 99 equivalent at the top's ports, slice 104 a miss
+  like 105), so the slice's control figure at a release is 14 of 20, exactly
+  the bar; no check of the top's ports against the specification can catch
+  them. The top's draw leaves five (argued equivalent). See
   [doc/design_review.rst](doc/design_review.rst), section 5.
+
+## Release 1.1
+
+Release 1.1 is built from commit 6770f69 on the frozen RTL: one unbroken
+`make signoff` in a fresh clone with an empty build folder, at the fixed
+thread counts (slice 8, top 6, sign-off 8), ran in 7,871 s and exited 0
+([runs/2026-12-21-release-1.1.rst](runs/2026-12-21-release-1.1.rst)). The
+commits after it change plan 1.0's build, the before-map rules and documents,
+not plan 1.1's layouts.
+
+- Signed off: the slice, SIGNOFF PASS in its whole run (slice-signoff-10, 27
+  checks) and under the release bars (`signoff run --release`, run
+  slice-release-2, SIGNOFF PASS, 28 checks).
+- Not signed off: the top. Its whole run (top-signoff-7) passes 27 checks and
+  ends SIGNOFF OPEN on the goals check alone, on the two pending rows.
+- The top's `signoff run --release` on this build did not complete: the machine
+  was replaced during the run. The release is being rebuilt in a fresh clone
+  for it.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layouts are those of the flow at
-commit d0a7832, built from a fresh clone with an empty build folder and signed
+Release 1.0 is commit 4548638 (tagged `v1.0`). Its layouts are those of the
+flow at commit d0a7832, built from a fresh clone with an empty build folder and signed
 off with the configuration of commit 231b561; the commits between them and the
 tag change documents, the Makefile's run order and checks, not the layouts
 ([runs/2026-12-21-release.rst](runs/2026-12-21-release.rst)).
@@ -103,15 +152,17 @@ tag change documents, the Makefile's run order and checks, not the layouts
   52-bit alignment lane holds half a BF16 or FP8 row, so every such row takes
   two cycles (specification, section 5.3).
 - Also missed: the IR stage's own target of 10% less drop over the clock
-  buffers (specification, section 10.1), and the requirements' placed total
-  of about 206,000 cells, which stands at 210,363.
+  buffers (specification, section 10.3), and the requirements' placed total
+  of about 206,000 cells, which stood at 210,363.
 
-The hand-off views are built with `make handoff` after `make signoff`,
-`make slice-ir-before` and `make top-ir-before`: one folder per level under
+The hand-off views are built with `make handoff` after `make signoff` and
+`make top-ir-before` (which builds release 1.0's power plan in
+build/plan-1.0 for the maps before): one folder per level under
 build/handoff/ with GDS (the top's with the slices merged in), LEF, Liberty
 per corner (the slice's views and a timing model of the top), the final
 netlist, the sign-off extraction per corner, SDC per mode, the virus activity,
-the IR maps and voltage tables before and after the IR stage, and a manifest
+the IR maps and voltage tables of release 1.0's power plan and of the final
+layouts, and a manifest
 with each file's size, SHA-256 and commit. Nothing of it is committed;
 [doc/integration.rst](doc/integration.rst), section 3, says what each view is
 for and how it is made.
@@ -122,13 +173,13 @@ The RTL is frozen at commit 2a0f890, after the last changes that the first
 whole sign-offs called for: STATUS.empty registered in core_clk, the test-mode
 reset bypass as an instantiated gate, and the slice's arrival register taking
 wr_data at every edge. Later RTL changes need a reason from a report, a review
-or a failing test. Each level's measured areas are given below, from the final
-build.
+or a failing test. Each level's measured areas are given below, from release
+1.1's build.
 
 | Level | Cells, synthesized | Cell area, synthesized | Cells, routed | Cell area, routed | Macro area | Outline |
 |---|---|---|---|---|---|---|
-| slice | 19,131 | 2,647 um2 | 22,954 | 3,305 um2 | 2,247 um2 (8 macros) | 139.32 x 70.74 um, 52.92% at start |
-| top | 12,363 | 2,302 um2 | 26,731 | 3,985 um2 | 78,844 um2 (8 slices) | 158.49 x 645.03 um |
+| slice | 19,131 | 2,647 um2 | 23,070 | 3,314 um2 | 2,247 um2 (8 macros) | 139.32 x 70.74 um, 52.92% at start |
+| top | 12,353 | 2,301 um2 | 27,869 | 4,017 um2 | 78,844 um2 (8 slices) | 158.49 x 645.03 um |
 
 ## Building and testing
 
@@ -147,22 +198,25 @@ Other targets:
 | `make slice` | the slice to GDS, its views (LEF, Liberty per corner, netlist, SPEF) and picture |
 | `make top-gds` | the top to a merged GDS, and the sign-off command's extraction of it for flat timing |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each (the top built while the slice's runs), then `make checks` |
-| `make slice-ir-before`, `make top-ir-before` | the sign-off command's power and IR checks on the ECO stage, and their maps, before the IR stage |
+| `make slice-ir-before`, `make top-ir-before` | release 1.0's power plan built with `POWER_PLAN=1.0` in build/plan-1.0, the slice's whole sign-off and the top's power and IR checks on it, and their maps |
 | `make slice-ir-map`, `make top-ir-map` | the maps of each rail's static IR drop from the level's last whole sign-off run |
-| `make ir-hotspots` | the worst drop of the clock buffers, the lane area and the whole level, before and after the IR stage |
+| `make ir-hotspots` | the hot-spot measure of specification section 10.1, plan 1.0 against the last sign-off runs |
 | `make virus-activity` | the power virus's switching activity (SAIF) over its steady window, from the simulator |
 | `make handoff` | one folder per level: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, activity, IR maps before and after, and a manifest |
 | `make equiv-slice`, `make equiv-top` | equivalence proofs of the placed slice and the synthesized top |
 | `make model` | the Murphi models of the flit, credit and tracker protocol (outside CI; needs rumur) |
 | `make checks` | the project's own checks: scan shift, X after reset, flat timing, cells, IR margin |
-| `make checks-broken` | each own check on a damaged input, passing only when the check fails |
+| `make checks-broken` | each own check, and the hot-spot measure, on a damaged input, passing only when the check fails |
 
-Each layout stage is redone when the content of its inputs changes. The ECO
-stage of each level repairs on the sign-off command's extraction of the filled
-layout; the IR stage (stage 11) then gives the core_clk buffers room, and the
-slice's views are written on the sign-off command's extraction of that stage.
-Flat timing (`make check-flat-timing`) reads that extraction of both final
-levels.
+Each layout stage is redone when the content of its inputs changes.
+`POWER_PLAN` (1.1 by default, or 1.0) selects the power plan: plan 1.1 adds
+the slice's half-pitch band in the grid stage and the strap pairs over the
+clock tree at the start of global routing, and ends on the ECO stage (10_eco);
+plan 1.0 is release 1.0's grid and ends on its IR stage (11_ir). The ECO stage
+of each level repairs on the sign-off command's extraction of the filled
+layout, and the slice's views are written on that extraction of the last
+stage. Flat timing (`make check-flat-timing`) reads that extraction of both
+final levels.
 
 The sign-off command `signoff` (installed on the machine, configured in
 [signoff/](signoff/)) is the project's sign-off, and only its SIGNOFF PASS
