@@ -21,7 +21,7 @@ include tools/equiv.mk
 include formal/model.mk
 
 .PHONY: all slice slice-place slice-cts slice-route slice-gds slice-picture slice-views slice-ir-map top-ir-map check-slice check-memory-power \
-        slice-ir-before top-ir-before ir-hotspots \
+        slice-ir-before top-ir-before ir-maps ir-hotspots \
         top-floorplan top-place ci-flow clean-slice clean-top FORCE
 all: slice
 
@@ -307,6 +307,10 @@ $(BUILD)/sgr_top_ir.png: $(TOP_IR)/VDD.voltage.csv $(TOP_IR)/VSS.voltage.csv flo
 top-ir-before: $(BUILD)/sgr_top_ir_before.png
 $(IR_BEFORE)/sgr_top/ir/VDD.voltage.csv: $(IR_BEFORE)/sgr_slice/ir/VDD.voltage.csv
 $(eval $(call ir_before_maps,sgr_top,$(TOP_IR_PCT),--only power$(COMMA)ir -D slice_views=$(BEFORE_BUILD)/views -D slice_stage=11_ir))
+
+# Every IR map that the hand-off takes: both levels, before (plan 1.0) and
+# after (the last whole sign-off runs), on one colour scale per level
+ir-maps: $(BUILD)/sgr_slice_ir.png $(BUILD)/sgr_top_ir.png $(BUILD)/sgr_slice_ir_before.png $(BUILD)/sgr_top_ir_before.png
 
 # Hot spots of both levels, plan 1.0 against the last sign-off runs: the
 # worst drop and the worst excesses over the clock tree and the lane

@@ -196,8 +196,8 @@ falls 64 mW (1.0 mW on each of the 64 macros) below the load of section 8.3.
 * The IR maps before the hot-spot work are those of release 1.0's power plan,
   from make slice-ir-before and make top-ir-before (layouts built with
   POWER_PLAN=1.0, a whole sign-off of that slice and the power and IR checks
-  of that top), those after it from the whole sign-off run of the final stage.
-  A map that is missing fails make handoff.
+  of that top), those after it from the whole sign-off run of the final stage;
+  make ir-maps draws all four. A map that is missing fails make handoff.
 
 4 Clocks
 ========

@@ -84,9 +84,9 @@ Closed in release 1.1:
   reset (RTL and synthesized netlists), flat timing (setup +31.4 ps at SS,
   hold +2.2 ps at FF between registers, skew 75.3 ps at SS and 54.1 ps at FF),
   SLVT share and cell counts (4.76%, 212,429 cells) and the IR margin.
-- CI: `.ci/run` passed all eight steps in a fresh clone of commit 9374e60,
-  with an empty HOME and PATH alone set, in 1,122 s (run ci-8), with other
-  runs on the machine at the same time.
+- CI: `.ci/run` passed all eight steps in a fresh clone of commit bdb2568 on
+  a newly laid machine, with an empty HOME and PATH alone set, in 637 s (run
+  ci-9; ci-8 on 9374e60 took 1,122 s with other runs on the machine).
 
 Open:
 
@@ -156,8 +156,9 @@ tag change documents, the Makefile's run order and checks, not the layouts
   of about 206,000 cells, which stood at 210,363.
 
 The hand-off views are built with `make handoff` after `make signoff` and
-`make top-ir-before` (which builds release 1.0's power plan in
-build/plan-1.0 for the maps before): one folder per level under
+`make ir-maps` (which builds release 1.0's power plan in build/plan-1.0 for
+the maps before, and draws the maps of both levels before and after): one
+folder per level under
 build/handoff/ with GDS (the top's with the slices merged in), LEF, Liberty
 per corner (the slice's views and a timing model of the top), the final
 netlist, the sign-off extraction per corner, SDC per mode, the virus activity,
@@ -200,6 +201,7 @@ Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off of each (the top built while the slice's runs), then `make checks` |
 | `make slice-ir-before`, `make top-ir-before` | release 1.0's power plan built with `POWER_PLAN=1.0` in build/plan-1.0, the slice's whole sign-off and the top's power and IR checks on it, and their maps |
 | `make slice-ir-map`, `make top-ir-map` | the maps of each rail's static IR drop from the level's last whole sign-off run |
+| `make ir-maps` | all four of these maps, before and after at both levels, as the hand-off takes them |
 | `make ir-hotspots` | the hot-spot measure of specification section 10.1, plan 1.0 against the last sign-off runs |
 | `make virus-activity` | the power virus's switching activity (SAIF) over its steady window, from the simulator |
 | `make handoff` | one folder per level: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, activity, IR maps before and after, and a manifest |
