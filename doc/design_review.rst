@@ -187,8 +187,8 @@ reason given.
 4 Status
 ========
 
-The runs below are the last that passed each row's cover, all on the final
-build of release 1.0 unless a row says otherwise. The testbench has twelve
+The runs below are the last that passed each row's cover, all on the build
+of release 1.1 (commit bdb2568) unless a row says otherwise. The testbench has twelve
 runs; since that build, gapfree and order run one after the other in one run
 (+test=gapfree+order), and core_reset and hclk_reset in another, each test
 from its own power-up and each reset alone in mid-traffic. A row whose cover
@@ -199,35 +199,35 @@ Run                            Result
 =============================  ============================================
 testbench, twelve runs         every run passes under the sign-off
                                command's bench check at both levels (runs
-                               slice-signoff-9 and top-signoff-6); latency
+                               slice-signoff-11 and top-signoff-8); latency
                                15, 500 rows per 1,000 cycles in FP32, BF16
                                and FP8
 slice testbench                rows, resets in traffic and MBIST pass;
                                catches the slice's control mutants (17 of
-                               20, run slice-signoff-9)
+                               20, run slice-signoff-11)
 make model                     all models pass, the ring variant deadlocks
-                               as required; last run at commit 1df5c09, not
-                               run again for this release
+                               as required (commit bdb2568, 1,172,504 and
+                               78,764 states)
 make check-xreset              no control output unknown after each reset,
                                on the RTL and the synthesized netlists
 make check-scan-slice, -top    every chain shifts its pattern through (16
                                slice chains, 18 top chains)
 lane-count placement           one lane chosen (runs/2026-12-20-lane-count.rst)
-slice sign-off                 SIGNOFF PASS, setup +23.9 ps, hold +5.0 ps,
-                               IR 0.220% VDD, 0.248% VSS (run
-                               slice-signoff-9)
+slice sign-off                 SIGNOFF PASS, setup +35.8 ps, hold +5.2 ps,
+                               IR 0.169% VDD, 0.159% VSS (run
+                               slice-signoff-11)
 top sign-off                   SIGNOFF OPEN on the goals check alone
                                (BF16 and FP8 throughput, pending); setup
-                               +79.8 ps, hold +2.7 ps, IR 1.630% VDD,
-                               1.504% VSS; control mutants 15 of 20 (run
-                               top-signoff-6)
-make check-flat-timing         passes: setup +23.5 ps at SS and hold
-                               +2.7 ps at FF between registers, every slice
+                               +54.9 ps, hold +2.1 ps, IR 1.638% VDD,
+                               1.511% VSS; control mutants 15 of 20 (run
+                               top-signoff-8)
+make check-flat-timing         passes: setup +31.4 ps at SS and hold
+                               +2.2 ps at FF between registers, every slice
                                pin group between registers met, core-clock
-                               skew 77.5 ps at SS and 55.1 ps at FF (run
-                               flat-5)
+                               skew 75.3 ps at SS and 54.1 ps at FF (run
+                               flat-7)
 make ci                        all eight steps pass in a fresh clone with
-                               an empty HOME, 888 s (run ci-7)
+                               an empty HOME, 637 s (run ci-9)
 =============================  ============================================
 
 DR-11 is closed: every slice pin group meets its budget between registers in
@@ -236,7 +236,7 @@ top's ports are judged by the top's sign-off, since flat timing counts the
 port budgets from a mean that takes in the slices' registers (-8.7 ps of hold
 on wr_data at FF by that reference). R3-3 is fixed: the slice has no
 in_valid. DR-10 and R3-4 are judged with each slice at its own run's power in
-the top's sign-off. DR-12: the placed total is 210,363 cells, the top over its
+the top's sign-off. DR-12: the placed total is 212,429 cells, the top over its
 first plan, which is corrected in the specification (section 12). Note that
 the four-state reset check reads a gated clock that turns from 0 to unknown as
 an edge, so it does not by itself show the closed-gate case of DR-7; the

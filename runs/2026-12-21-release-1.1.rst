@@ -139,6 +139,65 @@ PASS with 28 checks. A first try with --record stopped at once:
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
+3.1 The release build again, on a replaced machine
+--------------------------------------------------
+
+The top's release run on that build was cut off when the machine was
+replaced, and the build folder went with it. A fresh clone of commit bdb2568
+(documents only after 9374e60), with build/ a link to an empty folder, ran
+``make signoff`` again at the same thread counts and exited 0 after 4,572 s.
+The top's release run started as soon as the slice's whole run had ended, and
+CI ran in its own clone in the first 11 minutes.
+
+=====================================================  ===============
+Step                                                   Wall time
+=====================================================  ===============
+slice, synthesis to views                              7 min
+top, synthesis to GDS and extraction (background)      15 min
+slice whole sign-off (slice-signoff-11)                14 min
+top whole sign-off (top-signoff-8)                     51 min
+own checks (scan, X after reset, flat-7, cells, IR)    3 min
+make signoff, all                                      76 min
+=====================================================  ===============
+
+Every figure of runs slice-signoff-11, top-signoff-8 and flat-7 equals that
+of slice-signoff-10, top-signoff-7 and flat-6 in the table above, down to
+the cell counts, the 48,544 timed endpoints of the top and the skew lines,
+and the layout pictures and the four IR maps came out byte for byte the same
+as those committed from the first build. Both whole runs were recorded with
+--record; runs/signoff.csv now holds release 1.1's figures (e92b043).
+
+The release runs, on this build, without --record:
+
+::
+
+    slice-release-3 (805 s):
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sgr_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    top-release-2 (3,076 s):
+    PASS  record       23 of 23 items passed, 0 s
+    FAIL  goals        3 of 5 items passed, 0 s
+    SIGNOFF FAIL sgr_top (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's release run compared its figures with the record that the top's
+whole run had written 15 s before its record check. It fails on the goals
+check alone, on the BF16 and FP8 rows, whose pending rows it quotes.
+
+``make top-ir-before`` then rebuilt plan 1.0 in build/plan-1.0 (2,503 s; run
+slice-plan10-2, SIGNOFF PASS with 28 checks, and run top-plan10-ir-2), and
+``make ir-hotspots`` gave the hot-spot table of the README line for line.
+``make handoff`` first failed, since top-ir-before draws only the top's map
+before and make signoff draws no map after:
+
+::
+
+    FAIL missing build/sgr_slice_ir_before.png
+
+The new target ``make ir-maps`` draws all four (9b8ec3f). After it,
+``make handoff`` at commit e92b043 wrote 23 files for each level, every
+manifest line naming that commit.
+
 4 Release 1.0's maps, rebuilt
 =============================
 
@@ -158,12 +217,17 @@ whole run, and the rule was changed (9374e60).
 
 ``.ci/run`` in a fresh clone of 9374e60, with an empty HOME and PATH alone
 set, passed all eight steps in 1,122 s (run ci-8; ci-7 took 888 s). Two
-sign-off runs and a layout build ran on the machine at the same time.
+sign-off runs and a layout build ran on the machine at the same time. After
+the machine was replaced, ``.ci/run`` in a fresh clone of bdb2568, in the same
+way, installed its packages and passed all eight steps in 637 s (run ci-9),
+with the release build below running at the same time.
 
 ::
 
-    PASS ci-function 1080 s
-    8 passed, 0 failed
+    ci-8:  PASS ci-function 1080 s
+           8 passed, 0 failed
+    ci-9:  PASS ci-function 618 s
+           8 passed, 0 failed
 
 6 Carried-over items
 ====================
@@ -178,6 +242,9 @@ sign-off runs and a layout build ran on the machine at the same time.
 
   A full run (two threads) found no error in the message and cycle models
   (1,172,504 and 78,764 states) and the required deadlock in the ring variant.
+  On the replaced machine, with rumur v2025.02.02 installed from the Debian
+  package, ``make model`` at bdb2568 gave the same state counts and the
+  deadlock again in 60 s.
 
 * The slice's control mutants: the slice's own bench catches 17 of 20, and the
   design's own bench, the whole-design testbench with the slice as

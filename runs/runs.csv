@@ -57,3 +57,11 @@ flat-6,both,6770f69,flat,31.4,0,2.2,,,,,2026-12-21-release-1.1.rst
 slice-release-2,sgr_slice,6770f69,release,35.8,0,5.2,0,0,23070,3313.6,2026-12-21-release-1.1.rst
 slice-plan10-1,sgr_slice,9374e60,signoff,23.9,0,5.0,0,0,22954,3304.7,2026-12-21-release-1.1.rst
 top-plan10-ir-1,sgr_top,9374e60,ir,,,,,,26731,,2026-12-21-release-1.1.rst
+ci-9,both,bdb2568,ci,,,,,,,,2026-12-21-release-1.1.rst
+slice-signoff-11,sgr_slice,bdb2568,signoff,35.8,0,5.2,0,0,23070,3313.6,2026-12-21-release-1.1.rst
+top-signoff-8,sgr_top,bdb2568,signoff,54.9,0,2.1,0,0,27869,4017.4,2026-12-21-release-1.1.rst
+flat-7,both,bdb2568,flat,31.4,0,2.2,,,,,2026-12-21-release-1.1.rst
+slice-release-3,sgr_slice,bdb2568,release,35.8,0,5.2,0,0,23070,3313.6,2026-12-21-release-1.1.rst
+top-release-2,sgr_top,bdb2568,release,54.9,0,2.1,0,0,27869,4017.4,2026-12-21-release-1.1.rst
+slice-plan10-2,sgr_slice,bdb2568,signoff,23.9,0,5.0,0,0,22954,3304.7,2026-12-21-release-1.1.rst
+top-plan10-ir-2,sgr_top,bdb2568,ir,,,,,,26731,,2026-12-21-release-1.1.rst

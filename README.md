@@ -12,13 +12,16 @@ chip integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
-**Status: release 1.1. The slice is signed off (SIGNOFF PASS); the top's whole
-sign-off ends SIGNOFF OPEN, open only on the BF16 and FP8 throughput goals,
-which stand on the pending list with their figure and cause.** The figures
-below come from one unbroken `make signoff` in a fresh clone of commit 6770f69
-with an empty build folder (2 h 11 min; runs slice-signoff-10, top-signoff-7
-and flat-6; record [runs/2026-12-21-release-1.1.rst](runs/2026-12-21-release-1.1.rst)).
-The RTL is frozen at commit 2a0f890.
+**Status: release 1.1. The slice is signed off (SIGNOFF PASS, and under the
+release bars); the top's whole sign-off ends SIGNOFF OPEN and its release run
+SIGNOFF FAIL, both only on the BF16 and FP8 throughput goals, which stand on
+the pending list with their figure and cause.** The figures below come from
+one unbroken `make signoff` in a fresh clone of commit bdb2568 with an empty
+build folder (1 h 16 min; runs slice-signoff-11, top-signoff-8 and flat-7),
+which repeated those of the first release build at commit 6770f69 figure for
+figure (runs slice-signoff-10, top-signoff-7 and flat-6); record
+[runs/2026-12-21-release-1.1.rst](runs/2026-12-21-release-1.1.rst). The RTL
+is frozen at commit 2a0f890.
 
 ## Targets and results
 
@@ -27,22 +30,22 @@ follows. Every run named here has a record in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +35.8 ps; top +54.9 ps (slices by their views); both levels flat +31.4 ps between registers | slice-signoff-10; top-signoff-7; flat-6 |
-| Hold at FF (and SS) | slack >= 0 | slice +5.2 ps; top +2.1 ps; both levels flat +2.2 ps between registers | slice-signoff-10; top-signoff-7; flat-6 |
-| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 75.3 ps at SS, 54.1 ps at FF | flat-6 |
-| Completed row to east output register | <= 15 cycles | 15 | top-signoff-7 (`+test=workload`) |
-| Throughput, FP32 and INT32 (one lane accepted) | >= 500 rows per 1,000 cycles | 500 | top-signoff-7 (`+test=workload`) |
-| Throughput, BF16 | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-7 (`+test=bf16`) |
-| Throughput, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-7 (`+test=fp8`) |
+| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +35.8 ps; top +54.9 ps (slices by their views); both levels flat +31.4 ps between registers | slice-signoff-11; top-signoff-8; flat-7 |
+| Hold at FF (and SS) | slack >= 0 | slice +5.2 ps; top +2.1 ps; both levels flat +2.2 ps between registers | slice-signoff-11; top-signoff-8; flat-7 |
+| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 75.3 ps at SS, 54.1 ps at FF | flat-7 |
+| Completed row to east output register | <= 15 cycles | 15 | top-signoff-8 (`+test=workload`) |
+| Throughput, FP32 and INT32 (one lane accepted) | >= 500 rows per 1,000 cycles | 500 | top-signoff-8 (`+test=workload`) |
+| Throughput, BF16 | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-8 (`+test=bf16`) |
+| Throughput, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-8 (`+test=fp8`) |
 | SLVT share of all cells | <= 32% | 4.76% (slice 3.39%, top 13.86%) | `make check-cells` in the same run |
-| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.259%, VSS 2.088% (top 1.638% and 1.511% on the virus, plus the slice's 0.169% and 0.159%, times 1.25) | top-signoff-7; slice-signoff-10; `make check-ir` |
-| Static IR drop on the virus, top share | <= 2.0% | VDD 1.638%, VSS 1.511% | top-signoff-7 |
-| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.169%, VSS 0.159% | slice-signoff-10 |
-| Outline, slice | <= 9,856 um2 | 9,855.5 um2 (139.32 x 70.74 um) | slice-signoff-10 |
-| Outline, top | <= 102,231 um2 | 102,230.8 um2 (158.49 x 645.03 um) | top-signoff-7 |
-| Slice starting utilization | 53% | 52.92% | slice-signoff-10 |
+| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.259%, VSS 2.088% (top 1.638% and 1.511% on the virus, plus the slice's 0.169% and 0.159%, times 1.25) | top-signoff-8; slice-signoff-11; `make check-ir` |
+| Static IR drop on the virus, top share | <= 2.0% | VDD 1.638%, VSS 1.511% | top-signoff-8 |
+| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.169%, VSS 0.159% | slice-signoff-11 |
+| Outline, slice | <= 9,856 um2 | 9,855.5 um2 (139.32 x 70.74 um) | slice-signoff-11 |
+| Outline, top | <= 102,231 um2 | 102,230.8 um2 (158.49 x 645.03 um) | top-signoff-8 |
+| Slice starting utilization | 53% | 52.92% | slice-signoff-11 |
 | Cells as placed, 8 slices and top | about 206,000 | 212,429 (8 x 23,070 + 27,869) | `make check-cells` in the same run |
-| Bench, coverage, mutants | pass | pass at both levels; control mutants: slice 85% (17 of 20; 14 of 20 by the design's own bench, which binds at a release), top 75% (15 of 20) | slice-signoff-10; top-signoff-7 |
+| Bench, coverage, mutants | pass | pass at both levels; control mutants: slice 85% (17 of 20; 14 of 20 by the design's own bench, which binds at a release), top 75% (15 of 20) | slice-signoff-11; top-signoff-8 |
 
 The hot spots of release 1.0, against the targets of specification section
 10.1 (sign-off's IR checks on the virus, ten worst excesses of a cell's drop
@@ -116,21 +119,36 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 is built from commit 6770f69 on the frozen RTL: one unbroken
+Release 1.1 is built from commit bdb2568 on the frozen RTL. One unbroken
 `make signoff` in a fresh clone with an empty build folder, at the fixed
-thread counts (slice 8, top 6, sign-off 8), ran in 7,871 s and exited 0
-([runs/2026-12-21-release-1.1.rst](runs/2026-12-21-release-1.1.rst)). The
-commits after it change plan 1.0's build, the before-map rules and documents,
-not plan 1.1's layouts.
+thread counts (slice 8, top 6, sign-off 8), exited 0 after 4,572 s, with the
+top's release run and CI on the machine at the same time
+([runs/2026-12-21-release-1.1.rst](runs/2026-12-21-release-1.1.rst)). Its
+figures equal those of the first build of release 1.1, at commit 6770f69
+(7,871 s), whose top release run was cut off when the machine was replaced;
+the commits between the two change plan 1.0's build, the before-map rules and
+documents, not plan 1.1's layouts, and the layout pictures and IR maps came
+out byte for byte the same.
 
-- Signed off: the slice, SIGNOFF PASS in its whole run (slice-signoff-10, 27
+- Signed off: the slice, SIGNOFF PASS in its whole run (slice-signoff-11, 27
   checks) and under the release bars (`signoff run --release`, run
-  slice-release-2, SIGNOFF PASS, 28 checks).
-- Not signed off: the top. Its whole run (top-signoff-7) passes 27 checks and
-  ends SIGNOFF OPEN on the goals check alone, on the two pending rows.
-- The top's `signoff run --release` on this build did not complete: the machine
-  was replaced during the run. The release is being rebuilt in a fresh clone
-  for it.
+  slice-release-3, SIGNOFF PASS, 28 checks; slice-release-2 on the first
+  build gave the same).
+- Not signed off: the top. Its whole run (top-signoff-8) passes 27 checks and
+  ends SIGNOFF OPEN on the goals check alone, on the two pending rows. Its
+  release run (`signoff run --release`, run top-release-2) passes 28 checks,
+  the record among them, and ends SIGNOFF FAIL on the goals check alone, where
+  the two goals fail with their pending rows quoted.
+- Flat timing and the own checks pass on the release build (run flat-7).
+- `make ir-maps` and `make handoff` on the release build, at commit e92b043
+  (which adds the ir-maps target and the record), wrote 23 files a level, with
+  the IR maps of plan 1.0 and plan 1.1; the maps equal those in
+  [doc/layout/](doc/layout/), and `make ir-hotspots` gave the table above.
+- What changed from release 1.0: power plan 1.1 (specification, section 10.2)
+  in place of the IR stage, and the top's tree built on the extraction rules'
+  wire estimate (section 9.1). The RTL, constraints and floorplans are
+  release 1.0's; the sign-off configuration takes the final stage of each
+  level (10_eco) from make.
 
 ## Release 1.0
 
