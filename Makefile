@@ -11,6 +11,9 @@ KIT_LIBS   := $(PLATFORM)/lib/NLDM
 VIEWS      := $(BUILD)/views
 # Power plan of the layouts: 1.1, or release 1.0's grid and IR stage
 POWER_PLAN ?= 1.1
+# The slice macros' last clock buffer, BUFx12 unless a trial names another;
+# set, it enters every layout stage's stamp.
+MACRO_CLOCK_BUFFER ?=
 ifeq ($(filter 1.0 1.1,$(POWER_PLAN)),)
 $(error POWER_PLAN must be 1.0 or 1.1)
 endif
@@ -77,10 +80,10 @@ endef
 # $(4) script, $(5) further inputs
 define layout_stage
 $(1)/$(2).stamp: $(3) $(5) $$(FLOW_LIB) FORCE
-	$$(call stamp,$(POWER_PLAN))
+	$$(call stamp,$(POWER_PLAN)$(if $(MACRO_CLOCK_BUFFER), macro clock $(MACRO_CLOCK_BUFFER)))
 
 $(1)/$(2).odb: $(1)/$(2).stamp
-	$$(call run_layout,$(notdir $(1)),$(2),$(4),POWER_PLAN=$(POWER_PLAN))
+	$$(call run_layout,$(notdir $(1)),$(2),$(4),POWER_PLAN=$(POWER_PLAN) MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER))
 endef
 
 # Sign-off's extraction of a stage as a target: $(1) level folder, $(2) stage,

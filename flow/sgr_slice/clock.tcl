@@ -38,7 +38,7 @@ set_wire_rc -clock -layer M5
 # ------------------------------------------------------------------------------
 # Macro clocks
 # ------------------------------------------------------------------------------
-attach_to_register_tree $macro_clocks core_clk BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+attach_to_register_tree $macro_clocks core_clk BUFx4_ASAP7_75t_R $macro_clock_buffer \
     $macro_clock_lead slow
 detailed_placement
 annotate_with_budgets {

@@ -81,3 +81,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew    30
 set hold_margin       5
 set macro_clock_lead  0
+# The macros' last clock buffer; MACRO_CLOCK_BUFFER names another for a trial
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+if {[info exists ::env(MACRO_CLOCK_BUFFER)] && $::env(MACRO_CLOCK_BUFFER) ne ""} {
+    set macro_clock_buffer $::env(MACRO_CLOCK_BUFFER)
+}
