@@ -875,9 +875,21 @@ its own pair's within 0.5 um, and its own current of 47 uA still meets about
 15 ohm of rail, stack and strap. On the flow's analysis one more pair over
 each of them took the clock figure down by only 9% more, so halving its
 excess would take several times the stacks within the cell's width, more than
-the pair spacing leaves. A smaller
-last buffer would change the macros' clock arrival, which the clock-tree
-stage sets for hold, and was not tried. At the top the worst drop of the
+the pair spacing leaves. Each of them stands against its macro's west edge
+by the clock pins (macro_clock_5_0 from x = 87.86 um, its macro from
+89.64 um), at the east end of its row's rail, which runs 6.3 um between two
+macros (M2 from 82.57 to 88.83 um at y = 67.77 um). A smaller last buffer was
+tried once, on the slice alone and after release 1.1 was built (make
+MACRO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R, run slice-trial-bufx4-1): the macros'
+clocks came 15 to 25 ps later on the clock-tree stage's estimate, setup at SS
+fell from +35.8 to +19.8 ps, the slice's power from 34.61 to 34.47 mW, and
+the ten worst clock excesses fell 47.3% on VDD and 39.1% on VSS against
+release 1.0, still short of half. On VSS the macro buffers' drop rose from
+713 to 911 uV on a third of the current, since a BUFx4 is too narrow for the
+second and third pair. The excess is held by the place as much as by the
+current; moving the last buffers inward, off the rails' ends and under their
+three pairs, is what this points to, and was not tried. Release 1.1 keeps the
+BUFx12. At the top the worst drop of the
 level lies, as in release 1.0, at the slices' supply pins, where sign-off
 draws each slice's whole current, and it rose by 0.5% because each slice now
 draws 34.61 mW against 34.44 mW. The grid and the straps do not reach those

@@ -220,13 +220,17 @@ set, passed all eight steps in 1,122 s (run ci-8; ci-7 took 888 s). Two
 sign-off runs and a layout build ran on the machine at the same time. After
 the machine was replaced, ``.ci/run`` in a fresh clone of bdb2568, in the same
 way, installed its packages and passed all eight steps in 637 s (run ci-9),
-with the release build below running at the same time.
+with the release build below running at the same time. Once release 1.1's
+documents were in, a fresh clone of a6c38ed passed the same way in 686 s (run
+ci-10), with a layout trial running beside it.
 
 ::
 
     ci-8:  PASS ci-function 1080 s
            8 passed, 0 failed
     ci-9:  PASS ci-function 618 s
+           8 passed, 0 failed
+    ci-10: PASS ci-function 662 s
            8 passed, 0 failed
 
 6 Carried-over items
@@ -265,6 +269,21 @@ with the release build below running at the same time.
 * Flat hold at FF between registers is +2.2 ps against +2.7 ps.
 * The placed total rose to 212,429 cells, 829 more hold buffers at the top's
   clock-tree stage among them; which paths took them was not counted.
-* Spreading the tree's upper levels, a smaller macro clock buffer and a larger
-  ECO hold margin were not tried. The wider pairs over the macro clock
+* A smaller macro clock buffer was tried once after the release, on the
+  slice alone (commit 274401e, make BUILD=... MACRO_CLOCK_BUFFER=BUFx4_ASAP7_75t_R
+  slice, then sign-off's slack, power and ir checks, run slice-trial-bufx4-1,
+  hot spots by scripts/ir_hotspots.py against plan 1.0's maps):
+
+  ::
+
+      VDD   worst 10 excess (mean), core_clk buffers     1112.7      586.5   -47.3%  halved: MISSED
+      VSS   worst 10 excess (mean), core_clk buffers     1170.2      712.5   -39.1%  halved: MISSED
+      figures: power_mw=34.473 period_ns=0.909 setup_slack_ns=0.019844 hold_slack_ns=0.00528
+
+  It misses the target too and gives back 16 ps of setup, so the release
+  keeps the BUFx12 (specification, section 10.2, gives the reading). The same
+  build at that commit with the variable unset gave the release's slice DEF,
+  netlist, GDS and views byte for byte.
+* Spreading the tree's upper levels, moving the macros' last clock buffers
+  inward and a larger ECO hold margin were not tried. The wider pairs over the macro clock
   buffers were judged on the flow's drop analysis only.

@@ -87,9 +87,10 @@ Closed in release 1.1:
   reset (RTL and synthesized netlists), flat timing (setup +31.4 ps at SS,
   hold +2.2 ps at FF between registers, skew 75.3 ps at SS and 54.1 ps at FF),
   SLVT share and cell counts (4.76%, 212,429 cells) and the IR margin.
-- CI: `.ci/run` passed all eight steps in a fresh clone of commit bdb2568 on
-  a newly laid machine, with an empty HOME and PATH alone set, in 637 s (run
-  ci-9; ci-8 on 9374e60 took 1,122 s with other runs on the machine).
+- CI: `.ci/run` passed all eight steps in a fresh clone of commit a6c38ed,
+  with an empty HOME and PATH alone set, in 686 s (run ci-10; ci-9 on bdb2568
+  on the newly laid machine in 637 s, ci-8 on 9374e60 in 1,122 s with other
+  runs on the machine).
 
 Open:
 
@@ -98,7 +99,9 @@ Open:
   Both rows stand in [signoff/pending](signoff/pending).
 - Two hot-spot targets are missed (table above). In the slice the eight macro
   clock buffers (BUFx12, 47 uA each) keep about 0.74 to 0.82 mV of excess with
-  a stack on each rail within 0.5 um; at the top the level's worst drop, at
+  a stack on each rail within 0.5 um, standing where their rows' rails end at
+  the macros; a trial with a BUFx4 there (run slice-trial-bufx4-1) reached
+  only -47% and -39% and cost 16 ps of setup; at the top the level's worst drop, at
   the slices' supply pins, rose 0.5% with each slice's power (34.61 mW
   against 34.44 mW). Specification, section 10.2, gives the reasons.
 - Flat hold at FF between registers is +2.2 ps against release 1.0's +2.7 ps,
