@@ -47,9 +47,11 @@ follows. Every run named here has a record in [runs/](runs/).
 | Cells as placed, 8 slices and top | about 206,000 | 212,429 (8 x 23,070 + 27,869) | `make check-cells` in the same run |
 | Bench, coverage, mutants | pass | pass at both levels; control mutants: slice 85% (17 of 20; 14 of 20 by the design's own bench, which binds at a release), top 75% (15 of 20) | slice-signoff-11; top-signoff-8 |
 
-The hot spots of release 1.0, against the targets of specification section
-10.1 (sign-off's IR checks on the virus, ten worst excesses of a cell's drop
-over the median of its neighbours within 10 um):
+The hot spots of releases 1.0 and 1.1, against the targets of specification
+section 10.1 (sign-off's IR checks on the virus, ten worst excesses of a
+cell's drop over the median of its neighbours within 10 um; `make
+ir-hotspots` on release 1.1's build, release 1.0's from runs slice-plan10-2
+and top-plan10-ir-2, which repeat slice-signoff-9 and top-signoff-6):
 
 | Level | Figure | Release 1.0 | Release 1.1 | Target |
 |---|---|---|---|---|
