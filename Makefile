@@ -12,7 +12,8 @@ VIEWS      := $(BUILD)/views
 # Power plan of the layouts: 1.1, or release 1.0's grid and IR stage
 POWER_PLAN ?= 1.1
 # The slice macros' last clock buffer, BUFx12 unless a trial names another;
-# set, it enters every layout stage's stamp.
+# set, it enters the stamps of the stages from the floorplan to fill,
+# and the later stages follow from their databases.
 MACRO_CLOCK_BUFFER ?=
 ifeq ($(filter 1.0 1.1,$(POWER_PLAN)),)
 $(error POWER_PLAN must be 1.0 or 1.1)

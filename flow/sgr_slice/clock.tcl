@@ -38,6 +38,9 @@ set_wire_rc -clock -layer M5
 # ------------------------------------------------------------------------------
 # Macro clocks
 # ------------------------------------------------------------------------------
+if {[[ord::get_db] findMaster $macro_clock_buffer] eq "NULL"} {
+    error "clock tree: the kit has no cell $macro_clock_buffer for the macros' last clock buffer"
+}
 attach_to_register_tree $macro_clocks core_clk BUFx4_ASAP7_75t_R $macro_clock_buffer \
     $macro_clock_lead slow
 detailed_placement
