@@ -282,8 +282,13 @@ ci-10), with a layout trial running beside it.
 
   It misses the target too and gives back 16 ps of setup, so the release
   keeps the BUFx12 (specification, section 10.2, gives the reading). The same
-  build at that commit with the variable unset gave the release's slice DEF,
-  netlist, GDS and views byte for byte.
+  build with the variable unset gave the release's slice DEF, netlist, GDS
+  and views byte for byte, at that commit and again at 054eda0, which adds a
+  plain stop for a cell name that the kit does not have:
+
+  ::
+
+      Error: clock.tcl, 43 clock tree: the kit has no cell NOPE_ASAP7_75t_R for the macros' last clock buffer
 * Spreading the tree's upper levels, moving the macros' last clock buffers
   inward and a larger ECO hold margin were not tried. The wider pairs over the macro clock
   buffers were judged on the flow's drop analysis only.
