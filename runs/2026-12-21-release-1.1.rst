@@ -222,7 +222,8 @@ the machine was replaced, ``.ci/run`` in a fresh clone of bdb2568, in the same
 way, installed its packages and passed all eight steps in 637 s (run ci-9),
 with the release build below running at the same time. Once release 1.1's
 documents were in, a fresh clone of a6c38ed passed the same way in 686 s (run
-ci-10), with a layout trial running beside it.
+ci-10), with a layout trial running beside it, and a fresh clone of 19f9f2d,
+after the trial's variable, in 641 s (run ci-11).
 
 ::
 
@@ -231,6 +232,8 @@ ci-10), with a layout trial running beside it.
     ci-9:  PASS ci-function 618 s
            8 passed, 0 failed
     ci-10: PASS ci-function 662 s
+           8 passed, 0 failed
+    ci-11: PASS ci-function 621 s
            8 passed, 0 failed
 
 6 Carried-over items

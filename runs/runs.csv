@@ -67,3 +67,4 @@ slice-plan10-2,sgr_slice,bdb2568,signoff,23.9,0,5.0,0,0,22954,3304.7,2026-12-21-
 top-plan10-ir-2,sgr_top,bdb2568,ir,,,,,,26731,,2026-12-21-release-1.1.rst
 ci-10,both,a6c38ed,ci,,,,,,,,2026-12-21-release-1.1.rst
 slice-trial-bufx4-1,sgr_slice,274401e,trial,19.8,0,5.3,,,,,2026-12-21-release-1.1.rst
+ci-11,both,19f9f2d,ci,,,,,,,,2026-12-21-release-1.1.rst

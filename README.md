@@ -89,10 +89,9 @@ Closed in release 1.1:
   reset (RTL and synthesized netlists), flat timing (setup +31.4 ps at SS,
   hold +2.2 ps at FF between registers, skew 75.3 ps at SS and 54.1 ps at FF),
   SLVT share and cell counts (4.76%, 212,429 cells) and the IR margin.
-- CI: `.ci/run` passed all eight steps in a fresh clone of commit a6c38ed,
-  with an empty HOME and PATH alone set, in 686 s (run ci-10; ci-9 on bdb2568
-  on the newly laid machine in 637 s, ci-8 on 9374e60 in 1,122 s with other
-  runs on the machine).
+- CI: `.ci/run` passed all eight steps in a fresh clone of commit 19f9f2d,
+  with an empty HOME and PATH alone set, in 641 s (run ci-11; ci-10 on
+  a6c38ed in 686 s, ci-9 on bdb2568 on the newly laid machine in 637 s).
 
 Open:
 
