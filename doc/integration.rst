@@ -236,7 +236,7 @@ registers and macros in the top and all eight slices. It is timed flat, with
 sign-off's extraction of both routed levels, at one corner and without
 derates, and the timer's late arrival is taken at each sink. The
 specification's limit is 100 ps at each corner. The arrivals below count from
-the core_clk port and are those of release 1.1's layouts (run flat-6). The
+the core_clk port and are those of release 1.1's layouts (run flat-7). The
 mean at the top's registers is read as in section 4.1.
 
 ======  ==========  ==========  ========  ========================
@@ -431,14 +431,14 @@ measured on the virus's steady state are given below, at the typical corner's
 =======  ==========  ========  ==============  ==============  ===============
 Level    Share       Share     VDD, measured   VSS, measured   Run
 =======  ==========  ========  ==============  ==============  ===============
-top      2.0%        14.0 mV   1.638%          1.511%          top-signoff-7
-slice    0.4%        2.8 mV    0.169%          0.159%          slice-signoff-10
+top      2.0%        14.0 mV   1.638%          1.511%          top-signoff-8
+slice    0.4%        2.8 mV    0.169%          0.159%          slice-signoff-11
 sum      2.4%        16.8 mV   1.807%          1.671%
 =======  ==========  ========  ==============  ==============  ===============
 
 At 1.25 times the virus power the two levels drop 2.259% on VDD and 2.088% on
 VSS (make check-ir on the same runs). The block drew 292.4 mW on the virus
-(run top-signoff-7), with every macro counted at the specification's 2 mW.
+(run top-signoff-8), with every macro counted at the specification's 2 mW.
 The drop of the chip's own grid, the bumps and the package is not part of
 these figures and adds to them, so the chip's budget must hold it on top of
 the block's 3%.
@@ -468,8 +468,8 @@ The block has full scan with 18 chains, which never mix clock domains. Each
 core chain k starts at scan_in[k], runs through chain k of u_slice0 to
 u_slice7 in that order, and ends in the top's own segment before scan_out[k].
 The top's segment comes after the last slice, so that every slice pin keeps
-its net from the RTL. The chains of the build of runs slice-signoff-10 and
-top-signoff-7 are given below.
+its net from the RTL. The chains of the build of runs slice-signoff-11 and
+top-signoff-8 are given below.
 
 =======  ========  =====================================  ==========================
 Chains   Clock     Order                                  Flip-flops
@@ -588,16 +588,17 @@ core reset does not start a new run.
 13 Not signed off
 =================
 
-The slice is signed off (runs slice-signoff-10 and, under the release bars,
-slice-release-2). The top's whole sign-off ends open (run top-signoff-7) on
-the two items below, and every other check passes.
+The slice is signed off (runs slice-signoff-11 and, under the release bars,
+slice-release-3). The top's whole sign-off ends open (run top-signoff-8), and
+its release run fails (run top-release-2), on the two items below alone;
+every other check passes.
 
 =============================  ======================  =================================================  ==============
 Item                           Target                  Figure                                             Source
 =============================  ======================  =================================================  ==============
-BF16 throughput                1,000 rows per 1,000    500, because every row takes two cycles in the     top-signoff-7,
+BF16 throughput                1,000 rows per 1,000    500, because every row takes two cycles in the     top-signoff-8,
                                cycles                  one lane (specification, section 5.3)              test=bf16
-FP8 throughput (E4M3, E5M2)    1,000 rows per 1,000    500, as for BF16                                   top-signoff-7,
+FP8 throughput (E4M3, E5M2)    1,000 rows per 1,000    500, as for BF16                                   top-signoff-8,
                                cycles                                                                     test=fp8
 =============================  ======================  =================================================  ==============
 
