@@ -58,7 +58,7 @@ load_ff = 4.0
 
 [[goal]]
 figure = "bench_rows_per_kcycle"        # FIGURE rows_per_kcycle of the FP32 sum workload
-min = 500                               # one alignment lane: an FP32 or INT32 row takes two cycles
+min = 1000                              # one reduced row per cycle, with two alignment lanes
 
 [[goal]]
 figure = "bench_bf16_rows_per_kcycle"   # FIGURE bf16_rows_per_kcycle, BF16 sum, all contributors streaming
