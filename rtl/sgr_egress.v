@@ -3,9 +3,7 @@
 // Result sideband pipeline
 // ============================================================================
 
-module sgr_egress #(
-  parameter integer ALIGN_LANES = 1
-) (
+module sgr_egress (
   input  wire       core_clk,
   input  wire       core_srst_n,
   input  wire       row_valid,
@@ -15,8 +13,8 @@ module sgr_egress #(
 );
 
   // The slices register rd_* at the first stage and load res_data eleven
-  // edges later, or twelve when one alignment lane takes two cycles.
-  localparam integer STAGES = (ALIGN_LANES == 1) ? 13 : 12;
+  // edges later.
+  localparam integer STAGES = 12;
 
   reg [STAGES-1:0] valid_pipe;
   reg [2:0]        group_pipe [0:STAGES-1];

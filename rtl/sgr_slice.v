@@ -3,9 +3,7 @@
 // Reduction slice: eight buffers and the reduction tree
 // ============================================================================
 
-module sgr_slice #(
-  parameter integer ALIGN_LANES = 1
-) (
+module sgr_slice (
   input  wire         core_clk,
   input  wire         core_srst_n,
 
@@ -343,146 +341,74 @@ module sgr_slice #(
   // Lanes and east output register
   // ==========================================================================
 
+  // Two alignment lanes: lane 0 takes bits [31:0] of every contributor's
+  // word and lane 1 bits [63:32], so every format reduces one row per cycle.
   genvar w;
 
+  wire [255:0] low_data;
+  wire [255:0] high_data;
+
   generate
-    if (ALIGN_LANES == 1) begin : g_one_lane
-
-      // The read-data register holds for two cycles, because no row is
-      // granted in the cycle after a grant.
-      reg second_pass;
-
-      always @(posedge core_clk) begin
-        if (!core_srst_n) begin
-          second_pass <= 1'b0;
-        end else begin
-          second_pass <= row_valid;
-        end
-      end
-
-      wire [255:0] lane_data;
-
-      for (w = 0; w < 8; w = w + 1) begin : g_word
-        assign lane_data[32*w+31:32*w] = second_pass ? row_data[64*w+63:64*w+32] : row_data[64*w+31:64*w];
-      end
-
-      wire        out_valid;
-      wire        out_half;
-      wire [31:0] out_data;
-
-      sgr_lane u_lane0 (
-        .core_clk    (core_clk),
-        .core_srst_n (core_srst_n),
-        .scan_en     (scan_en),
-        .in_valid    (row_valid | second_pass),
-        .in_half     (second_pass),
-        .in_operation (row_setting[5:0]),
-        .in_format    (row_setting[10:6]),
-        .in_rmode     (row_setting[12:11]),
-        .in_mask     (row_mask),
-        .in_data     (lane_data),
-        .out_valid   (out_valid),
-        .out_half    (out_half),
-        .out_data    (out_data)
-      );
-
-      wire low_clk;
-      wire high_clk;
-
-      sgr_icg u_icg_low (
-        .clk         (core_clk),
-        .enable      (out_valid & ~out_half | reset_active),
-        .test_enable (scan_en),
-        .gated_clk   (low_clk)
-      );
-
-      sgr_icg u_icg_high (
-        .clk         (core_clk),
-        .enable      (out_valid & out_half | reset_active),
-        .test_enable (scan_en),
-        .gated_clk   (high_clk)
-      );
-
-      reg [31:0] result_low;
-      reg [31:0] result_high;
-
-      always @(posedge low_clk) begin
-        result_low <= out_data;
-      end
-
-      always @(posedge high_clk) begin
-        result_high <= out_data;
-      end
-
-      assign res_data = {result_high, result_low};
-
-    end else begin : g_two_lanes
-
-      wire [255:0] low_data;
-      wire [255:0] high_data;
-
-      for (w = 0; w < 8; w = w + 1) begin : g_word
-        assign low_data[32*w+31:32*w]  = row_data[64*w+31:64*w];
-        assign high_data[32*w+31:32*w] = row_data[64*w+63:64*w+32];
-      end
-
-      wire        out_valid;
-      wire [31:0] low_result;
-      wire [31:0] high_result;
-
-      /* verilator lint_off PINCONNECTEMPTY */
-      sgr_lane u_lane0 (
-        .core_clk    (core_clk),
-        .core_srst_n (core_srst_n),
-        .scan_en     (scan_en),
-        .in_valid    (row_valid),
-        .in_half     (1'b0),
-        .in_operation (row_setting[5:0]),
-        .in_format    (row_setting[10:6]),
-        .in_rmode     (row_setting[12:11]),
-        .in_mask     (row_mask),
-        .in_data     (low_data),
-        .out_valid   (out_valid),
-        .out_half    (),
-        .out_data    (low_result)
-      );
-
-      // Both lanes run in step, so the first one's valid serves both
-      sgr_lane u_lane1 (
-        .core_clk    (core_clk),
-        .core_srst_n (core_srst_n),
-        .scan_en     (scan_en),
-        .in_valid    (row_valid),
-        .in_half     (1'b1),
-        .in_operation (row_setting[5:0]),
-        .in_format    (row_setting[10:6]),
-        .in_rmode     (row_setting[12:11]),
-        .in_mask     (row_mask),
-        .in_data     (high_data),
-        .out_valid   (),
-        .out_half    (),
-        .out_data    (high_result)
-      );
-      /* verilator lint_on PINCONNECTEMPTY */
-
-      wire east_clk;
-
-      sgr_icg u_icg_east (
-        .clk         (core_clk),
-        .enable      (out_valid | reset_active),
-        .test_enable (scan_en),
-        .gated_clk   (east_clk)
-      );
-
-      reg [63:0] result;
-
-      always @(posedge east_clk) begin
-        result <= {high_result, low_result};
-      end
-
-      assign res_data = result;
-
+    for (w = 0; w < 8; w = w + 1) begin : g_word
+      assign low_data[32*w+31:32*w]  = row_data[64*w+31:64*w];
+      assign high_data[32*w+31:32*w] = row_data[64*w+63:64*w+32];
     end
   endgenerate
+
+  wire        out_valid;
+  wire [31:0] low_result;
+  wire [31:0] high_result;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  sgr_lane u_lane0 (
+    .core_clk     (core_clk),
+    .core_srst_n  (core_srst_n),
+    .scan_en      (scan_en),
+    .in_valid     (row_valid),
+    .in_half      (1'b0),
+    .in_operation (row_setting[5:0]),
+    .in_format    (row_setting[10:6]),
+    .in_rmode     (row_setting[12:11]),
+    .in_mask      (row_mask),
+    .in_data      (low_data),
+    .out_valid    (out_valid),
+    .out_half     (),
+    .out_data     (low_result)
+  );
+
+  // Both lanes run in step, so the first one's valid serves both
+  sgr_lane u_lane1 (
+    .core_clk     (core_clk),
+    .core_srst_n  (core_srst_n),
+    .scan_en      (scan_en),
+    .in_valid     (row_valid),
+    .in_half      (1'b1),
+    .in_operation (row_setting[5:0]),
+    .in_format    (row_setting[10:6]),
+    .in_rmode     (row_setting[12:11]),
+    .in_mask      (row_mask),
+    .in_data      (high_data),
+    .out_valid    (),
+    .out_half     (),
+    .out_data     (high_result)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  wire east_clk;
+
+  sgr_icg u_icg_east (
+    .clk         (core_clk),
+    .enable      (out_valid | reset_active),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  reg [63:0] result;
+
+  always @(posedge east_clk) begin
+    result <= {high_result, low_result};
+  end
+
+  assign res_data = result;
 
 endmodule

@@ -4,8 +4,6 @@
 // ============================================================================
 
 module sgr_top #(
-  // Must equal sgr_slice's own ALIGN_LANES: a hardened block takes no override
-  parameter integer ALIGN_LANES = 1,
   parameter [31:0]  IDCODE      = 32'h1535_2001
 ) (
   input  wire          core_clk,
@@ -197,7 +195,7 @@ module sgr_top #(
   wire [7:0]  discard;
   wire        stall;
 
-  sgr_tracker #(.ALIGN_LANES(ALIGN_LANES)) u_tracker (
+  sgr_tracker u_tracker (
     .core_clk      (core_clk),
     .core_srst_n   (core_srst_n),
     .member        (member),
@@ -233,7 +231,7 @@ module sgr_top #(
     .ing_credit     (ing_credit)
   );
 
-  sgr_egress #(.ALIGN_LANES(ALIGN_LANES)) u_egress (
+  sgr_egress u_egress (
     .core_clk    (core_clk),
     .core_srst_n (core_srst_n),
     .row_valid   (rd_valid),

@@ -3,9 +3,7 @@
 // Row-ready tracking, round-robin grant and broadcast
 // ============================================================================
 
-module sgr_tracker #(
-  parameter integer ALIGN_LANES = 1
-) (
+module sgr_tracker (
   input  wire        core_clk,
   input  wire        core_srst_n,
 
@@ -46,7 +44,6 @@ module sgr_tracker #(
   reg  [7:0]  ready;
   reg  [7:0]  ready_upper;
   reg  [7:0]  upper_mask;
-  reg         blocked;
 
   wire [7:0] ready_next;
   wire [7:0] grant;
@@ -76,8 +73,8 @@ module sgr_tracker #(
   wire [7:0] grant_upper = lowest(ready_upper);
   wire [7:0] grant_lower = lowest(ready);
 
-  assign grant     = blocked ? 8'd0 : ((|ready_upper) ? grant_upper : grant_lower);
-  assign grant_any = ~blocked & (|ready);
+  assign grant     = (|ready_upper) ? grant_upper : grant_lower;
+  assign grant_any = |ready;
 
   // ==========================================================================
   // Broadcast
@@ -170,13 +167,11 @@ module sgr_tracker #(
       ready       <= 8'd0;
       ready_upper <= 8'd0;
       upper_mask  <= 8'd0;
-      blocked     <= 1'b0;
     end else begin
       member_q    <= member;
       ready       <= ready_next;
       ready_upper <= ready_next & upper_mask_next;
       upper_mask  <= upper_mask_next;
-      blocked     <= (ALIGN_LANES == 1) & grant_any;
     end
   end
 

@@ -59,7 +59,7 @@ package sgr_tb_pkg;
   // The bench cannot read the design's parameters, so ALIGN_LANES here must
   // equal the default of sgr_top and sgr_slice. With one lane every row
   // holds the lane for two cycles and leaves one cycle later.
-  localparam int ALIGN_LANES      = 1;
+  localparam int ALIGN_LANES      = 2;
   localparam int ROW_LATENCY      = (ALIGN_LANES == 2) ? 14 : 15;
   localparam int GRANT_SPACING    = (ALIGN_LANES == 2) ? 1 : 2;
   localparam int ENABLE_CYCLES    = 6;
