@@ -12,8 +12,8 @@ VIEWS      := $(BUILD)/views
 # Power plan of the layouts: 1.1, or release 1.0's grid and IR stage
 POWER_PLAN ?= 1.1
 # The slice macros' last clock buffer, BUFx12 unless a trial names another;
-# set, it enters the stamps of the stages from the floorplan to fill,
-# and the later stages follow from their databases.
+# set, it enters the stamp of the slice's clock stage alone, the one stage
+# that reads it, and the later stages follow from their databases.
 MACRO_CLOCK_BUFFER ?=
 ifeq ($(filter 1.0 1.1,$(POWER_PLAN)),)
 $(error POWER_PLAN must be 1.0 or 1.1)
@@ -78,10 +78,10 @@ define signoff_parasitics
 endef
 
 # One layout stage: $(1) level folder, $(2) stage, $(3) previous database,
-# $(4) script, $(5) further inputs
+# $(4) script, $(5) further inputs, $(6) settings that this stage alone reads
 define layout_stage
 $(1)/$(2).stamp: $(3) $(5) $$(FLOW_LIB) FORCE
-	$$(call stamp,$(POWER_PLAN)$(if $(MACRO_CLOCK_BUFFER), macro clock $(MACRO_CLOCK_BUFFER)))
+	$$(call stamp,$(POWER_PLAN)$(6))
 
 $(1)/$(2).odb: $(1)/$(2).stamp
 	$$(call run_layout,$(notdir $(1)),$(2),$(4),POWER_PLAN=$(POWER_PLAN) MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER))
@@ -128,7 +128,7 @@ $(eval $(call layout_stage,$(SLICE),2_floorplan,$(SLICE)/1_synth.v,flow/sgr_slic
 $(eval $(call layout_stage,$(SLICE),3_scan,$(SLICE)/2_floorplan.odb,flow/lib/scan_insert.tcl,$(SLICE_FLOW)))
 $(eval $(call layout_stage,$(SLICE),4_gplace,$(SLICE)/3_scan.odb,flow/lib/global_place.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 $(eval $(call layout_stage,$(SLICE),5_place,$(SLICE)/4_gplace.odb,flow/lib/detail_place.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
-$(eval $(call layout_stage,$(SLICE),6_cts,$(SLICE)/5_place.odb,flow/sgr_slice/clock.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
+$(eval $(call layout_stage,$(SLICE),6_cts,$(SLICE)/5_place.odb,flow/sgr_slice/clock.tcl,$(SLICE_SDC) $(SLICE_FLOW),$(if $(MACRO_CLOCK_BUFFER), macro clock $(MACRO_CLOCK_BUFFER))))
 $(eval $(call layout_stage,$(SLICE),7_groute,$(SLICE)/6_cts.odb,flow/lib/global_route.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 $(eval $(call layout_stage,$(SLICE),8_route,$(SLICE)/7_groute.odb,flow/lib/detail_route.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
 $(eval $(call layout_stage,$(SLICE),9_fill,$(SLICE)/8_route.odb,flow/lib/fill.tcl,$(SLICE_SDC) $(SLICE_FLOW)))
