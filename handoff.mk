@@ -132,7 +132,7 @@ handoff_notes = \
     'note:Every corner of the SPEF holds the same parasitics, because the kit has one set of extraction rules.' \
     'note:The Liberty views are timing models and hold no power data. The LEF abstract holds no antenna data.' \
     'note:The mode constraints source $(call sdc_sources,$(1)) by that path. A copy stands in sdc/.' \
-    'note:The virus activity reads and writes each macro every other cycle, as one lane does, which gives 1.0 mW a macro. Sign-off adds 1.0 mW a macro to reach the 2.0 mW of a macro read and written every cycle.'
+    'note:The virus activity reads and writes every macro in every cycle, which gives 2.0 mW a macro from the memory view with nothing added.'
 
 TOP_MODEL_NOTE := 'note:The timing models leave out path exceptions given with -through or -to, such as the multicycle paths to the core scan outputs and through the slice scan hop, so they are tighter than the constraints there.'
 

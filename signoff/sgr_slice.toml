@@ -98,12 +98,9 @@ load_ff   = 4.0
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
-# With one lane the virus reads and writes each macro every other cycle, so the
-# activity gives 1.0 mW a macro. The other 1.0 mW is added to reach the 2.0 mW
-# of a macro read and written every cycle, the load at which the specification
-# judges the grid.
+# The virus reads and writes every macro in every cycle, so the memories' own
+# activity gives the specification's 2.0 mW a macro and nothing is added.
 [power]
-macro_mw.fakeregfile_128x64 = 1.0
 # The virus's steady state alone, as its run prints it: power-up, settling
 # and the drain at the end would thin the activity out.
 from_ns = "steady_from_ns"
