@@ -66,12 +66,6 @@ set macro_height  [expr {[$macro_master_db getHeight] / double($dbu)}]
 # track pitch so that the macro pins meet the tracks.
 set pair_step     [expr {ceil(($macro_width + $macro_channel) / $site_width) * $site_width}]
 set pair_width    [expr {$pair_step + $macro_width}]
-# Pairs stand a whole number of M5 strap pitches apart, so that the straps
-# cross every pin channel at the same place.
-set pair_pitch    [expr {floor($core_width / 4.0 / $m5_strap_pitch) * $m5_strap_pitch}]
-set pair_margin   [expr {($core_width - 3 * $pair_pitch - $pair_width) / 2.0}]
-set macro_bottom  [expr {floor(($core_top - $macro_height) / $m4_pitch) * $m4_pitch}]
-
 # A column of M4 pins that sits on an M5 track is entered by stacked vias from
 # above, which short at the pins' pitch. Each macro moves by whole sites until
 # its pin column lies midway between two M5 tracks. pin_offset is the pin
@@ -79,6 +73,19 @@ set macro_bottom  [expr {floor(($core_top - $macro_height) / $m4_pitch) * $m4_pi
 set m5_tracks [track_positions M5]
 set m5_pitch  [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
 set m5_first  [lindex $m5_tracks 0]
+
+# Pairs stand a whole number of M5 strap pitches apart, so that the straps
+# cross every pin channel at the same place. The step is also a whole number
+# of M5 tracks, so that every pair moves by the same sites below and its row
+# ends keep their place between the straps.
+set pair_unit $m5_strap_pitch
+while {abs(fmod($pair_unit + 1e-6, $m5_pitch)) > 1e-5} {
+    set pair_unit [expr {$pair_unit + $m5_strap_pitch}]
+}
+set pair_pitch    [expr {floor($core_width / 4.0 / $pair_unit) * $pair_unit}]
+set pair_margin   [expr {($core_width - 3 * $pair_pitch - $pair_width) / 2.0}]
+set macro_bottom  [expr {floor(($core_top - $macro_height) / $m4_pitch) * $m4_pitch}]
+puts [format "macro pairs %.2f um apart, %.2f um from the core's sides" $pair_pitch $pair_margin]
 proc between_tracks {west pin_offset} {
     global site_width m5_pitch m5_first
     set best_step 0
@@ -97,9 +104,22 @@ proc between_tracks {west pin_offset} {
 }
 set pin_width 0.024
 
+# The row starts at the site, within four either way of the centred one, at
+# which both macros of a pair move least, so that the pin channel keeps its
+# width.
+set pair_start [expr {round(($core_left + $pair_margin) / $site_width) * $site_width}]
+set least_move 1e9
+for {set step -4} {$step <= 4} {incr step} {
+    set west [expr {$pair_start + $step * $site_width}]
+    set move [expr {abs([between_tracks $west [expr {$macro_width - $pin_width / 2.0}]] - $west) +
+                    abs([between_tracks [expr {$west + $pair_step}] [expr {$pin_width / 2.0}]] - $west - $pair_step)}]
+    if {$move < $least_move - 1e-6} {
+        set least_move $move
+        set first_west $west
+    }
+}
 for {set pair 0} {$pair < 4} {incr pair} {
-    set west [expr {$core_left + $pair_margin + $pair * $pair_pitch}]
-    set west [expr {round($west / $site_width) * $site_width}]
+    set west [expr {$first_west + $pair * $pair_pitch}]
     set east [expr {$west + $pair_step}]
     set west [between_tracks $west [expr {$macro_width - $pin_width / 2.0}]]
     set east [between_tracks $east [expr {$pin_width / 2.0}]]
