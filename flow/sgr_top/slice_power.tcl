@@ -32,13 +32,17 @@ foreach inst [$block getInsts] {
 set logic_w  [instance_power $logic]
 set memory_w [instance_power $memories]
 
-# The memories are taken from the Liberty view at the virus's enable duty, as
-# sign-off takes them. With two lanes the virus reads and writes every macro in
-# every cycle, so each draws the specification's 2 mW and nothing is added.
-set memory_mw [expr {$memory_w * 1e3}]
+# The virus reads and writes every macro in every cycle, and the memory view
+# gives 2.0 mW a macro at that rate (make check-memory-power), as sign-off takes
+# it from the simulated enables. The vectorless figure stays at the global
+# rate, because the enables' own duty set on their pins does not reach the
+# power sums here, so it is kept beside it only.
+set macro_virus_mw 2.0
+set memory_mw [expr {[llength $memories] * $macro_virus_mw}]
 
 set figures [list stage $::env(POWER_STAGE) corner typical activity $virus_activity_rate \
     logic_mw [format %.3f [expr {$logic_w * 1e3}]] memories [llength $memories] \
-    memory_mw [format %.3f $memory_mw] total_mw [format %.3f [expr {$logic_w * 1e3 + $memory_mw}]]]
+    memory_mw [format %.3f $memory_mw] memory_vectorless_mw [format %.3f [expr {$memory_w * 1e3}]] \
+    total_mw [format %.3f [expr {$logic_w * 1e3 + $memory_mw}]]]
 write_text $::env(POWER_OUT) [json_object $figures]
 puts "slice virus power: $figures"
