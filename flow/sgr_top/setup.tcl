@@ -134,9 +134,10 @@ set slice_clock_buffer BUFx4_ASAP7_75t_R
 set slice_clock_step   40.0
 set gate_padding      4
 set hold_margin       5
-# The ECO repairs hold on sign-off's extraction, which the timer reads within
-# about a picosecond of sign-off, so it keeps less in hand.
-set eco_hold_margin   2
+# The ECO repairs hold on sign-off's extraction. At 2 ps the two-lane top's
+# ingress paths into u_slice0 came out of the ECO's own routing at -2.6 ps
+# and at -4.0 ps in sign-off (run top-slack-1), none with a hold buffer.
+set eco_hold_margin   8
 
 # ------------------------------------------------------------------------------
 # Routing
