@@ -19,12 +19,17 @@ module sgr_slice_tb;
   localparam logic [2:0] OP_XOR    = 3'd5;
   localparam logic [2:0] FMT_INT32 = 3'd0;
 
-  // Edges from the one that samples rd_valid to the loads of res_data
-  localparam int LOW_LOAD  = 11;
-  localparam int HIGH_LOAD = 12;
+  // Lane count and its timing, from the testbench package
+  localparam int LANES        = sgr_tb_pkg::ALIGN_LANES;
+  localparam int LOW_LOAD     = sgr_tb_pkg::SLICE_LOW_LOAD;
+  localparam int HIGH_LOAD    = sgr_tb_pkg::SLICE_HIGH_LOAD;
+  localparam int READ_SPACING = sgr_tb_pkg::GRANT_SPACING;
 
   // Cycles the MBIST flags are given to settle
   localparam int FAIL_SETTLE = 8;
+
+  // Reduction vectors of the reference model, one slice's share of a row a line
+  localparam int VECTOR_LINES = 10240;
 
   // ==========================================================================
   // Clock
@@ -135,38 +140,129 @@ module sgr_slice_tb;
     return $urandom_range(99, 0) < percent;
   endfunction
 
+  function automatic string lane_text(input int lanes);
+    return (lanes == 1) ? "one lane" : $sformatf("%0d lanes", lanes);
+  endfunction
+
   // ==========================================================================
-  // Buffer model
+  // Reference
   // ==========================================================================
 
-  // A slot is ready from the cycle after its write command until the cycle
-  // of its read command.
-  logic [63:0] memory      [8][128];
-  bit          ready       [8][128];
-  int          ready_count [8];
-  logic [63:0] flit_data   [8];
-  logic [7:0]  flit_pending;
-  bit          last_read;
+  // INT32 and bitwise rows take the top bench's reduction on the slice's
+  // 64 bits. FP rows come only from the model's vectors.
+  function automatic logic [63:0] reference(input logic [2:0]  op,
+                                            input logic [7:0]  mask,
+                                            input logic [63:0] operand [8]);
+    logic [4095:0] flits;
+    logic [511:0]  result;
+    flits = '0;
+    for (int c = 0; c < 8; c++)
+      flits[512*c +: 64] = operand[c];
+    result = sgr_tb_pkg::reduce_row(op, mask, flits);
+    return result[63:0];
+  endfunction
 
-  task automatic forget_buffers();
-    for (int c = 0; c < 8; c++) begin
-      for (int slot = 0; slot < 128; slot++)
-        ready[c][slot] = 1'b0;
-      ready_count[c] = 0;
+  logic [599:0] vectors [VECTOR_LINES];
+  int           vector_count;
+  int           vector_order [VECTOR_LINES];
+  int           vector_next;
+  bit           vector_once;
+
+  initial begin
+    vector_count = 0;
+    vector_next  = 0;
+    vector_once  = 1'b0;
+  end
+
+  task automatic load_vectors(input string file);
+    int          first;
+    int          lines;
+    logic [63:0] operand [8];
+    logic [2:0]  op;
+    logic [2:0]  fmt;
+    logic [7:0]  mask;
+    first = vector_count;
+    for (int i = first; i < VECTOR_LINES; i++)
+      vectors[i] = '1;
+    $readmemh(file, vectors, first);
+    lines = 0;
+    while (first + lines < VECTOR_LINES && vectors[first + lines][599:596] != 4'hf)
+      lines++;
+    if (lines == 0)
+      fail($sformatf("%s: no vector lines", file));
+    for (int i = first; i < first + lines; i++) begin
+      op   = vectors[i][598:596];
+      fmt  = vectors[i][594:592];
+      mask = vectors[i][583:576];
+      if (vectors[i][599:596] > 4'd5 || vectors[i][595:592] > 4'd4 || vectors[i][591:588] > 4'd3 ||
+          vectors[i][587:584] != 4'd0 || mask == 8'd0)
+        fail($sformatf("%s: bad header %06h at vector line %0d", file, vectors[i][599:576], i - first));
+      // The file's INT32 and bitwise results must agree with the bench's own
+      if (op >= OP_AND || fmt == FMT_INT32) begin
+        for (int c = 0; c < 8; c++)
+          operand[c] = vectors[i][64*c + 64 +: 64];
+        if (reference(op, mask, operand) !== vectors[i][63:0])
+          fail($sformatf("%s: vector line %0d gives %016h, the bench's reduction %016h", file,
+                         i - first, vectors[i][63:0], reference(op, mask, operand)));
+      end
     end
-    flit_pending = 8'd0;
+    vector_count = first + lines;
+    $display("%s: %0d vector lines", file, lines);
   endtask
 
-  function automatic int pick_slot(input int c, input bit want_ready);
-    int start;
-    int slot;
-    start = $urandom_range(127, 0);
-    for (int offset = 0; offset < 128; offset++) begin
-      slot = (start + offset) % 128;
-      if (ready[c][slot] == want_ready)
-        return slot;
+  task automatic load_all_vectors();
+    int j;
+    int swap;
+    load_vectors("tests/cases/random.hex");
+    load_vectors("tests/cases/directed.hex");
+    load_vectors("tests/cases/corners.hex");
+    load_vectors("tests/cases/bf16_stream.hex");
+    load_vectors("tests/cases/fp8_stream.hex");
+    load_vectors("tests/cases/virus.hex");
+    load_vectors("tests/slice/sticky.hex");
+    for (int i = 0; i < vector_count; i++)
+      vector_order[i] = i;
+    for (int i = vector_count - 1; i > 0; i--) begin
+      j               = $urandom_range(i, 0);
+      swap            = vector_order[i];
+      vector_order[i] = vector_order[j];
+      vector_order[j] = swap;
     end
-    return -1;
+    vector_next = $urandom_range(vector_count - 1, 0);
+  endtask
+
+  // ==========================================================================
+  // Rows
+  // ==========================================================================
+
+  typedef struct {
+    int          id;
+    int          source;
+    int          sample_edge;
+    logic [2:0]  op;
+    logic [2:0]  fmt;
+    logic [1:0]  rmode;
+    logic [7:0]  mask;
+    logic [7:0]  arrived;
+    bit          listed;
+    int          slot [8];
+    logic [63:0] operand [8];
+    logic [63:0] expected;
+  } row_t;
+
+  function automatic logic [31:0] draw_element();
+    logic [31:0] corner [8];
+    corner = '{32'h0000_0000, 32'h0000_0001, 32'hFFFF_FFFF, 32'h7FFF_FFFF,
+               32'h8000_0000, 32'h8000_0001, 32'h7FFF_FFFE, 32'hFFFF_0000};
+    case ($urandom_range(7, 0))
+      0:       return corner[$urandom_range(7, 0)];
+      1:       return 32'($urandom_range(15, 0)) - 32'd8;
+      default: return $urandom;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] draw_operand();
+    return {draw_element(), draw_element()};
   endfunction
 
   function automatic logic [7:0] pick_mask(input logic [7:0] candidates, input int size);
@@ -186,105 +282,182 @@ module sgr_slice_tb;
     return mask;
   endfunction
 
-  // ==========================================================================
-  // Operand data and expected results
-  // ==========================================================================
-
-  function automatic logic [31:0] draw_element();
-    logic [31:0] corner [8];
-    corner = '{32'h0000_0000, 32'h0000_0001, 32'hFFFF_FFFF, 32'h7FFF_FFFF,
-               32'h8000_0000, 32'h8000_0001, 32'h7FFF_FFFE, 32'hFFFF_0000};
-    case ($urandom_range(7, 0))
-      0:       return corner[$urandom_range(7, 0)];
-      1:       return 32'($urandom_range(15, 0)) - 32'd8;
-      default: return $urandom;
-    endcase
+  // INT32 sum, min and max, or a bitwise operation under any format code
+  function automatic row_t bench_row();
+    row_t row;
+    row.source = -1;
+    row.op     = 3'($urandom_range(5, 0));
+    row.fmt    = (row.op >= OP_AND) ? 3'($urandom_range(4, 0)) : FMT_INT32;
+    row.rmode  = 2'($urandom);
+    row.mask   = pick_mask(8'hFF, $urandom_range(8, 1));
+    for (int c = 0; c < 8; c++)
+      row.operand[c] = draw_operand();
+    row.expected = reference(row.op, row.mask, row.operand);
+    return row;
   endfunction
 
-  function automatic logic [63:0] draw_operand();
-    return {draw_element(), draw_element()};
+  // The rounding mode counts only in an FP sum, and a bitwise row ignores the
+  // format, so those codes are drawn afresh.
+  function automatic row_t vector_row(input int line);
+    row_t row;
+    row.source = line;
+    row.op     = vectors[line][598:596];
+    row.fmt    = vectors[line][594:592];
+    row.rmode  = vectors[line][589:588];
+    row.mask   = vectors[line][583:576];
+    for (int c = 0; c < 8; c++)
+      row.operand[c] = vectors[line][64*c + 64 +: 64];
+    row.expected = vectors[line][63:0];
+    if (row.op != OP_SUM || row.fmt == FMT_INT32)
+      row.rmode = 2'($urandom);
+    if (row.op >= OP_AND)
+      row.fmt = 3'($urandom_range(4, 0));
+    return row;
   endfunction
 
-  function automatic logic [63:0] reduce(input logic [2:0]  op,
-                                         input logic [7:0]  mask,
-                                         input logic [63:0] operand [8]);
-    logic [63:0] result;
-    logic [31:0] left;
-    logic [31:0] right;
-    bit          first;
-    result = 64'd0;
-    first  = 1'b1;
+  function automatic string describe(input row_t row);
+    string text;
+    if (row.source >= 0)
+      text = $sformatf("row from vector line %0d", row.source);
+    else
+      text = "bench row";
+    text = {text, $sformatf(" sampled at edge %0d op %0d fmt %0d rmode %0d mask %02h",
+                            row.sample_edge, row.op, row.fmt, row.rmode, row.mask)};
+    for (int c = 0; c < 8; c++)
+      if (row.mask[c])
+        text = {text, $sformatf(", buffer %0d slot %0d %016h", c, row.slot[c], row.operand[c])};
+    return text;
+  endfunction
+
+  // ==========================================================================
+  // Buffers and the row plan
+  // ==========================================================================
+
+  // Each contributor sends the flits of the planned rows in its mask in plan
+  // order. A slot is ready from the cycle after its write command until the
+  // cycle of its read command, and a row can be read from the cycle after
+  // the write command of its last flit.
+  bit         ready      [8][128];
+  row_t       planned    [int];
+  int         flit_queue [8][$];
+  int         readable   [$];
+  int         next_id;
+  int         plan_limit;
+  int         vector_percent;
+  logic [7:0] flit_pending;
+  int         flit_row   [8];
+  int         last_sample;
+
+  initial begin
+    next_id        = 0;
+    plan_limit     = 64;
+    vector_percent = 50;
+    last_sample    = -100;
+  end
+
+  task automatic forget_buffers();
     for (int c = 0; c < 8; c++) begin
-      if (!mask[c])
-        continue;
-      if (first) begin
-        result = operand[c];
-        first  = 1'b0;
-        continue;
-      end
-      for (int element = 0; element < 2; element++) begin
-        left  = result[32*element +: 32];
-        right = operand[c][32*element +: 32];
-        case (op)
-          OP_SUM:  left = left + right;
-          OP_MIN:  left = ($signed(right) < $signed(left)) ? right : left;
-          OP_MAX:  left = ($signed(right) > $signed(left)) ? right : left;
-          OP_AND:  left = left & right;
-          OP_OR:   left = left | right;
-          OP_XOR:  left = left ^ right;
-          default: left = 32'hx;
-        endcase
-        result[32*element +: 32] = left;
-      end
+      for (int slot = 0; slot < 128; slot++)
+        ready[c][slot] = 1'b0;
+      flit_queue[c].delete();
     end
-    return result;
+    planned.delete();
+    readable.delete();
+    flit_pending = 8'd0;
+  endtask
+
+  function automatic int pick_slot(input int c, input bit want_ready);
+    int start;
+    int slot;
+    start = $urandom_range(127, 0);
+    for (int offset = 0; offset < 128; offset++) begin
+      slot = (start + offset) % 128;
+      if (ready[c][slot] == want_ready)
+        return slot;
+    end
+    return -1;
   endfunction
+
+  function automatic bit more_rows();
+    return !vector_once || vector_next < vector_count;
+  endfunction
+
+  task automatic plan_row();
+    row_t row;
+    if (vector_once || chance(vector_percent)) begin
+      row = vector_row(vector_order[vector_next % vector_count]);
+      vector_next++;
+    end else begin
+      row = bench_row();
+    end
+    row.id      = next_id;
+    row.arrived = 8'd0;
+    row.listed  = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      row.slot[c] = -1;
+      if (row.mask[c])
+        flit_queue[c].push_back(row.id);
+    end
+    planned[row.id] = row;
+    next_id++;
+  endtask
+
+  // Rows are planned while some contributor has fewer than two flits to send
+  task automatic top_up_plan();
+    bit short;
+    while (planned.num() < plan_limit && more_rows()) begin
+      short = 1'b0;
+      for (int c = 0; c < 8; c++)
+        if (flit_queue[c].size() < 2)
+          short = 1'b1;
+      if (!short)
+        break;
+      plan_row();
+    end
+  endtask
 
   // ==========================================================================
   // Result checks
   // ==========================================================================
-
-  typedef struct {
-    int          sample_edge;
-    logic [2:0]  op;
-    logic [2:0]  fmt;
-    logic [7:0]  mask;
-    logic [55:0] address;
-    logic [63:0] operand [8];
-    logic [63:0] expected;
-  } row_t;
 
   row_t        low_due  [int];
   row_t        high_due [int];
   logic [63:0] last_result;
   bit          checking;
   int          rows_checked;
-  int          rows_by_op   [6];
-  int          rows_by_size [9];
+  int          vector_rows;
+  int          rows_by_op    [6];
+  int          rows_by_size  [9];
+  int          sums_by_fmt   [5];
+  int          minmax_by_fmt [5];
+  int          back_to_back;
+  int          setting_changes;
+  int          longest_burst;
+  int          burst;
+  logic [7:0]  last_setting;
   bit          fail_watch;
   logic [7:0]  fail_value;
 
   initial begin
-    checking     = 1'b0;
-    rows_checked = 0;
-    fail_watch   = 1'b0;
-    fail_value   = 8'd0;
+    checking        = 1'b0;
+    rows_checked    = 0;
+    vector_rows     = 0;
+    back_to_back    = 0;
+    setting_changes = 0;
+    longest_burst   = 0;
+    burst           = 0;
+    last_setting    = 8'd0;
+    fail_watch      = 1'b0;
+    fail_value      = 8'd0;
     foreach (rows_by_op[i])
       rows_by_op[i] = 0;
     foreach (rows_by_size[i])
       rows_by_size[i] = 0;
+    foreach (sums_by_fmt[i]) begin
+      sums_by_fmt[i]   = 0;
+      minmax_by_fmt[i] = 0;
+    end
   end
-
-  function automatic string describe(input row_t row);
-    string text;
-    text = $sformatf("row sampled at edge %0d op %0d fmt %0d mask %02h", row.sample_edge,
-                     row.op, row.fmt, row.mask);
-    for (int c = 0; c < 8; c++)
-      if (row.mask[c])
-        text = {text, $sformatf(", buffer %0d slot %0d %016h", c, row.address[7*c +: 7],
-                                row.operand[c])};
-    return text;
-  endfunction
 
   // The hold rule is checked from the first edge after the reset ends. Rows
   // still in flight when a reset edge arrives are lost.
@@ -311,9 +484,7 @@ module sgr_slice_tb;
           fail($sformatf("edge %0d: res_data[63:32] %08h, expected %08h, %s", edge_count,
                          res_data[63:32], row.expected[63:32], describe(row)));
         high_due.delete(edge_count);
-        rows_checked = rows_checked + 1;
-        rows_by_op[row.op] = rows_by_op[row.op] + 1;
-        rows_by_size[$countones(row.mask)] = rows_by_size[$countones(row.mask)] + 1;
+        count_row(row);
       end else if (res_data[63:32] !== last_result[63:32]) begin
         fail($sformatf("edge %0d: res_data[63:32] changed from %08h to %08h with no row due",
                        edge_count, last_result[63:32], res_data[63:32]));
@@ -326,9 +497,48 @@ module sgr_slice_tb;
                      fail_value));
   endtask
 
+  task automatic count_row(input row_t row);
+    rows_checked++;
+    rows_by_op[row.op]++;
+    rows_by_size[$countones(row.mask)]++;
+    if (row.source >= 0)
+      vector_rows++;
+    if (row.op == OP_SUM)
+      sums_by_fmt[row.fmt]++;
+    if (row.op == OP_MIN || row.op == OP_MAX)
+      minmax_by_fmt[row.fmt]++;
+  endtask
+
   task automatic step();
     @(negedge core_clk);
     check_outputs();
+  endtask
+
+  // A read command: its row falls due at the two load edges
+  task automatic issue_read(input row_t row);
+    rd_valid = 1'b1;
+    rd_en    = row.mask;
+    rd_op    = row.op;
+    rd_fmt   = row.fmt;
+    rd_rmode = row.rmode;
+    for (int c = 0; c < 8; c++)
+      if (row.mask[c])
+        rd_addr[7*c +: 7] = 7'(row.slot[c]);
+    row.sample_edge = edge_count + 1;
+    if (row.sample_edge - last_sample == 1) begin
+      back_to_back++;
+      burst++;
+      if ({row.rmode, row.fmt, row.op} != last_setting)
+        setting_changes++;
+    end else begin
+      burst = 1;
+    end
+    if (burst > longest_burst)
+      longest_burst = burst;
+    last_setting = {row.rmode, row.fmt, row.op};
+    last_sample  = row.sample_edge;
+    low_due[row.sample_edge + LOW_LOAD]   = row;
+    high_due[row.sample_edge + HIGH_LOAD] = row;
   endtask
 
   // ==========================================================================
@@ -349,7 +559,6 @@ module sgr_slice_tb;
     rd_fmt       = 3'($urandom_range(4, 0));
     rd_rmode     = 2'($urandom);
     flit_pending = 8'd0;
-    last_read    = 1'b0;
   endtask
 
   task automatic clear_bist();
@@ -364,15 +573,13 @@ module sgr_slice_tb;
   endtask
 
   // One cycle of traffic. A flit presented in one cycle gets its write
-  // command in the next, and a row is read no earlier than the cycle after
-  // the write commands of its flits.
+  // command in the next, unless the top refuses it, and is then presented
+  // again later.
   task automatic drive_traffic(input int flit_percent, input int read_percent);
-    logic [63:0] operand [8];
-    logic [7:0]  candidates;
-    logic [7:0]  mask;
-    int          read_slot [8];
-    int          slot;
-    row_t        row;
+    row_t row;
+    bit   reading;
+    int   pick;
+    int   slot;
 
     core_srst_n = 1'b1;
     wr_valid    = 8'd0;
@@ -384,47 +591,29 @@ module sgr_slice_tb;
     for (int c = 0; c < 8; c++) begin
       wr_addr[7*c +: 7] = 7'($urandom);
       rd_addr[7*c +: 7] = 7'($urandom);
-      operand[c]        = 64'd0;
-      read_slot[c]      = -1;
     end
 
     // Read command
-    for (int c = 0; c < 8; c++)
-      candidates[c] = ready_count[c] != 0;
-    if (!last_read && candidates != 8'd0 && chance(read_percent)) begin
-      mask = pick_mask(candidates, $urandom_range(8, 1));
-      for (int c = 0; c < 8; c++) begin
-        if (mask[c]) begin
-          read_slot[c]      = pick_slot(c, 1'b1);
-          rd_addr[7*c +: 7] = 7'(read_slot[c]);
-          operand[c]        = memory[c][read_slot[c]];
-        end
-      end
-      rd_valid = 1'b1;
-      rd_en    = mask;
-      if (rd_op > OP_MAX)
-        rd_fmt = 3'($urandom_range(4, 0));
-      else
-        rd_fmt = FMT_INT32;
-      row.sample_edge = edge_count + 1;
-      row.op          = rd_op;
-      row.fmt         = rd_fmt;
-      row.mask        = mask;
-      row.address     = rd_addr;
-      row.operand     = operand;
-      row.expected    = reduce(rd_op, mask, operand);
-      low_due[row.sample_edge + LOW_LOAD]   = row;
-      high_due[row.sample_edge + HIGH_LOAD] = row;
+    reading = readable.size() != 0 && edge_count + 1 - last_sample >= READ_SPACING &&
+              chance(read_percent);
+    if (reading) begin
+      pick = $urandom_range(readable.size() - 1, 0);
+      row  = planned[readable[pick]];
+      readable.delete(pick);
+      planned.delete(row.id);
+      issue_read(row);
     end
 
-    // Write commands, with an occasional flit refused by the top
+    // Write commands
     for (int c = 0; c < 8; c++) begin
       if (flit_pending[c] && chance(94)) begin
         slot = pick_slot(c, 1'b0);
         if (slot >= 0) begin
-          wr_valid[c]       = 1'b1;
-          wr_addr[7*c +: 7] = 7'(slot);
-          memory[c][slot]   = flit_data[c];
+          void'(flit_queue[c].pop_front());
+          wr_valid[c]                   = 1'b1;
+          wr_addr[7*c +: 7]             = 7'(slot);
+          planned[flit_row[c]].slot[c]  = slot;
+          planned[flit_row[c]].arrived |= 8'd1 << c;
         end
       end
       if (wr_valid[c] && !(rd_valid && rd_en[c]) && rd_addr[7*c +: 7] == wr_addr[7*c +: 7])
@@ -432,23 +621,29 @@ module sgr_slice_tb;
     end
 
     for (int c = 0; c < 8; c++) begin
-      if (read_slot[c] >= 0) begin
-        ready[c][read_slot[c]] = 1'b0;
-        ready_count[c]         = ready_count[c] - 1;
-      end
+      if (reading && row.mask[c])
+        ready[c][row.slot[c]] = 1'b0;
       if (wr_valid[c]) begin
         ready[c][wr_addr[7*c +: 7]] = 1'b1;
-        ready_count[c]              = ready_count[c] + 1;
+        if (planned[flit_row[c]].arrived == planned[flit_row[c]].mask &&
+            !planned[flit_row[c]].listed) begin
+          planned[flit_row[c]].listed = 1'b1;
+          readable.push_back(flit_row[c]);
+        end
       end
     end
 
-    // Flits, with data on every lane whether a flit is presented or not
+    // Flits, with data on every contributor whether a flit is presented or not
+    top_up_plan();
     for (int c = 0; c < 8; c++) begin
-      flit_pending[c]     = chance(flit_percent);
-      wr_data[64*c +: 64] = draw_operand();
-      flit_data[c]        = wr_data[64*c +: 64];
+      flit_pending[c] = flit_queue[c].size() != 0 && chance(flit_percent);
+      if (flit_pending[c]) begin
+        flit_row[c]         = flit_queue[c][0];
+        wr_data[64*c +: 64] = planned[flit_row[c]].operand[c];
+      end else begin
+        wr_data[64*c +: 64] = draw_operand();
+      end
     end
-    last_read = rd_valid;
   endtask
 
   // Random commands while the reset is asserted, within the top's rules
@@ -459,7 +654,8 @@ module sgr_slice_tb;
     rd_op       = 3'($urandom_range(5, 0));
     rd_fmt      = 3'($urandom_range(4, 0));
     rd_rmode    = 2'($urandom);
-    rd_valid    = !last_read && !read_blocked && (read_wanted || chance(50));
+    rd_valid    = edge_count + 1 - last_sample >= READ_SPACING && !read_blocked &&
+                  (read_wanted || chance(50));
     for (int c = 0; c < 8; c++) begin
       wr_data[64*c +: 64] = draw_operand();
       wr_addr[7*c +: 7]   = 7'($urandom);
@@ -467,8 +663,9 @@ module sgr_slice_tb;
       if (wr_valid[c] && rd_addr[7*c +: 7] == wr_addr[7*c +: 7])
         rd_addr[7*c +: 7] = rd_addr[7*c +: 7] + 7'd1;
     end
+    if (rd_valid)
+      last_sample = edge_count + 1;
     forget_buffers();
-    last_read = rd_valid;
   endtask
 
   task automatic run_traffic(input int cycles, input int flit_percent, input int read_percent);
@@ -479,13 +676,18 @@ module sgr_slice_tb;
   endtask
 
   task automatic run_phases(input int phases);
-    int flit_rates [4];
-    int read_rates [4];
-    flit_rates = '{15, 40, 70, 95};
-    read_rates = '{25, 60, 90, 100};
-    repeat (phases)
-      run_traffic($urandom_range(300, 100), flit_rates[$urandom_range(3, 0)],
-                  read_rates[$urandom_range(3, 0)]);
+    int flit_rates   [5];
+    int read_rates   [5];
+    int vector_rates [3];
+    flit_rates   = '{15, 40, 70, 95, 100};
+    read_rates   = '{25, 60, 90, 100, 100};
+    vector_rates = '{20, 50, 80};
+    repeat (phases) begin
+      vector_percent = vector_rates[$urandom_range(2, 0)];
+      plan_limit     = chance(25) ? 160 : 64;
+      run_traffic($urandom_range(300, 100), flit_rates[$urandom_range(4, 0)],
+                  read_rates[$urandom_range(4, 0)]);
+    end
   endtask
 
   task automatic drain();
@@ -497,6 +699,96 @@ module sgr_slice_tb;
       fail($sformatf("%0d rows still due after the drain", high_due.num()));
   endtask
 
+  // ==========================================================================
+  // Lane count
+  // ==========================================================================
+
+  // The first row is a lone XOR whose result differs from res_data in every
+  // bit, so the edge at which each half loads shows the design's lane count.
+  task automatic probe_lanes();
+    row_t        row;
+    logic [63:0] held;
+    logic [63:0] target;
+    int          first;
+    int          low_edge;
+    int          high_edge;
+    int          sample;
+    string       seen;
+    string       wanted;
+
+    held = res_data;
+    for (int b = 0; b < 64; b++)
+      target[b] = held[b] !== 1'b1;
+    row     = bench_row();
+    row.op  = OP_XOR;
+    row.fmt = 3'($urandom_range(4, 0));
+    first   = 0;
+    while (!row.mask[first])
+      first++;
+    row.operand[first] = 64'd0;
+    row.operand[first] = reference(OP_XOR, row.mask, row.operand) ^ target;
+    row.expected       = reference(OP_XOR, row.mask, row.operand);
+
+    step();
+    drive_idle();
+    for (int c = 0; c < 8; c++)
+      if (row.mask[c])
+        wr_data[64*c +: 64] = row.operand[c];
+    step();
+    drive_idle();
+    for (int c = 0; c < 8; c++) begin
+      row.slot[c] = $urandom_range(127, 0);
+      if (row.mask[c]) begin
+        wr_valid[c]       = 1'b1;
+        wr_addr[7*c +: 7] = 7'(row.slot[c]);
+      end
+    end
+    step();
+    drive_idle();
+    rd_valid = 1'b1;
+    rd_en    = row.mask;
+    rd_op    = row.op;
+    rd_fmt   = row.fmt;
+    rd_rmode = row.rmode;
+    for (int c = 0; c < 8; c++)
+      rd_addr[7*c +: 7] = 7'(row.slot[c]);
+    sample          = edge_count + 1;
+    row.sample_edge = sample;
+    last_sample     = sample;
+
+    low_edge  = -1;
+    high_edge = -1;
+    repeat (HIGH_LOAD + 4) begin
+      step();
+      drive_idle();
+      if (low_edge < 0 && res_data[31:0] !== held[31:0])
+        low_edge = edge_count - sample;
+      if (high_edge < 0 && res_data[63:32] !== held[63:32])
+        high_edge = edge_count - sample;
+    end
+
+    if (low_edge != LOW_LOAD || high_edge != HIGH_LOAD) begin
+      wanted = (LOW_LOAD == HIGH_LOAD) ? $sformatf("both halves at edge %0d", LOW_LOAD)
+                                       : $sformatf("the low half at edge %0d and the high half at edge %0d",
+                                                   LOW_LOAD, HIGH_LOAD);
+      if (low_edge < 0 || high_edge < 0)
+        seen = $sformatf("res_data did not load both halves within %0d edges (low %0d, high %0d)",
+                         HIGH_LOAD + 4, low_edge, high_edge);
+      else if (low_edge == high_edge)
+        seen = $sformatf("res_data loaded at edge %0d for both halves", low_edge);
+      else
+        seen = $sformatf("res_data loaded its low half at edge %0d and its high half at edge %0d",
+                         low_edge, high_edge);
+      fail($sformatf("lane count: %s, the bench expects %s (%s), counting from the edge that sampled rd_valid; ALIGN_LANES in the testbench package must give the design's lane count",
+                     seen, lane_text(LANES), wanted));
+    end
+    if (res_data !== row.expected)
+      fail($sformatf("edge %0d: res_data %016h, expected %016h, %s", edge_count, res_data,
+                     row.expected, describe(row)));
+    count_row(row);
+    $display("lane count: the first row loaded as for %s", lane_text(LANES));
+  endtask
+
   task automatic initial_reset();
     repeat (4) begin
       step();
@@ -504,26 +796,61 @@ module sgr_slice_tb;
       core_srst_n = 1'b0;
     end
     forget_buffers();
-    step();
-    drive_idle();
-    checking = 1'b1;
+    repeat (2) begin
+      step();
+      drive_idle();
+    end
+    probe_lanes();
+    last_result = res_data;
+    checking    = 1'b1;
   endtask
 
   // ==========================================================================
   // Tests
   // ==========================================================================
 
-  task automatic test_rows();
-    watchdog_edges = 12000;
-    initial_reset();
-    run_phases(24);
-    drain();
+  task automatic check_variety(input int pairs);
     for (int op = 0; op < 6; op++)
       if (rows_by_op[op] == 0)
         fail($sformatf("no row of operation %0d was checked", op));
     for (int size = 1; size <= 8; size++)
       if (rows_by_size[size] == 0)
         fail($sformatf("no row of %0d buffers was checked", size));
+    for (int fmt = 0; fmt < 5; fmt++)
+      if (sums_by_fmt[fmt] == 0 || minmax_by_fmt[fmt] == 0)
+        fail($sformatf("format %0d: %0d sum and %0d min or max rows checked, each must be some",
+                       fmt, sums_by_fmt[fmt], minmax_by_fmt[fmt]));
+    if (back_to_back < pairs || setting_changes < pairs / 2)
+      fail($sformatf("%0d reads in the cycle after another, %0d of them with other settings, expected at least %0d and %0d",
+                     back_to_back, setting_changes, pairs, pairs / 2));
+    $display("rows checked %0d, %0d from the model's vectors, %0d read in the cycle after another (%0d with other settings), longest run %0d",
+             rows_checked, vector_rows, back_to_back, setting_changes, longest_burst);
+  endtask
+
+  task automatic test_rows();
+    watchdog_edges = 12000;
+    load_all_vectors();
+    initial_reset();
+    run_phases(24);
+    drain();
+    check_variety(500);
+  endtask
+
+  // Every vector line once, in a random order, with reads as early as
+  // the flits allow
+  task automatic test_vectors();
+    watchdog_edges = 16000;
+    load_all_vectors();
+    vector_next = 0;
+    vector_once = 1'b1;
+    plan_limit  = 64;
+    initial_reset();
+    while (vector_next < vector_count || planned.num() != 0)
+      run_traffic(1, 100, 100);
+    drain();
+    if (vector_rows != vector_count)
+      fail($sformatf("%0d of %0d vector lines checked", vector_rows, vector_count));
+    check_variety(vector_count / 2);
   endtask
 
   // Every reset comes in mid-traffic with random commands on the ports. Half
@@ -534,6 +861,7 @@ module sgr_slice_tb;
     int  rows_before;
     bit  read_last;
     watchdog_edges = 12000;
+    load_all_vectors();
     initial_reset();
     run_traffic(60, 60, 90);
 
@@ -641,6 +969,7 @@ module sgr_slice_tb;
   task automatic test_mbist();
     int address;
     watchdog_edges = 8000;
+    load_all_vectors();
     initial_reset();
     run_phases(2);
     drain();
@@ -724,13 +1053,15 @@ module sgr_slice_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(32'h5ee0_0000 + 32'(seed)));
-    $display("test %s seed %0d core_clk %0.4f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d core_clk %0.4f ns, %s expected", test_name, seed, period_ns,
+             lane_text(LANES));
 
     case (test_name)
-      "rows":  test_rows();
-      "reset": test_reset();
-      "mbist": test_mbist();
-      default: fail($sformatf("unknown test %s", test_name));
+      "rows":    test_rows();
+      "vectors": test_vectors();
+      "reset":   test_reset();
+      "mbist":   test_mbist();
+      default:   fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("rows checked %0d at edge %0d", rows_checked, edge_count);

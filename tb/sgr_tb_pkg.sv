@@ -56,12 +56,17 @@ package sgr_tb_pkg;
   localparam int CREDITS          = 128;
   localparam int CREDIT_HOLDOFF   = 16;
 
-  // The bench cannot read the design's parameters, so ALIGN_LANES here must
-  // equal the default of sgr_top and sgr_slice. With one lane every row
-  // holds the lane for two cycles and leaves one cycle later.
+  // The benches cannot read the design's lane count, so ALIGN_LANES states
+  // the count that they expect, and the slice bench stops on its first row
+  // when the design's load edges disagree. With one lane every row holds the
+  // lane for two cycles and the high half of res_data loads one edge later.
   localparam int ALIGN_LANES      = 2;
   localparam int ROW_LATENCY      = (ALIGN_LANES == 2) ? 14 : 15;
   localparam int GRANT_SPACING    = (ALIGN_LANES == 2) ? 1 : 2;
+
+  // Slice edges from the one that samples rd_valid to the loads of res_data
+  localparam int SLICE_LOW_LOAD   = 11;
+  localparam int SLICE_HIGH_LOAD  = (ALIGN_LANES == 2) ? 11 : 12;
   localparam int ENABLE_CYCLES    = 6;
   localparam int STALL_CYCLES     = 1024;
 
