@@ -131,7 +131,12 @@ module sgr_lane_align (
                              fp8 & bits[2], 12'd0, fp8 & bits[1], 6'd0, bf16 & bits[1], 5'd0,
                              fp32 & bits[3] | fp8 & bits[0]};
 
-  assign aligned = level[48*6+47:48*6] | sticky_bits;
+  // BF16 passes group 3 into group 2 for element 1's window [47:32], and
+  // within group 2 the shift would carry its bits on into [31:26], below the
+  // window. They are dropped there, as the sticky bit already counts them.
+  wire [47:0] window = {16'hFFFF, {6{~(use_float & bf16)}}, 26'h3FF_FFFF};
+
+  assign aligned = level[48*6+47:48*6] & window | sticky_bits;
 
   // Sign of each group
   assign negative[3] = float_sum & operand[31];
