@@ -10,3 +10,29 @@ CHECK_SIM     := $(SIM_TOOL) sim --threads $(CHECK_THREADS) --seed 1
 
 # Flat timing and parasitic estimates
 CHECK_TIMER   := $(PNR_TOOL) -exit -no_init -threads $(CHECK_THREADS)
+
+# ------------------------------------------------------------------------------
+# Slice bench against the other lane count
+# ------------------------------------------------------------------------------
+# The damaged input is a copy of the testbench package with the other lane
+# count. The slice bench must stop on its first row with its lane-count
+# message, not with mismatches of data.
+LANES_CHECK = $(CHECKS)/slice_lanes
+LANES_CELLS := $(firstword $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v))
+LANES_RUN   = $(CHECK_SIM) -f $(LANES_CHECK)/files.f --top sgr_slice_tb +test=rows +seed=1
+
+.PHONY: check-slice-bench-lanes-broken
+check-slice-bench-lanes-broken:
+	rm -rf $(LANES_CHECK)
+	mkdir -p $(LANES_CHECK)
+	sed -E 's/^( *localparam int ALIGN_LANES *= *)([12]);/\1<\2>;/; s/<1>/2/; s/<2>/1/' tb/sgr_tb_pkg.sv \
+	    > $(LANES_CHECK)/sgr_tb_pkg.sv
+	! cmp -s tb/sgr_tb_pkg.sv $(LANES_CHECK)/sgr_tb_pkg.sv
+	printf '%s\n' $(LANES_CELLS) models/$(MACRO).v $(SLICE_RTL) $(LANES_CHECK)/sgr_tb_pkg.sv tb/sgr_slice_tb.sv \
+	    > $(LANES_CHECK)/files.f
+	@if $(LANES_RUN) > $(LANES_CHECK)/run.log 2>&1; then \
+	    tail -5 $(LANES_CHECK)/run.log; echo "FAIL the damaged input passed"; exit 1; fi
+	@grep -m 1 '^BENCH FAIL' $(LANES_CHECK)/run.log || true
+	@grep -q '^BENCH FAIL lane count: ' $(LANES_CHECK)/run.log \
+	    || { echo "FAIL the damaged input failed for another reason, see $(LANES_CHECK)/run.log"; exit 1; }
+	@echo "PASS the damaged input fails"
