@@ -460,11 +460,12 @@ XRESET_MODELS     := models/fakeregfile_128x64.v
 
 .PHONY: checks checks-broken check-hotspots-broken check-scan-slice check-scan-top check-scan-broken \
         check-xreset check-xreset-netlist check-xreset-broken check-flat-timing \
-        check-cells check-cells-broken check-ir check-ir-broken
+        check-cells check-cells-broken check-ir check-ir-broken cell-units check-cell-units-broken
 
 checks: check-scan-slice check-scan-top check-xreset check-xreset-netlist \
         check-flat-timing check-cells check-ir
-checks-broken: check-scan-broken check-xreset-broken check-cells-broken check-ir-broken check-flat-broken check-hotspots-broken
+checks-broken: check-scan-broken check-xreset-broken check-cells-broken check-ir-broken check-flat-broken check-hotspots-broken \
+               check-cell-units-broken check-slice-bench-lanes-broken
 
 # Expect a failure: $(1) command, $(2) log, $(3) line that the failure must print
 define expect_failure
@@ -565,6 +566,49 @@ check-cells-broken:
 	cp $(SLICE)/$(CHECK_SLICE_STAGE).cells.json $(CHECKS)/cells/
 	$(call expect_failure,tclsh scripts/cell_share.tcl $(CHECKS)/cells $(CHECK_SLICE_STAGE) $(CHECKS)/cells $(CHECK_SLICE_STAGE),$(CHECKS)/cells/broken.log,^FAIL SLVT share of all cells)
 
+# Cells and area by unit after synthesis and placement of both levels, each
+# table's total held to the stage's own count. The top counts each slice with
+# the slice's cells at the same stage.
+UNITS        ?= $(BUILD)/cell_units
+UNITS_LEVELS ?= sgr_slice sgr_top
+UNITS_SLICE  ?= $(SLICE)
+UNITS_TOP    ?= $(TOP)
+UNITS_VIEWS  ?= $(VIEWS)
+UNITS_ENV     = VIEWS_DIR=$(abspath $(UNITS_VIEWS)) FLOW_HOME=$(FLOW_HOME)
+
+cell-units:
+	@rm -rf $(UNITS)
+	@mkdir -p $(UNITS)
+	@status=0; \
+	for level in $(UNITS_LEVELS); do for stage in 1_synth 5_place; do \
+	    folder=$(UNITS_TOP); lanes=; \
+	    if [ $$level = sgr_slice ]; then folder=$(UNITS_SLICE); fi; \
+	    if [ $$level = sgr_slice ] && [ $$stage = 1_synth ]; then lanes=$(abspath $(UNITS))/$${level}_$$stage.lanes.csv; fi; \
+	    table=$(abspath $(UNITS))/$${level}_$$stage.csv; \
+	    log=$(UNITS)/$${level}_$$stage.log; \
+	    DESIGN=$$level BUILD_DIR=$$(realpath -m $$folder) $(UNITS_ENV) UNITS_STAGE=$$stage UNITS_OUT=$$table \
+	    UNITS_LANES_OUT=$$lanes UNITS_SLICE_FIGURES=$(abspath $(UNITS_SLICE))/$$stage.cells.json \
+	    $(CHECK_TIMER) scripts/unit_cells.tcl > $$log 2>&1 \
+	    || { grep "^FAIL" $$log || tail -3 $$log; status=1; continue; }; \
+	    $(PYTHON) scripts/unit_cells_table.py $$folder/$$stage.cells.json $$table $$lanes || status=1; \
+	done; done; \
+	exit $$status
+
+# A copy of the slice's synthesized table with one cell more in its total row,
+# and a level folder that holds no database
+check-cell-units-broken:
+	@rm -rf $(CHECKS)/cell_units
+	@mkdir -p $(CHECKS)/cell_units/empty
+	@DESIGN=sgr_slice BUILD_DIR=$(abspath $(UNITS_SLICE)) $(UNITS_ENV) UNITS_STAGE=1_synth \
+	    UNITS_OUT=$(abspath $(CHECKS))/cell_units/sgr_slice_1_synth.csv $(CHECK_TIMER) scripts/unit_cells.tcl \
+	    > $(CHECKS)/cell_units/sgr_slice_1_synth.log 2>&1 || { tail -3 $(CHECKS)/cell_units/sgr_slice_1_synth.log; exit 1; }
+	awk -F, 'BEGIN { OFS = "," } $$1 == "total" { $$3 += 1 } { print }' $(CHECKS)/cell_units/sgr_slice_1_synth.csv \
+	    > $(CHECKS)/cell_units/damaged.csv
+	! cmp -s $(CHECKS)/cell_units/sgr_slice_1_synth.csv $(CHECKS)/cell_units/damaged.csv
+	$(call expect_failure,$(PYTHON) scripts/unit_cells_table.py $(UNITS_SLICE)/1_synth.cells.json $(CHECKS)/cell_units/damaged.csv,$(CHECKS)/cell_units/damaged.log,^FAIL .*total [0-9]+ cells.* gives)
+	$(call expect_failure,DESIGN=sgr_slice BUILD_DIR=$(abspath $(CHECKS))/cell_units/empty $(UNITS_ENV) UNITS_STAGE=5_place \
+	    UNITS_OUT=$(abspath $(CHECKS))/cell_units/empty/table.csv $(CHECK_TIMER) scripts/unit_cells.tcl,$(CHECKS)/cell_units/missing.log,^FAIL missing .*5_place.odb)
+
 # Static IR drop at 1.25 times virus power, from sign-off's reports
 check-ir:
 	tclsh scripts/ir_margin.tcl $(BUILD)/signoff/sgr_top/report.json $(BUILD)/signoff/sgr_slice/report.json
@@ -587,6 +631,43 @@ check-hotspots-broken:
 	sed '1000s/,[^,]*$$/,/' $(SLICE_IR)/VSS.voltage.csv > $(CHECKS)/hotspots/ir/VSS.voltage.csv
 	$(call expect_failure,python3 scripts/ir_hotspots.py $(IR_VOLT) $(SLICE_IR_PCT) $(SLICE_IR) $(SLICE)/$(SLICE_FINAL).def \
 	    $(CHECKS)/hotspots/ir $(SLICE)/$(SLICE_FINAL).def,$(CHECKS)/hotspots/broken.log,^FAIL ir_hotspots: .*unparsed line 1000)
+
+# ------------------------------------------------------------------------------
+# Workload power
+# ------------------------------------------------------------------------------
+# Sign-off's power check on the slice's final layout, once for each stream at
+# one row per cycle: the FP32 virus and the BF16 and FP8 sums. The BF16 and FP8
+# runs print no window and are not among the slice bench's runs, so each is
+# named by its plusargs and takes the steady state that its run reports,
+# 2,600 cycles from cycle 246 at 0.909 ns (224 to 2,587 ns). Each run gets a
+# copy of the slice's configuration with its own workload and window, and the
+# three run side by side. The table fails on a run whose power check did not
+# pass or left no report.
+WORKLOAD_POWER := $(BUILD)/workload_power
+WORKLOADS      := virus:test=workload:steady_from_ns:steady_to_ns bf16:+test=bf16:224:2587 fp8:+test=fp8:224:2587
+WORKLOAD_THREADS ?= 4
+
+.PHONY: workload-power
+workload-power:
+	@rm -rf $(WORKLOAD_POWER)
+	@quote() { case $$1 in *[!0-9.]*) echo "\"$$1\"";; *) echo $$1;; esac; }; \
+	runs=; \
+	for entry in $(WORKLOADS); do \
+	    IFS=: read name run from to <<< "$$entry"; \
+	    mkdir -p $(WORKLOAD_POWER)/$$name; \
+	    sed -e "s|^from_ns = .*|workload = \"$$run\"\nfrom_ns = $$(quote $$from)|" -e "s|^to_ns   = .*|to_ns   = $$(quote $$to)|" \
+	        signoff/sgr_slice.toml > $(WORKLOAD_POWER)/$$name/sgr_slice.toml; \
+	    grep -q "^workload = \"$$run\"" $(WORKLOAD_POWER)/$$name/sgr_slice.toml || { echo "FAIL no power window in signoff/sgr_slice.toml"; exit 1; }; \
+	    runs="$$runs $$name=$(WORKLOAD_POWER)/$$name/run"; \
+	done; \
+	for entry in $(WORKLOADS); do \
+	    IFS=: read name run from to <<< "$$entry"; \
+	    signoff run $(WORKLOAD_POWER)/$$name/sgr_slice.toml --only power -D build=$(BUILD) -D stage=$(SLICE_FINAL) \
+	        -j $(WORKLOAD_THREADS) --out $(WORKLOAD_POWER)/$$name/run > $(WORKLOAD_POWER)/$$name/run.log 2>&1 & \
+	done; \
+	wait; \
+	$(PYTHON) scripts/workload_power.py $$runs | tee $(WORKLOAD_POWER)/table.txt; \
+	test $${PIPESTATUS[0]} -eq 0
 
 # ------------------------------------------------------------------------------
 # Sign-off of every level
