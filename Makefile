@@ -370,7 +370,7 @@ ci-flow: $(SLICE)/4_gplace.odb
 EQUIV      := $(BUILD)/equiv
 EQUIV_LIBS  = $(SYNTH_LIBS) $(foreach vt,LVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_LIB)
 
-.PHONY: ci ci-model ci-function equiv-slice equiv-top ci-early-slice ci-early-top
+.PHONY: ci ci-model ci-function ci-mutants ci-slice-bench equiv-slice equiv-top ci-early-slice ci-early-top
 equiv-slice: $(SLICE)/4_gplace.odb
 	$(call run_equiv,sgr_slice,$(abspath $(SLICE_RTL)),$(abspath $(SLICE)/4_gplace.v),$(abspath $(SLICE)/1_synth/stages),$(EQUIV)/sgr_slice,core_clk,scan_en=0 test_mode=0,scan_out,$(EQUIV_LIBS))
 
@@ -382,12 +382,15 @@ TOP_CLOCKS   := core_clk hclk tck
 equiv-top: $(CI_TOP_SYNTH)/sgr_top.v
 	$(call run_equiv,sgr_top,$(abspath $(RTL)),$(abspath $(CI_TOP_SYNTH)/sgr_top.v),$(abspath $(CI_TOP_SYNTH)/stages),$(EQUIV)/sgr_top,$(TOP_CLOCKS),scan_en=0 test_mode=0,scan_out,$(EQUIV_LIBS),sgr_slice)
 
-# The checks of the sources share no files with the flow and run beside it.
+# The checks of the sources share no files with the flow and run beside it,
+# and the top's mutants, the longest step, run beside both from the start.
 # Each step runs in a make of its own with its log in build/ci. A failed step
-# fails the whole, but the later steps still run and are counted.
+# fails the whole, but the later steps of its chain still run and are counted.
 CI_SOURCE_STEPS := ci-model ci-function
-CI_FLOW_STEPS   := ci-flow equiv-slice ci-early-slice check-slice ci-early-top equiv-top
-CI_CORES        ?= 8
+CI_MUTANT_STEPS := ci-mutants
+CI_FLOW_STEPS   := ci-flow equiv-slice ci-early-slice check-slice ci-early-top equiv-top ci-slice-bench
+CI_CORES        ?= 4
+CI_MUTANT_CORES ?= 8
 
 ci:
 	@rm -rf $(BUILD)/ci/results
@@ -400,10 +403,11 @@ ci:
 	    done; \
 	}; \
 	run_steps $(CI_SOURCE_STEPS) & \
+	run_steps $(CI_MUTANT_STEPS) & \
 	run_steps $(CI_FLOW_STEPS); \
 	wait; \
 	passed=0; failed=0; \
-	for step in $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS); do \
+	for step in $(CI_SOURCE_STEPS) $(CI_MUTANT_STEPS) $(CI_FLOW_STEPS); do \
 	    if grep -qs '^PASS' $(BUILD)/ci/results/$$step; then \
 	        passed=$$((passed + 1)); \
 	    else \
@@ -423,7 +427,15 @@ ci-model:
 # The top's configuration holds every RTL unit, so its mutants are drawn and
 # its line and branch coverage counted over the whole design.
 ci-function:
-	signoff run signoff/sgr_top.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
+	signoff run signoff/sgr_top.toml -j $(CI_CORES) --only lock,design,bench,coverage --out $(BUILD)/ci/function
+
+ci-mutants:
+	signoff run signoff/sgr_top.toml -j $(CI_MUTANT_CORES) --only mutants --out $(BUILD)/ci/mutants
+
+# The slice's own testbench, which reads the model's vectors at the slice's
+# ports, beside the top's testbench at u_slice3
+ci-slice-bench:
+	signoff run signoff/sgr_slice.toml -j $(CI_CORES) --only design,bench --out $(BUILD)/ci/slice-bench
 
 ci-early-slice: $(SLICE)/4_gplace.odb
 	signoff run signoff/sgr_slice.toml -j $(CI_CORES) --early $(SLICE)/4_gplace.def --out $(BUILD)/ci/early-slice
