@@ -32,6 +32,11 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 
+# Slew and load first, on the extraction. The global-route stage's repair
+# reads its own estimate, and on the two-lane slice four pins came out 4 to
+# 20 ps over the 320 ps slew limit at SS (run slice-signoff-12), on scan-
+# stitched nets from the west write registers to the macros' data inverters.
+repair_design
 repair_timing -setup
 repair_hold $hold_margin
 buffer_bare_ports $port_buffer
