@@ -38,11 +38,14 @@ formal/ run with make model, and the records are kept in runs/.
 |       | group's row left 54 cycles after its     |        | in the same buffers, plus a        | row_latency_cycles of          |
 |       | last flit, with no bound defined.        |        | waiting allowance per row granted  | +test=workload. Passes (4).    |
 |       |                                          |        | ahead, two cycles each with one    |                                |
-|       |                                          |        | lane (R3-1).                       |                                |
+|       |                                          |        | lane (R3-1) and one with two lanes |                                |
+|       |                                          |        | (section 5).                       |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-6  | One alignment lane halves FP32           | high   | Lane count set by the placed total | Lane-count placement run       |
-|       | throughput, starves the virus and uses   |        | nearest 206,000. One lane brings a | (one lane chosen), section 3.  |
-|       | the latency reserve.                     |        | further review and pending items.  | +test=workload passes (4).     |
+| DR-6  | One alignment lane halves FP32           | high   | Lane count set by the placed total | Lane-count placement run (one  |
+|       | throughput, starves the virus and uses   |        | nearest 206,000. One lane brings a | lane chosen), section 3.       |
+|       | the latency reserve.                     |        | further review and pending items.  | Release 2.0 builds two lanes   |
+|       |                                          |        |                                    | (section 5). +test=workload    |
+|       |                                          |        |                                    | passes (4).                    |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-7  | hresetn held low with the bus idle left  | high   | Every clock gate is open while its | +test=hclk_reset,              |
 |       | the gated group table unreset, and X     |        | domain's reset is asserted.        | +test=tck_reset, four-state    |
@@ -77,9 +80,10 @@ formal/ run with make model, and the records are kept in runs/.
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-12 | The design was sized at synthesis while  | medium | Synthesized and placed estimates   | Routed counts in the           |
 |       | the requirements count about 206,000     |        | per level, both counted, lanes     | specification, section 12      |
-|       | placed cells.                            |        | sized on the placed total.         | (runs slice-signoff-9 and      |
-|       |                                          |        |                                    | top-signoff-6): 210,363 cells, |
-|       |                                          |        |                                    | the top's plan corrected.      |
+|       | placed cells.                            |        | sized on the placed total in       | (runs slice-signoff-9 and      |
+|       |                                          |        | releases 1.x. Release 2.0 builds   | top-signoff-6): 210,363 cells, |
+|       |                                          |        | two lanes whatever the total       | the top's plan corrected.      |
+|       |                                          |        | (DR-14).                           |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 
 2 Review of the fixed plan
@@ -135,17 +139,21 @@ reason given.
 |       | 265 cycles, and a row that completes in  |        | (discards of its contributors'     |                                |
 |       | the gap cycle leaves at 16 under a       |        | heads in that interval) cycles     |                                |
 |       | loosely worded rule.                     |        | after c. row_latency_cycles is net |                                |
-|       |                                          |        | of it. The scheduler must pace     |                                |
-|       |                                          |        | rows at one per two cycles. Credit |                                |
+|       |                                          |        | of it. The scheduler had to pace   |                                |
+|       |                                          |        | rows at one per two cycles.        |                                |
+|       |                                          |        | Release 2.0 drains one row per     |                                |
+|       |                                          |        | cycle, one cycle of waiting for    |                                |
+|       |                                          |        | each row ahead (section 5). Credit |                                |
 |       |                                          |        | pacing in hardware not adopted.    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-2  | The requirements accept two-cycle rows   | medium | None in the design. A one-cycle    | +test=workload, +test=bf16,    |
 |       | for FP32 and INT32 only. One lane makes  |        | bitwise row would give egress two  | +test=fp8 (run top-signoff-6): |
-|       | every format and operation two-cycle,    |        | latencies and rows that collide.   | 500 each. FP32 meets its floor |
-|       | because four BF16 fields need 80 bits    |        | The BF16 and FP8 goals of 1,000    | of 500; BF16 and FP8 stand on  |
-|       | and eight FP8 fields 104 against the     |        | stand on the pending list, noting  | the pending list.              |
-|       | lane's 52.                               |        | that the acceptance names FP32     |                                |
-|       |                                          |        | and INT32 only.                    |                                |
+|       | every format and operation two-cycle,    |        | latencies and rows that collide.   | 500 each. FP32 met its floor   |
+|       | because four BF16 fields need 80 bits    |        | The BF16 and FP8 goals of 1,000    | of 500; BF16 and FP8 stood on  |
+|       | and eight FP8 fields 104 against the     |        | stood on the pending list in       | the pending list. Release 2.0  |
+|       | lane's 52.                               |        | releases 1.x, noting that the      | gives 1,000 in each (run       |
+|       |                                          |        | acceptance names FP32 and INT32    | top-bench-1, section 5).       |
+|       |                                          |        | only.                              |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-3  | in_valid, the raw ing_valid pinned at    | medium | Budgeted as wr_data (520 ps) at    | Run top-signoff-1 read -148.4  |
 |       | the middle of the west edge, must reach  |        | first. The top's first sign-off    | ps at SS on this path. Checked |
@@ -157,9 +165,11 @@ reason given.
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-4  | The one-lane virus reads and writes each | medium | Sign-off's power settings add the  | Slice at 2 mW per macro        |
 |       | macro every other cycle, so memory power |        | missing share to every macro       | 0.217%, passes (run            |
-|       | is 64 mW instead of 128 mW, and an IR    |        | (power.macro_mw), so IR drop is    | slice-ir-2mw). Top on the virus|
-|       | run on it would size the grid for half   |        | judged at 2 mW per macro. The one- | 1.68%, passes, slices counted  |
-|       | the requirements' memory load.           |        | lane figure is reported beside it. | at their earlier 27.09 mW.     |
+|       | is 64 mW instead of 128 mW, and an IR    |        | (power.macro_mw), so IR drop is    | slice-ir-2mw). Top on the      |
+|       | run on it would size the grid for half   |        | judged at 2 mW per macro. The      | virus 1.68%, passes, slices    |
+|       | the requirements' memory load.           |        | one-lane figure is reported beside | counted at their earlier 27.09 |
+|       |                                          |        | it. Release 2.0 adds nothing per   | mW.                            |
+|       |                                          |        | macro (DR-13).                     |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-5  | Discards ahead of a row were missing     | low    | The rule of R3-1 counts discards   | Latency check of the testbench |
 |       | from the waiting allowance. With A on    |        | of the row's contributors' heads.  | on every row. Passes (4).      |
@@ -170,7 +180,8 @@ reason given.
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-6  | If the round-robin pointer moves in the  | low    | The pointer moves only on a grant, | +test=order passes (4). The    |
 |       | gap cycle, two groups that are always    |        | and no grant is made in the gap    | cycle model grants every cycle |
-|       | ready can starve a third.                |        | cycle (rtl/sgr_tracker.v).         | and does not cover it.         |
+|       | ready can starve a third.                |        | cycle (rtl/sgr_tracker.v). Release | and does not cover it.         |
+|       |                                          |        | 2.0 has no gap cycle.              |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | R3-7  | The MBIST start bit, reset               | low    | Listed in the specification,       | Scan shift simulation through  |
 |       | asynchronously by trst_n, was missing    |        | section 7.2, with the other        | every chain. Passes (4).       |
@@ -192,7 +203,8 @@ of release 1.1 (commit bdb2568) unless a row says otherwise. The testbench has t
 runs; since that build, gapfree and order run one after the other in one run
 (+test=gapfree+order), and core_reset and hclk_reset in another, each test
 from its own power-up and each reset alone in mid-traffic. A row whose cover
-reads "passes (4)" is covered by one of these runs.
+reads "passes (4)" is covered by one of these runs. The covers of release 2.0
+are given in section 5.
 
 =============================  ============================================
 Run                            Result
@@ -236,13 +248,76 @@ top's ports are judged by the top's sign-off, since flat timing counts the
 port budgets from a mean that takes in the slices' registers (-8.7 ps of hold
 on wr_data at FF by that reference). R3-3 is fixed: the slice has no
 in_valid. DR-10 and R3-4 are judged with each slice at its own run's power in
-the top's sign-off. DR-12: the placed total is 212,429 cells, the top over its
+the top's sign-off. DR-12: release 1.1 routed 212,429 cells, the top over its
 first plan, which is corrected in the specification (section 12). Note that
 the four-state reset check reads a gated clock that turns from 0 to unknown as
 an edge, so it does not by itself show the closed-gate case of DR-7; the
 hclk_reset and tck_reset tests do.
 
-5 Surviving mutants
+5 Review of the two-lane plan
+=============================
+
+Release 2.0 builds two alignment lanes in every slice, which changes the
+architecture, so the change was reviewed in the same way by a reviewer with
+no part in it. The reviewer had the requirements, the plan's section on
+release 2.0, and the released specification, interface document, RTL and
+testbenches that the lane count touches. The tracker, tag FIFOs, credits,
+egress sideband, the lane's mode pipeline and mode entry were found sound at
+one row per cycle. Cases DR-13 to DR-17 below come from that review, each with
+the fix that followed.
+
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| Id    | Failing case                             | Sev.   | Fix                                | Covered by                     |
++=======+==========================================+========+====================================+================================+
+| DR-13 | With two lanes the virus already reads   | high   | Memory power counted once.         | The slice's sign-off power     |
+|       | and writes every macro in every cycle,   |        | Sign-off adds nothing per macro,   | report shows u_buf0.u_ram at   |
+|       | so the one-lane addition of 1.0 mW a     |        | and the virus's own activity gives | 2.000 mW internal and 0.086 mW |
+|       | macro at sign-off judges the memories at |        | each macro 2.0 mW. The flow's      | on its pins' nets (run         |
+|       | 192 mW instead of 128 mW. The top's IR   |        | early estimate takes 2.0 mW a      | slice-early-1). The full       |
+|       | share then lands near 2.13% against its  |        | macro, the memory view's figure at | record comes with the first    |
+|       | 2.0%, while the flow's early estimate at |        | one read and one write per cycle.  | full pass's runs.              |
+|       | 2.0 mW a macro shows a pass.             |        |                                    |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| DR-14 | The two-lane trial placed 35,410 cells a | high   | Two lanes are built, because one   | Counts by unit after synthesis |
+|       | slice, about 320,000 in all against      |        | pass over a BF16 or FP8 row needs  | and placement at both levels   |
+|       | about 206,000, and the plan did not say  |        | 80 or 104 bits, the width of two   | (run cell-units-2), 301,712    |
+|       | why one lane, which the requirements     |        | lanes. A narrow-only second lane   | placed cells in all, with the  |
+|       | accept for FP32 and INT32 rows, was not  |        | would save about 1,400 cells a     | narrow-only estimate, in the   |
+|       | kept.                                    |        | slice and bring two row latencies, | specification, sections 5.3    |
+|       |                                          |        | grant spacing by format and a      | and 12.                        |
+|       |                                          |        | virus that no longer reads every   |                                |
+|       |                                          |        | macro in every cycle. The planned  |                                |
+|       |                                          |        | size is corrected to the measured  |                                |
+|       |                                          |        | counts.                            |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| DR-15 | With two lanes the slice testbench       | medium | The bench takes the lane timing    | The slice testbench's runs in  |
+|       | failed on its first row, since it        |        | from one place, stops with a plain | the sign-off configuration and |
+|       | expected the high half of res_data one   |        | message when the lane count        | the mutant figures of both     |
+|       | edge after the low half. It never read   |        | disagrees with the design, and     | levels, in the first full      |
+|       | in consecutive cycles and forced INT32   |        | asserts the exact load edge of     | pass's record.                 |
+|       | for sum, min and max, so back-to-back    |        | res_data on every row.             |                                |
+|       | rows in mixed FP formats went unchecked  |        |                                    |                                |
+|       | at the slice.                            |        |                                    |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| DR-16 | The interface and integration notes of   | medium | 14 is stated as a change of        | The top testbench's latency    |
+|       | releases 1.x fix the completed-row       |        | release 2.0 in the interface       | assertion on every row and     |
+|       | latency at 15 cycles, and the NIC's      |        | (section 9) and the integration    | FIGURE row_latency_cycles 14   |
+|       | scheduler counts cycles. With two lanes  |        | notes. The spare cycle is not      | (run top-bench-1), and the     |
+|       | the result appears at 14, one cycle      |        | spent in the slice, because placed | interface's change list.       |
+|       | early, on a port without back-pressure.  |        | timing at SS already meets (slice  |                                |
+|       |                                          |        | +32.2 ps, top +83.8 ps) and        |                                |
+|       |                                          |        | another stage would add about 556  |                                |
+|       |                                          |        | flip-flops a slice.                |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| DR-17 | CI's function step took 618 to 791 s.    | medium | CI is measured on the two-lane RTL | CI records with wall time in   |
+|       | Two lanes raise the simulated slice      |        | and kept within 20 minutes by      | runs/.                         |
+|       | logic about 1.75 times, and the workload |        | spreading its runs over the cores, |                                |
+|       | checks 8,000 rows instead of 4,000, so   |        | with no test dropped or shortened. |                                |
+|       | the step may reach 1,100 to 1,400 s      |        |                                    |                                |
+|       | against the 20 minutes that CI aims at.  |        |                                    |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+
+6 Surviving mutants
 ===================
 
 The sign-off command's mutation check draws 20 control mutants and 30 of all

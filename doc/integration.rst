@@ -362,14 +362,14 @@ The contributors must follow three rules.
 * Software changes a group entry only while it is disabled and no flit of that
   group is buffered.
 
-Each slice has one alignment lane, so the block reduces at most one row every
-two cycles in every operation and format. The collective scheduler must issue
-rows at most one per two cycles to keep every row at the fixed latency of 15
-cycles. Each contributor can run 128 flits ahead on its banked credits, and
-rows issued faster than the lane drains them queue in the buffers. Each row
-granted ahead of a waiting row then adds two cycles to its latency and each
-discard ahead of it one cycle (interface, section 3.6). In steady streaming at
-one row per cycle the latency reaches about 265 cycles.
+Each slice has two alignment lanes, so the block reduces one row per cycle in
+every operation and format, and rows issued at one per cycle do not queue. A
+row that nothing holds back leaves 14 cycles after it is complete. This fixed
+latency is a change of release 2.0, since releases 1.x gave 15 cycles, and a
+scheduler that counts cycles must be set for 14. A row waits one cycle more
+for each row granted ahead of it and for each discard of its contributors'
+heads ahead of it (interface, section 3.6). Each contributor can run 128 flits
+ahead of the others on its banked credits.
 
 The stall flag (STATUS bit 16) reports a buffer that has held a flit for 1024
 cycles with no progress, which points to a broken row order or to a

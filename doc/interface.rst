@@ -124,12 +124,11 @@ res_data       out  64     east output register
 The slice keeps no pointers. It registers ``wr_data`` of contributor c at edge
 1, registers it again with ``wr_valid`` and ``wr_addr`` at edge 2, and writes it
 into buffer c at edge 3 when ``wr_valid[c]`` was set, samples the ``rd_*``
-command at edge 3 and reads the buffers in ``rd_en`` at edge 4. It loads the
-low 32 bits of ``res_data`` at edge 14 and the high 32 bits at edge 15, 12
-edges after it sampled ``rd_valid``. ``rd_valid`` is never high in two
-consecutive cycles. ``bist_check`` and
-``bist_expect`` are given in the same cycle as the ``bist_re`` they refer to,
-and the slice delays them to its read data. A slot is never read and written
+command at edge 3 and reads the buffers in ``rd_en`` at edge 4. It loads all
+64 bits of ``res_data`` at edge 14, 11 edges after the edge that sampled
+``rd_valid``. ``rd_valid`` can be high in consecutive cycles. ``bist_check``
+and ``bist_expect`` are given in the same cycle as the ``bist_re`` they refer
+to, and the slice delays them to its read data. A slot is never read and written
 in the same cycle. A slot granted in cycle 2 is read at edge 4 and can be
 written again at edge 5 at the earliest.
 
@@ -221,18 +220,17 @@ group leave in the order in which they were sent. Between groups the grant is
 round robin, so a ready group is granted within eight grants. The testbench
 must not depend on the order between groups beyond this.
 
-No grant is made in the cycle after a grant (the gap cycle), because the
-slice's single lane (``ALIGN_LANES = 1``) holds every row for two cycles.
-Discards can still happen in the gap cycle. The round-robin search starts one
-past the last granted group and moves only on a grant.
+A grant can be made in every cycle. The round-robin search starts one past
+the last granted group and moves only on a grant.
 
 3.5 Result port
 ---------------
 
 ``egr_valid`` is high for one cycle per result row, with ``egr_group`` and
 ``egr_data`` in the same cycle. There is no back-pressure. A row granted in
-cycle n leaves in cycle n+13, so ``egr_valid`` is never high in two
-consecutive cycles.
+cycle n leaves in cycle n+12. Rows granted in consecutive cycles leave in
+consecutive cycles, so ``egr_valid`` can be high in consecutive cycles, with a
+new row in each.
 
 3.6 Latency and throughput
 --------------------------
@@ -240,24 +238,27 @@ consecutive cycles.
 A row is complete in the cycle in which the last flit of that row, and of every
 row ahead of it in its contributors' buffers, is presented at the ingress port.
 Taking that cycle as cycle 0, a row that nothing holds back is granted in
-cycle 2 and ``egr_valid`` is high in cycle 15, a latency of 15 cycles, which is
-the bound.
+cycle 2 and ``egr_valid`` is high in cycle 14, a latency of 14 cycles. The
+specification's bound is 15. Releases 1.x gave 15, and 14 is a change of
+release 2.0 (section 9).
 
-A row complete in cycle c and decided (granted) in cycle d leaves at most
+A row complete in cycle c and granted in cycle d leaves at most
 
-   15 + 2 x (rows granted in cycles c+1 to d-1) + (discards of its
-   contributors' heads in cycles c+1 to d-1)
+   14 + (rows granted in cycles c+1 to d-1) + (discards of its contributors'
+   heads in cycles c+1 to d-1)
 
-cycles after cycle c. The testbench asserts this on every row. Its figure
-``row_latency_cycles`` is the largest latency in the run net of that
-allowance, and it must not exceed 15.
+cycles after cycle c, and never earlier than 14 cycles after cycle c. A row
+that no grant or discard in that interval holds back leaves exactly 14 cycles
+after cycle c. The testbench asserts this on every row. Its figure
+``row_latency_cycles`` is the largest latency of the rows that nothing holds
+back, and it is 14.
 
-At most one row leaves every two cycles, 500 rows per 1,000 cycles, in every
-operation and format. The testbench figure ``rows_per_kcycle`` measures it in
-the steady state of the workload run. Contributors that send a row every cycle
-fill their buffers faster than they drain, and the rows then wait by the
-allowance above. A row keeps its latency of 15 only when rows are issued at
-most one per two cycles.
+One row leaves per cycle, 1,000 rows per 1,000 cycles, in every operation and
+format. The testbench figures ``rows_per_kcycle`` (FP32 sum),
+``bf16_rows_per_kcycle`` and ``fp8_rows_per_kcycle`` measure it in the steady
+state of the sustained runs, with all eight contributors streaming.
+Contributors that send a row every cycle are drained at the same rate, so rows
+do not queue, and a row waits only by the allowance above.
 
 3.7 Status flags
 ----------------
@@ -625,7 +626,6 @@ AHB write to an enabled entry                       The register takes the write
                                                     The core keeps the fields captured at the enable.
 AHB write within 4 hclk cycles of enabling it       The core copy is undefined. Software must not do this.
 Two groups ready in one cycle                       One is granted, round robin, and the other waits.
-A group ready in the gap cycle after a grant        It waits a cycle. The round-robin pointer does not move.
 Grant and discard in one cycle                      Both take effect on different contributors. Each frees a
                                                     slot and adds one owed credit.
 Flag set and CONTROL clear in one core cycle        The flag stays set.
@@ -644,3 +644,54 @@ STATUS read while flags change                      Each bit shows its old or ne
 hclk reset during a write's data phase              The write is lost.
 Entry enabled while the core is in reset            The core captures it after the core reset ends.
 ==================================================  ============================================================
+
+9 Changes in release 2.0
+========================
+
+Release 2.0 builds two alignment lanes in every slice. What changes at the
+ports and in the outlines against releases 1.x is listed below.
+
++--------------------------+----------------------+----------------------+------------------------------------------+
+| Change                   | Releases 1.x         | Release 2.0          | Reason                                   |
++==========================+======================+======================+==========================================+
+| Completed-row latency    | 15 cycles            | 14 cycles            | Two alignment lanes reduce both halves   |
+| (section 3.6)            |                      |                      | of a row in one pass, so the edge of the |
+|                          |                      |                      | second pass goes. The spare cycle is not |
+|                          |                      |                      | spent in the slice (specification,       |
+|                          |                      |                      | section 4.1).                            |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| Waiting allowance        | 15 + 2 x rows        | 14 + rows granted    | The tracker grants in every cycle.       |
+| (section 3.6)            | granted ahead +      | ahead + discards     |                                          |
+|                          | discards ahead       | ahead                |                                          |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| Throughput (section 3.6) | 500 rows per 1,000   | 1,000 rows per 1,000 | One 52-bit lane held half a BF16 or FP8  |
+|                          | cycles in every      | cycles in every      | row, so every row took two cycles. Two   |
+|                          | operation and format | operation and format | lanes take a whole row in one pass (run  |
+|                          |                      |                      | top-bench-1).                            |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| egr_valid (section 3.5)  | never high in two    | can be high in       | A row granted in cycle n leaves in cycle |
+|                          | consecutive cycles   | consecutive cycles   | n+12, and grants can come in every       |
+|                          |                      |                      | cycle.                                   |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| Rows in steady streaming | queued in the        | do not queue,        | The block drains one row per cycle.      |
+| at one row per cycle     | buffers, latency up  | latency 14 plus the  |                                          |
+|                          | to about 265 cycles  | waiting allowance    |                                          |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| Slice's res_data         | low half at edge 14, | both halves at edge  | Both lanes run in step on the same row.  |
+| (section 2.2)            | high half at edge 15 | 14                   |                                          |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| Slice's rd_valid         | never high in two    | can be high in       | The tracker grants in every cycle.       |
+| (section 2.2)            | consecutive cycles   | consecutive cycles   |                                          |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| BF16 sum, upper element  | bits shifted below   | dropped, counted     | A fault of the alignment shift, found by |
+| of each 32-bit half      | the element's guard  | only by the sticky   | the slice testbench's sticky vectors. It |
+| (section 4.2)            | bits were summed, so | bit, as section 4.2  | summed them unnegated, and 0x003e was    |
+|                          | a rare sum could     | defines              | returned where 0x003c is the result.     |
+|                          | round differently    |                      |                                          |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| Slice outline            | 139.32 x 70.74 um    | 163.62 x 82.89 um    | Second lane, at the same 53% starting    |
+|                          |                      |                      | utilization.                             |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| Top outline              | 158.49 x 645.03 um   | 182.79 x 717.66 um   | Larger slices, placed at a pitch of      |
+|                          |                      |                      | 86.40 um.                                |
++--------------------------+----------------------+----------------------+------------------------------------------+

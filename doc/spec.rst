@@ -10,9 +10,9 @@ NIC. Eight contributor ports deliver 512-bit flits with a group tag. Eight
 identical slices each keep 64 bits of every flit in one 128 x 64 buffer per
 contributor, and once all of a group's contributors have written a row, the
 eight buffers are read together and an eight-operand tree reduces the row. Each
-slice has one alignment lane, which reduces a row in two passes, so one reduced
-row leaves every other cycle on a 512-bit result port while all contributors
-stream. The block is built in ASAP7 at 1.1 GHz with 64 SRAM macros and is signed
+slice has two alignment lanes, one for each 32-bit half of its 64 bits, so one
+reduced row leaves in every cycle on a 512-bit result port while all
+contributors stream, in every operation and format. The block is built in ASAP7 at 1.1 GHz with 64 SRAM macros and is signed
 off on the static IR drop of a power-virus workload.
 
 What is seen at the ports and registers, including the arithmetic, is specified
@@ -28,12 +28,12 @@ The valid bits and tags go to the middle of the column, where the top registers
 each accepted flit's write command (valid, slot), advances that contributor's
 write pointer and writes the tag into a tag FIFO. The row-ready tracker, also in
 the middle of the column, looks at the registered heads of the eight tag FIFOs,
-grants at most one ready group every other cycle and broadcasts the read
-command north and south to all eight slices. Each slice reads the masked
-buffers, registers the read data, passes the low and then the high 32 bits of
-every operand through an eight-stage lane and loads its east output register.
+grants at most one ready group in each cycle and broadcasts the read command
+north and south to all eight slices. Each slice reads the masked buffers,
+registers the read data, passes the low and the high 32 bits of every operand
+through two eight-stage lanes side by side and loads its east output register.
 The top's egress sideband pipeline delivers egr_valid and egr_group in the
-same cycle as the high half. Credit return sits next to the tracker and drives
+same cycle. Credit return sits next to the tracker and drives
 ing_credit at the middle of the west edge.
 
 A north band holds the AHB-Lite slave and group table (hclk), the TAP (tck) and
@@ -44,14 +44,14 @@ register pipeline to a collar in every slice.
 --------------------
 
 The slice is hardened once and placed eight times. The two levels are listed
-below with their planned cell counts and those of their latest routed runs
-(section 12).
+below with the requirements' estimates and the placed counts of the two-lane
+design (section 12).
 
 =======  =========  =============================  ==================  ==================
-Level    Module     Instances                      Placed, plan        Routed
+Level    Module     Instances                      Estimate            Placed
 =======  =========  =============================  ==================  ==================
-top      sgr_top    one                            14,000 of its own   36,252 of its own
-slice    sgr_slice  u_slice0 (north) to u_slice7   24,000 each         27,765 each
+top      sgr_top    one                            14,000 of its own   see section 12
+slice    sgr_slice  u_slice0 (north) to u_slice7   24,000 each         see section 12
 =======  =========  =============================  ==================  ==================
 
 Slice s owns row bits 64s+63 to 64s. Inside a slice the buffers are u_buf0 to
@@ -104,17 +104,26 @@ for the reason given. The interface document carries every one of them.
 | A start bit held at 1 across a core  | A start bit left at 1 would otherwise run MBIST again after    |
 | reset does not start MBIST           | every core reset and close ingress.                            |
 +--------------------------------------+----------------------------------------------------------------+
-| One alignment lane per slice         | The plan's own rule picks the lane count whose placed total    |
-| (ALIGN_LANES = 1) instead of two     | lies nearest 206,000 cells. One lane gives 183,084 and two     |
-|                                      | lanes 305,708 (section 5.3).                                   |
+| Two alignment lanes per slice, not   | One pass over a BF16 or FP8 row needs 80 or 104 bits, the      |
+| the lane count whose placed total    | width of two 52-bit lanes (section 5.3), and the requirements  |
+| lies nearest 206,000 cells           | accept two-cycle rows for FP32 and INT32 alone. Release 1.x    |
+|                                      | built one lane by the plan's rule, and its top failed only the |
+|                                      | BF16 and FP8 throughput goals, at 500 of 1,000 rows per 1,000  |
+|                                      | cycles (run top-signoff-8). The second lane costs 14,479       |
+|                                      | synthesized cells a slice, and the block places 301,712 cells  |
+|                                      | (section 12). The RTL has no ALIGN_LANES parameter.            |
 +--------------------------------------+----------------------------------------------------------------+
-| Every row of every operation and     | Four BF16 fields need 80 bits and eight FP8 fields 104, but    |
-| format takes two cycles, not only    | the lane has 52. A one-pass bitwise row would leave egress     |
-| FP32 and INT32                       | with two latencies, and rows of the two kinds could collide.   |
+| Completed-row latency of 14 cycles,  | Both halves of a row pass the lanes together, so the edge of   |
+| one inside the bound of 15, a change | release 1.x's second pass goes. The spare cycle is not spent   |
+| of release 2.0 from 15               | in the slice, because placed timing at SS already meets with   |
+|                                      | margin (slice +32.2 ps, top +83.8 ps, by the flow's own        |
+|                                      | timing) and one more register stage would add about 556        |
+|                                      | flip-flops to a slice that is already far over its cell        |
+|                                      | estimate.                                                      |
 +--------------------------------------+----------------------------------------------------------------+
-| Latency 15 with no reserve, and two  | The second pass adds one edge, and a row that waits behind     |
-| cycles of waiting for each row       | another holds the lane for two cycles. Discards ahead of a row |
-| granted ahead                        | are counted as well (section 4.2).                             |
+| One cycle of waiting for each row    | Discards ahead of a row are counted as well as grants (section |
+| granted and each head discarded      | 4.2).                                                          |
+| ahead                                |                                                                |
 +--------------------------------------+----------------------------------------------------------------+
 
 3 Clocks, resets and modes
@@ -204,42 +213,51 @@ Edge   Slice                                       Top
 2      write command and data registered again     tag FIFO write, head and next-head registers
 3      buffer write, read command registered       decision in cycle 2 and broadcast, slot freed
 4      buffer read
-5      read data registered, held for two cycles
-6-13   lane stages, low 32 bits (section 5.2)      sideband pipeline carries valid and group
-7-14   lane stages, high 32 bits
-14     low half of the east output register
-15     high half of the east output register       egr_valid and egr_group registered
+5      read data registered
+6-13   lane stages, both halves in parallel        sideband pipeline carries valid and group
+       (section 5.2)
+14     east output register, both halves           egr_valid and egr_group registered
 =====  ==========================================  ====================================================
 
-The row therefore leaves 15 cycles after it completes, exactly the bound of 15,
-and no cycle is left in reserve. The decision and its broadcast to all slices
-take one cycle (cycle 2). res_data, egr_valid and egr_group follow the grant
-edge by 12 edges. The low half of res_data changes one edge before the high
-half, so egr_data is valid only in the cycle in which egr_valid is high.
+The row therefore leaves 14 cycles after it completes, one cycle inside the
+requirements' bound of 15. Release 1.x, with one lane, took 15, so the
+interface document states 14 as a change of release 2.0. The spare cycle is
+not spent in the slice. Placed timing at SS already meets with margin (worst
+setup +32.2 ps in the slice and +83.8 ps at the top after placement, by the
+flow's own timing), and one more register stage across both lanes would add
+about 556 flip-flops to every slice.
+
+The decision and its broadcast to all slices take one cycle (cycle 2).
+res_data, egr_valid and egr_group load at edge 14, eleven edges after the
+read command is registered, so a row granted in cycle n leaves in cycle n+12.
+Rows granted in consecutive cycles leave in consecutive cycles. egr_data is
+valid only in a cycle in which egr_valid is high.
 
 4.2 Rows that wait
 ------------------
 
-The lane holds a row for two cycles, so the tracker grants nothing in the
-cycle after a grant. A row complete in cycle c and decided in cycle d leaves at
-most 15 + 2 x (rows granted in cycles c+1 to d-1) + (discards of its
-contributors' heads in cycles c+1 to d-1) cycles after cycle c. The testbench asserts this bound on every row
-and prints FIGURE row_latency_cycles as the largest latency net of the
-allowance.
+The tracker can grant a row in every cycle. A row complete in cycle c and
+granted in cycle d leaves at most 14 + (rows granted in cycles c+1 to d-1) +
+(discards of its contributors' heads in cycles c+1 to d-1) cycles after cycle
+c. The testbench asserts on every row a latency of at least 14 and at most
+this bound, which is exactly 14 for a row that nothing holds back, and prints
+FIGURE row_latency_cycles as the largest latency of such rows.
 
-Contributors that stream at one flit per cycle fill the buffers twice as fast
-as the lane drains them. With 128 banked credits each, rows then queue, and in
-steady virus streaming the raw latency reaches about 265 cycles. Every row
-keeps its latency of 15 only when the collective scheduler issues rows at most
-one per two cycles. The block does not pace the credits itself.
+Contributors that stream at one flit per cycle are drained at one row per
+cycle, so rows do not queue in steady streaming, and under the virus every
+macro is read and written in every cycle. A row waits only behind rows granted
+or heads discarded ahead of it, for example when several groups complete in
+the same cycle.
 
 4.3 Throughput
 --------------
 
-At most 500 rows per 1,000 cycles leave, in every operation and format, against
-the requirements' goal of 1,000. The requirements accept two-cycle rows for
-FP32 and INT32 only, so the goal stands on the pending list for every format.
-In steady streaming each macro is read and written every other cycle.
+One row leaves per cycle, 1,000 rows per 1,000 cycles, in every operation and
+format, which meets the requirements' goal. The testbench's sustained runs
+measure it with all eight contributors streaming. In run top-bench-1 the
+workload on FP32 sum (rows_per_kcycle), the bf16 run on a BF16 sum
+(bf16_rows_per_kcycle) and the fp8 run on an FP8 sum with E4M3 and E5M2
+groups (fp8_rows_per_kcycle) each gave 1000, with row_latency_cycles at 14.
 
 4.4 Tag FIFOs and the tracker
 -----------------------------
@@ -249,9 +267,8 @@ in registers, and the readiness of every group is registered one cycle ahead of
 the decision. A grant pops the head at the same edge at which a write command
 may push, and the pop takes effect first. An empty FIFO loads its head from the
 write command without a bubble. The round-robin search starts one past the
-last granted group, and its pointer moves only on a grant, never in the gap
-cycle. Otherwise two groups that are always ready could keep a third from
-its turn.
+last granted group, and its pointer moves only on a grant, so two groups that
+are always ready cannot keep a third from its turn.
 
 5 Slice datapath
 ================
@@ -268,53 +285,34 @@ that the top sends, so all slices stay in step by construction. A fired row
 reads the masked buffers in one cycle, and the read data is registered before
 any logic.
 
-5.2 Lane
---------
+5.2 Lanes
+---------
 
-ALIGN_LANES is 1 in sgr_slice and sgr_top, and the top passes no override to
-the hardened slice. The lane reduces one 32-bit element of the eight operands
-per cycle, or the two BF16 or four FP8 elements that fall in its 32 bits, in a
+The slice has two alignment lanes of one module (sgr_lane). Lane 0 (u_lane0)
+reduces bits 31:0 of every contributor's 64-bit word and lane 1 (u_lane1)
+bits 63:32. Each lane reduces one 32-bit element of the eight operands per
+cycle, or the two BF16 or four FP8 elements that fall in its 32 bits, in a
 52-bit field. Two BF16 fields take 40 bits and four FP8 fields 52 bits, so one
-lane width serves every format. A row passes through the lane twice, the low
-32 bits of every operand in the first cycle and the high 32 bits in the
-second, while the read-data register holds its value.
+lane width serves every format. Both lanes take their operands from the
+read-data register loaded at edge 5, with the same row settings, and run in
+step. A row therefore passes through the slice in one pass, both halves of
+res_data load at edge 14, and a new row can enter in every cycle.
 
-The lane has eight stages between the read-data register and the east output
-register. They hold, in order, the special-value decode and first compare
-level, the largest key, the exponent distances with the min, max and bitwise
-results, the alignment shift with its sticky bits, the sign fields and a
-carry-save reduction, the carry-propagate add, leading-zero count, and the
-rounding and packing. INT32, min, max and the bitwise operations pass through
-the same stage registers, so every operation has the same latency. The east
-output register is split into a low and a high half, each loaded by its own
-pass.
+Each lane has eight register stages between the read-data register and the
+east output register. They hold, in order, the special-value decode and first
+compare level, the largest key, the exponent distances with the min, max and
+bitwise results, the alignment shift with its sticky bits, the sign fields and
+a carry-save reduction, the carry-propagate add, the leading-zero count, and
+the normalization. Rounding and packing follow the last stage without a
+register and feed the east output register. INT32, min, max and the bitwise
+operations pass through the same stage registers, so every operation has the
+same latency. The east output register takes both lanes' results at one edge
+under one clock gate, which lane 0's valid opens.
 
-5.3 Why one lane
-----------------
+5.3 Why two lanes
+-----------------
 
-ALIGN_LANES takes the value whose placed total of eight slices and the top lies
-nearest 206,000 cells. Both values were synthesized and placed from the same
-RTL (lane of commit 8e7272e), and the top was placed once with the slices as
-hardened blocks. The counts below are from those placements (runs lanes2-place,
-lanes1-place and top-first-place).
-
-==========================  ==========  ==========
-Figure                      Two lanes   One lane
-==========================  ==========  ==========
-slice cells, synthesized    32,051      17,964
-slice cells, placed         35,410      20,082
-slice utilization, placed   59.0%       47.9%
-slice worst setup at SS     +21.4 ps    +2.9 ps
-top cells, placed           22,428      22,428
-all cells, placed           305,708     183,084
-distance from 206,000       99,708      22,916
-==========================  ==========  ==========
-
-One lane lies nearer, so it was chosen. With the top and the one-lane slice as
-placed, two lanes would come nearer only below (228,916 - 22,428) / 8 = 25,811
-placed cells per slice, far under the 35,410 measured. The change was reviewed
-again before layout (design review, section 3).
-
+Two lanes are built because one pass over a BF16 or FP8 row needs their width.
 The lane's width is set by FP32. FP sum aligns every element in a field of
 W = 4 + p + g bits (interface, section 4.2). The field holds a sign bit, three
 carry bits for the sum of eight operands, the p significand bits with the
@@ -326,8 +324,8 @@ and wrap. The widths that one pass over a slice's whole 64 bits would need are
 compared with the lane's 52 bits below.
 
 ======  ====  =====  ===  ===  ===  ==============  ==========  ==========
-Format  Sign  Carry  p    g    W    Elements in     Bits for    Passes
-                                    64 bits         one pass    in 52 bits
+Format  Sign  Carry  p    g    W    Elements in     Bits for    Lanes for
+                                    64 bits         one pass    one pass
 ======  ====  =====  ===  ===  ===  ==============  ==========  ==========
 INT32   -     -      -    -    32   2               64          2
 FP32    1     3      24   24   52   2               104         2
@@ -336,25 +334,140 @@ E4M3    1     3      4    5    13   8               104         2
 E5M2    1     3      3    6    13   8               104         2
 ======  ====  =====  ===  ===  ===  ==============  ==========  ==========
 
-Half of every row fits the lane in every format: one FP32 field takes 52
-bits, two BF16 fields 40 and four FP8 fields 52. A whole row needs 80 bits in
-BF16 and 104 in FP8, more than the lane holds, and 104 bits is the width of
-two lanes. One pass per row in BF16 or FP8 therefore needs the plan's second
-lane. The two-lane slice placed at 35,410 cells against 20,082 for one lane,
-15,328 cells or 76% more per slice (runs lanes2-place and lanes1-place), and
-at 305,708 cells in all.
+Half of every row fits one lane in every format. One FP32 field takes 52 bits,
+two BF16 fields 40 and four FP8 fields 52. A whole row needs 80 bits in BF16
+and 104 in FP8, more than one lane holds, and 104 bits is the width of two
+lanes. Release 1.x built one lane, which the plan's rule chose because its
+placed total lay nearer 206,000 cells (183,084 against 305,708 for two lanes,
+runs lanes1-place and lanes2-place). Every row then took two cycles, and the
+top's sign-off of release 1.1 (run top-signoff-8) failed only the BF16 and FP8
+throughput goals, at 500 of 1,000 rows per 1,000 cycles. The requirements
+accept one lane only with FP32 and INT32 rows at two cycles, never BF16 or
+FP8, so release 2.0 builds the plan's second lane. With two lanes the
+testbench measures 1,000 rows per 1,000 cycles in FP32, BF16 and FP8 (run
+top-bench-1).
 
-BF16 and FP8 rows therefore take two cycles in this design, as FP32 and INT32
-rows do, and their throughput goals of 1,000 rows per 1,000 cycles stay open.
-No second lane is built. The tracker grants at most one row every other cycle
-in every format, so at most 500 rows per 1,000 cycles leave, and a row's
-latency reaches its bound of 15 (section 4). The testbench's sustained runs
-measure 500 rows per 1,000 cycles in every format: the workload on FP32 sum,
-and the bf16 and fp8 runs on a BF16 sum and on an FP8 sum with E4M3 and E5M2
-groups, all eight contributors streaming (run top-signoff-6, printed as
-bf16_rows_per_kcycle and fp8_rows_per_kcycle). With one lane the
-FP32 virus reads and writes each macro every other cycle, and section 10 gives
-how IR drop is still judged at the full memory load.
+The slice's cells by unit after synthesis and after placement (5_place, before
+the clock tree) are given below. They come from make cell-units
+(scripts/unit_cells.tcl) on the RTL of commit c2561d6 (run cell-units-2, in
+runs/2026-12-21-two-lanes.rst). Each table's total equals the stage's own
+count of every instance except the macros, the taps and end caps, and fill.
+Cells that serve more than one unit are counted apart as shared.
+
+==================================  ===========  ======
+Slice unit                          Synthesized  Placed
+==================================  ===========  ======
+lane 0                              14,484       14,445
+lane 1                              14,479       14,440
+arrival and write registers         1,552        1,552
+read-data registers                 537          536
+buffers and MBIST collar            1,778        1,775
+slice control                       379          365
+shared between the two lanes        71           47
+shared between other units          1            0
+repair buffers                                   1,331
+hold buffers                                     13
+tie cells                                        514
+slice                               33,281       35,018
+==================================  ===========  ======
+
+The top's own cells are given below in the same way, with the slices counted
+as blocks.
+
+==================================  ===========  ======
+Top unit                            Synthesized  Placed
+==================================  ===========  ======
+tag FIFOs                           8,288        8,111
+ingress and write command           1,120        1,114
+row-ready tracker                   511          490
+credit return                       441          438
+group table and AHB slave           425          397
+TAP                                 419          419
+MBIST controller                    384          378
+group capture                       334          334
+egress sideband                     99           95
+reset synchronizer                  10           10
+top control                         49           41
+shared between units                280          269
+port buffers                                     4,746
+repair buffers                                   4,475
+gates restructured by repair                     248
+tie cells                                        4
+top's own                           12,360       21,568
+==================================  ===========  ======
+
+The levels add up as follows, against the requirements' estimates of placed
+cells. The routed counts of the first full pass are 37,470 a slice and 28,257
+of the top's own, 328,017 in all (runs slice-signoff-13 and top-signoff-9).
+
+============  ===========  =======  ================
+Level         Synthesized  Placed   Estimate, placed
+============  ===========  =======  ================
+slice         33,281       35,018   24,000
+8 slices      266,248      280,144  192,000
+top's own     12,360       21,568   14,000
+all           278,608      301,712  206,000
+============  ===========  =======  ================
+
+The requirements' figures of about 24,000 cells a slice, 14,000 of the top's
+own and 206,000 in all are estimates, and the planned size is corrected to the
+measured counts (section 12). The slice synthesizes to 14,150 cells (74%) more
+than release 1.1's 19,131, with the one-lane branches removed and lane 1
+(14,479 cells) added. The top's own logic is 12,360 cells against release
+1.1's 12,353. At 53% starting utilization the slice's outline grows from
+139.32 x 70.74 um to 163.62 x 82.89 um (9,856 to 13,562 um2) and the top's
+from 158.49 x 645.03 um to 182.79 x 717.66 um (102,231 to 131,180 um2), as
+set in release 2.0's first full pass.
+
+Lane 0's synthesized cells are given below by stage. Its registers are 2,238
+of its 14,484 cells.
+
+=====  ==========================================================  ======
+Stage  Contents                                                    Cells
+=====  ==========================================================  ======
+-      valid pipeline and stage clock gates                        30
+1      special-value decode, keys, XOR fold, first compares        2,851
+2      largest key                                                 1,080
+3      exponent distances, min, max and bitwise results            2,969
+4      alignment shift                                             3,858
+5      sign fields, carry-save reduction                           1,131
+6      carry-propagate add                                         595
+7      leading-zero count, shift select                            624
+8      normalization                                               577
+9      rounding and packing, no registers                          769
+all    lane 0                                                      14,484
+=====  ==========================================================  ======
+
+A second lane for BF16 and FP8 alone would not be much smaller. FP8 fills all
+four 13-bit groups of the 52-bit field, so the carry-save tree, the adder, the
+leading-zero count, the normalizer and nearly all stage registers of such a
+lane stay at full width. Only its FP32 and INT32 parts could go. They are
+estimated below from lane 0's synthesized netlist. Such a lane was not built.
+
+==========================================================  ============
+Part left out of a narrow-only lane                         Cells, about
+==========================================================  ============
+alignment shifter's shift-by-32 level, FP32-only placement  560
+amount unit's FP32 trailing-zero count and +24 threshold    420
+FP32 decode flags                                           160
+whole-word compares                                         105
+adder split                                                 60
+leading-zero word count                                     70
+normalizer's shift-by-32 level                              65
+FP32 rounding and selects                                   190
+registers                                                   75
+saved in the lane, gross                                    1,700
+==========================================================  ============
+
+The gross saving lies between 1,400 and 1,900 cells, about 12% of a lane.
+FP32 and INT32 rows would then take two passes again, which needs a half
+select on 256 bits of read data and a held upper result half in lane 0, about
+300 cells by bit count (not measured). The net saving is about 1,400 cells a
+slice (1,100 to 1,600) and about 11,000 over eight slices, so the block would
+place about 291,000 cells instead of 301,712, still far above 206,000. It
+would also bring two row latencies, grant spacing by format, and a virus that
+no longer reads every macro in every cycle. Two full lanes are therefore
+built.
 
 5.4 Arithmetic
 --------------
@@ -400,16 +513,18 @@ segment to scan_out[k]. The segment goes in after the last slice, not ahead of
 the first, so that every scan pin of every slice keeps the net that the RTL
 gives it and the equivalence check compares the slices' pins unchanged. Chain
 16 holds the hclk flip-flops and chain 17 the tck flip-flops. Scan ports are
-declared in the RTL so that the slice's LEF and RTL agree. The chain lengths are given below. The slice part
-follows from the 3,462 flip-flops of the one-lane slice at its first placement,
-and the rest are estimates.
+declared in the RTL so that the slice's LEF and RTL agree. The chain lengths
+of the two-lane design as stitched are given below (first full pass,
+runs/2026-12-21-two-lanes.rst). Each slice stitches its 6,280 flip-flops into
+chains of 392 or 393.
 
 ======  =====================================  ==========================================
 Chain   Contents                               Length
 ======  =====================================  ==========================================
-0-15    eight slices, then top core segment    about 1,730 in the slices, plus the top's
-16      hclk (group table, AHB slave)          about 200, estimate
-17      tck (TAP data registers)               about 110, estimate
+0-15    eight slices, then top core segment    3,136 or 3,144 in the slices, plus 260 or
+                                               261 in the top's segment
+16      hclk (group table, AHB slave)          146
+17      tck (TAP data registers)               73
 ======  =====================================  ==========================================
 
 Sixteen core chains keep the top to 36 scan pins on its south edge.
@@ -452,8 +567,8 @@ Level  Gated registers                                     Gates
 slice  write-data hold register, one per contributor       8
 slice  read-data register, one per contributor             8
 slice  row settings at the read-data register              1
-slice  lane stages                                         8
-slice  east output register, low and high half             2
+slice  lane stages, eight in each of the two lanes          16
+slice  east output register                                1
 top    group table, three byte lanes per entry             24
 top    core-side capture of the group entries              8
 top    tag storage, one per block of 16 entries            64
@@ -462,7 +577,8 @@ top    MBIST controller                                    1
 top    TAP data registers                                  1
 =====  ==================================================  =======
 
-The top's 1,122 gates match the count of its first placement.
+The slice's 34 and the top's 1,122 gates match the counts of their synthesized
+netlists.
 
 8 Floorplan
 ===========
@@ -472,34 +588,49 @@ The top's 1,122 gates match the count of its first placement.
 
 The slice is long east-west, 2:1. Its core is sized from the synthesized area
 at 53% starting utilization, with the tap cells set aside, and rounded to whole
-rows and sites. The figures below are those of the second sign-off
-(runs/2026-12-20-slice-second-signoff.rst).
+rows and sites. The figures below are those of the two-lane slice's first full
+pass (runs/2026-12-21-two-lanes.rst).
 
 ====================================  ======================================  ==============
 Quantity                              Derivation                              Value
 ====================================  ======================================  ==============
-cells, synthesized                    19,135 cells and 8 macros
-core height                           area at 53%, 2:1, 254 rows of 0.27 um   68.58 um
-core width                            2 x 68.58, whole sites                  137.16 um
-outline with 1.08 um margins          139.32 x 70.74                          9,856 um2
-starting utilization                  flow report at floorplan                52.97%
-routed utilization                    27,765 cells                            64.3%
+cells, synthesized                    33,281 cells and 8 macros
+core height                           area at 53%, 2:1, 299 rows of 0.27 um   80.73 um
+core width                            2 x 80.73, whole sites                  161.46 um
+outline with 1.08 um margins          163.62 x 82.89                          13,562 um2
+starting utilization                  flow report at floorplan                52.61%
+routed utilization                    37,420 cells                            59.3%
 ====================================  ======================================  ==============
+
+Release 1.x's one-lane slice measured 139.32 x 70.74 um (9,856 um2) by the
+same rule.
 
 The west edge no longer sets the height. 478 of the 512 wr_data pins take
 every third M4 track of the west edge, and the other 34 go on M6, in
 contributor order.
 
-The eight macros stand in one row along the north edge as four facing pairs.
-In each pair the west macro is mirrored, so that both pin edges face a pin
-channel of 7.84 um between them, and every macro has a 0.8 um halo. The
-channel is 2.44 um more than two M5 strap pitches, and the pairs stand a whole
-number of strap pitches apart, so the straps cross every channel at the same
-place and every row end beside a macro lies within 0.61 um of a strap pair.
-The south band, about 35 um high, carries the data west to east: wr_data
+The eight macros stand in one row along the north edge as four facing pairs,
+found by their master and buffer index. In each pair the west macro is
+mirrored, so that both pin edges face a pin channel of about 7.9 um between
+them, and every macro has a 0.8 um halo. The channel is 2.44 um more than two
+M5 strap pitches, and the pairs stand 32.40 um apart, a whole number of both
+M5 strap pitches (2.7 um) and M5 tracks (0.048 um). Each macro then moves by
+the same sites onto the tracks in every pair, and the row starts at the site
+at which the pair moves least. The straps thus cross every channel at the same
+place, and every row end beside a macro lies within 0.61 um of a VDD strap and
+0.47 um of a VSS strap. With a pitch of whole strap pitches alone (37.8 um at
+this width) the pairs moved by different sites, and a row end lay 0.83 um
+from its strap.
+
+The south band, about 46 um high, carries the data west to east: wr_data
 registers at the west edge, write data north into the pin channels, read-data
-registers at the channel mouths, the tree, and the output registers at the
-east edge.
+registers at the channel mouths, the two lanes, and the output registers at
+the east edge. Each macro's read data leaves the south end of its pin column,
+bits 31:0 southmost and bits 63:32 above them, and each lane reads its half of
+every macro's word there. Placement puts lane 0 in the west half of the band
+and lane 1 in the east half (the middle 80% of each lane's registers lie at x =
+15 to 82 um and x = 104 to 155 um), so lane 1 sits next to the east output
+register and lane 0's 32-bit result crosses the band to it.
 
 Each pair brings out about 290 signals (2 x 64 write data, 2 x 64 read data
 and 2 x 16 address, enable and clock), which leave on M3 and M5 in the channel
@@ -522,21 +653,24 @@ slices' rows and their M4 and M6 pins with the top's tracks. It is never
 relaxed to the 2.16 um step of rows and M4 tracks, because that step left
 1,218 of the slices' pins on no track at the first routed top
 (runs/2026-12-20-top-first-route.rst). The figures below are those of the
-second routed top (runs/2026-12-20-top-second-route.rst).
+two-lane top's first full pass (runs/2026-12-21-two-lanes.rst).
 
 ==================  ===========================================  ===============
 Quantity            Derivation                                   Value
 ==================  ===========================================  ===============
-slice outline       section 8.1                                  139.32 x 70.74
-slice pitch         70.74 + 4 um channel, rounded up to 8.64 um  77.76 um
-channel             77.76 - 70.74                                7.02 um
-slice stack         7 x 77.76 + 70.74                            615.06 um
+slice outline       section 8.1                                  163.62 x 82.89
+slice pitch         82.89 + 4 um channel rounds up to 95.04 um,  86.40 um
+                    whose 12.15 um channel is over 10 um, so
+                    the step below
+channel             86.40 - 82.89                                3.51 um
+slice stack         7 x 86.40 + 82.89                            687.69 um
 south strip         1.08 + 4.32 rounded up to 8.64, less 1.08    7.56 um
 north band          at least 20 um, whole rows                   20.25 um
-core height         7.56 + 615.06 + 20.25                        642.87 um
-core width          14 (column) + 139.32 (slice) + 3 (east)      156.33 um
-outline             with 1.08 um margins                         158.49 x 645.03
-area                158.49 x 645.03                              0.102 mm2
+core height         7.56 + 687.69 + 20.25                        715.50 um
+core width          14 (column) + 163.62 (slice) + 3 (east),     180.63 um
+                    whole sites
+outline             with 1.08 um margins                         182.79 x 717.66
+area                182.79 x 717.66                              0.131 mm2
 ==================  ===========================================  ===============
 
 The top's own cells fit into the column and the channels at 53%, so the north
@@ -703,26 +837,26 @@ buffers at the tops of the pin channels (0.87 mV on VDD), more than any cell
 of the lane (0.54 mV on VDD, 0.64 mV on VSS). Section 10.2 gives both
 releases' figures.
 
-With one lane the virus reads and writes each macro every other cycle, so its
-activity gives the memories 64 mW instead of 128 mW. An IR run on that
-activity alone would size the grid for half the requirements' memory load.
-Sign-off's power settings therefore add the missing share to every macro
-(power.macro_mw), and IR drop is judged at 2 mW per macro. With 1.0 mW added
-to each macro the slice of the frozen RTL drew 36.2 mW and dropped 0.231% at
-most (run slice-signoff-5), and 34.7 mW and 0.253% once the flow read timing
-as sign-off does (run slice-signoff-8). The earlier slice dropped 0.203% on VDD and 0.217%
-on VSS without the added load (run slice-ir-2mw). The IR maps before and after are hand-off
-items.
+The memories are counted once, at the power that their own activity gives.
+With two lanes the virus reads and writes every macro in every cycle, and the
+memory view gives 2.0 mW a macro at that rate (make check-memory-power), so
+sign-off's power report shows each macro at 2.000 mW of internal power, with
+about 0.09 mW more on its pins' nets (runs slice-early-1 and slice-signoff-13).
+Release 1.x's one lane read and wrote each macro every other cycle, and its
+sign-off settings added 1.0 mW a macro (power.macro_mw) to reach the same 2 mW.
+That addition is gone, because with two lanes it would judge the memories at
+192 mW instead of 128 mW. The flow's early estimate before signal routing
+takes the same 2.0 mW a macro. Its vectorless activity cannot set the enables'
+duty (the duty set on the enable pins does not reach the power sums), so the
+memory view read through it gives only 1.05 mW a macro, and that figure is
+kept beside the estimate for information only.
 
 The virus activity for hand-off comes from make virus-activity. It runs the
 testbench's workload (+test=workload) in the simulator on the RTL and writes
 the switching activity of the DUT as SAIF over the steady-state window that
-the run prints, from 406 ns to 6,951 ns (core_clk cycles 446 to 7,646, 7,200
-cycles). Sign-off's power and IR checks run the same workload on the final
-netlist themselves, over the same window. In that activity each macro is read
-and written every other cycle, and the 1.0 mW a macro that the power settings
-add (signoff/sgr_slice.toml, power.macro_mw) makes up the other half of the
-specification's 2 mW.
+the run prints, from 224 ns to 7,133 ns (core_clk cycles 246 to 7,846, 7,600
+cycles, run top-bench-1). Sign-off's power and IR checks run the same workload
+on the final netlist themselves, over the same window.
 
 10.1 Hot spots
 --------------
@@ -735,7 +869,8 @@ of the run, with each cell at its worst point). A hot spot is cleared when its
 excess is gone. The script scripts/ir_hotspots.py computes it for two groups.
 The clock group holds every buffer, inverter and clock gate reached from the
 core_clk port through buffers, inverters and clock gates, found in the layout's
-DEF. The lane group holds every cell of the slice's lane (u_lane0), clock gates
+DEF. The lane group holds every cell whose name contains u_lane0 or
+u_lane1 (the one lane of release 1.x, both lanes of release 2.0), clock gates
 and clones included. The script also gives the worst drop over the clock
 group, over the lane's register area (the box that holds 96% of the lane's
 cells) and over the whole level. It fails on a missing file or column, an
@@ -1097,31 +1232,46 @@ top-signoff-6).
 12 Cell budget
 ==============
 
-The requirements count cells as placed. Placement adds port buffers, hold
+The requirements count cells as placed, and their figures of about 24,000
+cells a slice, 14,000 of the top's own and 206,000 in all are estimates.
+Placement adds port buffers and repair buffers, and the later stages add hold
 buffers on the macros' inputs (the macro needs 50 ps of hold at every corner)
-and clock tree buffers. The counts below are those of the final stage of each
-level on the frozen RTL, for release 1.0 (flow of commit d0a7832, runs
-slice-signoff-9 and top-signoff-6) and release 1.1 (commit 6770f69, runs
-slice-signoff-10 and top-signoff-7). The top's synthesized count has the
-slices as black boxes, and no synthesized total is formed from it.
+and clock tree buffers. The plan of release 2.0 is corrected to its counts
+after synthesis and after placement (5_place, before the clock tree), from run
+cell-units-2 (section 5.3). The counts of release 1.0 (flow of commit d0a7832,
+runs slice-signoff-9 and top-signoff-6) and release 1.1 (commit 6770f69, runs
+slice-signoff-10 and top-signoff-7) are those of the final stage of each
+level. The top's counts are its own cells. Release 1.1's synthesized top had
+the slices as black boxes, and no synthesized total was formed from it. The
+routed counts of release 2.0's first full pass are given in its run record.
 
-======  ============  ============  ==============  ============  ============
-Level   Synthesized,  Placed,       Synthesized,    Routed,       Routed,
-        plan          plan          1.1             1.0           1.1
-======  ============  ============  ==============  ============  ============
-slice   22,000        24,000        19,131          22,954        23,070
-top     9,000         27,000        12,353          26,731        27,869
-all     185,000       206,000       not formed      210,363       212,429
-======  ============  ============  ==============  ============  ============
+======  ==========  ============  ========  ========  ============  ========
+Level   Estimate,   Synthesized,  Routed,   Routed,   Synthesized,  Placed,
+        placed      1.1           1.0       1.1       2.0, plan     2.0,
+                                                                    plan
+======  ==========  ============  ========  ========  ============  ========
+slice   24,000      19,131        22,954    23,070    33,281        35,018
+top     14,000      12,353        26,731    27,869    12,360        21,568
+all     206,000     not formed    210,363   212,429   278,608       301,712
+======  ==========  ============  ========  ========  ============  ========
+
+Release 2.0 places 301,712 cells, 95,712 (46%) more than the estimate of
+206,000. The slices hold 88,144 of them (35,018 against 24,000, eight times),
+and that is the cost of the second lane, which places 14,440 cells in every
+slice. Without it a slice would place 20,578 cells. The top holds the other
+7,568 (21,568 against 14,000). Its own logic places at 12,099 cells, inside
+the estimate, and the excess is its 4,746 port buffers and 4,723 cells placed
+or restructured by the repair step, which the estimate did not count. After
+the clock tree, hold repair and routing the first full pass has 37,470 cells
+a slice and 28,257 at the top, 328,017 in all.
 
 Release 1.1's top holds 1,138 cells more than release 1.0's, 829 of them hold
 buffers placed by the clock-tree stage's hold repair (1,318 against 489),
 where the tree is now built on the extraction rules' estimate. Which paths
-took them was not counted. The slice holds 116 more. The top's placed plan was
-14,000 and is now 27,000. The buffers and inverters of release 1.0's routed
-top were counted by kind (scripts/buffer_census.tcl, the kind
-taken from the name that each flow step gives its cells) and are given in the
-following table with the chains that carry most of each.
+took them was not counted. The slice holds 116 more. The buffers and
+inverters of release 1.0's routed top were counted by kind
+(scripts/buffer_census.tcl, the kind taken from the name that each flow step
+gives its cells) and are given in the following table with the chains that carry most of each.
 
 ==========  ======  ====================================================
 Kind        Cells   Carried most by (source to load)
@@ -1155,13 +1305,14 @@ The repeaters drive the column's nets over up to 600 um to the eight slices,
 and scan_en to some 3,400 tag FIFO flops, within the SDC's slew, capacitance
 and fanout limits. Whether each repeater is needed was not tried one by one in
 this round. The plan of 14,000 counted neither the port buffers nor the
-column's repeaters, so the top's placed plan is corrected to 27,000. The
-placed total of 210,363 is 4,363 cells (2.1%) over the requirements' 206,000,
-and all of the excess is the top's.
+column's repeaters, so release 1.1 raised the top's placed plan to 27,000.
+Release 1.0's routed total of 210,363 was 4,363 cells (2.1%) over the
+requirements' 206,000, all of it the top's.
 
-The locked cell figures (48,000 and 28,000) are the planned sizes against
-which the sign-off holds each level's synthesized netlist, and both
-synthesized netlists lie well inside.
+The cell limits of the sign-off (48,000 for the slice and 28,000 for the top)
+are twice the first plan's placed estimates, and the sign-off holds each
+level's synthesized netlist to them. Release 2.0's netlists lie inside, at
+33,281 and 12,360 cells.
 
 13 Protocol models
 ==================
@@ -1208,8 +1359,8 @@ Writing the models fixed the decisions below, which the RTL follows.
 The models leave out wires in flight, more than one reset or MBIST event per
 run, the 128-slot wrap, the hold-off length, the stall counter and the group
 table crossing. The cycle model also leaves out discards, resets and the
-stages after the macro read, and it grants in every cycle, so the gap cycle of
-the one-lane tracker and its waiting allowance are checked only by the
+stages after the macro read. It grants in every cycle, as the two-lane tracker
+does, and the waiting allowance of section 4.2 is checked only by the
 testbench.
 
 14 Risks
@@ -1221,11 +1372,16 @@ first and each step has its own stage. The decision and broadcast cycle spans
 about 350 um from the middle of the column, so the tracker's logic depth is
 kept short. The write command crosses the same distance to the macros' write
 pins in one cycle, so its registers sit at the column's middle next to the
-ingress valid pins. With one lane the completed-row latency equals its bound
-of 15, and no stage can be added to the lane or the ports without breaking it.
-Rows queue whenever the scheduler issues them faster than one per two cycles.
-The FP sum is not the correctly rounded exact sum in every case (interface,
-section 4.2), which the collective layer must accept.
+ingress valid pins. The completed-row latency is 14 cycles, one inside its
+bound of 15, and the interface fixes it at 14, so a stage added to the lane or
+the ports would change the interface again. Two lanes put the placed count 47%
+above the requirements' estimate (section 12). Under the virus both lanes now
+switch in every cycle, so the virus is expected to draw more power than in
+release 1.x, and the top's share of IR drop, 1.638% of its 2.0% in release
+1.1, is the figure most at risk. Release 2.0's power and IR drop are judged by
+its sign-off runs and are not quoted here. The FP sum is not the correctly
+rounded exact sum in every case (interface, section 4.2), which the
+collective layer must accept.
 
 15 RTL freeze
 =============
