@@ -134,9 +134,9 @@ sources.VDD = [
     ["M8", 16.395, 704.080],
     ["M8", 16.395, 709.280],
     ["M8", 16.395, 714.480],
-    ["M9", 12.480, 715.830],
-    ["M9", 17.680, 715.830],
-    ["M9", 22.880, 715.830],
+    ["M9", 12.480, 715.180],
+    ["M9", 17.680, 715.180],
+    ["M9", 22.880, 715.180],
     ["M8", 23.395, 704.080],
     ["M8", 23.395, 709.280],
     ["M8", 23.395, 714.480],
@@ -395,9 +395,9 @@ sources.VDD = [
     ["M8", 116.395, 704.080],
     ["M8", 116.395, 709.280],
     ["M8", 116.395, 714.480],
-    ["M9", 111.280, 715.830],
-    ["M9", 116.480, 715.830],
-    ["M9", 121.680, 715.830],
+    ["M9", 111.280, 715.180],
+    ["M9", 116.480, 715.180],
+    ["M9", 121.680, 715.180],
     ["M8", 123.395, 704.080],
     ["M8", 123.395, 709.280],
     ["M8", 123.395, 714.480],
@@ -625,9 +625,9 @@ sources.VSS = [
     ["M8", 23.395, 654.680],
     ["M8", 23.395, 659.880],
     ["M8", 23.395, 665.080],
-    ["M9", 61.880, 1.830],
-    ["M9", 67.080, 1.830],
-    ["M9", 72.280, 1.830],
+    ["M9", 61.880, 3.980],
+    ["M9", 67.080, 3.980],
+    ["M9", 72.280, 3.980],
     ["M8", 59.395, 4.680],
     ["M8", 59.395, 9.880],
     ["M8", 59.395, 15.080],
@@ -758,9 +758,9 @@ sources.VSS = [
     ["M9", 72.280, 708.830],
     ["M8", 66.395, 706.680],
     ["M8", 66.395, 711.880],
-    ["M9", 61.880, 715.830],
-    ["M9", 67.080, 715.830],
-    ["M9", 72.280, 715.830],
+    ["M9", 61.880, 712.580],
+    ["M9", 67.080, 712.580],
+    ["M9", 72.280, 712.580],
     ["M8", 73.395, 706.680],
     ["M8", 73.395, 711.880],
     ["M9", 113.880, 51.830],
@@ -862,9 +862,9 @@ sources.VSS = [
     ["M8", 123.395, 654.680],
     ["M8", 123.395, 659.880],
     ["M8", 123.395, 665.080],
-    ["M9", 160.680, 1.830],
-    ["M9", 165.880, 1.830],
-    ["M9", 171.080, 1.830],
+    ["M9", 160.680, 3.980],
+    ["M9", 165.880, 3.980],
+    ["M9", 171.080, 3.980],
     ["M8", 159.395, 4.680],
     ["M8", 159.395, 9.880],
     ["M8", 159.395, 15.080],
@@ -995,9 +995,9 @@ sources.VSS = [
     ["M9", 171.080, 708.830],
     ["M8", 166.395, 706.680],
     ["M8", 166.395, 711.880],
-    ["M9", 160.680, 715.830],
-    ["M9", 165.880, 715.830],
-    ["M9", 171.080, 715.830],
+    ["M9", 160.680, 712.580],
+    ["M9", 165.880, 712.580],
+    ["M9", 171.080, 712.580],
     ["M8", 173.395, 706.680],
     ["M8", 173.395, 711.880]
 ]

@@ -3,23 +3,31 @@
 # Bump feed points of the top's supply rails
 # ==============================================================================
 
-# Centres of the straps of a net on a layer that lie between low and high
+# Straps of a net on a layer whose centres lie between low and high, each as
+# its centre and the two ends of its length
 proc strap_centers {net layer horizontal low high} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set centers {}
+    set straps {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} continue
             if {$horizontal} {
                 set center [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
+                set ends   [list [expr {[$wire xMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}]]
             } else {
                 set center [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+                set ends   [list [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
             }
-            if {$center >= $low && $center <= $high} { lappend centers $center }
+            if {$center >= $low && $center <= $high} { dict set straps $center $ends }
         }
     }
-    return [lsort -real -unique $centers]
+    return [lmap center [lsort -real [dict keys $straps]] { list $center {*}[dict get $straps $center] }]
+}
+
+# A feed point along a strap, kept 0.1 um inside its ends
+proc on_strap {position low high} {
+    return [expr {min(max($position, $low + 0.1), $high - 0.1)}]
 }
 
 # ------------------------------------------------------------------------------
@@ -27,7 +35,9 @@ proc strap_centers {net layer horizontal low high} {
 # ------------------------------------------------------------------------------
 # Sign-off feeds each bump at three points along every strap of its net under
 # the pad, on M9 and on M8, because a single point per bump overstates the
-# drop in the thin M9.
+# drop in the thin M9. A pad at the die's edge reaches past the straps' ends
+# (on the two-lane top the bump rows start 8.83 um from the south edge), and
+# its points there are taken in to the strap.
 set bumps   {}
 set sources {VDD {} VSS {}}
 set half_pad [expr {$bump_pad / 2.0}]
@@ -47,11 +57,13 @@ for {set column 0} {$column < $bump_cols} {incr column} {
         }
         lappend bumps [list $net $x $y]
         foreach offset [list [expr {-$half_pad + 1.0}] 0.0 [expr {$half_pad - 1.0}]] {
-            foreach strap_x $columns {
-                dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
+            foreach strap $columns {
+                lassign $strap strap_x low high
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [on_strap [expr {$y + $offset}] $low $high]]
             }
-            foreach strap_y $rows {
-                dict lappend sources $net [format {["M8", %.3f, %.3f]} [expr {$x + $offset}] $strap_y]
+            foreach strap $rows {
+                lassign $strap strap_y low high
+                dict lappend sources $net [format {["M8", %.3f, %.3f]} [on_strap [expr {$x + $offset}] $low $high] $strap_y]
             }
         }
     }
