@@ -269,13 +269,13 @@ the fix that followed.
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | Id    | Failing case                             | Sev.   | Fix                                | Covered by                     |
 +=======+==========================================+========+====================================+================================+
-| DR-13 | With two lanes the virus already reads   | high   | Memory power counted once.         | The slice's sign-off power     |
-|       | and writes every macro in every cycle,   |        | Sign-off adds nothing per macro,   | report shows u_buf0.u_ram at   |
-|       | so the one-lane addition of 1.0 mW a     |        | and the virus's own activity gives | 2.000 mW internal and 0.086 mW |
-|       | macro at sign-off judges the memories at |        | each macro 2.0 mW. The flow's      | on its pins' nets (run         |
-|       | 192 mW instead of 128 mW. The top's IR   |        | early estimate takes 2.0 mW a      | slice-early-1). The full       |
-|       | share then lands near 2.13% against its  |        | macro, the memory view's figure at | record comes with the first    |
-|       | 2.0%, while the flow's early estimate at |        | one read and one write per cycle.  | full pass's runs.              |
+| DR-13 | With two lanes the virus already reads   | high   | Memory power counted once. Sign-   | The slice's sign-off power     |
+|       | and writes every macro in every cycle,   |        | off adds nothing per macro, and    | report gives every macro 2.000 |
+|       | so the one-lane addition of 1.0 mW a     |        | the virus's own activity gives     | mW of internal power, 16.52 mW |
+|       | macro at sign-off judges the memories at |        | each macro 2.0 mW. The flow's      | for the eight with their pins' |
+|       | 192 mW instead of 128 mW. The top's IR   |        | early estimate takes 2.0 mW a      | nets (run slice-signoff-13),   |
+|       | share then lands near 2.13% against its  |        | macro, the memory view's figure at | recorded in runs/.             |
+|       | 2.0%, while the flow's early estimate at |        | one read and one write per cycle.  |                                |
 |       | 2.0 mW a macro shows a pass.             |        |                                    |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-14 | The two-lane trial placed 35,410 cells a | high   | Two lanes are built, because one   | Counts by unit after synthesis |
@@ -290,14 +290,21 @@ the fix that followed.
 |       |                                          |        | size is corrected to the measured  |                                |
 |       |                                          |        | counts.                            |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-15 | With two lanes the slice testbench       | medium | The bench takes the lane timing    | The slice testbench's runs in  |
-|       | failed on its first row, since it        |        | from one place, stops with a plain | the sign-off configuration and |
-|       | expected the high half of res_data one   |        | message when the lane count        | the mutant figures of both     |
-|       | edge after the low half. It never read   |        | disagrees with the design, and     | levels, in the first full      |
-|       | in consecutive cycles and forced INT32   |        | asserts the exact load edge of     | pass's record.                 |
-|       | for sum, min and max, so back-to-back    |        | res_data on every row.             |                                |
-|       | rows in mixed FP formats went unchecked  |        |                                    |                                |
-|       | at the slice.                            |        |                                    |                                |
+| DR-15 | With two lanes the slice testbench       | medium | The bench takes the lane timing    | Eight runs of the slice        |
+|       | failed on its first row, since it        |        | from one place, stops with a plain | testbench pass in the sign-off |
+|       | expected the high half of res_data one   |        | message when the lane count        | configuration                  |
+|       | edge after the low half. It never read   |        | disagrees with the design, and     | (slice-signoff-13); make       |
+|       | in consecutive cycles and forced INT32   |        | asserts the exact load edge of     | check-slice-bench-lanes-broken |
+|       | for sum, min and max, so back-to-back    |        | res_data on every row.             | stops on the lane-count        |
+|       | rows in mixed FP formats went unchecked  |        |                                    | message. Its sticky vectors    |
+|       | at the slice.                            |        |                                    | found the BF16 alignment fault |
+|       |                                          |        |                                    | (c2561d6). Mutants: slice 28   |
+|       |                                          |        |                                    | of 30 and 17 of 20 with both   |
+|       |                                          |        |                                    | benches, 25 of 30 and 14 of 20 |
+|       |                                          |        |                                    | in control by the design's own |
+|       |                                          |        |                                    | bench (slice-release-4); top   |
+|       |                                          |        |                                    | 27 of 30 and 15 of 20          |
+|       |                                          |        |                                    | (top-signoff-9).               |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 | DR-16 | The interface and integration notes of   | medium | 14 is stated as a change of        | The top testbench's latency    |
 |       | releases 1.x fix the completed-row       |        | release 2.0 in the interface       | assertion on every row and     |
@@ -309,12 +316,12 @@ the fix that followed.
 |       |                                          |        | another stage would add about 556  |                                |
 |       |                                          |        | flip-flops a slice.                |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
-| DR-17 | CI's function step took 618 to 791 s.    | medium | CI is measured on the two-lane RTL | CI records with wall time in   |
-|       | Two lanes raise the simulated slice      |        | and kept within 20 minutes by      | runs/.                         |
-|       | logic about 1.75 times, and the workload |        | spreading its runs over the cores, |                                |
-|       | checks 8,000 rows instead of 4,000, so   |        | with no test dropped or shortened. |                                |
-|       | the step may reach 1,100 to 1,400 s      |        |                                    |                                |
-|       | against the 20 minutes that CI aims at.  |        |                                    |                                |
+| DR-17 | CI's function step took 618 to 791 s.    | medium | CI is measured on the two-lane RTL | Run ci-14 on the frozen RTL:   |
+|       | Two lanes raise the simulated slice      |        | and kept within 20 minutes by      | 10 of 10 steps in 1,040 s from |
+|       | logic about 1.75 times, and the workload |        | spreading its runs over the cores, | a fresh clone with an empty    |
+|       | checks 8,000 rows instead of 4,000, so   |        | with no test dropped or shortened. | HOME, the mutants in their own |
+|       | the step may reach 1,100 to 1,400 s      |        |                                    | chain and the slice testbench  |
+|       | against the 20 minutes that CI aims at.  |        |                                    | added, recorded in runs/.      |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
 
 6 Surviving mutants

@@ -13,6 +13,12 @@ crossbar, and result rows leave on the east edge toward the transmit pipeline.
 The ports, registers and arithmetic are specified in the Seagull-RED interface
 document, and the structure and budgets in the Seagull-RED specification.
 
+These notes describe release 2.0's first full pass, with two alignment lanes
+in every slice, where a section gives its figures. Release 2.0 has not been
+handed off yet. Sections 2.2, 2.3, 3, 4 and 8.3 still give the figures of
+release 1.1's hand-off, and release 2.0's come with its own. The interface
+document lists what changes at the ports (section 9 there).
+
 2 Outline and pins
 ==================
 
@@ -25,12 +31,12 @@ outlines and layers are given below.
 =========  ================  ============  ==============  ====================
 Level      Outline           Area          Signal routing  Supply
 =========  ================  ============  ==============  ====================
-sgr_top    158.49 x 645.03   102,231 um2   M2 to M7        M1, M2, M5 to M9
-sgr_slice  139.32 x 70.74    9,856 um2     M2 to M6        M1, M2, M5, M6
+sgr_top    182.79 x 717.66   131,180 um2   M2 to M7        M1, M2, M5 to M9
+sgr_slice  163.62 x 82.89    13,562 um2    M2 to M6        M1, M2, M5, M6
 =========  ================  ============  ==============  ====================
 
 The slices stand in one column, all in R0, at x = 15.066 um and y = 8.64 +
-77.76 (7 - s) um for u_slice s. The 14 um control column lies west of them and
+86.40 (7 - s) um for u_slice s. The 14 um control column lies west of them and
 a north band of 20.25 um above them. M8 and M9 carry the block's power mesh
 over the whole outline, so the chip routes no signals across the block.
 
@@ -382,19 +388,19 @@ contributor far behind its partners.
 ---------
 
 The block is fed from bumps at 50 um pitch over its whole outline, VDD and VSS
-alternating in a checkerboard. There are 3 columns and 13 rows, 20 VDD and 19
+alternating in a checkerboard. There are 4 columns and 15 rows, 30 VDD and 30
 VSS bumps with 16 um pads, centred on the outline. Sign-off fed each rail at
 these positions on the M9 and M8 straps under each pad, so the chip's bumps
 must land there. The positions are given below.
 
-==========  ==================================  =========================
-Bumps       Centres, um                         Net
-==========  ==================================  =========================
-columns     x = 29.245, 79.245, 129.245
-rows        y = 22.515 + 50 j, j = 0 to 12
-bump i, j   column i, row j                     VDD when i + j is even,
-                                                otherwise VSS
-==========  ==================================  =========================
+==========  =====================================  =========================
+Bumps       Centres, um                            Net
+==========  =====================================  =========================
+columns     x = 16.395, 66.395, 116.395, 166.395
+rows        y = 8.830 + 50 j, j = 0 to 14
+bump i, j   column i, row j                        VDD when i + j is even,
+                                                   otherwise VSS
+==========  =====================================  =========================
 
 8.2 Supply layers
 -----------------
@@ -468,13 +474,13 @@ The block has full scan with 18 chains, which never mix clock domains. Each
 core chain k starts at scan_in[k], runs through chain k of u_slice0 to
 u_slice7 in that order, and ends in the top's own segment before scan_out[k].
 The top's segment comes after the last slice, so that every slice pin keeps
-its net from the RTL. The chains of the build of runs slice-signoff-11 and
-top-signoff-8 are given below.
+its net from the RTL. The chains of the build of runs slice-signoff-13 and
+top-signoff-9 are given below.
 
 =======  ========  =====================================  ==========================
 Chains   Clock     Order                                  Flip-flops
 =======  ========  =====================================  ==========================
-0 to 15  core_clk  u_slice0 to u_slice7, then the top     2,284 to 2,293 (253 or 254
+0 to 15  core_clk  u_slice0 to u_slice7, then the top     3,396 to 3,405 (392 or 393
                                                           per slice, 260 or 261 in
                                                           the top)
 16       hclk      group table and AHB slave              146
@@ -588,23 +594,20 @@ core reset does not start a new run.
 13 Not signed off
 =================
 
-The slice is signed off (runs slice-signoff-11 and, under the release bars,
-slice-release-3). The top's whole sign-off ends open (run top-signoff-8), and
-its release run fails (run top-release-2), on the two items below alone;
-every other check passes.
+Release 2.0 is not signed off. Its first full pass (runs slice-signoff-13 and
+top-signoff-9) leaves the items below open; every other check passes, and
+the throughput and latency goals are met. Release 1.1's verdicts stand for
+its own commit, bdb2568.
 
-=============================  ======================  =================================================  ==============
+=============================  ======================  =================================================  ================
 Item                           Target                  Figure                                             Source
-=============================  ======================  =================================================  ==============
-BF16 throughput                1,000 rows per 1,000    500, because every row takes two cycles in the     top-signoff-8,
-                               cycles                  one lane (specification, section 5.3)              test=bf16
-FP8 throughput (E4M3, E5M2)    1,000 rows per 1,000    500, as for BF16                                   top-signoff-8,
-                               cycles                                                                     test=fp8
-=============================  ======================  =================================================  ==============
+=============================  ======================  =================================================  ================
+Top static IR drop, virus      2.0% a rail             1.869% VDD, 2.141% VSS, at the slices' centres     top-ir-fix-1
+Top hold at FF                 0 ps or more            -4.2 ps, 155 ingress endpoints of u_slice2         top-signoff-9
+Top slew at SS                 320 ps at most          449.8 ps on output4193 (ahb_hrdata[20])            top-signoff-9
+Die area, slice                9,856 um2, 1.x goal     13,562 um2, pending                                slice-signoff-13
+Die area, top                  102,231 um2, 1.x goal   131,180 um2, pending                               top-signoff-9
+=============================  ======================  =================================================  ================
 
-FP32 and INT32 rows also take two cycles, which the requirements accept with
-one lane, and the workload measures 500 rows per 1,000 cycles on FP32 sum.
-Two of the hot-spot targets of release 1.1 are missed (specification, section
-10.2), as is flat hold at FF against release 1.0 by 0.5 ps, and the placed
-total stands at 212,429 cells against the requirements' about 206,000, the
-excess all in the top.
+At 1.25 times virus power both levels together drop 2.536% on VDD and 2.884%
+on VSS, inside the requirements' 3%.

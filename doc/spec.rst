@@ -397,8 +397,8 @@ top's own                           12,360       21,568
 ==================================  ===========  ======
 
 The levels add up as follows, against the requirements' estimates of placed
-cells. The routed counts of the first full pass are 37,470 a slice and 28,257
-of the top's own, 328,017 in all (runs slice-signoff-13 and top-signoff-9).
+cells. The routed counts of the first full pass are 37,472 a slice and 28,798
+of the top's own, 328,574 in all (runs slice-signoff-13 and top-signoff-9).
 
 ============  ===========  =======  ================
 Level         Synthesized  Placed   Estimate, placed
@@ -599,7 +599,7 @@ core height                           area at 53%, 2:1, 299 rows of 0.27 um   80
 core width                            2 x 80.73, whole sites                  161.46 um
 outline with 1.08 um margins          163.62 x 82.89                          13,562 um2
 starting utilization                  flow report at floorplan                52.61%
-routed utilization                    37,420 cells                            59.3%
+routed utilization                    37,472 cells                            59.4%
 ====================================  ======================================  ==============
 
 Release 1.x's one-lane slice measured 139.32 x 70.74 um (9,856 um2) by the
@@ -629,7 +629,7 @@ the east edge. Each macro's read data leaves the south end of its pin column,
 bits 31:0 southmost and bits 63:32 above them, and each lane reads its half of
 every macro's word there. Placement puts lane 0 in the west half of the band
 and lane 1 in the east half (the middle 80% of each lane's registers lie at x =
-15 to 82 um and x = 104 to 155 um), so lane 1 sits next to the east output
+14 to 81 um and x = 103 to 154 um), so lane 1 sits next to the east output
 register and lane 0's 32-bit result crosses the band to it.
 
 Each pair brings out about 290 signals (2 x 64 write data, 2 x 64 read data
@@ -807,16 +807,26 @@ macros' M4 power pins.
 
 The IR limit is 3% per rail at 1.25 times the virus power. Static drop scales
 with power, so at virus power the limit is 3% / 1.25 = 2.4%. The drops of the
-two levels add, so the limit is shared between them. The measured drops are
-given in the table below with their runs.
+two levels add, so the limit is shared between them. The drops of release
+2.0's first full pass are given in the table below with their runs. The top
+misses its share on VSS.
 
 ======  =======  ========  ======================================  =========================================
 Level   Share    At 0.7 V  Measured                                Run
 ======  =======  ========  ======================================  =========================================
-top     2.0%     14.0 mV   1.638% VDD, 1.511% VSS, virus           runs/2026-12-21-release-1.1.rst (top-signoff-7)
-slice   0.4%     2.8 mV    0.169% VDD, 0.159% VSS, virus           runs/2026-12-21-release-1.1.rst (slice-signoff-10)
-total   2.4%     16.8 mV   1.807% VDD, 1.671% VSS                  the two rows added
+top     2.0%     14.0 mV   1.869% VDD, 2.141% VSS, virus           runs/2026-12-21-two-lanes.rst (top-ir-fix-1)
+slice   0.4%     2.8 mV    0.160% VDD, 0.167% VSS, virus           runs/2026-12-21-two-lanes.rst (slice-signoff-13)
+total   2.4%     16.8 mV   2.029% VDD, 2.308% VSS                  the two rows added
 ======  =======  ========  ======================================  =========================================
+
+At 1.25 times virus power the two levels drop 2.536% on VDD and 2.884% on
+VSS, inside the requirements' 3% (scripts/ir_margin.tcl). The top's worst
+drops lie at the eight slices' centres, where sign-off draws each slice's
+48.04 mW, 13.6 to 15.0 mV on VSS against 8.9 mV for the worst of the top's
+own cells. The drop there follows the slice's current, which rose 39% with
+the second lane, while the current per bump, on which the grids were judged
+before routing (below), fell. Release 1.1's 1.638% on VDD and 1.511% on VSS
+(run top-signoff-7, each slice at 34.61 mW) are kept in section 10.2.
 
 The top takes the larger share because its grid carries the whole block's
 current from the bumps to the slices' pins. The memories alone draw 64 x 2 mW =
@@ -836,6 +846,40 @@ buffers drop most (4.71 mV on VDD), and inside the slice the macro clock
 buffers at the tops of the pin channels (0.87 mV on VDD), more than any cell
 of the lane (0.54 mV on VDD, 0.64 mV on VSS). Section 10.2 gives both
 releases' figures.
+
+Release 2.0 sized both grids on the first placed two-lane design, before
+any signal was routed. The flow's early estimate (make top-ir, vectorless at
+an activity of 0.5, every macro at 2.0 mW) gave each slice 56.0 mW (40.0 mW
+of logic, 16.0 mW of memories), the top's own cells 30.5 mW and the block
+478.7 mW (run top-early-ir-2). At 0.7 V that is 684 mA, which the top's 30
+VDD bumps of the larger outline carry at 22.8 mA each. The same estimate on
+release 1.1's placed top gives 361.0 mW and 25.8 mA on each of its 20 VDD
+bumps, and 1.585% on VDD and 1.638% on VSS (run top-early-ir-rel11), where
+release 1.1's sign-off measured 1.638% and 1.511%. The current per bump is
+therefore 12% lower than on release 1.1's grid, and the top keeps its straps:
+M5 and M6 at 5.4 um, M7 at 2.7 um over the slices, and the M8 and M9 mesh of
+1.6 um straps at 5.2 um. The two-lane top's estimate drops 1.103% on VDD and
+1.331% on VSS against the 2.0% share. That estimate read the top's drop far
+below sign-off's, which draws each slice's current at the centre of its pins
+(2.141% on VSS, above); how the estimate spreads a slice's power over the
+grid was not examined. Sizing
+on the current per bump was therefore not enough, and the straps over the
+slices must be sized on the slice's current (open in release 2.0's first
+pass). In the slice the lane band carries about
+the same current per area as in release 1.1 (48.2 mW over 13,035 um2 of core
+on the virus at sign-off against 34.6 mW over 9,406 um2), so the slice keeps
+its strap plan with plan 1.1's half-pitch band, and its first sign-off run
+dropped 0.196% on VDD and 0.187% on VSS against 0.4% (run slice-early-1). The
+vectorless estimate reads the slice's logic about 26% above sign-off's
+simulated virus (40.0 mW against 31.7 mW), so it errs on the safe side.
+
+With two lanes the BF16 and FP8 streams also reduce one row per cycle, so
+their power was measured against the virus by the same method, sign-off's
+power check on the final slice over each run's steady state (make
+workload-power, run workload-power-1). The BF16 sum draws 46.15 mW and the FP8
+sum 46.19 mW against the FP32 virus's 48.04 mW, 96.1% and 96.2%, with the
+memories at 16.5 mW in all three. The FP32 virus therefore stays the heaviest
+workload, and the IR limits stay judged on it.
 
 The memories are counted once, at the power that their own activity gives.
 With two lanes the virus reads and writes every macro in every cycle, and the
@@ -1262,8 +1306,8 @@ slice. Without it a slice would place 20,578 cells. The top holds the other
 7,568 (21,568 against 14,000). Its own logic places at 12,099 cells, inside
 the estimate, and the excess is its 4,746 port buffers and 4,723 cells placed
 or restructured by the repair step, which the estimate did not count. After
-the clock tree, hold repair and routing the first full pass has 37,470 cells
-a slice and 28,257 at the top, 328,017 in all.
+the clock tree, hold repair and routing the first full pass has 37,472 cells
+a slice and 28,798 at the top, 328,574 in all.
 
 Release 1.1's top holds 1,138 cells more than release 1.0's, 829 of them hold
 buffers placed by the clock-tree stage's hold repair (1,318 against 489),
@@ -1386,33 +1430,41 @@ collective layer must accept.
 15 RTL freeze
 =============
 
-The RTL is frozen at commit 2a0f890. The last changes before the freeze came
-from the first whole sign-off of the top: STATUS.empty is registered in
-core_clk ahead of its synchronizer, the test-mode reset bypass is an
-instantiated AND gate that case analysis blocks, and the slice takes wr_data
-at every edge, so the slice has no ingress valid. From here an RTL change
-needs a reason from a sign-off or timing report, a review finding or a failing
-test, and is recorded with it in runs/.
+The RTL is frozen for release 2.0 at commit c2561d6. It left release 1.x's
+freeze (commit 2a0f890) for two changes: two alignment lanes in every slice
+(c4e6c10), because the top's sign-off of release 1.1 failed only the BF16 and
+FP8 throughput goals, which one lane cannot meet (section 5.3), and the fix of
+the lane's BF16 alignment, which the slice testbench's sticky vectors found
+(interface, section 9). From here an RTL change needs a reason from a sign-off
+or timing report, a review finding or a failing test, and is recorded with it
+in runs/.
 
-The measured areas at the freeze are given below, from the rebuild of both
-levels on the frozen RTL. Cell areas leave out taps and fill. The slice's
-outline is what 53% starting utilization gives for its synthesized cells and
-macros, and the top's is the slice column with the control column, the egress
-strip and the north band sized for the top's own cells.
+The measured areas at the freeze are given below, from release 2.0's first
+full pass (make signoff at commit 6df8776, runs slice-signoff-13 and
+top-signoff-9). Cell areas leave out taps and fill. The slice's outline is
+what 53% starting utilization gives for its synthesized cells and macros, and
+the top's is the slice column with the control column, the egress strip and
+the north band sized for the top's own cells.
 
 =======================  ==============  ===============
 Figure                   Slice           Top
 =======================  ==============  ===============
-Cells, synthesized       19,131          12,363
-Cell area, synthesized   2,647 um2       2,302 um2
-Cells, routed            22,954          26,731
-Cell area, routed        3,305 um2       3,985 um2
-Macro area               2,247 um2       78,844 um2
+Cells, synthesized       33,281          12,360
+Cell area, synthesized   4,521 um2       2,298 um2
+Cells, placed            35,018          21,568
+Cells, routed            37,472          28,798
+Cell area, routed        5,398 um2       4,104 um2
+Macro area               2,247 um2       108,500 um2
                          (8 macros)      (8 slices)
-Outline (die)            139.32 x        158.49 x
-                         70.74 um        645.03 um
+Outline (die)            163.62 x        182.79 x
+                         82.89 um        717.66 um
+Die area                 13,562 um2      131,180 um2
+Virus power              48.04 mW        396.61 mW, with
+                                         the slices
+Worst setup at SS        +24.9 ps        +14.3 ps
+Worst hold at FF         +5.2 ps         -4.2 ps
 =======================  ==============  ===============
 
-The slice's core is 9,406 um2 and starts at 52.92% utilization. The routed
-figures are those of the final stages of release 1.0 (runs slice-signoff-9
-and top-signoff-6); the RTL is unchanged since the freeze.
+The slice's core is 13,035 um2 and starts at 52.61% utilization. The cells
+in all are 278,608 synthesized, 301,712 placed and 328,574 routed. Release
+1.x's freeze measured 139.32 x 70.74 um and 158.49 x 645.03 um.
