@@ -68,3 +68,32 @@ top-plan10-ir-2,sgr_top,bdb2568,ir,,,,,,26731,,2026-12-21-release-1.1.rst
 ci-10,both,a6c38ed,ci,,,,,,,,2026-12-21-release-1.1.rst
 slice-trial-bufx4-1,sgr_slice,274401e,trial,19.8,0,5.3,,,,,2026-12-21-release-1.1.rst
 ci-11,both,19f9f2d,ci,,,,,,,,2026-12-21-release-1.1.rst
+top-bench-1,sgr_top,c4e6c10,bench,,,,,,,,2026-12-21-two-lanes.rst
+slice-place-3,sgr_slice,7d4cc11,place,32.2,0,-9.4,,,35101,5105.1,2026-12-21-two-lanes.rst
+top-place-1,sgr_top,7d4cc11,place,83.8,0,26.8,,,21349,3279.0,2026-12-21-two-lanes.rst
+top-early-ir-1,sgr_top,7d4cc11,ir,,,,,,,,2026-12-21-two-lanes.rst
+top-early-ir-2,sgr_top,7503ea8,ir,,,,,,,,2026-12-21-two-lanes.rst
+top-early-ir-rel11,sgr_top,7503ea8,ir,,,,,,,,2026-12-21-two-lanes.rst
+slice-early-1,sgr_slice,7503ea8,signoff,28.4,0,5.1,,0,37420,5389.6,2026-12-21-two-lanes.rst
+top-slack-1,sgr_top,7503ea8,slack,,,-4.0,,,28957,4083.8,2026-12-21-two-lanes.rst
+top-slack-2,sgr_top,92cd143,slack,,,,,,29429,4134.8,2026-12-21-two-lanes.rst
+flat-8,both,92cd143,flat,12.1,0,5.1,,,,,2026-12-21-two-lanes.rst
+slice-fn-1,sgr_slice,c4e6c10,function,,,,,,,,2026-12-21-two-lanes.rst
+slice-fn-2,sgr_slice,c4e6c10,function,,,,,,,,2026-12-21-two-lanes.rst
+slice-fn-3,sgr_slice,c4e6c10,function,,,,,,,,2026-12-21-two-lanes.rst
+top-fn-1,sgr_top,c4e6c10,function,,,,,,,,2026-12-21-two-lanes.rst
+top-bench-fix-1,sgr_top,f725b4f,bench,,,,,,,,2026-12-21-two-lanes.rst
+slice-bench-fix-2,sgr_slice,c2561d6,bench,,,,,,,,2026-12-21-two-lanes.rst
+top-bench-fix-2,sgr_top,c2561d6,bench,,,,,,,,2026-12-21-two-lanes.rst
+cell-units-1,both,7d4cc11,cells,,,,,,,,2026-12-21-two-lanes.rst
+cell-units-2,both,4d748f4,cells,,,,,,,,2026-12-21-two-lanes.rst
+ci-12,both,4d748f4,ci,,,,,,,,2026-12-21-two-lanes.rst
+ci-13,both,b95c07d,ci,,,,,,,,2026-12-21-two-lanes.rst
+slice-signoff-12,sgr_slice,b95c07d,signoff,,,,,,,,2026-12-21-two-lanes.rst
+slice-signoff-13,sgr_slice,6df8776,signoff,24.9,0,5.2,0,0,37472,5397.7,2026-12-21-two-lanes.rst
+workload-power-1,sgr_slice,6df8776,power,,,,,,,,2026-12-21-two-lanes.rst
+top-signoff-9,sgr_top,6df8776,signoff,14.3,0,-4.2,0,0,28798,4103.5,2026-12-21-two-lanes.rst
+top-ir-fix-1,sgr_top,a6838d2,ir,,,,,,28798,4103.5,2026-12-21-two-lanes.rst
+flat-9,both,6df8776,flat,15.8,0,5.2,,,328574,,2026-12-21-two-lanes.rst
+ci-14,both,a6838d2,ci,,,,,,,,2026-12-21-two-lanes.rst
+slice-release-4,sgr_slice,a6838d2,release,24.9,0,5.2,0,0,37472,5397.7,2026-12-21-two-lanes.rst

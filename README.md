@@ -12,114 +12,134 @@ chip integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
-**Status: release 1.1. The slice is signed off (SIGNOFF PASS, and under the
-release bars); the top's whole sign-off ends SIGNOFF OPEN and its release run
-SIGNOFF FAIL, both only on the BF16 and FP8 throughput goals, which stand on
-the pending list with their figure and cause.** The figures below come from
-one unbroken `make signoff` in a fresh clone of commit bdb2568 with an empty
-build folder (1 h 16 min; runs slice-signoff-11, top-signoff-8 and flat-7),
-which repeated those of the first release build at commit 6770f69 figure for
-figure (runs slice-signoff-10, top-signoff-7 and flat-6); record
-[runs/2026-12-21-release-1.1.rst](runs/2026-12-21-release-1.1.rst). The RTL
-is frozen at commit 2a0f890.
+**Status: release 2.0, first full pass. Each slice has two alignment lanes, so
+every operation and format reduces one row per cycle. The RTL is frozen for
+release 2.0 at commit c2561d6. Neither level is signed off at release 2.0:
+the slice's whole run ends SIGNOFF OPEN on its die-area goal alone, and the
+top's whole run ends SIGNOFF FAIL on its static IR drop (2.141% on VSS against
+its 2.0% share), hold into u_slice2 and one output slew, besides its die-area
+goal.** The figures below come from one `make signoff`
+at commit 6df8776 (runs slice-signoff-13, top-signoff-9 and flat-9; record
+[runs/2026-12-21-two-lanes.rst](runs/2026-12-21-two-lanes.rst)). Closure of
+both levels, the hot-spot work, the hand-off and release 2.0 itself come
+next, once the die-area goals are set from the outlines below. Release 1.1's
+figures stay with commit bdb2568 (section Release 1.1).
 
 ## Targets and results
 
-The targets of the specification against the latest measured results are as
-follows. Every run named here has a record in [runs/](runs/).
+The targets of the specification against the results of release 2.0's first
+full pass are as follows. Every run named here has a record in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +35.8 ps; top +54.9 ps (slices by their views); both levels flat +31.4 ps between registers | slice-signoff-11; top-signoff-8; flat-7 |
-| Hold at FF (and SS) | slack >= 0 | slice +5.2 ps; top +2.1 ps; both levels flat +2.2 ps between registers | slice-signoff-11; top-signoff-8; flat-7 |
-| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 75.3 ps at SS, 54.1 ps at FF | flat-7 |
-| Completed row to east output register | <= 15 cycles | 15 | top-signoff-8 (`+test=workload`) |
-| Throughput, FP32 and INT32 (one lane accepted) | >= 500 rows per 1,000 cycles | 500 | top-signoff-8 (`+test=workload`) |
-| Throughput, BF16 | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-8 (`+test=bf16`) |
-| Throughput, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 500, **missed** (pending) | top-signoff-8 (`+test=fp8`) |
-| SLVT share of all cells | <= 32% | 4.76% (slice 3.39%, top 13.86%) | `make check-cells` in the same run |
-| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.259%, VSS 2.088% (top 1.638% and 1.511% on the virus, plus the slice's 0.169% and 0.159%, times 1.25) | top-signoff-8; slice-signoff-11; `make check-ir` |
-| Static IR drop on the virus, top share | <= 2.0% | VDD 1.638%, VSS 1.511% | top-signoff-8 |
-| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.169%, VSS 0.159% | slice-signoff-11 |
-| Outline, slice | <= 9,856 um2 | 9,855.5 um2 (139.32 x 70.74 um) | slice-signoff-11 |
-| Outline, top | <= 102,231 um2 | 102,230.8 um2 (158.49 x 645.03 um) | top-signoff-8 |
-| Slice starting utilization | 53% | 52.92% | slice-signoff-11 |
-| Cells as placed, 8 slices and top | about 206,000 | 212,429 (8 x 23,070 + 27,869) | `make check-cells` in the same run |
-| Bench, coverage, mutants | pass | pass at both levels; control mutants: slice 85% (17 of 20; 14 of 20 by the design's own bench, which binds at a release), top 75% (15 of 20) | slice-signoff-11; top-signoff-8 |
+| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +24.9 ps; top +14.3 ps (slices by their views); both levels flat +15.8 ps between registers | slice-signoff-13; top-signoff-9; flat-9 |
+| Hold at FF (and SS) | slack >= 0 | slice +5.2 ps; top **-4.2 ps**, 155 ingress endpoints of u_slice2; both levels flat +5.2 ps between registers | slice-signoff-13; top-signoff-9; flat-9 |
+| Slew at SS | <= 320 ps | slice met; top **449.8 ps** on one pin (output4193, ahb_hrdata[20]) | slice-signoff-13; top-signoff-9 |
+| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 94.7 ps at SS, 70.9 ps at FF | flat-9 |
+| Completed row to east output register | <= 15 cycles, fixed | 14 (15 in release 1.x, a change of release 2.0) | top-signoff-9 (`+test=workload`) |
+| Throughput, FP32 | >= 1,000 rows per 1,000 cycles | 1,000 | top-signoff-9 (`+test=workload`) |
+| Throughput, BF16 | >= 1,000 rows per 1,000 cycles | 1,000 | top-signoff-9 (`+test=bf16`) |
+| Throughput, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 1,000 | top-signoff-9 (`+test=fp8`) |
+| Virus power | measured | slice 48.04 mW (memories 16.52 mW, 8 x 2.0 mW and their pins); top 396.61 mW in all (each slice at its own run's 48.04 mW) | slice-signoff-13; top-signoff-9 |
+| Static IR drop on the virus, top share | <= 2.0% | VDD 1.869%, VSS **2.141%** at u_slice5's centre, where sign-off draws the slice's current; top-signoff-9's IR check had stopped on two bump feed points past the ends of their straps | top-ir-fix-1 |
+| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.160%, VSS 0.167% | slice-signoff-13 |
+| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.536%, VSS 2.884% (top 1.869% and 2.141% plus the slice's 0.160% and 0.167%, times 1.25) | scripts/ir_margin.tcl on top-ir-fix-1 and slice-signoff-13 (`make check-ir` failed on top-signoff-9's IR error) |
+| SLVT share of all cells | <= 32% | 5.50% (slice 4.39%, top 17.03%) | `make check-cells` in the same run |
+| Outline, slice | die-area goal, pending | 13,562 um2 (163.62 x 82.89 um), against release 1.x's 9,856 | slice-signoff-13 |
+| Outline, top | die-area goal, pending | 131,180 um2 (182.79 x 717.66 um), against release 1.x's 102,231 | top-signoff-9 |
+| Slice starting utilization | 53% | 52.61% | 2_floorplan of the same build |
+| Cells, 8 slices and top | about 206,000 as placed (an estimate) | synthesized 278,608, placed 301,712, routed 328,574 (8 x 37,472 + 28,798) | cell-units-2; slice-signoff-13 and top-signoff-9 |
+| Bench, coverage, mutants | pass | pass at both levels; slice 28 of 30 and 17 of 20 in control with both benches, **25 of 30** and 14 of 20 in control by the design's own bench, which binds at a release (the bar is 26 of 30); top 27 of 30 and 15 of 20 in control; coverage 100% (slice), 99.5% of lines and 96.8% of branches (top) | slice-signoff-13; slice-release-4; top-signoff-9 |
 
-The hot spots of releases 1.0 and 1.1, against the targets of specification
-section 10.1 (sign-off's IR checks on the virus, ten worst excesses of a
-cell's drop over the median of its neighbours within 10 um; `make
-ir-hotspots` on release 1.1's build, release 1.0's from runs slice-plan10-2
-and top-plan10-ir-2, which repeat slice-signoff-9 and top-signoff-6):
-
-| Level | Figure | Release 1.0 | Release 1.1 | Target |
-|---|---|---|---|---|
-| slice | ten worst excesses, clock cells, VDD / VSS | 1,112.7 / 1,170.2 uV | 682.0 / 711.6 uV (-39%) | halved: **missed** |
-| slice | ten worst excesses, lane cells, VDD / VSS | 736.0 / 666.3 uV | 280.4 / 280.7 uV (-62%, -58%) | halved: met |
-| slice | worst drop, clock / lane area / level, VDD | 1,491 / 1,445 / 1,538 uV | 873 / 539 / 1,185 uV | no worse: met |
-| slice | worst drop, clock / lane area / level, VSS | 1,738 / 1,333 / 1,738 uV | 829 / 639 / 1,115 uV | no worse: met |
-| top | ten worst excesses, clock cells, VDD / VSS | 1,505.5 / 1,499.2 uV | 539.4 / 533.2 uV (-64%) | halved: met |
-| top | worst drop, clock cells, VDD / VSS | 5,853 / 5,166 uV | 4,707 / 4,011 uV | no worse: met |
-| top | worst drop, level, VDD / VSS | 11,411 / 10,531 uV | 11,464 / 10,580 uV (+0.5%) | no worse: **missed** |
+The slice's power on the streams that one row per cycle allows, by sign-off's
+power check on the final slice (`make workload-power`, run workload-power-1):
+the FP32 virus draws 48.04 mW, the BF16 sum 46.15 mW (96.1%) and the FP8 sum
+46.19 mW (96.2%), so the FP32 virus stays the heaviest workload and the IR
+limits stand as set on it (specification, section 10).
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 2.0's first pass:
 
-- The hot-spot remedy is built in before signal routing (power plan 1.1,
-  specification section 10.2): a strap pair at half pitch over the slice's
-  lane band in the grid stage, and a strap pair with via stacks over every
-  core_clk buffer, inverter and clock gate as the first step of global
-  routing (at the top, all but the 1,020 tag FIFO entry gates). Release 1.0's
-  grid and IR stage still build with `POWER_PLAN=1.0`, and its maps rebuild
-  byte for byte. The before and after maps are in [doc/layout/](doc/layout/).
-- The cause of release 1.0's skew growth is found: the tree builder's wire
-  estimate read the control column's trunks 5 to 10 ps faster each than
-  extraction, and the southern half of the tree ran through five to seven of
-  them (specification, section 9.1). The top's tree builder now estimates
-  from the extraction rules (a hook in [tools/](tools/)); the gated branches
-  spread 10 to 33 ps instead of 50 to 61 ps, and the skew is 75.3 ps at SS.
-- The hot-spot measure (`scripts/ir_hotspots.py`, `make ir-hotspots`) and its
-  check on a damaged input (`make check-hotspots-broken`).
-- `make model` fails plainly without rumur and ran again (specification,
-  section 13); the before-map folder is named once in the Makefile.
-- The project's own checks pass on the release build: scan shift through all
-  16 slice chains and 18 top chains, no unknown control output after each
-  reset (RTL and synthesized netlists), flat timing (setup +31.4 ps at SS,
-  hold +2.2 ps at FF between registers, skew 75.3 ps at SS and 54.1 ps at FF),
-  SLVT share and cell counts (4.76%, 212,429 cells) and the IR margin.
-- CI: `.ci/run` passed all eight steps in a fresh clone of commit 19f9f2d,
-  with an empty HOME and PATH alone set, in 641 s (run ci-11; ci-10 on
-  a6c38ed in 686 s, ci-9 on bdb2568 on the newly laid machine in 637 s).
+- Two alignment lanes per slice (lane 0 bits 31:0, lane 1 bits 63:32 of every
+  word), the one-lane branches removed; the tracker grants in every cycle and
+  the completed-row latency is 14, stated as a change of release 2.0 in the
+  interface (section 9) and the integration notes. FP32, BF16 and FP8 reduce
+  1,000 rows per 1,000 cycles; the locked top testbench passes unchanged.
+- The slice testbench takes its lane timing from the testbench package, stops
+  with a plain message on a design of the other lane count (`make
+  check-slice-bench-lanes-broken`), reads rows back to back with random
+  operation, format, rounding mode and mask, and checks FP rows against the
+  reference model's vectors. Its sticky vectors found a fault of the lane's
+  BF16 alignment, also in release 1.x, fixed in c2561d6 (interface, section 9).
+- Memory power is counted once: the virus's own activity gives each macro
+  2.0 mW in sign-off's report, with no addition (design review, DR-13).
+- Cells by unit after synthesis and placement at both levels (`make
+  cell-units`), the planned size corrected to them and the cost of two lanes
+  with an estimate of a BF16 and FP8 lane alone (specification, sections 5.3
+  and 12).
+- Floorplans at 53% starting utilization (specification, section 8), and the
+  grids sized before signal routing on the first placed design's estimated
+  virus power (section 10); the top's share is missed, see Open.
+- CI: `.ci/run` passed all ten steps in a fresh clone of commit a6838d2, on
+  the frozen two-lane RTL, with an empty HOME and PATH alone set, in 1,040 s
+  while sign-off runs used the machine (run ci-14). The top's mutants now run
+  in a chain of their own, and the slice's testbench joined CI.
+- A trial variable such as MACRO_CLOCK_BUFFER enters only the stamp of the
+  stage that reads it.
 
 Open:
 
-- BF16 and FP8 throughput is 500 rows per 1,000 cycles against 1,000, because
-  one 52-bit lane holds half a BF16 or FP8 row (specification, section 5.3).
-  Both rows stand in [signoff/pending](signoff/pending).
-- Two hot-spot targets are missed (table above). In the slice the eight macro
-  clock buffers (BUFx12, 47 uA each) keep about 0.74 to 0.82 mV of excess with
-  a stack on each rail within 0.5 um, standing where their rows' rails end at
-  the macros; a trial with a BUFx4 there (run slice-trial-bufx4-1) reached
-  only -47% and -39% and cost 16 ps of setup; at the top the level's worst drop, at
-  the slices' supply pins, rose 0.5% with each slice's power (34.61 mW
-  against 34.44 mW). Specification, section 10.2, gives the reasons.
-- Flat hold at FF between registers is +2.2 ps against release 1.0's +2.7 ps,
-  a miss of 0.5 ps on a scan-shift step inside the top's tag FIFO, which the
-  top's ECO leaves since it is above its 2 ps margin.
-- The placed total is 6,429 cells (3.1%) over the requirements' 206,000, all
-  of it in the top. Release 1.1's top has 1,138 cells more than release 1.0's,
-  829 of them hold buffers of the clock-tree stage since the tree is built on
-  the extraction rules' estimate (specification, section 12).
-- Surviving mutants: the slice's control draw leaves three to its whole bench
-  (two argued equivalent, and slice 105, a miss that shows only in res_data
-  between rows) and six to the design's own bench alone, which binds at a
-  release (slice 97 and 99 equivalent at the top's ports, slice 104 a miss
-  like 105), so the slice's control figure at a release is 14 of 20, exactly
-  the bar; no check of the top's ports against the specification can catch
-  them. The top's draw leaves five (argued equivalent). See
-  [doc/design_review.rst](doc/design_review.rst), section 5.
+- Top: the static drop on the virus is 1.869% on VDD and 2.141% on VSS
+  against the top's 2.0% share (run top-ir-fix-1); with the slice's share the
+  drop at 1.25 times virus power is 2.536% and 2.884%, inside the
+  requirements' 3%. Sign-off draws each slice's 48.04 mW at the centre of its
+  supply pins, and the worst drops lie there, 15.0 mV against 8.9 mV for the
+  worst of the top's own cells. The grids were sized on the current per bump
+  (22.8 mA, against 25.8 mA in release 1.1), which fell, while the current of
+  each slice rose 39%; the strap plan over the slices has to follow the
+  slice's current (record, section 7).
+- Top: hold at FF misses by 4.2 ps on 155 ingress endpoints of u_slice2, where
+  the ECO's routing of its hold buffers came out slower than its repair read
+  them; one port buffer (output4193, driving ahb_hrdata[20]) stands 186 um from
+  its north-edge pin and its output slews 449.8 ps against 320 ps. Both are
+  closure items (record, section 7).
+- The die-area goals of both levels still hold release 1.x's outlines; they
+  stand in [signoff/pending](signoff/pending) with the measured outlines.
+- The slice's mutants by the design's own bench (the top testbench at
+  u_slice3), which bind at a release: 25 of 30 against 26, and 14 of 20 in
+  control, exactly the bar (run slice-release-4, SIGNOFF FAIL on mutants and
+  the pending die-area goal). Survivors 5, 10 and 25 are caught at the
+  slice's ports by the slice testbench, which does not count at a release,
+  and the top testbench, which is locked, cannot see them at the top's
+  ports; 14 and 26 change only the sign of an exactly zero sum that another
+  nonzero operand always prevents (record, section 2).
+- The placed total of 301,712 cells is 46% over the requirements' estimate of
+  about 206,000, the cost of the second lane and of the top's port buffers and
+  repeaters (specification, section 12).
+- The integration notes' pin positions, views, clocks and IR figures are
+  still release 1.1's; release 2.0's come with its hand-off.
+
+## Release 2.0, first pass
+
+The first full pass ran `make signoff` at commit 6df8776 (86.7 min): both
+levels to GDS, the whole sign-off of each, flat timing and the project's own
+checks ([runs/2026-12-21-two-lanes.rst](runs/2026-12-21-two-lanes.rst),
+section 7). Before it, the layouts were judged at placement: worst setup at SS
++32.2 ps in the slice and +83.8 ps at the top, so no long path called for an
+RTL change. The first pass measured:
+
+| Level | Outline at 53% | Cells, synthesized | Cells, placed | Cells, routed | Virus power | Worst setup, SS | Worst hold, FF |
+|---|---|---|---|---|---|---|---|
+| slice | 163.62 x 82.89 um, 13,562 um2 | 33,281 | 35,018 | 37,472 | 48.04 mW | +24.9 ps | +5.2 ps |
+| top (own cells) | 182.79 x 717.66 um, 131,180 um2 | 12,360 | 21,568 | 28,798 | 396.61 mW with the slices | +14.3 ps | -4.2 ps |
+| all | | 278,608 | 301,712 | 328,574 | | +15.8 ps flat | +5.2 ps flat |
+
+The synthesized and placed counts are those of `make cell-units` (run
+cell-units-2), the routed ones those of the final stage; the flat figures are
+between registers (run flat-9). The layout pictures in
+[doc/layout/](doc/layout/) (sgr_slice.png and sgr_top.png) are those of this
+pass; the IR maps there are still release 1.1's.
 
 ## Release 1.1
 
@@ -153,6 +173,50 @@ out byte for byte the same.
   wire estimate (section 9.1). The RTL, constraints and floorplans are
   release 1.0's; the sign-off configuration takes the final stage of each
   level (10_eco) from make.
+
+The hot spots of releases 1.0 and 1.1, against the targets of specification
+section 10.1 (sign-off's IR checks on the virus, ten worst excesses of a
+cell's drop over the median of its neighbours within 10 um; `make
+ir-hotspots` on release 1.1's build, release 1.0's from runs slice-plan10-2
+and top-plan10-ir-2, which repeat slice-signoff-9 and top-signoff-6):
+
+| Level | Figure | Release 1.0 | Release 1.1 | Target |
+|---|---|---|---|---|
+| slice | ten worst excesses, clock cells, VDD / VSS | 1,112.7 / 1,170.2 uV | 682.0 / 711.6 uV (-39%) | halved: **missed** |
+| slice | ten worst excesses, lane cells, VDD / VSS | 736.0 / 666.3 uV | 280.4 / 280.7 uV (-62%, -58%) | halved: met |
+| slice | worst drop, clock / lane area / level, VDD | 1,491 / 1,445 / 1,538 uV | 873 / 539 / 1,185 uV | no worse: met |
+| slice | worst drop, clock / lane area / level, VSS | 1,738 / 1,333 / 1,738 uV | 829 / 639 / 1,115 uV | no worse: met |
+| top | ten worst excesses, clock cells, VDD / VSS | 1,505.5 / 1,499.2 uV | 539.4 / 533.2 uV (-64%) | halved: met |
+| top | worst drop, clock cells, VDD / VSS | 5,853 / 5,166 uV | 4,707 / 4,011 uV | no worse: met |
+| top | worst drop, level, VDD / VSS | 11,411 / 10,531 uV | 11,464 / 10,580 uV (+0.5%) | no worse: **missed** |
+
+What release 1.1 left open:
+
+- BF16 and FP8 throughput is 500 rows per 1,000 cycles against 1,000, because
+  one 52-bit lane holds half a BF16 or FP8 row (specification, section 5.3).
+  Both rows stood in signoff/pending at release 1.1.
+- Two hot-spot targets are missed (table above). In the slice the eight macro
+  clock buffers (BUFx12, 47 uA each) keep about 0.74 to 0.82 mV of excess with
+  a stack on each rail within 0.5 um, standing where their rows' rails end at
+  the macros; a trial with a BUFx4 there (run slice-trial-bufx4-1) reached
+  only -47% and -39% and cost 16 ps of setup; at the top the level's worst drop, at
+  the slices' supply pins, rose 0.5% with each slice's power (34.61 mW
+  against 34.44 mW). Specification, section 10.2, gives the reasons.
+- Flat hold at FF between registers is +2.2 ps against release 1.0's +2.7 ps,
+  a miss of 0.5 ps on a scan-shift step inside the top's tag FIFO, which the
+  top's ECO leaves since it is above its 2 ps margin.
+- The placed total is 6,429 cells (3.1%) over the requirements' 206,000, all
+  of it in the top. Release 1.1's top has 1,138 cells more than release 1.0's,
+  829 of them hold buffers of the clock-tree stage since the tree is built on
+  the extraction rules' estimate (specification, section 12).
+- Surviving mutants: the slice's control draw leaves three to its whole bench
+  (two argued equivalent, and slice 105, a miss that shows only in res_data
+  between rows) and six to the design's own bench alone, which binds at a
+  release (slice 97 and 99 equivalent at the top's ports, slice 104 a miss
+  like 105), so the slice's control figure at a release is 14 of 20, exactly
+  the bar; no check of the top's ports against the specification can catch
+  them. The top's draw leaves five (argued equivalent). See
+  [doc/design_review.rst](doc/design_review.rst), section 6.
 
 ## Release 1.0
 
@@ -192,27 +256,31 @@ for and how it is made.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2a0f890, after the last changes that the first
-whole sign-offs called for: STATUS.empty registered in core_clk, the test-mode
-reset bypass as an instantiated gate, and the slice's arrival register taking
-wr_data at every edge. Later RTL changes need a reason from a report, a review
-or a failing test. Each level's measured areas are given below, from release
-1.1's build.
+The RTL is frozen for release 2.0 at commit c2561d6, the last change to rtl/:
+two alignment lanes in every slice (c4e6c10) and the BF16 alignment fix that
+the slice testbench's sticky vectors called for (c2561d6). CI was measured on
+this RTL (run ci-14). Later RTL changes need a reason from a report, a review
+or a failing test. Each level's measured areas are given below, from the first
+full pass at commit 6df8776.
 
 | Level | Cells, synthesized | Cell area, synthesized | Cells, routed | Cell area, routed | Macro area | Outline |
 |---|---|---|---|---|---|---|
-| slice | 19,131 | 2,647 um2 | 23,070 | 3,314 um2 | 2,247 um2 (8 macros) | 139.32 x 70.74 um, 52.92% at start |
-| top | 12,353 | 2,301 um2 | 27,869 | 4,017 um2 | 78,844 um2 (8 slices) | 158.49 x 645.03 um |
+| slice | 33,281 | 4,521 um2 | 37,472 | 5,398 um2 | 2,247 um2 (8 macros) | 163.62 x 82.89 um, 52.61% at start |
+| top | 12,360 | 2,298 um2 | 28,798 | 4,104 um2 | 108,500 um2 (8 slices) | 182.79 x 717.66 um |
+
+Release 1.x's RTL was frozen at commit 2a0f890; release 1.1 builds from its
+own commit, bdb2568.
 
 ## Building and testing
 
 The test command is `make ci` (CI runs `.ci/run`, which installs its packages
-and calls it with the system's Python interpreter). It runs the reference
-model's tests, the sign-off command's lock, design, bench, mutation and
-coverage checks, the slice's flow through global placement with its
-equivalence proof against the RTL, the early constraint checks of both levels,
-the floorplan and scan check, and the top's equivalence proof against its RTL,
-and ends with a line `N passed, M failed`.
+and calls it with the system's Python interpreter). It runs, in three chains
+side by side, the reference model's tests and the sign-off command's lock,
+design, bench and coverage checks; the top's mutation check; and the slice's
+flow through global placement with its equivalence proof against the RTL, the
+early constraint checks of both levels, the floorplan and scan check, the
+top's equivalence proof against its RTL and the slice's own testbench. It ends
+with a line `N passed, M failed`.
 
 Other targets:
 
@@ -230,7 +298,9 @@ Other targets:
 | `make equiv-slice`, `make equiv-top` | equivalence proofs of the placed slice and the synthesized top |
 | `make model` | the Murphi models of the flit, credit and tracker protocol (outside CI; needs rumur) |
 | `make checks` | the project's own checks: scan shift, X after reset, flat timing, cells, IR margin |
-| `make checks-broken` | each own check, and the hot-spot measure, on a damaged input, passing only when the check fails |
+| `make checks-broken` | each own check, the hot-spot measure, the cell tables and the slice testbench's lane check on a damaged input, passing only when the check fails |
+| `make cell-units` | cells and area by unit after synthesis and placement of both levels, each table held to the stage's own count |
+| `make workload-power` | sign-off's power check on the final slice for the FP32 virus and the BF16 and FP8 streams, side by side, and their table |
 
 Each layout stage is redone when the content of its inputs changes.
 `POWER_PLAN` (1.1 by default, or 1.0) selects the power plan: plan 1.1 adds
