@@ -13,6 +13,9 @@ proc virus_activity {} {
     set_power_activity -global -activity $rate -duty 0.5
 
     # Every macro reads and writes in every cycle, and every clock gate is open.
+    # The timer leaves these pins at the global rate all the same (duty 0.5 on
+    # u_buf0.u_ram/ren_in, set on the pin or on its driver), so the memories
+    # are counted at the view's 2.0 mW where the power is summed.
     set enables [concat [get_pins -quiet */ren_in] [get_pins -quiet */wen_in] [get_pins -quiet */ENA]]
     if {[llength $enables]} {
         set_power_activity -pins $enables -activity 0 -duty 1
