@@ -97,3 +97,5 @@ top-ir-fix-1,sgr_top,a6838d2,ir,,,,,,28798,4103.5,2026-12-21-two-lanes.rst
 flat-9,both,6df8776,flat,15.8,0,5.2,,,328574,,2026-12-21-two-lanes.rst
 ci-14,both,a6838d2,ci,,,,,,,,2026-12-21-two-lanes.rst
 slice-release-4,sgr_slice,a6838d2,release,24.9,0,5.2,0,0,37472,5397.7,2026-12-21-two-lanes.rst
+ci-15,both,1436fc3,ci,,,,,,,,2026-12-21-two-lanes.rst
+top-pending-1,sgr_top,c10fbb9,signoff,,,,,,28798,4103.5,2026-12-21-two-lanes.rst

@@ -83,7 +83,8 @@ Closed in release 2.0's first pass:
   virus power (section 10); the top's share is missed, see Open.
 - CI: `.ci/run` passed all ten steps in a fresh clone of commit a6838d2, on
   the frozen two-lane RTL, with an empty HOME and PATH alone set, in 1,040 s
-  while sign-off runs used the machine (run ci-14). The top's mutants now run
+  while sign-off runs used the machine (run ci-14), and in 886 s at commit
+  1436fc3 (run ci-15). The top's mutants now run
   in a chain of their own, and the slice's testbench joined CI.
 - A trial variable such as MACRO_CLOCK_BUFFER enters only the stamp of the
   stage that reads it.
@@ -98,7 +99,8 @@ Open:
   worst of the top's own cells. The grids were sized on the current per bump
   (22.8 mA, against 25.8 mA in release 1.1), which fell, while the current of
   each slice rose 39%; the strap plan over the slices has to follow the
-  slice's current (record, section 7).
+  slice's current (record, section 7). This, the hold and the slew items
+  below stand in [signoff/pending](signoff/pending) with their figures.
 - Top: hold at FF misses by 4.2 ps on 155 ingress endpoints of u_slice2, where
   the ECO's routing of its hold buffers came out slower than its repair read
   them; one port buffer (output4193, driving ahb_hrdata[20]) stands 186 um from
