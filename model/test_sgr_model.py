@@ -615,3 +615,8 @@ def test_virus_rows():
                 assert 0 < exponent < 255
                 exponents.add(exponent)
     assert max(exponents) - min(exponents) <= 16
+
+
+def test_slice_vectors_match_their_generator():
+    import gen_slice_cases
+    assert gen_slice_cases.OUT_FILE.read_text() == gen_slice_cases.sticky_text()
