@@ -99,3 +99,4 @@ ci-14,both,a6838d2,ci,,,,,,,,2026-12-21-two-lanes.rst
 slice-release-4,sgr_slice,a6838d2,release,24.9,0,5.2,0,0,37472,5397.7,2026-12-21-two-lanes.rst
 ci-15,both,1436fc3,ci,,,,,,,,2026-12-21-two-lanes.rst
 top-pending-1,sgr_top,c10fbb9,signoff,,,,,,28798,4103.5,2026-12-21-two-lanes.rst
+ci-16,both,7c3c9a8,ci,,,,,,,,2026-12-21-two-lanes.rst

@@ -83,8 +83,9 @@ Closed in release 2.0's first pass:
   virus power (section 10); the top's share is missed, see Open.
 - CI: `.ci/run` passed all ten steps in a fresh clone of commit a6838d2, on
   the frozen two-lane RTL, with an empty HOME and PATH alone set, in 1,040 s
-  while sign-off runs used the machine (run ci-14), and in 886 s at commit
-  1436fc3 (run ci-15). The top's mutants now run
+  while sign-off runs used the machine (run ci-14), in 886 s at commit
+  1436fc3 (run ci-15) and in 901 s at 7c3c9a8 (run ci-16), whose model tests
+  also check that the slice's sticky vectors equal their generator's output. The top's mutants now run
   in a chain of their own, and the slice's testbench joined CI.
 - A trial variable such as MACRO_CLOCK_BUFFER enters only the stamp of the
   stage that reads it.
