@@ -25,5 +25,5 @@ name = "*"
 uncertainty_ns = [0.008, 0.030]    # hold, setup
 
 [[goal]]
-figure = "die_area_um2"            # outline at RTL freeze: 139.32 x 70.74 um, 53% starting utilization
-max = 9856
+figure = "die_area_um2"            # outline at the RTL freeze of release 2.0: 163.62 x 82.89 um, 53% starting utilization
+max = 13563

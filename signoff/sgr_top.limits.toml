@@ -73,5 +73,5 @@ figure = "bench_row_latency_cycles"   # FIGURE row_latency_cycles
 max = 15                              # completed row to east output register
 
 [[goal]]
-figure = "die_area_um2"                 # outline at RTL freeze: 158.49 x 645.03 um
-max = 102231
+figure = "die_area_um2"                 # outline at the RTL freeze of release 2.0: 182.79 x 717.66 um
+max = 131182
