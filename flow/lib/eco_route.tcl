@@ -3,19 +3,48 @@
 # Rerouting and filling after edits on a routed stage
 # ==============================================================================
 
-# Master, place, orientation and nets of every cell, to tell what an edit
-# changed
+# Master, place, orientation and the net on each pin of every cell, to tell
+# what an edit changed
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
         set nets {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-            lappend nets [[$iterm getNet] getName]
+            lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
         }
         dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
     }
     return $states
+}
+
+# Nets whose wires an edit invalidated: every net of a cell that was added,
+# removed, resized or moved, and of a cell that only changed connections,
+# the nets on the pins that changed. A hold buffer ahead of one slice pin
+# must not take the wires off the other pins of the slice: rerouted, their
+# delays move, and paths that met hold by a few picoseconds fail.
+proc touched_nets {before after} {
+    set touched {}
+    foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+        set old {}
+        set new {}
+        if {[dict exists $before $name]} { set old [dict get $before $name] }
+        if {[dict exists $after $name]} { set new [dict get $after $name] }
+        if {$old eq $new} continue
+        if {[lrange $old 0 2] ne [lrange $new 0 2]} {
+            foreach {pin net} [concat [lindex $old 3] [lindex $new 3]] { dict set touched $net 1 }
+            continue
+        }
+        set old_pins [lindex $old 3]
+        set new_pins [lindex $new 3]
+        foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+            set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+            set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+            if {$old_net eq $new_net} continue
+            foreach net [list $old_net $new_net] { if {$net ne ""} { dict set touched $net 1 } }
+        }
+    }
+    return $touched
 }
 
 # Nets named in a router's violation report, none if it has none
@@ -27,23 +56,13 @@ proc drc_nets {report} {
     return [lsort -unique [lmap match [regexp -all -inline {net:\S+} $text] { string range $match 4 end }]]
 }
 
-# Every net of a cell that was added, removed, resized, moved or reconnected
-# since the states in before loses its wires, as do the nets in extra. The
-# router then takes them again, and the stage is filled, checked and saved as
-# stage.
+# The nets that edits invalidated since the states in before lose their
+# wires, as do the nets in extra. The router then takes them again, and the
+# stage is filled, checked, saved as stage and extracted.
 proc reroute_and_save {before stage {extra {}}} {
     global signal_layers rc_rules fill_cells
 
-    set after [cell_states]
-    set touched {}
-    foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
-        set old {}
-        set new {}
-        if {[dict exists $before $name]} { set old [dict get $before $name] }
-        if {[dict exists $after $name]} { set new [dict get $after $name] }
-        if {$old eq $new} continue
-        foreach net [concat [lindex $old 3] [lindex $new 3]] { dict set touched $net 1 }
-    }
+    set touched [touched_nets $before [cell_states]]
     foreach name $extra { dict set touched $name 1 }
 
     set block [ord::get_db_block]

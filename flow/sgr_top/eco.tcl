@@ -29,15 +29,14 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 # Slice clock entries
 # ------------------------------------------------------------------------------
-# The tree is balanced on estimated wires. On the routed top of run
-# top-signoff-5 the branches to the slices' clock pins came out up to 43 ps
-# apart at SS, with the slices' own spread only 17 ps: most of the core-clock
-# skew. Every slice has the same view, so equal arrivals at their pins give
-# equal arrivals at their registers. On sign-off's extraction, each slice gets as many clock buffers
-# ahead of its pin as whole buffer delays fit between its arrival and the
-# median of the eight. The median rather than the latest, because the top's
-# own registers span more than the slices then do, and every picosecond that
-# a slice is clocked later costs hold delay on the ingress paths into it.
+# The tree is balanced on estimated wires, and the routed branches to the
+# slices' clock pins came out 19 ps (run top-signoff-9) to 42 ps apart at SS,
+# most of the core-clock skew. Every slice has the same view, so equal
+# arrivals at their pins give equal arrivals at their registers. On sign-off's
+# extraction, each slice gets as many clock buffers ahead of its pin as fit
+# between its arrival and the latest slice's, one buffer delay beyond it at
+# most. The latest slice sets the ingress hold into the slices, so an earlier
+# one clocked up to it costs no hold that the latest does not already need.
 proc slice_clock_arrivals {pins} {
     set arrivals {}
     foreach pin $pins { dict set arrivals $pin [pin_clock_arrival $pin core_clk slow] }
@@ -45,18 +44,16 @@ proc slice_clock_arrivals {pins} {
 }
 set slice_pins [lmap inst [get_cells u_slice*] { get_full_name [get_pins [get_full_name $inst]/core_clk] }]
 set arrivals   [slice_clock_arrivals $slice_pins]
-set sorted     [lsort -real [dict values $arrivals]]
-set count      [llength $sorted]
-set median     [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+set latest     [tcl::mathfunc::max {*}[dict values $arrivals]]
 dict for {pin arrival} $arrivals {
     set slice [lindex [split $pin /] 0]
-    set added [expr {max(0, round(($median - $arrival) / $slice_clock_step))}]
+    set added [expr {int(floor(($latest + $slice_clock_overshoot - $arrival) / $slice_clock_step))}]
     for {set index 0} {$index < $added} {incr index} {
         insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $pin] \
             -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
     }
-    puts [format "slice clock: %s at %.1f ps, %.1f ps before the median, %d buffers" \
-        $pin $arrival [expr {$median - $arrival}] $added]
+    puts [format "slice clock: %s at %.1f ps, %.1f ps before the latest, %d buffers" \
+        $pin $arrival [expr {$latest - $arrival}] $added]
 }
 dict for {pin arrival} [slice_clock_arrivals $slice_pins] {
     puts [format "slice clock: %s at %.1f ps" $pin $arrival]
@@ -81,3 +78,26 @@ check_placement
 
 # Nets that the detailed route left with violations are routed again too.
 reroute_and_save $before 10_eco [drc_nets [stage_path 8_route drc.rpt]]
+
+# ------------------------------------------------------------------------------
+# Further rounds on the routed result
+# ------------------------------------------------------------------------------
+# The hold buffers' own wires are known only once routed. Each round repairs
+# hold again on the extraction of the last one, until the fast corner meets
+# the goal or the rounds run out. Sign-off judges what is left.
+for {set round 2} {$round <= $eco_rounds} {incr round} {
+    set worst [worst_slack -min -corner fast]
+    puts [format "eco round %d: fast hold %.1f ps on the extraction of round %d" $round $worst [expr {$round - 1}]]
+    if {$worst >= $eco_hold_goal} break
+    remove_fillers
+    set before [cell_states]
+    global_route -start_incremental
+    repair_hold $eco_hold_margin
+    detailed_placement
+    check_placement
+    reroute_and_save $before 10_eco
+}
+set worst [worst_slack -min -corner fast]
+if {$worst < $eco_hold_goal} {
+    puts [format "WARNING eco: fast hold %.1f ps after %d rounds, below the goal of %.1f ps" $worst $eco_rounds $eco_hold_goal]
+}

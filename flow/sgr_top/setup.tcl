@@ -127,17 +127,25 @@ set held_ports        {test_mode}
 # ------------------------------------------------------------------------------
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_max_skew    40
-# Delay cell ahead of an early slice's clock pin, and what one adds to the
-# pin's arrival at SS on sign-off's extraction, its own delay and the load
-# that it puts on the branch
-set slice_clock_buffer BUFx4_ASAP7_75t_R
-set slice_clock_step   40.0
+# Delay cell ahead of an early slice's clock pin, what one adds to the pin's
+# arrival at SS on sign-off's extraction of the two-lane top (its own delay
+# and the load that it puts on the branch), and how far past the latest
+# slice's arrival it may take a pin
+set slice_clock_buffer BUFx4f_ASAP7_75t_R
+set slice_clock_step   31.8
+set slice_clock_overshoot 8.0
 set gate_padding      4
 set hold_margin       5
-# The ECO repairs hold on sign-off's extraction. At 2 ps the two-lane top's
-# ingress paths into u_slice0 came out of the ECO's own routing at -2.6 ps
-# and at -4.0 ps in sign-off (run top-slack-1), none with a hold buffer.
-set eco_hold_margin   8
+# The ECO repairs hold on sign-off's extraction. Paths without a hold buffer
+# into u_slice0 (run top-slack-1) and u_slice2 (run top-signoff-9) failed
+# after its routing because every net of a slice that got one buffer was
+# routed again. Only the changed pins' nets are now, so the margin covers
+# the buffers' own wires alone.
+set eco_hold_margin   4
+# Rounds of hold repair on the ECO's own routing, and the fast-corner hold
+# that ends them, on the flow's extraction
+set eco_rounds        3
+set eco_hold_goal     2.0
 
 # ------------------------------------------------------------------------------
 # Routing
