@@ -36,3 +36,33 @@ check-slice-bench-lanes-broken:
 	@grep -q '^BENCH FAIL lane count: ' $(LANES_CHECK)/run.log \
 	    || { echo "FAIL the damaged input failed for another reason, see $(LANES_CHECK)/run.log"; exit 1; }
 	@echo "PASS the damaged input fails"
+
+# ------------------------------------------------------------------------------
+# Top port buffers beside their pins
+# ------------------------------------------------------------------------------
+# The damaged inputs are a copy of the stage with the buffer of ahb_hrdata[20]
+# moved 186 um off its pin, and a folder that holds no database.
+PORTS_CHECK  = $(CHECKS)/port_buffers
+PORTS_STAGE ?= $(TOP_FINAL)
+PORTS_RUN    = DESIGN=sgr_top VIEWS_DIR=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME) PORTS_STAGE=$(PORTS_STAGE) \
+               $(CHECK_TIMER) scripts/check_port_buffers.tcl
+
+.PHONY: check-port-buffers check-port-buffers-broken
+check-port-buffers:
+	@mkdir -p $(PORTS_CHECK)
+	@BUILD_DIR=$(abspath $(TOP)) PORTS_REPORT=$(abspath $(PORTS_CHECK))/sgr_top_$(PORTS_STAGE).txt $(PORTS_RUN) \
+	    > $(PORTS_CHECK)/sgr_top_$(PORTS_STAGE).log 2>&1 \
+	    || { grep "^FAIL" $(PORTS_CHECK)/sgr_top_$(PORTS_STAGE).log || tail -3 $(PORTS_CHECK)/sgr_top_$(PORTS_STAGE).log; exit 1; }
+	@grep "^PASS" $(PORTS_CHECK)/sgr_top_$(PORTS_STAGE).log
+
+check-port-buffers-broken:
+	@rm -rf $(PORTS_CHECK)/broken
+	@mkdir -p $(PORTS_CHECK)/broken/moved $(PORTS_CHECK)/broken/empty
+	MOVE_SOURCE=$(abspath $(TOP))/$(PORTS_STAGE).odb MOVE_TARGET=$(abspath $(PORTS_CHECK))/broken/moved/$(PORTS_STAGE).odb \
+	    MOVE_PORT='ahb_hrdata[20]' $(CHECK_TIMER) tests/port_buffers/move_buffer.tcl > $(PORTS_CHECK)/broken/move.log 2>&1 \
+	    || { grep "^FAIL" $(PORTS_CHECK)/broken/move.log || tail -3 $(PORTS_CHECK)/broken/move.log; exit 1; }
+	@grep "^moved" $(PORTS_CHECK)/broken/move.log
+	$(call expect_failure,BUILD_DIR=$(abspath $(PORTS_CHECK))/broken/moved PORTS_REPORT=$(abspath $(PORTS_CHECK))/broken/moved.txt \
+	    $(PORTS_RUN),$(PORTS_CHECK)/broken/moved.log,^FAIL ahb_hrdata\[20\]: .* um from its pin)
+	$(call expect_failure,BUILD_DIR=$(abspath $(PORTS_CHECK))/broken/empty PORTS_REPORT=$(abspath $(PORTS_CHECK))/broken/empty.txt \
+	    $(PORTS_RUN),$(PORTS_CHECK)/broken/missing.log,^FAIL missing .*$(PORTS_STAGE).odb)
