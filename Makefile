@@ -475,9 +475,9 @@ XRESET_MODELS     := models/fakeregfile_128x64.v
         check-cells check-cells-broken check-ir check-ir-broken cell-units check-cell-units-broken
 
 checks: check-scan-slice check-scan-top check-xreset check-xreset-netlist \
-        check-flat-timing check-cells check-ir
+        check-flat-timing check-cells check-ir check-port-buffers
 checks-broken: check-scan-broken check-xreset-broken check-cells-broken check-ir-broken check-flat-broken check-hotspots-broken \
-               check-cell-units-broken check-slice-bench-lanes-broken
+               check-cell-units-broken check-slice-bench-lanes-broken check-port-buffers-broken
 
 # Expect a failure: $(1) command, $(2) log, $(3) line that the failure must print
 define expect_failure

@@ -690,6 +690,14 @@ each slice's rows. AHB-Lite and the TAP pins sit on the north edge, scan on the
 south edge. Slices route M1 to M6 and the top M1 to M7. M8 and M9 carry power
 only.
 
+Every signal port but a clock has a buffer of its own, which the floorplan
+places on the free site nearest the pin and fixes there, so that placement,
+repair and the ECO leave it in place. The west edge holds up to 5 pins within
+one row height and 24 within ten rows, so its buffers stand up to three deep
+from the core's edge and within 2 um of their pins. Every cell on a port's net
+must stand within 5 um of the pin (make check-port-buffers), where its wire is
+under 1 fF beside the 4 fF port load.
+
 9 Clocking
 ==========
 

@@ -15,6 +15,7 @@ load_stage 5_place
 # own here, kept out of the repairs, which remove hand-placed buffers.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $port_buffer]
+set scan_port_buffers {}
 foreach port [concat [bus_bits scan_in] [bus_bits scan_out]] {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
@@ -23,9 +24,12 @@ foreach port [concat [bus_bits scan_in] [bus_bits scan_out]] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
     }
+    # Only a port buffer of the floorplan's, which is dont_touch, counts. A
+    # buffer that placement repair put on a bare port can stand far from the
+    # pin: on scan_out[16] one stood 207 um away.
     set input [expr {[$bterm getIoType] eq "INPUT"}]
-    if {$input && [llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    if {!$input && [llength $loads] == 0 && $driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+    if {$input && [llength $loads] == 1 && [[[lindex $loads 0] getInst] isDoNotTouch]} continue
+    if {!$input && [llength $loads] == 0 && $driver ne "" && [[$driver getInst] isDoNotTouch]} continue
 
     set name [string map {[ _ ] {}} $port]
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
@@ -55,10 +59,16 @@ foreach port [concat [bus_bits scan_in] [bus_bits scan_out]] {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells ${name}_buffer]
+    lappend scan_port_buffers $buffer
     puts "scan port buffer: $port"
 }
 global_connect
 detailed_placement
+
+# Legalized beside their pins, they are fixed there like the floorplan's.
+foreach buffer $scan_port_buffers {
+    $buffer setPlacementStatus FIRM
+}
 
 # ------------------------------------------------------------------------------
 # Trees

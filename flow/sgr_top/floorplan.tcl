@@ -107,25 +107,7 @@ source $flow_dir/sgr_top/pins.tcl
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach port $held_ports {
-    insert_buffer -buffer_cell $port_buffer -net [[port_net_of $port] getName] \
-        -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
-
-# Repair removes buffers that it did not put in, and hold repair puts its own
-# beside them at the port, so the port buffers are kept out of its reach.
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} continue
-    set inst [[lindex $iterms 0] getInst]
-    if {[[$inst getMaster] getName] eq $port_buffer} { lappend port_buffers [$inst getName] }
-}
-set_dont_touch [get_cells $port_buffers]
-puts "port buffers: [llength $port_buffers]"
+source $flow_dir/sgr_top/port_buffers.tcl
 
 # ------------------------------------------------------------------------------
 # Routing layers and checks
