@@ -100,6 +100,48 @@ if {[dict get $judged max] < 0} { fail "setup slack [format %.1f [dict get $judg
 if {[dict get $judged min] < 0} { fail "hold slack [format %.1f [dict get $judged min]] ps between registers" }
 
 # ------------------------------------------------------------------------------
+# Port reference, for information
+# ------------------------------------------------------------------------------
+# Flat, the constraints pick the budgets' reference register among all
+# registers, the slices' included, and before the parasitics are read. The
+# top's sign-off picks the top's own register nearest their mean, on its
+# extraction. A port path's slack here differs from sign-off's by the
+# difference of the two registers' arrivals, early for hold and late for
+# setup, so the ingress paths are also given against the top's register.
+proc core_arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { return {} }
+    return [list $early $late]
+}
+set own {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {[string match u_slice* [get_full_name $pin]]} continue
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set arrival [core_arrival $pin]
+    if {[llength $arrival]} { dict set own [get_full_name $pin] [list {*}$arrival [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]] }
+}
+if {[llength $core_outside] < 4} {
+    say "port reference: none, the clocks are ideal"
+} elseif {![dict size $own]} {
+    fail "no core_clk registers of the top's own for the port reference"
+} else {
+    set own_mean [expr {[tcl::mathop::+ {*}[lmap {name arrival} $own { lindex $arrival 2 }]] / [dict size $own]}]
+    set own_reference [lindex [lsort -real -index 0 [lmap {name arrival} $own { list [expr {abs([lindex $arrival 2] - $own_mean)}] $name }]] 0 1]
+    set flat_reference [lindex $core_outside end]
+    lassign [core_arrival $flat_reference] flat_early flat_late
+    lassign [dict get $own $own_reference] own_early own_late
+    say [format "%-28s %10.1f %10.1f  %s" "port reference, flat" $flat_late $flat_early [get_full_name $flat_reference]]
+    say [format "%-28s %10.1f %10.1f  %s" "port reference, top's own" $own_late $own_early $own_reference]
+    set ingress [get_ports {ing_valid[*] ing_group[*] ing_data[*]}]
+    set row {}
+    foreach side {max min} shift [list [expr {$flat_late - $own_late}] [expr {$own_early - $flat_early}]] {
+        set worst [lindex [find_timing_paths -from $ingress -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+        lappend row [format %.1f [expr {[get_property $worst slack] + $shift}]]
+    }
+    say [format "%-28s %10s %10s" "ingress, top's reference" {*}$row]
+}
+
+# ------------------------------------------------------------------------------
 # Paths across the slice boundary
 # ------------------------------------------------------------------------------
 # Each row gives the worst flat slack through one group of slice pins, and the
