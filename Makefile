@@ -328,16 +328,25 @@ ir-hotspots: $(IR_BEFORE)/sgr_slice/ir/VDD.voltage.csv $(IR_BEFORE)/sgr_top/ir/V
 # Sign-off's own extraction of the final top is built too, for flat timing
 # across the levels.
 top-gds: $(TOP)/$(TOP_FINAL).gds $(TOP)/$(TOP_FINAL).parasitics/SS.spef
-top-ir: $(TOP)/5_place.ir.json
+top-ir: $(TOP)/$(TOP_IR_STAGE).ir_draw.json
 top-picture: $(BUILD)/sgr_top.png
 
-# Early IR drop at virus power on the placed top. Each slice draws the virus
-# power of the database that its views come from.
+# Early IR drop at virus power on the placed top, or on TOP_IR_STAGE. Each
+# slice draws the vectorless virus power of the database that its views come
+# from, or SLICE_MW where given, at the centres of its supply pins as
+# sign-off draws it (ir_draw.json); ir.json keeps the solver's own figures,
+# with each slice's current spread over all its pin nodes.
+TOP_IR_STAGE ?= 5_place
+SLICE_MW     ?=
 $(TOP)/slice_power.json: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/sgr_top/slice_power.tcl flow/sgr_top/virus.tcl
 	$(call run_layout,sgr_top,slice_power,flow/sgr_top/slice_power.tcl,SLICE_BUILD_DIR=$(abspath $(SLICE)) POWER_STAGE=$(SLICE_VIEW_STAGE) POWER_OUT=$(abspath $@))
 
-$(TOP)/5_place.ir.json: $(TOP)/5_place.odb $(TOP)/slice_power.json flow/sgr_top/ir.tcl flow/sgr_top/virus.tcl
-	$(call run_layout,sgr_top,ir,flow/sgr_top/ir.tcl,IR_STAGE=5_place SLICE_POWER=$(abspath $(TOP)/slice_power.json))
+$(TOP)/$(TOP_IR_STAGE).ir.json: $(TOP)/$(TOP_IR_STAGE).odb $(TOP)/slice_power.json flow/sgr_top/ir.tcl flow/sgr_top/virus.tcl
+	$(call run_layout,sgr_top,ir,flow/sgr_top/ir.tcl,IR_STAGE=$(TOP_IR_STAGE) SLICE_POWER=$(abspath $(TOP)/slice_power.json) SLICE_MW=$(SLICE_MW))
+
+$(TOP)/$(TOP_IR_STAGE).ir_draw.json: $(TOP)/$(TOP_IR_STAGE).ir.json flow/sgr_top/ir_draw.py
+	OPENBLAS_NUM_THREADS=$(TOP_THREADS) python3 flow/sgr_top/ir_draw.py $(IR_VOLT) u_slice $@ \
+	    VDD=$(TOP)/ir/$(TOP_IR_STAGE).VDD.sp VSS=$(TOP)/ir/$(TOP_IR_STAGE).VSS.sp
 
 # The slices' GDS replaces their abstract.
 $(TOP)/%.gds: $(TOP)/%.odb $(SLICE)/$(SLICE_FINAL).gds flow/lib/stream_gds.py

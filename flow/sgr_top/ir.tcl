@@ -2,7 +2,8 @@
 # ir.tcl
 # Static IR drop of the top at virus power
 # ==============================================================================
-# IR_STAGE names the stage, SLICE_POWER the slice's virus power figures.
+# IR_STAGE names the stage, SLICE_POWER the slice's virus power figures and
+# SLICE_MW, where set, a slice's power in their place.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/sgr_top/virus.tcl
@@ -34,6 +35,7 @@ close $channel
 if {![regexp {"total_mw": ([0-9.]+)} $text -> slice_mw]} {
     error "no total_mw in $::env(SLICE_POWER)"
 }
+if {[info exists ::env(SLICE_MW)] && $::env(SLICE_MW) ne ""} { set slice_mw $::env(SLICE_MW) }
 set slices [lsort [lmap inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
     $inst getName
@@ -65,6 +67,11 @@ foreach net {VDD VSS} volts [list $voltage 0.0] {
 
     analyze_power_grid -net $net -corner typical -vsrc [file join $ir_dir $net.vsrc] \
         -voltage_file [file join $ir_dir $net.voltage.csv] -error_file [file join $ir_dir $net.errors.txt]
+
+    # The solver spreads each slice's current over all its pin nodes, where
+    # sign-off draws it at the pins' centres: ir_draw.py solves the network
+    # again from this deck with the slices drawn so.
+    write_pg_spice -net $net -vsrc [file join $ir_dir $net.vsrc] -corner typical [file join $ir_dir $stage.$net.sp]
 
     # Worst drop from the instance voltages
     set worst 0.0

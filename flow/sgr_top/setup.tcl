@@ -54,13 +54,20 @@ set top_layer         M7
 set strap_pitch       5.4
 set bump_pitch        50.0
 set bump_pad          16.0
-# M7 straps run at half the lower straps' pitch. Sign-off draws each slice's
-# current at the centre of its supply pins, and the denser M7 spreads it from
-# there into the mesh.
+# Upper straps, sized on the slices' current in grid.tcl: M7 pairs at half
+# the lower straps' pitch, with one more strap in each gap over the slices,
+# M8 at its greatest width, and M9 as wide as lets each pad still cover two
+# straps of its net
+set m7_width          0.544
+set m7_spacing        0.448
 set m7_pitch          2.7
-set mesh_width        1.6
-set mesh_spacing      1.0
-set mesh_pitch        5.2
+set m7_gap_offset     1.844
+set m8_width          2.0
+set m8_spacing        1.0
+set m8_pitch          6.0
+set m9_width          2.4
+set m9_spacing        1.0
+set m9_pitch          6.8
 set supply_pins       0
 
 # Layers of the command nets along the column
