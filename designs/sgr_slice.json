@@ -28,46 +28,27 @@
     "sync": true
   },
   "bench": {
-    "top": "sgr_tb",
+    "top": "sgr_slice_tb",
     "files": [
-      "rtl/sgr_credit.v",
-      "rtl/sgr_egress.v",
-      "rtl/sgr_group_capture.v",
-      "rtl/sgr_group_table.v",
-      "rtl/sgr_ingress.v",
-      "rtl/sgr_mbist_ctrl.v",
-      "rtl/sgr_reset_sync.v",
-      "rtl/sgr_sync.v",
-      "rtl/sgr_tagfifo.v",
-      "rtl/sgr_tap.v",
-      "rtl/sgr_top.v",
-      "rtl/sgr_tracker.v",
       "tb/sgr_tb_pkg.sv",
-      "tb/sgr_tb_ahb.sv",
-      "tb/sgr_tb_tap.sv",
-      "tb/sgr_tb_ingress.sv",
-      "tb/sgr_tb_scoreboard.sv",
-      "tb/sgr_tb.sv"
+      "tb/sgr_slice_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/slice"
     ],
-    "seconds": 40,
-    "instance": "dut.u_slice3",
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=gapfree",
-      "+test=core_reset",
-      "+test=hclk_reset",
-      "+test=tck_reset",
-      "+test=errors",
-      "+test=order",
-      "+test=mbist",
-      "+test=mbist_fault +ram_fault=u_ram",
-      "+test=regs"
+      "+test=rows +seed=1",
+      "+test=rows +seed=2",
+      "+test=rows +seed=3",
+      "+test=vectors +seed=1",
+      "+test=vectors +seed=2",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",

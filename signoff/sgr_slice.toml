@@ -105,15 +105,3 @@ load_ff   = 4.0
 # and the drain at the end would thin the activity out.
 from_ns = "steady_from_ns"
 to_ns   = "steady_to_ns"
-
-# ------------------------------------------------------------------------------
-# Block testbench
-# ------------------------------------------------------------------------------
-# The testbench package gives the lane count and its load edges, and the
-# bench reads the reference model's vectors in tests/cases and tests/slice.
-[[extra_bench]]
-top      = "sgr_slice_tb"
-files    = ["tb/sgr_tb_pkg.sv", "tb/sgr_slice_tb.sv"]
-plusargs = ["+test=rows +seed=1", "+test=rows +seed=2", "+test=rows +seed=3",
-            "+test=vectors +seed=1", "+test=vectors +seed=2", "+test=reset +seed=1",
-            "+test=reset +seed=2", "+test=mbist"]

@@ -18,6 +18,7 @@ module sgr_slice_tb;
   localparam logic [2:0] OP_OR     = 3'd4;
   localparam logic [2:0] OP_XOR    = 3'd5;
   localparam logic [2:0] FMT_INT32 = 3'd0;
+  localparam logic [2:0] FMT_FP32  = 3'd1;
 
   // Lane count and its timing, from the testbench package
   localparam int LANES        = sgr_tb_pkg::ALIGN_LANES;
@@ -30,6 +31,12 @@ module sgr_slice_tb;
 
   // Reduction vectors of the reference model, one slice's share of a row a line
   localparam int VECTOR_LINES = 10240;
+
+  // Power virus: rows streamed, rows at each end left out of the window, and
+  // the virus file's lines (256 rows of eight slices)
+  localparam int VIRUS_ROWS   = 8000;
+  localparam int VIRUS_SETTLE = 200;
+  localparam int VIRUS_LINES  = 2048;
 
   // ==========================================================================
   // Clock
@@ -315,10 +322,36 @@ module sgr_slice_tb;
     return row;
   endfunction
 
+  // FP sums from the testbench package, whose results need no rounding:
+  // exact sums at the subnormal boundary and sums with infinities. The row
+  // takes one slice's share, and every rounding mode gives the same result.
+  int special_seed;
+
+  function automatic row_t special_row_share();
+    row_t          row;
+    logic [4095:0] flits;
+    logic [511:0]  expected;
+    int            share;
+    row.source = -2;
+    row.op     = OP_SUM;
+    row.fmt    = 3'($urandom_range(4, 1));
+    row.rmode  = 2'($urandom);
+    row.mask   = pick_mask(8'hFF, $urandom_range(8, 4));
+    sgr_tb_pkg::special_row(special_seed, row.fmt, row.mask, flits, expected);
+    special_seed++;
+    share = $urandom_range(7, 0);
+    for (int c = 0; c < 8; c++)
+      row.operand[c] = flits[512*c + 64*share +: 64];
+    row.expected = expected[64*share +: 64];
+    return row;
+  endfunction
+
   function automatic string describe(input row_t row);
     string text;
     if (row.source >= 0)
       text = $sformatf("row from vector line %0d", row.source);
+    else if (row.source == -2)
+      text = "package FP row";
     else
       text = "bench row";
     text = {text, $sformatf(" sampled at edge %0d op %0d fmt %0d rmode %0d mask %02h",
@@ -344,15 +377,17 @@ module sgr_slice_tb;
   int         next_id;
   int         plan_limit;
   int         vector_percent;
+  int         special_percent;
   logic [7:0] flit_pending;
   int         flit_row   [8];
   int         last_sample;
 
   initial begin
-    next_id        = 0;
-    plan_limit     = 64;
-    vector_percent = 50;
-    last_sample    = -100;
+    next_id         = 0;
+    plan_limit      = 64;
+    vector_percent  = 50;
+    special_percent = 30;
+    last_sample     = -100;
   end
 
   task automatic forget_buffers();
@@ -387,6 +422,8 @@ module sgr_slice_tb;
     if (vector_once || chance(vector_percent)) begin
       row = vector_row(vector_order[vector_next % vector_count]);
       vector_next++;
+    end else if (chance(special_percent)) begin
+      row = special_row_share();
     end else begin
       row = bench_row();
     end
@@ -426,6 +463,7 @@ module sgr_slice_tb;
   bit          checking;
   int          rows_checked;
   int          vector_rows;
+  int          special_rows;
   int          rows_by_op    [6];
   int          rows_by_size  [9];
   int          sums_by_fmt   [5];
@@ -442,6 +480,7 @@ module sgr_slice_tb;
     checking        = 1'b0;
     rows_checked    = 0;
     vector_rows     = 0;
+    special_rows    = 0;
     back_to_back    = 0;
     setting_changes = 0;
     longest_burst   = 0;
@@ -503,6 +542,8 @@ module sgr_slice_tb;
     rows_by_size[$countones(row.mask)]++;
     if (row.source >= 0)
       vector_rows++;
+    if (row.source == -2)
+      special_rows++;
     if (row.op == OP_SUM)
       sums_by_fmt[row.fmt]++;
     if (row.op == OP_MIN || row.op == OP_MAX)
@@ -823,8 +864,8 @@ module sgr_slice_tb;
     if (back_to_back < pairs || setting_changes < pairs / 2)
       fail($sformatf("%0d reads in the cycle after another, %0d of them with other settings, expected at least %0d and %0d",
                      back_to_back, setting_changes, pairs, pairs / 2));
-    $display("rows checked %0d, %0d from the model's vectors, %0d read in the cycle after another (%0d with other settings), longest run %0d",
-             rows_checked, vector_rows, back_to_back, setting_changes, longest_burst);
+    $display("rows checked %0d, %0d from the model's vectors, %0d FP rows from the package, %0d read in the cycle after another (%0d with other settings), longest run %0d",
+             rows_checked, vector_rows, special_rows, back_to_back, setting_changes, longest_burst);
   endtask
 
   task automatic test_rows();
@@ -851,6 +892,91 @@ module sgr_slice_tb;
     if (vector_rows != vector_count)
       fail($sformatf("%0d of %0d vector lines checked", vector_rows, vector_count));
     check_variety(vector_count / 2);
+  endtask
+
+  // Power virus. All eight contributors stream the virus file's FP32 sums at
+  // one row per cycle, so every macro is written and read in every cycle of
+  // the stream. Row k takes line 8 (k mod 256) + (k / 256) mod 8, whose
+  // signs alternate from row to row as well as between contributors.
+  task automatic test_workload();
+    row_t stream [$];
+    row_t row;
+    int   offset [8];
+    int   rows_before;
+    int   rows_at_start;
+    int   window_start;
+    int   window_end;
+    int   window_rows;
+    int   full_cycles;
+    real  steady_from_ns;
+    real  steady_to_ns;
+
+    watchdog_edges = VIRUS_ROWS + 4000;
+    load_vectors("tests/cases/virus.hex");
+    if (vector_count != VIRUS_LINES)
+      fail($sformatf("tests/cases/virus.hex: %0d vector lines, expected %0d", vector_count,
+                     VIRUS_LINES));
+    initial_reset();
+    rows_before = rows_checked;
+    full_cycles = 0;
+    for (int c = 0; c < 8; c++)
+      offset[c] = $urandom_range(127, 0);
+
+    for (int k = 0; k < VIRUS_ROWS + 2; k++) begin
+      step();
+      drive_idle();
+
+      // Flits of row k
+      if (k < VIRUS_ROWS) begin
+        row    = vector_row(8 * (k % 256) + (k / 256) % 8);
+        row.id = k;
+        if (row.op != OP_SUM || row.fmt != FMT_FP32 || row.mask != 8'hFF)
+          fail($sformatf("virus line %0d: op %0d fmt %0d mask %02h, expected an FP32 sum of all eight",
+                         row.source, row.op, row.fmt, row.mask));
+        for (int c = 0; c < 8; c++) begin
+          row.slot[c]         = (offset[c] + k) % 128;
+          wr_data[64*c +: 64] = row.operand[c];
+        end
+        stream.push_back(row);
+      end
+
+      // Write command of row k-1
+      if (k >= 1 && k <= VIRUS_ROWS) begin
+        wr_valid = 8'hFF;
+        for (int c = 0; c < 8; c++)
+          wr_addr[7*c +: 7] = 7'((offset[c] + k - 1) % 128);
+      end
+
+      // Read command of row k-2
+      if (k >= 2)
+        issue_read(stream.pop_front());
+
+      // Steady-state window, from the rising edge that starts this cycle
+      if (k == VIRUS_SETTLE) begin
+        window_start   = edge_count;
+        rows_at_start  = rows_checked;
+        steady_from_ns = $realtime - period_ns / 2.0;
+      end
+      if (k == VIRUS_ROWS - VIRUS_SETTLE) begin
+        window_end     = edge_count;
+        window_rows    = rows_checked - rows_at_start;
+        steady_to_ns   = $realtime - period_ns / 2.0;
+      end
+      if (k >= VIRUS_SETTLE && k < VIRUS_ROWS - VIRUS_SETTLE && wr_valid == 8'hFF && rd_valid &&
+          rd_en == 8'hFF)
+        full_cycles++;
+    end
+    drain();
+
+    $display("steady state: %0d cycles from cycle %0d, %0d rows, all eight buffers written and read in %0d",
+             window_end - window_start, window_start, window_rows, full_cycles);
+    if (rows_checked - rows_before != VIRUS_ROWS)
+      fail($sformatf("%0d of %0d virus rows checked", rows_checked - rows_before, VIRUS_ROWS));
+    if (full_cycles != window_end - window_start || window_rows != window_end - window_start)
+      fail("steady state: fewer than one row and eight writes and reads in every cycle");
+    $display("FIGURE rows_per_kcycle %0d", window_rows * 1000 / (window_end - window_start));
+    $display("FIGURE steady_from_ns %0d", int'(steady_from_ns));
+    $display("FIGURE steady_to_ns %0d", int'(steady_to_ns));
   endtask
 
   // Every reset comes in mid-traffic with random commands on the ports. Half
@@ -1053,18 +1179,21 @@ module sgr_slice_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(32'h5ee0_0000 + 32'(seed)));
+    special_seed = 1000 * seed;
     $display("test %s seed %0d core_clk %0.4f ns, %s expected", test_name, seed, period_ns,
              lane_text(LANES));
 
     case (test_name)
-      "rows":    test_rows();
-      "vectors": test_vectors();
-      "reset":   test_reset();
-      "mbist":   test_mbist();
-      default:   fail($sformatf("unknown test %s", test_name));
+      "rows":     test_rows();
+      "vectors":  test_vectors();
+      "workload": test_workload();
+      "reset":    test_reset();
+      "mbist":    test_mbist();
+      default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("rows checked %0d at edge %0d", rows_checked, edge_count);
+    $display("FIGURE cycles %0d", edge_count);
     $display("BENCH PASS");
     $finish;
   end
