@@ -1,21 +1,20 @@
 name,figure,value
-sgr_slice,bench_cycles,8160
-sgr_slice,bench_row_latency_cycles,14
+sgr_slice,bench_cycles,8043
 sgr_slice,bench_rows_per_kcycle,1000
-sgr_slice,bench_steady_from_ns,224
-sgr_slice,bench_steady_to_ns,7133
+sgr_slice,bench_steady_from_ns,204
+sgr_slice,bench_steady_to_ns,7112
 sgr_slice,cell_area_um2,5397.66
 sgr_slice,core_area_um2,13034.7
 sgr_slice,die_area_um2,13562.5
 sgr_slice,excepted_endpoints,0
 sgr_slice,exceptions,9
-sgr_slice,hold_slack_ns,0.00522
+sgr_slice,hold_slack_ns,0.005206
 sgr_slice,period_ns,0.909
-sgr_slice,power_mw,48.0397
+sgr_slice,power_mw,48.0201
 sgr_slice,setup_slack_ns,0.024883
 sgr_slice,synth_cells,33281
 sgr_slice,timed_endpoints,40356
-sgr_slice,wire_length_um,295291
+sgr_slice,wire_length_um,295400
 sgr_top,bench_bf16_rows_per_kcycle,1000
 sgr_top,bench_cycles,8160
 sgr_top,bench_fp8_rows_per_kcycle,1000
