@@ -50,7 +50,7 @@ dict for {pin arrival} $arrivals {
     set added [expr {int(floor(($latest + $slice_clock_overshoot - $arrival) / $slice_clock_step))}]
     for {set index 0} {$index < $added} {incr index} {
         insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $pin] \
-            -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
+            -buffer_name clock_delay_$slice -net_name clock_delay_$slice
     }
     puts [format "slice clock: %s at %.1f ps, %.1f ps before the latest, %d buffers" \
         $pin $arrival [expr {$latest - $arrival}] $added]

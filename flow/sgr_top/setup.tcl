@@ -140,7 +140,7 @@ set clock_max_skew    40
 # slice's arrival it may take a pin
 set slice_clock_buffer BUFx4f_ASAP7_75t_R
 set slice_clock_step   31.8
-set slice_clock_overshoot 8.0
+set slice_clock_overshoot 10.0
 set gate_padding      4
 set hold_margin       5
 # The ECO repairs hold on sign-off's extraction. Paths without a hold buffer
