@@ -80,8 +80,9 @@ the first shift. ``egr_data`` is valid only in a cycle in which
 ``egr_valid`` is high.
 
 The block has 18 scan chains at the top. Chains 0 to 15 are core_clk chains,
-each running through the top's own segment and then through chain k of
-``u_slice0`` to ``u_slice7`` in order. Chain 16 holds the hclk flip-flops and
+each running from ``scan_in[k]`` through chain k of ``u_slice0`` to
+``u_slice7`` in order and then through the top's own core segment to
+``scan_out[k]``. Chain 16 holds the hclk flip-flops and
 chain 17 the tck flip-flops. Until the chains are stitched after placement,
 the RTL ties ``scan_out`` to 0.
 
