@@ -441,8 +441,8 @@ ci-function:
 ci-mutants:
 	signoff run signoff/sgr_top.toml -j $(CI_MUTANT_CORES) --only mutants --out $(BUILD)/ci/mutants
 
-# The slice's own testbench, which reads the model's vectors at the slice's
-# ports, beside the top's testbench at u_slice3
+# The slice's own testbench, the design's bench of the slice, which reads the
+# model's vectors at the slice's ports
 ci-slice-bench:
 	signoff run signoff/sgr_slice.toml -j $(CI_CORES) --only design,bench --out $(BUILD)/ci/slice-bench
 
