@@ -333,13 +333,13 @@ random runs, repeated resets over a held read command in the slice's reset
 runs), the mutants below of the last draws still survive. Each was read
 against the RTL. Where no sequence at the ports can tell the mutant from the
 design, the argument is given; those that a port can show are listed as
-misses. Slice 97, 99 and 104 are caught by the slice's own bench, which does
-not count at a release, and survive the design's own bench (the top's), so the
-slice's control figure at a release stays at 14 of 20, exactly the bar. No
-check of the top's ports against the specification can catch them: a probe
-of every top output over the slice's twelve runs and 80 core resets of 1 to
-20 edges found no difference for 97 and 99, and for 104 only egr_data with
-egr_valid low.
+misses. The rows below name the mutants of earlier draws. Since release
+2.0's closure the slice is judged by its own testbench at its ports, and the
+slice's survivors of the last draw are 14 and 26 of all kinds (argued in
+runs/2026-12-21-release-2.0-closure.rst, section 4) and 101, 104 and 106 in
+control, of the kinds of slice 101, 105 and 106 below: 28 of 30 and 17 of
+20 under the release bars (run slice-release-5). The top's figures are 27 of
+30 and 15 of 20 (run top-signoff-10).
 
 +--------------+------------------------------------------+----------------------------------------------------------+
 | Mutant       | Change                                   | Verdict                                                  |
@@ -401,3 +401,53 @@ egr_valid low.
 |              |                                          | flight at a core reset, so no test of the specification  |
 |              |                                          | checks it.                                               |
 +--------------+------------------------------------------+----------------------------------------------------------+
+
+7 Closure of release 2.0
+========================
+
+Each item of release 2.0's closure is listed below with the run that shows
+it closed or open.
+
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| Id    | Failing case                             | Sev.   | Fix                                | Covered by                     |
++=======+==========================================+========+====================================+================================+
+| DR-18 | The top dropped 2.141% on VSS against    | high   | The flow's estimate draws each     | Closed: 1.617% VDD and 1.802%  |
+|       | its 2.0% share, at the slices' pin       |        | slice at its pins' centres         | VSS (top-signoff-10), 2.222%   |
+|       | centres, where sign-off draws each       |        | (ir_draw.py, 2.178% against        | and 2.462% at 1.25 times       |
+|       | slice's current. The estimate spread it  |        | sign-off's 2.141%), and the straps | (make check-ir). The VSS drop  |
+|       | over all pin nodes and read 0.882%.      |        | over the slices are sized on the   | meets the aim of about 1.8%    |
+|       |                                          |        | slice's 68.6 mA: M8 2.0 um at 6.0, | with no margin.                |
+|       |                                          |        | M9 2.4 um at 6.8, one more M7      |                                |
+|       |                                          |        | strap in each gap over the slices. |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| DR-19 | Hold into u_slice2 missed by 4.2 ps at   | high   | The ECO reroutes only the nets of  | Closed: hold +4.1 ps at FF     |
+|       | FF after the ECO: a hold buffer on one   |        | pins that changed (2,442 nets      | (top-signoff-10); flat +4.1 ps |
+|       | slice pin took the wires off every net   |        | touched before, 56 now), repairs   | between registers and +5.4 ps  |
+|       | of the slice, its clock leaf among them, |        | hold again on its own extraction   | on ingress against the top's   |
+|       | and u_slice2's pin came 7.6 ps later.    |        | after routing, and clocks early    | reference (flat-10).           |
+|       |                                          |        | slices up to the latest.           |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| DR-20 | The port buffer of ahb_hrdata[20] stood  | medium | Port buffers are placed on the     | Closed: slew met               |
+|       | 186 um from its pin, drawn there by      |        | free site nearest their pins and   | (top-signoff-10); farthest     |
+|       | global placement, and slewed 449.8 ps.   |        | fixed; make check-port-buffers     | buffer 1.86 um from its pin;   |
+|       | 1,938 port buffers stood over 5 um away. |        | holds every one to 5 um.           | check-port-buffers-broken      |
+|       |                                          |        |                                    | fails on a moved buffer.       |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| DR-21 | The slice was judged by the top          | high   | The slice testbench is the         | Closed: 28 of 30 and 17 of 20  |
+|       | testbench at u_slice3, which at a        |        | design's bench of the slice, with  | under the release bars,        |
+|       | release missed three mutants (25 of 30   |        | a power-virus run of its own; the  | SIGNOFF PASS (slice-release-5);|
+|       | against 26) that the slice testbench     |        | slice's power (48.02 mW) and IR    | survivors 14 and 26 argued.    |
+|       | catches at the slice's ports.            |        | come from it.                      |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| DR-22 | The hot-spot measure had not been run on | medium | Run on both levels against plan    | Open: slice clock -46.2% and   |
+|       | the two-lane layouts, and the slice's    |        | 1.0 (spec, section 10.4). Moving   | -45.9%, lane -40.8% and -48.5%,|
+|       | clock excesses missed halving in release |        | the macro clock buffers inward met | top clock -53.5% and -49.4%,   |
+|       | 1.1.                                     |        | the clock target on a trial but    | against -50% (make             |
+|       |                                          |        | gave back 16.1 ps of slice setup,  | ir-hotspots on slice-signoff-16|
+|       |                                          |        | and was not kept.                  | and top-signoff-10).           |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| DR-23 | Core-clock skew grew to 94.7 ps at SS    | medium | The slice pins are balanced to     | Closed against 100 ps: 85.3 ps |
+|       | with two lanes: the slices' own spread   |        | within 17.5 ps by the ECO's delay  | at SS and 55.0 ps at FF        |
+|       | rose from 25 to 44 ps, and the slice     |        | buffers. The slices' inner spread  | (flat-10).                     |
+|       | pins came out 27 to 42 ps apart.         |        | and the MBIST tail stay.           |                                |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+

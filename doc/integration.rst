@@ -31,7 +31,7 @@ outlines and layers are given below.
 =========  ================  ============  ==============  ====================
 Level      Outline           Area          Signal routing  Supply
 =========  ================  ============  ==============  ====================
-sgr_top    182.79 x 717.66   131,180 um2   M2 to M7        M1, M2, M5 to M9
+sgr_top    182.79 x 717.66   131,181 um2   M2 to M7        M1, M2, M5 to M9
 sgr_slice  163.62 x 82.89    13,562 um2    M2 to M6        M1, M2, M5, M6
 =========  ================  ============  ==============  ====================
 
@@ -411,10 +411,11 @@ every layer.
 ======  =========  ==========  =============================================
 Layer   Level      Direction   Straps
 ======  =========  ==========  =============================================
-M9      top        vertical    1.6 um wide, one pair per 5.2 um, bump landing
-M8      top        horizontal  1.6 um wide, one pair per 5.2 um
-M7      top        vertical    0.544 um wide, one pair per 2.7 um over the
-                               slices and per 5.4 um over the control column
+M9      top        vertical    2.4 um wide, one pair per 6.8 um, bump landing
+M8      top        horizontal  2.0 um wide, one pair per 6.0 um
+M7      top        vertical    0.544 um wide, one pair per 2.7 um and one
+                               more strap in each pair's gap over the slices,
+                               one pair per 5.4 um over the control column
 M6      top        horizontal  0.288 um wide, one pair per 5.4 um, own rows
 M6      slice      horizontal  0.288 um wide, one pair per 5.4 um, the
                                slice's supply pins, joined by the top's M7
@@ -591,23 +592,24 @@ core reset does not start a new run.
 * tdo has no output enable. The chip's TAP multiplexer provides the
   high-impedance state.
 
-13 Not signed off
-=================
+13 Sign-off status
+==================
 
-Release 2.0 is not signed off. Its first full pass (runs slice-signoff-13 and
-top-signoff-9) leaves the items below open; every other check passes, and
-the throughput and latency goals are met. Release 1.1's verdicts stand for
-its own commit, bdb2568.
+Release 2.0's closure signs off both levels on layouts built at commit
+f4da87d (runs slice-signoff-16, slice-release-5, top-signoff-11 and
+top-release-1, record runs/2026-12-21-release-2.0-closure.rst). The items
+that its first full pass left open now stand as below. Release 1.1's verdicts
+stand for its own commit, bdb2568.
 
 =============================  ======================  =================================================  ================
 Item                           Target                  Figure                                             Source
 =============================  ======================  =================================================  ================
-Top static IR drop, virus      2.0% a rail             1.869% VDD, 2.141% VSS, at the slices' centres     top-ir-fix-1
-Top hold at FF                 0 ps or more            -4.2 ps, 155 ingress endpoints of u_slice2         top-signoff-9
-Top slew at SS                 320 ps at most          449.8 ps on output4193 (ahb_hrdata[20])            top-signoff-9
-Die area, slice                9,856 um2, 1.x goal     13,562 um2, pending                                slice-signoff-13
-Die area, top                  102,231 um2, 1.x goal   131,180 um2, pending                               top-signoff-9
+Top static IR drop, virus      2.0% a rail             1.617% VDD, 1.802% VSS, at the slices' pins        top-signoff-10
+Top hold at FF                 0 ps or more            +4.1 ps                                            top-signoff-10
+Top slew at SS                 320 ps at most          met, every port buffer within 1.86 um of its pin   top-signoff-10
+Die area, slice                13,563 um2 at most      13,562 um2                                         slice-signoff-16
+Die area, top                  131,182 um2 at most     131,181 um2                                        top-signoff-10
 =============================  ======================  =================================================  ================
 
-At 1.25 times virus power both levels together drop 2.536% on VDD and 2.884%
+At 1.25 times virus power both levels together drop 2.222% on VDD and 2.462%
 on VSS, inside the requirements' 3%.

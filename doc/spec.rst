@@ -416,7 +416,7 @@ than release 1.1's 19,131, with the one-lane branches removed and lane 1
 (14,479 cells) added. The top's own logic is 12,360 cells against release
 1.1's 12,353. At 53% starting utilization the slice's outline grows from
 139.32 x 70.74 um to 163.62 x 82.89 um (9,856 to 13,562 um2) and the top's
-from 158.49 x 645.03 um to 182.79 x 717.66 um (102,231 to 131,180 um2), as
+from 158.49 x 645.03 um to 182.79 x 717.66 um (102,231 to 131,181 um2), as
 set in release 2.0's first full pass.
 
 Lane 0's synthesized cells are given below by stage. Its registers are 2,238
@@ -805,36 +805,35 @@ gated registers.
 Bumps sit on a 50 um checkerboard over the whole die, VDD and VSS alternating.
 Sign-off feeds each rail at its bumps' points on the top straps, listed in
 signoff/sgr_top.power.toml, never over every strap. The top's grid has M7
-straps at 2.7 um pitch over the slices and 5.4 um over the control column,
-whose signals need the M7 tracks, and an M8 and M9 mesh of 1.6 um straps at
-5.2 um pitch
-under the bumps, and M7 meets the slices' M6 straps, which are the slices'
-power pins. Inside the slice the cells' rails are strapped on M5 and M6. The M5
-straps run at 2.7 um pitch, phased to the macro pin channels, and drop onto the
-macros' M4 power pins.
+pairs at 2.7 um pitch, with one more strap in each pair's gap over the
+slices and every second pair taken out over the control column, whose
+signals need the M7 tracks. Above it lie an M8 mesh of 2.0 um straps at
+6.0 um and an M9 mesh of 2.4 um straps at 6.8 um, which every bump pad covers
+with two straps of its net. M7 meets the slices' M6 straps, which are the
+slices' power pins. Inside the slice the cells' rails are strapped on M5 and
+M6. The M5 straps run at 2.7 um pitch, phased to the macro pin channels, and
+drop onto the macros' M4 power pins.
 
 The IR limit is 3% per rail at 1.25 times the virus power. Static drop scales
 with power, so at virus power the limit is 3% / 1.25 = 2.4%. The drops of the
 two levels add, so the limit is shared between them. The drops of release
-2.0's first full pass are given in the table below with their runs. The top
-misses its share on VSS.
+2.0's final layouts are given in the table below with their runs.
 
 ======  =======  ========  ======================================  =========================================
 Level   Share    At 0.7 V  Measured                                Run
 ======  =======  ========  ======================================  =========================================
-top     2.0%     14.0 mV   1.869% VDD, 2.141% VSS, virus           runs/2026-12-21-two-lanes.rst (top-ir-fix-1)
-slice   0.4%     2.8 mV    0.160% VDD, 0.167% VSS, virus           runs/2026-12-21-two-lanes.rst (slice-signoff-13)
-total   2.4%     16.8 mV   2.029% VDD, 2.308% VSS                  the two rows added
+top     2.0%     14.0 mV   1.617% VDD, 1.802% VSS, virus           runs/2026-12-21-release-2.0-closure.rst (top-signoff-10)
+slice   0.4%     2.8 mV    0.160% VDD, 0.168% VSS, virus           runs/2026-12-21-release-2.0-closure.rst (slice-signoff-16)
+total   2.4%     16.8 mV   1.777% VDD, 1.970% VSS                  the two rows added
 ======  =======  ========  ======================================  =========================================
 
-At 1.25 times virus power the two levels drop 2.536% on VDD and 2.884% on
+At 1.25 times virus power the two levels drop 2.222% on VDD and 2.462% on
 VSS, inside the requirements' 3% (scripts/ir_margin.tcl). The top's worst
-drops lie at the eight slices' centres, where sign-off draws each slice's
-48.04 mW, 13.6 to 15.0 mV on VSS against 8.9 mV for the worst of the top's
-own cells. The drop there follows the slice's current, which rose 39% with
-the second lane, while the current per bump, on which the grids were judged
-before routing (below), fell. Release 1.1's 1.638% on VDD and 1.511% on VSS
-(run top-signoff-7, each slice at 34.61 mW) are kept in section 10.2.
+drops lie at the eight slices, where sign-off draws each slice's 48.02 mW at
+the centres of its supply pins, 11.3 to 12.6 mV on VSS. Release 2.0's first
+pass, with the grid of release 1.1, dropped 1.869% on VDD and 2.141% on VSS
+there (run top-ir-fix-1), and release 1.1 dropped 1.638% and 1.511% with
+each slice at 34.61 mW (run top-signoff-7).
 
 The top takes the larger share because its grid carries the whole block's
 current from the bumps to the slices' pins. The memories alone draw 64 x 2 mW =
@@ -855,25 +854,30 @@ buffers at the tops of the pin channels (0.87 mV on VDD), more than any cell
 of the lane (0.54 mV on VDD, 0.64 mV on VSS). Section 10.2 gives both
 releases' figures.
 
-Release 2.0 sized both grids on the first placed two-lane design, before
-any signal was routed. The flow's early estimate (make top-ir, vectorless at
-an activity of 0.5, every macro at 2.0 mW) gave each slice 56.0 mW (40.0 mW
-of logic, 16.0 mW of memories), the top's own cells 30.5 mW and the block
-478.7 mW (run top-early-ir-2). At 0.7 V that is 684 mA, which the top's 30
-VDD bumps of the larger outline carry at 22.8 mA each. The same estimate on
-release 1.1's placed top gives 361.0 mW and 25.8 mA on each of its 20 VDD
-bumps, and 1.585% on VDD and 1.638% on VSS (run top-early-ir-rel11), where
-release 1.1's sign-off measured 1.638% and 1.511%. The current per bump is
-therefore 12% lower than on release 1.1's grid, and the top keeps its straps:
-M5 and M6 at 5.4 um, M7 at 2.7 um over the slices, and the M8 and M9 mesh of
-1.6 um straps at 5.2 um. The two-lane top's estimate drops 1.103% on VDD and
-1.331% on VSS against the 2.0% share. That estimate read the top's drop far
-below sign-off's, which draws each slice's current at the centre of its pins
-(2.141% on VSS, above); how the estimate spreads a slice's power over the
-grid was not examined. Sizing
-on the current per bump was therefore not enough, and the straps over the
-slices must be sized on the slice's current (open in release 2.0's first
-pass). In the slice the lane band carries about
+Release 2.0 sizes the top's straps on the slices' current. Each slice draws
+68.6 mA on each rail at 0.7 V, and sign-off takes it at the centres of the
+slice's fifteen supply pins of the rail, on the slice's north-south centre
+line. The grid solver of the flow spreads a block's current evenly over all
+its pin nodes instead, so its estimate read 0.882% on VSS where sign-off read
+2.141% on the first pass's top. flow/sgr_top/ir_draw.py solves the same
+network with each slice drawn at its pins' centres (make top-ir) and read
+2.178% there (run top-ir-draw-1). Aiming at 1.8% (12.6 mV), the bumps may
+be 0.18 ohm from a slice's pin centres, against the first grid's 0.22 ohm.
+Halving one layer's resistance at a time (scripts/ir_layers.py, run
+top-ir-layers-1) put 3.4 mV of the 15.2 mV in the M8 mesh, 2.9 mV in the
+slices' M6 pins, 1.2 mV in M7 and 1.1 mV in M9, and under 1 mV in all vias.
+M8 therefore takes its greatest width, 2.0 um, M9 the widest strap that
+still leaves two under every pad, and M7 one more strap in each gap over the
+slices, where the top routes almost no signal on M7. M7 at the least spacing
+over the whole die would have read lower still, but took setup at global
+route from +13.5 to -141.8 ps, because the clock and column trunks found no
+M7 outside the control column. The estimate read the grid kept at 1.76% on
+VDD and 1.77% on VSS on the first pass's top, and sign-off measured 1.617%
+and 1.802% on the final layouts, where the estimate reads 1.758% and 1.769%
+(run top-ir-draw-2), 1.8% below sign-off on VSS. The VSS figure meets the
+aim of about 1.8% with no margin left.
+
+In the slice the lane band carries about
 the same current per area as in release 1.1 (48.2 mW over 13,035 um2 of core
 on the virus at sign-off against 34.6 mW over 9,406 um2), so the slice keeps
 its strap plan with plan 1.1's half-pitch band, and its first sign-off run
@@ -1199,6 +1203,65 @@ the first form of the stage showed what rerouting its nets costs, so it was
 left for a later round.
 
 
+10.4 Release 2.0
+----------------
+
+The hot-spot measure was run again on the two-lane layouts, with release
+1.0's power plan as the before (make ir-hotspots: layouts built with
+POWER_PLAN=1.0 in build/plan-1.0, the slice's whole sign-off and the top's
+power and IR checks on them) and the final layouts as the after (runs
+slice-signoff-16 and top-signoff-10). The top's grid of section 10 is laid in
+both, since only the straps over the clock cells and the slice's band belong
+to plan 1.1. The results are given below in uV.
+
+======  ====  ============================  ==========  ==========  ========  ======
+Level   Rail  Figure                        1.0         1.1         Change    Target
+======  ====  ============================  ==========  ==========  ========  ======
+slice   VDD   ten worst excesses, clock     1,417.5     762.8       -46.2%    missed
+slice   VSS   ten worst excesses, clock     1,392.2     752.5       -45.9%    missed
+slice   VDD   ten worst excesses, lane      843.3       499.1       -40.8%    missed
+slice   VSS   ten worst excesses, lane      860.6       443.5       -48.5%    missed
+slice   VDD   worst drop, clock             2,263       871         -61.5%    met
+slice   VSS   worst drop, clock             2,173       907         -58.3%    met
+slice   VDD   worst drop, lane area         1,927       1,123       -41.7%    met
+slice   VSS   worst drop, lane area         1,683       1,177       -30.1%    met
+slice   VDD   worst drop, level             2,263       1,123       -50.4%    met
+slice   VSS   worst drop, level             2,173       1,177       -45.8%    met
+top     VDD   ten worst excesses, clock     1,337.9     621.8       -53.5%    met
+top     VSS   ten worst excesses, clock     1,243.2     629.2       -49.4%    missed
+top     VDD   worst drop, clock             2,875       2,343       -18.5%    met
+top     VSS   worst drop, clock             2,526       1,845       -27.0%    met
+top     VDD   worst drop, level             11,346      11,319      -0.2%     met
+top     VSS   worst drop, level             12,643      12,612      -0.2%     met
+======  ====  ============================  ==========  ==========  ========  ======
+
+The slice's clock figures stay short of half, as in release 1.1, and its lane
+figures now miss as well: with two lanes the band holds twice the registers
+under the same straps. The eight macro clock buffers are still the slice's
+worst clock cells (858 to 894 uV), at the east ends of their channel rows.
+Moving them into the row beside their pins whose rails both lie under M6
+straps of their own nets was tried from a working copy: the clock figures
+fell 59.0% and 56.9%, meeting the target, but the slice's setup at SS fell
+from +24.9 to +8.8 ps on one port path, through a hold buffer that the
+global-route stage added on its estimate and that sign-off did not need, so
+the change was not kept (runs/2026-12-21-release-2.0-closure.rst, section
+5). The top's worst drop lies at the slices' pin centres and, with the grid
+sized on the slices' current, fell from 15.0 mV to 12.6 mV on VSS against
+the first pass; against plan 1.0 on the same grid it is 0.2% lower.
+
+The slice's timing on the two power plans is given below. The top's and the
+flat timing were not run on plan 1.0.
+
+========================  ==========  ==========
+Slice, at sign-off        Plan 1.0    Plan 1.1
+========================  ==========  ==========
+setup at SS               +26.5 ps    +24.9 ps
+hold at FF                +5.1 ps     +5.2 ps
+========================  ==========  ==========
+
+Plan 1.1 gives 1.6 ps of the slice's setup back against plan 1.0 on the same
+RTL.
+
 11 Timing budgets
 =================
 
@@ -1315,7 +1378,10 @@ slice. Without it a slice would place 20,578 cells. The top holds the other
 the estimate, and the excess is its 4,746 port buffers and 4,723 cells placed
 or restructured by the repair step, which the estimate did not count. After
 the clock tree, hold repair and routing the first full pass has 37,472 cells
-a slice and 28,798 at the top, 328,574 in all.
+a slice and 28,798 at the top, 328,574 in all. With the port buffers fixed
+beside their pins, the closed layouts of release 2.0 place 21,719 cells at
+the top and 301,863 in all, 47% over the estimate, and route 27,813 at the
+top and 327,589 in all (runs/2026-12-21-release-2.0-closure.rst).
 
 Release 1.1's top holds 1,138 cells more than release 1.0's, 829 of them hold
 buffers placed by the clock-tree stage's hold repair (1,318 against 489),
@@ -1466,7 +1532,7 @@ Macro area               2,247 um2       108,500 um2
                          (8 macros)      (8 slices)
 Outline (die)            163.62 x        182.79 x
                          82.89 um        717.66 um
-Die area                 13,562 um2      131,180 um2
+Die area                 13,562 um2      131,181 um2
 Virus power              48.04 mW        396.61 mW, with
                                          the slices
 Worst setup at SS        +24.9 ps        +14.3 ps
@@ -1474,5 +1540,8 @@ Worst hold at FF         +5.2 ps         -4.2 ps
 =======================  ==============  ===============
 
 The slice's core is 13,035 um2 and starts at 52.61% utilization. The cells
-in all are 278,608 synthesized, 301,712 placed and 328,574 routed. Release
+in all are 278,608 synthesized, 301,712 placed and 328,574 routed. Sign-off
+reads the top's die as 131,181 um2 (182.79 x 717.66 = 131,181.07), which the
+goal of 131,182 um2 holds. The closed layouts' figures are in the README and
+in runs/2026-12-21-release-2.0-closure.rst. Release
 1.x's freeze measured 139.32 x 70.74 um and 158.49 x 645.03 um.

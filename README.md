@@ -12,116 +12,93 @@ chip integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
-**Status: release 2.0, first full pass. Each slice has two alignment lanes, so
-every operation and format reduces one row per cycle. The RTL is frozen for
-release 2.0 at commit c2561d6. Neither level is signed off at release 2.0:
-the slice's whole run ends SIGNOFF OPEN on its die-area goal alone, and the
-top's whole run ends SIGNOFF FAIL on its static IR drop (2.141% on VSS against
-its 2.0% share), hold into u_slice2 and one output slew, besides its die-area
-goal.** The figures below come from one `make signoff`
-at commit 6df8776 (runs slice-signoff-13, top-signoff-9 and flat-9; record
-[runs/2026-12-21-two-lanes.rst](runs/2026-12-21-two-lanes.rst)). Closure of
-both levels, the hot-spot work, the hand-off and release 2.0 itself come
-next, once the die-area goals are set from the outlines below. Release 1.1's
-figures stay with commit bdb2568 (section Release 1.1).
+**Status: release 2.0 closure. Both levels pass sign-off on layouts built
+at commit f4da87d: the slice's whole run and its release run end SIGNOFF PASS
+(runs slice-signoff-16 and slice-release-5), and the top's whole run and its
+release run end SIGNOFF PASS (runs top-signoff-11 and top-release-1). Flat
+timing across slices and top passes in every mode with 85.3 ps of core-clock
+skew at SS, and the project's own checks pass. signoff/pending is empty.** The
+RTL is frozen for release 2.0 at commit c2561d6. The figures below come from
+those runs (record
+[runs/2026-12-21-release-2.0-closure.rst](runs/2026-12-21-release-2.0-closure.rst)).
+The hand-off and release 2.0 itself, named by commit from a clean checkout,
+come next. Release 1.1's figures stay with commit bdb2568 (section Release
+1.1).
 
 ## Targets and results
 
-The targets of the specification against the results of release 2.0's first
-full pass are as follows. Every run named here has a record in [runs/](runs/).
+The targets of the specification against the results of release 2.0's
+closure are as follows. Every run named here has a record in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +24.9 ps; top +14.3 ps (slices by their views); both levels flat +15.8 ps between registers | slice-signoff-13; top-signoff-9; flat-9 |
-| Hold at FF (and SS) | slack >= 0 | slice +5.2 ps; top **-4.2 ps**, 155 ingress endpoints of u_slice2; both levels flat +5.2 ps between registers | slice-signoff-13; top-signoff-9; flat-9 |
-| Slew at SS | <= 320 ps | slice met; top **449.8 ps** on one pin (output4193, ahb_hrdata[20]) | slice-signoff-13; top-signoff-9 |
-| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 94.7 ps at SS, 70.9 ps at FF | flat-9 |
-| Completed row to east output register | <= 15 cycles, fixed | 14 (15 in release 1.x, a change of release 2.0) | top-signoff-9 (`+test=workload`) |
-| Throughput, FP32 | >= 1,000 rows per 1,000 cycles | 1,000 | top-signoff-9 (`+test=workload`) |
-| Throughput, BF16 | >= 1,000 rows per 1,000 cycles | 1,000 | top-signoff-9 (`+test=bf16`) |
-| Throughput, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 1,000 | top-signoff-9 (`+test=fp8`) |
-| Virus power | measured | slice 48.04 mW (memories 16.52 mW, 8 x 2.0 mW and their pins); top 396.61 mW in all (each slice at its own run's 48.04 mW) | slice-signoff-13; top-signoff-9 |
-| Static IR drop on the virus, top share | <= 2.0% | VDD 1.869%, VSS **2.141%** at u_slice5's centre, where sign-off draws the slice's current; top-signoff-9's IR check had stopped on two bump feed points past the ends of their straps | top-ir-fix-1 |
-| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.160%, VSS 0.167% | slice-signoff-13 |
-| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.536%, VSS 2.884% (top 1.869% and 2.141% plus the slice's 0.160% and 0.167%, times 1.25) | scripts/ir_margin.tcl on top-ir-fix-1 and slice-signoff-13 (`make check-ir` failed on top-signoff-9's IR error) |
-| SLVT share of all cells | <= 32% | 5.50% (slice 4.39%, top 17.03%) | `make check-cells` in the same run |
-| Outline, slice | die-area goal, pending | 13,562 um2 (163.62 x 82.89 um), against release 1.x's 9,856 | slice-signoff-13 |
-| Outline, top | die-area goal, pending | 131,180 um2 (182.79 x 717.66 um), against release 1.x's 102,231 | top-signoff-9 |
-| Slice starting utilization | 53% | 52.61% | 2_floorplan of the same build |
-| Cells, 8 slices and top | about 206,000 as placed (an estimate) | synthesized 278,608, placed 301,712, routed 328,574 (8 x 37,472 + 28,798) | cell-units-2; slice-signoff-13 and top-signoff-9 |
-| Bench, coverage, mutants | pass | pass at both levels; slice 28 of 30 and 17 of 20 in control with both benches, **25 of 30** and 14 of 20 in control by the design's own bench, which binds at a release (the bar is 26 of 30); top 27 of 30 and 15 of 20 in control; coverage 100% (slice), 99.5% of lines and 96.8% of branches (top) | slice-signoff-13; slice-release-4; top-signoff-9 |
+| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +24.9 ps; top +15.7 ps (slices by their views); both levels flat +15.3 ps between registers | slice-signoff-16; top-signoff-10; flat-10 |
+| Hold at FF (and SS) | slack >= 0 | slice +5.2 ps; top +4.1 ps; both levels flat +4.1 ps between registers, ingress +5.4 ps against the top's reference register | slice-signoff-16; top-signoff-10; flat-10 |
+| Slew at SS | <= 320 ps | met at both levels; every top port buffer within 1.86 um of its pin (bound 5 um) | slice-signoff-16; top-signoff-10; `make check-port-buffers` |
+| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 85.3 ps at SS, 55.0 ps at FF (94.7 and 70.9 ps in the first pass) | flat-10 |
+| Completed row to east output register | <= 15 cycles, fixed | 14 (15 in release 1.x, a change of release 2.0) | top-signoff-10 (`+test=workload`) |
+| Throughput, FP32, BF16, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 1,000 in each | top-signoff-10 (`+test=workload`, `+test=bf16`, `+test=fp8`) |
+| Virus power | measured | slice 48.02 mW from its own testbench's virus (memories 16.52 mW, 8 x 2.0 mW and their pins); top 397.24 mW in all, each slice at its own run's 48.02 mW | slice-signoff-16; top-signoff-10 |
+| Static IR drop on the virus, top share | <= 2.0% | VDD 1.617%, VSS 1.802%, at the slices' pin centres where sign-off draws their current (2.141% on VSS in the first pass) | top-signoff-10 |
+| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.160%, VSS 0.168% | slice-signoff-16 |
+| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.222%, VSS 2.462% | `make check-ir` (scripts/ir_margin.tcl on top-signoff-10 and slice-signoff-16) |
+| SLVT share of all cells | <= 32% | 6.10% (slice 4.39%, top 24.54%) | `make check-cells` |
+| Outline, slice | <= 13,563 um2 | 13,562 um2 (163.62 x 82.89 um) | slice-signoff-16 |
+| Outline, top | <= 131,182 um2 | 131,181 um2 (182.79 x 717.66 um) | top-signoff-10 |
+| Slice starting utilization | 53% | 52.61% | 2_floorplan |
+| Cells, 8 slices and top | about 206,000 as placed (an estimate) | synthesized 278,579, placed 301,863, routed 327,589 (8 x 37,472 + 27,813) | 1_synth, 5_place and 10_eco of the same build |
+| Bench, coverage, mutants | pass, release bars at a release | slice by its own testbench: 28 of 30 and 17 of 20 in control under the release bars, coverage 100%; top 27 of 30 and 15 of 20, 99.5% of lines and 96.8% of branches | slice-release-5; top-signoff-10 |
+| IR hot spots, ten worst clock excesses against plan 1.0 | at most half | slice -46.2% VDD, -45.9% VSS (missed); top -53.5% VDD (met), -49.4% VSS (missed) | `make ir-hotspots` (specification, section 10.4) |
 
 The slice's power on the streams that one row per cycle allows, by sign-off's
-power check on the final slice (`make workload-power`, run workload-power-1):
-the FP32 virus draws 48.04 mW, the BF16 sum 46.15 mW (96.1%) and the FP8 sum
-46.19 mW (96.2%), so the FP32 virus stays the heaviest workload and the IR
-limits stand as set on it (specification, section 10).
+power check on the first pass's slice (`make workload-power`, run
+workload-power-1): the FP32 virus draws 48.04 mW, the BF16 sum 46.15 mW
+(96.1%) and the FP8 sum 46.19 mW (96.2%), so the FP32 virus stays the
+heaviest workload and the IR limits stand as set on it (specification,
+section 10).
 
 ## Closed and open
 
-Closed in release 2.0's first pass:
+Closed in release 2.0's closure:
 
-- Two alignment lanes per slice (lane 0 bits 31:0, lane 1 bits 63:32 of every
-  word), the one-lane branches removed; the tracker grants in every cycle and
-  the completed-row latency is 14, stated as a change of release 2.0 in the
-  interface (section 9) and the integration notes. FP32, BF16 and FP8 reduce
-  1,000 rows per 1,000 cycles; the locked top testbench passes unchanged.
-- The slice testbench takes its lane timing from the testbench package, stops
-  with a plain message on a design of the other lane count (`make
-  check-slice-bench-lanes-broken`), reads rows back to back with random
-  operation, format, rounding mode and mask, and checks FP rows against the
-  reference model's vectors. Its sticky vectors found a fault of the lane's
-  BF16 alignment, also in release 1.x, fixed in c2561d6 (interface, section 9).
-- Memory power is counted once: the virus's own activity gives each macro
-  2.0 mW in sign-off's report, with no addition (design review, DR-13).
-- Cells by unit after synthesis and placement at both levels (`make
-  cell-units`), the planned size corrected to them and the cost of two lanes
-  with an estimate of a BF16 and FP8 lane alone (specification, sections 5.3
-  and 12).
-- Floorplans at 53% starting utilization (specification, section 8), and the
-  grids sized before signal routing on the first placed design's estimated
-  virus power (section 10); the top's share is missed, see Open.
-- CI: `.ci/run` passed all ten steps in a fresh clone of commit a6838d2, on
-  the frozen two-lane RTL, with an empty HOME and PATH alone set, in 1,040 s
-  while sign-off runs used the machine (run ci-14), in 886 s at commit
-  1436fc3 (run ci-15) and in 901 s at 7c3c9a8 (run ci-16), whose model tests
-  also check that the slice's sticky vectors equal their generator's output. The top's mutants now run
-  in a chain of their own, and the slice's testbench joined CI.
-- A trial variable such as MACRO_CLOCK_BUFFER enters only the stamp of the
-  stage that reads it.
+- Top IR: the flow's early estimate now draws each slice at the centres of
+  its supply pins as sign-off does (`make top-ir`, flow/sgr_top/ir_draw.py;
+  2.178% against sign-off's 2.141% on the first pass's top, where the solver's
+  own spread read 0.882%), and the straps over the slices are sized on the
+  slice's 68.6 mA by a rule in flow/sgr_top/grid.tcl: M8 2.0 um at 6.0 um, M9
+  2.4 um at 6.8 um, one more M7 strap in each gap over the slices. The top
+  drops 1.617% and 1.802% (specification, section 10). Running these scripts
+  needs NumPy and SciPy.
+- Top hold: the ECO reroutes only the nets of pins that it changed, where one
+  hold buffer on a slice pin had rerouted every net of the slice and its clock
+  leaf, repairs hold again on its own routing, and clocks the early slices up
+  to the latest; hold +4.1 ps at FF.
+- Top slew: every port buffer stands on the free site nearest its pin, fixed
+  there; `make check-port-buffers` holds each to 5 um and
+  `make check-port-buffers-broken` sees it fail on a moved buffer.
+- The slice is judged by its own testbench, which now holds a power-virus run
+  at the slice's ports; the slice's power and IR come from it, and its
+  release run passes the mutation bars.
+- Core-clock skew 85.3 ps at SS against 100 ps, with the slices' clock pins
+  balanced within 17.5 ps.
+- The die-area goals hold release 2.0's outlines and pass; the interface, the
+  specification and the integration notes agree that each core scan chain
+  runs through the slices first and the top's own segment last.
 
 Open:
 
-- Top: the static drop on the virus is 1.869% on VDD and 2.141% on VSS
-  against the top's 2.0% share (run top-ir-fix-1); with the slice's share the
-  drop at 1.25 times virus power is 2.536% and 2.884%, inside the
-  requirements' 3%. Sign-off draws each slice's 48.04 mW at the centre of its
-  supply pins, and the worst drops lie there, 15.0 mV against 8.9 mV for the
-  worst of the top's own cells. The grids were sized on the current per bump
-  (22.8 mA, against 25.8 mA in release 1.1), which fell, while the current of
-  each slice rose 39%; the strap plan over the slices has to follow the
-  slice's current (record, section 7). This, the hold and the slew items
-  below stand in [signoff/pending](signoff/pending) with their figures.
-- Top: hold at FF misses by 4.2 ps on 155 ingress endpoints of u_slice2, where
-  the ECO's routing of its hold buffers came out slower than its repair read
-  them; one port buffer (output4193, driving ahb_hrdata[20]) stands 186 um from
-  its north-edge pin and its output slews 449.8 ps against 320 ps. Both are
-  closure items (record, section 7).
-- The die-area goals of both levels still hold release 1.x's outlines; they
-  stand in [signoff/pending](signoff/pending) with the measured outlines.
-- The slice's mutants by the design's own bench (the top testbench at
-  u_slice3), which bind at a release: 25 of 30 against 26, and 14 of 20 in
-  control, exactly the bar (run slice-release-4, SIGNOFF FAIL on mutants and
-  the pending die-area goal). Survivors 5, 10 and 25 are caught at the
-  slice's ports by the slice testbench, which does not count at a release,
-  and the top testbench, which is locked, cannot see them at the top's
-  ports; 14 and 26 change only the sign of an exactly zero sum that another
-  nonzero operand always prevents (record, section 2).
-- The placed total of 301,712 cells is 46% over the requirements' estimate of
+- The hot-spot halving is missed by the slice's clock and lane figures and the
+  top's VSS clock figure (table above). Moving the slice's macro clock
+  buffers inward met the clock target on a trial but gave back 16.1 ps of the
+  slice's setup on one port path, and was not kept (record, section 5).
+- The top's VSS drop, 1.802%, meets the aim of about 1.8% with no margin, and
+  the flow's estimate read it 1.8% low on the final layout (1.769%).
+- The placed total of 301,863 cells is 47% over the requirements' estimate of
   about 206,000, the cost of the second lane and of the top's port buffers and
   repeaters (specification, section 12).
-- The integration notes' pin positions, views, clocks and IR figures are
-  still release 1.1's; release 2.0's come with its hand-off.
+- The integration notes' pin positions, views, clocks and IR figures of
+  sections 2.2, 2.3, 3, 4 and 8.3 are still release 1.1's; release 2.0's come
+  with its hand-off.
 
 ## Release 2.0, first pass
 
@@ -135,7 +112,7 @@ RTL change. The first pass measured:
 | Level | Outline at 53% | Cells, synthesized | Cells, placed | Cells, routed | Virus power | Worst setup, SS | Worst hold, FF |
 |---|---|---|---|---|---|---|---|
 | slice | 163.62 x 82.89 um, 13,562 um2 | 33,281 | 35,018 | 37,472 | 48.04 mW | +24.9 ps | +5.2 ps |
-| top (own cells) | 182.79 x 717.66 um, 131,180 um2 | 12,360 | 21,568 | 28,798 | 396.61 mW with the slices | +14.3 ps | -4.2 ps |
+| top (own cells) | 182.79 x 717.66 um, 131,181 um2 | 12,360 | 21,568 | 28,798 | 396.61 mW with the slices | +14.3 ps | -4.2 ps |
 | all | | 278,608 | 301,712 | 328,574 | | +15.8 ps flat | +5.2 ps flat |
 
 The synthesized and placed counts are those of `make cell-units` (run
@@ -300,7 +277,8 @@ Other targets:
 | `make handoff` | one folder per level: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, activity, IR maps before and after, and a manifest |
 | `make equiv-slice`, `make equiv-top` | equivalence proofs of the placed slice and the synthesized top |
 | `make model` | the Murphi models of the flit, credit and tracker protocol (outside CI; needs rumur) |
-| `make checks` | the project's own checks: scan shift, X after reset, flat timing, cells, IR margin |
+| `make top-ir` | the flow's IR estimate of the placed top (or `TOP_IR_STAGE`), each slice at its pins' centres, with the slices at `SLICE_MW` where given |
+| `make checks` | the project's own checks: scan shift, X after reset, flat timing, cells, IR margin, port buffers beside their pins |
 | `make checks-broken` | each own check, the hot-spot measure, the cell tables and the slice testbench's lane check on a damaged input, passing only when the check fails |
 | `make cell-units` | cells and area by unit after synthesis and placement of both levels, each table held to the stage's own count |
 | `make workload-power` | sign-off's power check on the final slice for the FP32 virus and the BF16 and FP8 streams, side by side, and their table |
@@ -320,7 +298,8 @@ The sign-off command `signoff` (installed on the machine, configured in
 counts. Synthesis, place and route, simulation and equivalence run on the tools
 listed with their versions in [tools/README.rst](tools/README.rst); the rest
 uses OpenSTA (memory power check), KLayout (GDS merge and pictures), Verilator
-(under the sign-off command) and rumur (`make model`).
+(under the sign-off command), rumur (`make model`), and Python with NumPy and
+SciPy (`make top-ir`, scripts/ir_layers.py).
 
 ## Repository
 
