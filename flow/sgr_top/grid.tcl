@@ -38,10 +38,11 @@ set bump_y0     [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2.0}]
 # estimate read above sign-off on release 2.0's first routed top (run
 # top-ir-draw-1), the bumps may be 12.3 mV / 68.6 mA = 0.18 ohm from a slice's
 # pin centres. The first grid had 0.22 ohm (15.2 mV). Halving one layer's
-# resistance at a time showed where it lay: 3.4 mV in the M8 mesh, which
-# carries the current east and west to the bump columns, 2.5 mV in the
-# slices' own M6 pins between a pin centre and the nearest M7 strap of its
-# net, 1.2 mV in M7, 1.1 mV in M9 and under 1 mV in all vias together. M8
+# resistance at a time (scripts/ir_layers.py, run top-ir-layers-1) showed
+# where it lay: 3.4 mV in the M8 mesh, which carries the current east and
+# west to the bump columns, 2.9 mV in the slices' own M6 pins between a pin
+# centre and the nearest M7 strap of its net, 1.2 mV in M7, 1.1 mV in M9 and
+# under 1 mV in all vias together. M8
 # therefore takes its greatest width, 2.0 um at the 1.0 um spacing of wide
 # metal (33% of the layer for each net instead of 31%), and M9 the widest
 # strap with which every 16 um pad still covers two straps of its net, 2.4 um
