@@ -221,9 +221,11 @@ changed.
 7 Sign-off runs
 ===============
 
-Both levels were built at commit f4da87d (make slice-views, make top-gds; the
-later commits change documents, scripts outside the flow and the sign-off
-record only) and judged by whole sign-off runs. The verdicts and figures are
+Both levels were built at commit f4da87d (make slice-views, make top-gds) and
+judged by whole sign-off runs. The later commits change documents, scripts
+outside the flow, the sign-off record and one comment of the top's grid
+script; make top-gds at f4760bc redid every top stage from the changed stamps
+and gave the same DEF of every stage, netlist and GDS byte for byte. The verdicts and figures are
 given below.
 
 ==================  =====================================================================
@@ -314,3 +316,18 @@ positive; the slice alone holds +5.2 ps.
   were not changed.
 * The top's VSS drop meets the aim of about 1.8% with no margin (1.802%), and
   the flow's estimate read it 1.8% low on the final layout.
+
+9 CI
+====
+
+CI ran from fresh clones with an empty HOME and only PATH set:
+
+======  =======  =========  ========================================================
+Run     Commit   Time       Result
+======  =======  =========  ========================================================
+ci-17   4901ddb  310 s      2 of 10 steps failed on "No space left on device" while
+                            the disk was full of old build copies; not counted
+ci-18   4901ddb  735 s      10 of 10, with the slice's own testbench as its design's
+                            bench (ci-slice-bench 76 s, ci-mutants 733 s)
+======  =======  =========  ========================================================
+

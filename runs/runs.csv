@@ -112,3 +112,5 @@ top-signoff-10,sgr_top,f4da87d,signoff,15.7,0,4.1,0,0,27813,4186.5,2026-12-21-re
 top-ir-draw-2,sgr_top,f4da87d,ir,,,,,,27813,4186.5,2026-12-21-release-2.0-closure.rst
 top-signoff-11,sgr_top,baf324d,signoff,15.7,0,4.1,0,0,27813,4186.5,2026-12-21-release-2.0-closure.rst
 top-release-1,sgr_top,baf324d,release,15.7,0,4.1,0,0,27813,4186.5,2026-12-21-release-2.0-closure.rst
+ci-17,both,4901ddb,ci,,,,,,,,2026-12-21-release-2.0-closure.rst
+ci-18,both,4901ddb,ci,,,,,,,,2026-12-21-release-2.0-closure.rst

@@ -13,7 +13,8 @@ chip integration [doc/integration.rst](doc/integration.rst).
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
 **Status: release 2.0 closure. Both levels pass sign-off on layouts built
-at commit f4da87d: the slice's whole run and its release run end SIGNOFF PASS
+at commit f4da87d (the top rebuilt at f4760bc gives the same DEF, netlist and
+GDS byte for byte): the slice's whole run and its release run end SIGNOFF PASS
 (runs slice-signoff-16 and slice-release-5), and the top's whole run and its
 release run end SIGNOFF PASS (runs top-signoff-11 and top-release-1). Flat
 timing across slices and top passes in every mode with 85.3 ps of core-clock
@@ -81,6 +82,8 @@ Closed in release 2.0's closure:
   release run passes the mutation bars.
 - Core-clock skew 85.3 ps at SS against 100 ps, with the slices' clock pins
   balanced within 17.5 ps.
+- CI: `.ci/run` passed all ten steps from a fresh clone of commit 4901ddb with
+  an empty HOME in 735 s (run ci-18).
 - The die-area goals hold release 2.0's outlines and pass; the interface, the
   specification and the integration notes agree that each core scan chain
   runs through the slices first and the top's own segment last.
