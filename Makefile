@@ -341,7 +341,9 @@ SLICE_MW     ?=
 $(TOP)/slice_power.json: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/sgr_top/slice_power.tcl flow/sgr_top/virus.tcl
 	$(call run_layout,sgr_top,slice_power,flow/sgr_top/slice_power.tcl,SLICE_BUILD_DIR=$(abspath $(SLICE)) POWER_STAGE=$(SLICE_VIEW_STAGE) POWER_OUT=$(abspath $@))
 
-$(TOP)/$(TOP_IR_STAGE).ir.json: $(TOP)/$(TOP_IR_STAGE).odb $(TOP)/slice_power.json flow/sgr_top/ir.tcl flow/sgr_top/virus.tcl
+# A given SLICE_MW is no file, so the estimate is then always redone.
+$(TOP)/$(TOP_IR_STAGE).ir.json: $(TOP)/$(TOP_IR_STAGE).odb $(TOP)/slice_power.json flow/sgr_top/ir.tcl flow/sgr_top/virus.tcl \
+                                $(if $(SLICE_MW),FORCE)
 	$(call run_layout,sgr_top,ir,flow/sgr_top/ir.tcl,IR_STAGE=$(TOP_IR_STAGE) SLICE_POWER=$(abspath $(TOP)/slice_power.json) SLICE_MW=$(SLICE_MW))
 
 $(TOP)/$(TOP_IR_STAGE).ir_draw.json: $(TOP)/$(TOP_IR_STAGE).ir.json flow/sgr_top/ir_draw.py

@@ -34,8 +34,8 @@ global_route -start_incremental
 # most of the core-clock skew. Every slice has the same view, so equal
 # arrivals at their pins give equal arrivals at their registers. On sign-off's
 # extraction, each slice gets as many clock buffers ahead of its pin as fit
-# between its arrival and the latest slice's, one buffer delay beyond it at
-# most. The latest slice sets the ingress hold into the slices, so an earlier
+# between its arrival and the latest slice's plus slice_clock_overshoot. The
+# latest slice sets the ingress hold into the slices, so an earlier
 # one clocked up to it costs no hold that the latest does not already need.
 proc slice_clock_arrivals {pins} {
     set arrivals {}
