@@ -13,7 +13,7 @@ chip integration [doc/integration.rst](doc/integration.rst).
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
 **Status: release 2.0 closure. Both levels pass sign-off on layouts built
-at commit f4da87d (the top rebuilt at f4760bc gives the same DEF, netlist and
+at commit f4da87d (the top rebuilt at f4760bc and at 8df67b1 gives the same DEF, netlist and
 GDS byte for byte): the slice's whole run and its release run end SIGNOFF PASS
 (runs slice-signoff-16 and slice-release-5), and the top's whole run and its
 release run end SIGNOFF PASS (runs top-signoff-11 and top-release-1). Flat
