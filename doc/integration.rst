@@ -365,16 +365,17 @@ The contributors must follow three rules.
 * Every contributor sends its own rows in one global row order, the order in
   which the collective scheduler issues rows. A common order for each pair of
   contributors is not enough and can deadlock.
-* Software changes a group entry only while it is disabled and no flit of that
-  group is buffered.
+* Software enables a group entry, or changes its fields, only while the entry
+  is disabled and no flit of that group is buffered. It may disable an entry at
+  any time, and the core then discards the group's buffered flits as they reach
+  the head.
 
 Each slice has two alignment lanes, so the block reduces one row per cycle in
 every operation and format, and rows issued at one per cycle do not queue. A
 row that nothing holds back leaves 14 cycles after it is complete. This fixed
 latency is a change of release 2.0, since releases 1.x gave 15 cycles, and a
-scheduler that counts cycles must be set for 14. A row waits one cycle more
-for each row granted ahead of it and for each discard of its contributors'
-heads ahead of it (interface, section 3.6). Each contributor can run 128 flits
+scheduler that counts cycles must be set for 14. A row that waits leaves
+within the bound of the interface (section 3.6). Each contributor can run 128 flits
 ahead of the others on its banked credits.
 
 The stall flag (STATUS bit 16) reports a buffer that has held a flit for 1024
@@ -587,8 +588,6 @@ core reset does not start a new run.
 * An hclk reset alone loses the rows in progress and needs the software
   procedure of section 9.
 * After any MBIST run, ingress stays closed until a core reset.
-* A row that waits takes two cycles longer for each row granted ahead of it
-  and one cycle longer for each discard ahead of it.
 * tdo has no output enable. The chip's TAP multiplexer provides the
   high-impedance state.
 
@@ -597,7 +596,7 @@ core reset does not start a new run.
 
 Release 2.0's closure signs off both levels on layouts built at commit
 f4da87d (runs slice-signoff-16, slice-release-5, top-signoff-11 and
-top-release-1, record runs/2026-12-21-release-2.0-closure.rst). The items
+top-release-3, record runs/2026-12-21-release-2.0-closure.rst). The items
 that its first full pass left open now stand as below. Release 1.1's verdicts
 stand for its own commit, bdb2568.
 

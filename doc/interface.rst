@@ -142,7 +142,8 @@ written again at edge 5 at the earliest.
 A contributor may present a flit (``ing_valid[c]`` high for one cycle, with its
 tag and data) only while it holds a credit. Each contributor's buffer holds 128
 flits, so contributors can be up to 128 flits apart. Flits of one contributor
-may come in every cycle.
+may come in every cycle. A sender holds a credit from the cycle in which its
+ing_credit pulse is high, and may present a flit in that cycle.
 
 A flit is accepted at edge 1 unless one of the conditions below holds. A flit that is
 not accepted is dropped without a credit.
@@ -166,9 +167,11 @@ sender that breaks the credit rule can meet this case.
 Each contributor has a count of credits owed. It is loaded with 128 when the
 core reset ends and grows by one for every slot of that contributor freed by a
 grant or a discard. ``ing_credit[c]`` is high in one cycle for each owed credit,
-at most once per cycle, and the count falls by one for each such cycle. A freed
-slot's credit is returned no earlier than the cycle after the slot is freed and
-follows any credits already owed.
+at most once per cycle, and the count falls by one for each such cycle. A slot
+freed in cycle n is owed from cycle n+1. After the hold-off and while ingress is
+open, ing_credit[c] is high in every cycle that follows a cycle in which a
+credit is owed, so a freed slot's credit comes in cycle n+2 when none is owed
+ahead of it.
 
 The first credits are held off to give every sender time to leave reset.
 ``core_srst_n`` is released at the second core_clk edge that samples
@@ -196,9 +199,9 @@ common order for each pair of contributors is not enough. Groups {0,1}, {1,2}
 and {0,2} sent in a ring order (contributor 0 sends A then C, 1 sends B then A,
 2 sends C then B) leave every head waiting for another and the engine hangs.
 
-The stall flag (STATUS bit 16) is sticky. It is set when at least one buffer
-holds a flit and no row is granted and no flit discarded for 1024 consecutive
-cycles. A CONTROL clear restarts the count, so a stall that persists sets the
+The stall flag (STATUS bit 16) is sticky. It is set at the end of the 1024th
+consecutive cycle in which a flit is in a buffer or in the ingress registers
+and no row is granted and no flit is discarded. A CONTROL clear restarts the count, so a stall that persists sets the
 flag again 1024 cycles later. Note that a contributor more than 1024 cycles late with its part of a
 row also sets it.
 
@@ -237,7 +240,9 @@ new row in each.
 --------------------------
 
 A row is complete in the cycle in which the last flit of that row, and of every
-row ahead of it in its contributors' buffers, is presented at the ingress port.
+row ahead of it, is presented at the ingress port. A row ahead of it is one
+ahead of it in the buffer of one of its contributors, or ahead of such a row in
+turn.
 Taking that cycle as cycle 0, a row that nothing holds back is granted in
 cycle 2 and ``egr_valid`` is high in cycle 14, a latency of 14 cycles. The
 specification's bound is 15. Releases 1.x gave 15, and 14 is a change of
@@ -245,8 +250,8 @@ release 2.0 (section 9).
 
 A row complete in cycle c and granted in cycle d leaves at most
 
-   14 + (rows granted in cycles c+1 to d-1) + (discards of its contributors'
-   heads in cycles c+1 to d-1)
+   14 + (rows granted in cycles c+1 to d-1) + (heads discarded in cycles c+1
+   to d-1 from the buffers of its contributors and of the rows ahead of it)
 
 cycles after cycle c, and never earlier than 14 cycles after cycle c. A row
 that no grant or discard in that interval holds back leaves exactly 14 cycles
@@ -276,8 +281,11 @@ stall        a buffer holds a flit, with no grant or discard for 1024 cycles
 ===========  ==========================================================
 
 A write of 1 to CONTROL bit 0 clears all three and restarts the stall count.
-If a flag is set by an event in the same core cycle in which the clear arrives,
-the flag stays set.
+Each flag is set at the core_clk edge that ends the cycle of its event. A clear
+arrives in the core_clk cycle that begins at the second or third core_clk edge
+after the hclk edge that ends the CONTROL write's data phase. If a flag is set
+by an event in the same core cycle in which the clear arrives, the flag stays
+set.
 
 4 Arithmetic
 ============
@@ -368,8 +376,8 @@ compares against the reference model, never against exact arithmetic.
 With two operands the result is correctly rounded for every exponent
 difference, because the larger operand is exact and at least g - 1 bits are
 dropped once the smaller one loses bits. With more operands the result lies
-within k x 2^(emax - bias - M - g) plus one unit in the last place of the exact
-sum, where k is the number of operands that lost bits. A sum whose unrounded
+within k x 2^(emax - bias - M - g) plus one unit in the last place of the
+result, where k is the number of operands that lost bits. A sum whose unrounded
 exponent falls below 1 drops no 1 bit, so subnormal results are exact.
 
 4.3 Special values and overflow
@@ -410,7 +418,8 @@ chosen operand is returned unchanged, subnormals included.
 ------------------------------------
 
 INT32 sum is two's complement and wraps. AND, OR and XOR act on every bit of
-the row and ignore the format code.
+the row and ignore the format code, though a reserved format code still
+disables the entry (section 4.1).
 
 5 Register map
 ==============
@@ -538,7 +547,9 @@ otherwise.
 
 MBIST runs March C- on all 64 macros in parallel at core_clk. The start bit is
 synchronized to core_clk and a run is requested when the synchronized bit
-changes from 0 to 1 after the core reset has ended. A start bit that stays 1
+changes from 0 to 1 after the core reset has ended. A run starts, or is
+refused, in the core_clk cycle that begins at the second or third core_clk
+edge after the start bit rises. A start bit that stays 1
 across a core reset does not start a new run. The controller accepts the
 request only when every buffer is empty and no flit is in the ingress
 registers. The synchronizer of the start bit is not reset by a core reset, so a
@@ -580,7 +591,8 @@ core       Buffers are emptied and every pipeline is cleared, so rows in flight 
 hclk       Every group entry returns to 0 (disabled), and the core drops its copies within
            the time of section 5.3. Rows already granted complete. Buffered flits are
            discarded as they reach the head, with their credits returned and discard[c]
-           set. STATUS reads 0 until its synchronizers refill. The sticky flags are not
+           set. A STATUS read whose address phase is in the first hclk cycle with
+           hresetn high returns 0. The sticky flags are not
            cleared, because the clear toggle is reloaded from the core's copy while
            hresetn is low. The AHB slave holds hreadyout high and takes no transfer.
 tck        The TAP enters Test-Logic-Reset with IDCODE selected, and the start bit is

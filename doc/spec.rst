@@ -236,11 +236,10 @@ valid only in a cycle in which egr_valid is high.
 4.2 Rows that wait
 ------------------
 
-The tracker can grant a row in every cycle. A row complete in cycle c and
-granted in cycle d leaves at most 14 + (rows granted in cycles c+1 to d-1) +
-(discards of its contributors' heads in cycles c+1 to d-1) cycles after cycle
-c. The testbench asserts on every row a latency of at least 14 and at most
-this bound, which is exactly 14 for a row that nothing holds back, and prints
+The tracker can grant a row in every cycle. The interface (section 3.6) says
+when a row is complete and bounds the latency of a row that waits. The
+testbench asserts on every row a latency of at least 14 and at most that
+bound, which is exactly 14 for a row that nothing holds back, and prints
 FIGURE row_latency_cycles as the largest latency of such rows.
 
 Contributors that stream at one flit per cycle are drained at one row per

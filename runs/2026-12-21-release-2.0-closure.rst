@@ -177,7 +177,7 @@ changes res_data only outside a row, which the interface leaves unspecified.
 The hot-spot measure (scripts/ir_hotspots.py) was run on two-lane layouts,
 with release 1.0's power plan as the before (make ir-hotspots, layouts in
 build/plan-1.0) and the final layouts as the after (slice-signoff-16 and
-top-signoff-10). The before runs: slice-plan10-1, the slice's whole run,
+top-signoff-10). The before runs: slice-plan10-3, the slice's whole run,
 SIGNOFF PASS with setup +26.5 ps and hold +5.1 ps; top-plan10-1, the top's
 power and IR checks, 399.2 mW, VDD 1.621% and VSS 1.806%, which ended FAIL
 only on the pending IR row that nothing failed under any more. The tables
@@ -251,7 +251,7 @@ top-signoff-10      Every check passed; the run ends SIGNOFF FAIL only because f
                     emptied and the record renewed (baf324d).
 top-signoff-11      The same layout with the pending list empty: SIGNOFF PASS, 30
                     checks passed.
-top-release-1       The same under the release bars: SIGNOFF PASS, 30 checks passed
+top-release-3       The same under the release bars: SIGNOFF PASS, 30 checks passed
                     (mutants 27 of 30 and 15 of 20 in control, record 23 of 23).
 flat-10             Between registers setup +15.3 ps at SS and hold +4.1 ps at FF;
                     core-clock skew 85.3 ps at SS and 55.0 ps at FF; PASS in every
@@ -276,7 +276,7 @@ Some lines of the reports:
 
   slice-release-5  SIGNOFF PASS sgr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   top-signoff-11   SIGNOFF PASS sgr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-  top-release-1    SIGNOFF PASS sgr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  top-release-3    SIGNOFF PASS sgr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   slice-release-5  all pass 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
   slice-release-5  control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
   top-signoff-10   fail pending/drop/VSS: nothing fails under the pending row sgr_top:ir:drop/VSS: remove the row

@@ -105,12 +105,12 @@ top-ir-layers-1,sgr_top,1cea888,ir,,,,,,28798,4103.5,2026-12-21-release-2.0-clos
 slice-signoff-15,sgr_slice,f2de1ba,signoff,24.9,0,5.2,0,0,37472,5397.7,2026-12-21-release-2.0-closure.rst
 slice-signoff-16,sgr_slice,f4da87d,signoff,24.9,0,5.2,0,0,37472,5397.7,2026-12-21-release-2.0-closure.rst
 slice-release-5,sgr_slice,1c32c45,release,24.9,0,5.2,0,0,37472,5397.7,2026-12-21-release-2.0-closure.rst
-slice-plan10-1,sgr_slice,f4da87d,signoff,26.5,0,5.1,0,0,,5399.9,2026-12-21-release-2.0-closure.rst
+slice-plan10-3,sgr_slice,f4da87d,signoff,26.5,0,5.1,0,0,,5399.9,2026-12-21-release-2.0-closure.rst
 top-plan10-1,sgr_top,f4da87d,ir,,,,,,,,2026-12-21-release-2.0-closure.rst
 flat-10,both,f4da87d,flat,15.3,0,4.1,,,327589,,2026-12-21-release-2.0-closure.rst
 top-signoff-10,sgr_top,f4da87d,signoff,15.7,0,4.1,0,0,27813,4186.5,2026-12-21-release-2.0-closure.rst
 top-ir-draw-2,sgr_top,f4da87d,ir,,,,,,27813,4186.5,2026-12-21-release-2.0-closure.rst
 top-signoff-11,sgr_top,baf324d,signoff,15.7,0,4.1,0,0,27813,4186.5,2026-12-21-release-2.0-closure.rst
-top-release-1,sgr_top,baf324d,release,15.7,0,4.1,0,0,27813,4186.5,2026-12-21-release-2.0-closure.rst
+top-release-3,sgr_top,baf324d,release,15.7,0,4.1,0,0,27813,4186.5,2026-12-21-release-2.0-closure.rst
 ci-17,both,4901ddb,ci,,,,,,,,2026-12-21-release-2.0-closure.rst
 ci-18,both,4901ddb,ci,,,,,,,,2026-12-21-release-2.0-closure.rst

@@ -16,7 +16,7 @@ chip integration [doc/integration.rst](doc/integration.rst).
 at commit f4da87d (the top rebuilt at f4760bc and at 8df67b1 gives the same DEF, netlist and
 GDS byte for byte): the slice's whole run and its release run end SIGNOFF PASS
 (runs slice-signoff-16 and slice-release-5), and the top's whole run and its
-release run end SIGNOFF PASS (runs top-signoff-11 and top-release-1). Flat
+release run end SIGNOFF PASS (runs top-signoff-11 and top-release-3). Flat
 timing across slices and top passes in every mode with 85.3 ps of core-clock
 skew at SS, and the project's own checks pass. signoff/pending is empty.** The
 RTL is frozen for release 2.0 at commit c2561d6. The figures below come from
