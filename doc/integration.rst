@@ -531,7 +531,10 @@ scan path.
 -----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0001 and resets to IDCODE. The block has no boundary-scan register. Data
+0001 and resets to IDCODE. The instruction register and the MBIST start bit
+are updated on the falling edge of tck in Update-IR and Update-DR and take
+their reset values on the falling edge in Test-Logic-Reset, so tck may stop low
+in any of those states. The block has no boundary-scan register. Data
 registers shift bit 0 first. The instructions are listed below.
 
 =============  ============  ======  ===================================================

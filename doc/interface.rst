@@ -524,9 +524,13 @@ IR             Register      Length  Contents
 The manufacturer field of IDCODE (bits 11 to 1) is 0 and is set by the chip
 integrator through the ``IDCODE`` parameter.
 
-MBIST_CTRL captures the current start bit at Capture-DR and updates it at
-Update-DR. The start bit is reset asynchronously by ``trst_n``, also while tck
-is stopped, and is cleared in Test-Logic-Reset. MBIST_STATUS is captured at
+MBIST_CTRL captures the current start bit at Capture-DR and updates it on the
+falling edge of tck in Update-DR. The start bit is reset asynchronously by
+``trst_n``, also while tck is stopped, and is cleared on the falling edge of
+tck in Test-Logic-Reset. The instruction register is likewise updated on the
+falling edge in Update-IR and set to IDCODE on the falling edge in
+Test-Logic-Reset, so both act also when tck stops low in those states, as IEEE
+1149.1 allows. MBIST_STATUS is captured at
 Capture-DR from the fields below.
 
 =========  ==========  =======================================================

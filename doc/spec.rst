@@ -174,6 +174,10 @@ the AHB system and is used directly as the hclk domain's synchronous reset,
 timed as an AHB input. A second synchronizer would drop a transfer in the first
 cycle after release. trst_n resets the TAP controller, the instruction
 register and the MBIST start bit asynchronously, also while tck is stopped.
+The instruction register and the start bit form the TAP's update stage: as IEEE
+1149.1 has it, they load in Update-IR and Update-DR, and take their reset values
+in Test-Logic-Reset, on the falling edge of tck, so that they act also with tck
+stopped low in those states.
 Every other flip-flop has a synchronous reset or, in the datapath, none,
 because ASAP7's scan flip-flops have no asynchronous reset.
 

@@ -106,7 +106,10 @@ module sgr_tap #(
       ir_shift <= {tdi, ir_shift[3:1]};
   end
 
-  always @(posedge tck or negedge trst_n) begin
+  // The update stage acts on the falling edge of tck in Update-IR and in
+  // Test-Logic-Reset, as IEEE 1149.1 has it, so that it also acts with tck
+  // stopped low in either state.
+  always @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       ir <= IR_IDCODE;
     else if (in_reset)
@@ -181,7 +184,9 @@ module sgr_tap #(
   // MBIST start bit
   // ==========================================================================
 
-  always @(posedge tck or negedge trst_n) begin
+  // Updated on the falling edge of tck in Update-DR and cleared on the
+  // falling edge in Test-Logic-Reset, like the instruction register.
+  always @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       mbist_start <= 1'b0;
     else if (in_reset)

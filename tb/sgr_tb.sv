@@ -1165,6 +1165,39 @@ module sgr_tb;
       send_bench_row(3'd0, OP_SUM, 8'hff);
     wait_drained(2000);
     wait_credits("after core reset");
+
+    // MBIST stopped by Test-Logic-Reset with tck stopped in that state.
+    // Three TMS=1 edges lead from Run-Test/Idle to Test-Logic-Reset, and tck
+    // stops low after the falling edge there.
+    watchdog_cycles = cycle + 30000;
+    mbist_start(1'b1);
+    wait_status_bit(STATUS_CLOSED, 20, "MBIST start before Test-Logic-Reset");
+    u_score.expect_closed = 1'b1;
+    repeat (200) @(posedge core_clk);
+    u_tap.wander(3, 32'h0000_0007);
+    repeat (MBIST_DONE_CYCLES + 200) @(posedge core_clk);
+    mbist_status(status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("MBIST after Test-Logic-Reset with tck stopped: done %b running %b refused %b",
+                     status[0], status[1], status[2]));
+    core_reset(4);
+    u_score.expect_closed = 1'b0;
+    expect_status(32'h0006_0000, 32'h0002_0000, "ingress open after core reset");
+    wait_credits("after the Test-Logic-Reset abort");
+
+    // MBIST started with tck stopped in Update-DR. MBIST_CTRL is selected,
+    // a 1 is shifted in and tck stops low after the falling edge in
+    // Update-DR, where the start bit is updated.
+    u_tap.load_ir(IR_MBIST_CTRL);
+    u_tap.wander(5, 32'h1000_0019);
+    wait_status_bit(STATUS_CLOSED, 20, "MBIST start with tck stopped in Update-DR");
+    u_score.expect_closed = 1'b1;
+    mbist_wait_done(status);
+    mbist_start(1'b0);
+    core_reset(4);
+    u_score.expect_closed = 1'b0;
+    expect_status(32'h0006_0000, 32'h0002_0000, "ingress open after core reset");
+    wait_credits("after the start in Update-DR");
   endtask
 
   // Error flags
@@ -1499,8 +1532,10 @@ module sgr_tb;
       fork
         u_tap.shift_dr(1, 128'd1, captured);
         begin
-          // the start bit changes at the seventh tck edge of the scan
-          repeat (7) @(posedge tck);
+          // the start bit changes at the falling tck edge in Update-DR,
+          // after the sixth rising edge of the scan
+          repeat (6) @(posedge tck);
+          @(negedge tck);
           repeat (k) @(posedge core_clk);
           #0.1;
           r = u_score.new_row(3'd2, 8'h30, 1'b1, '0);

@@ -179,8 +179,13 @@ if {$sdc_mode ne "shift"} {
     set_false_path -from [get_ports core_rst_n] -to [all_registers -data_pins]  ;# clear arcs, no data
 }
 
-# trst_n resets the TAP controller and instruction register asynchronously,
-# also while tck is stopped; its release is bounded to half a tck period.
+# trst_n resets the TAP controller, the instruction register and the MBIST
+# start bit asynchronously, also while tck is stopped; its release is bounded
+# to half a tck period. The last two are the update stage, on the falling edge
+# of tck. After release the TAP is in Test-Logic-Reset, where the update stage
+# loads its reset values, so a release close to a falling edge leaves them as
+# they are. The update stage's paths from and to the rising-edge registers get
+# half a tck period, which the timer gives them from the edges.
 set_max_delay [expr {$tck_period / 2}] -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
