@@ -469,8 +469,10 @@ FORCE:
 # nothing of the flow; a missing input fails. The *-broken targets run each
 # check on a damaged copy and pass only when the check fails.
 CHECKS            := $(BUILD)/checks
-CHECK_SLICE_STAGE ?= 5_place
-CHECK_TOP_STAGE   ?= 5_place
+# The scan shift check reads the netlists that are handed off: the final
+# stage of each level, after the clock tree, hold repair and the ECO.
+CHECK_SLICE_STAGE ?= $(SLICE_FINAL)
+CHECK_TOP_STAGE   ?= $(TOP_FINAL)
 # Flat timing reads the routed levels on sign-off's own extraction of each;
 # placed stages are read on placement estimates, with ideal clocks unless
 # FLAT_CLOCK_BUILT is 1.

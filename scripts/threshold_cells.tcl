@@ -58,6 +58,22 @@ if {$count == 0} {
     exit 1
 }
 
+# Fill, tap and decap cells of a routed netlist have no function, and the kit
+# gives only their RVT names as empty modules.
+set channel [open $cell_dir/empty.v r]
+set physical 0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*module\s+(\w+)_ASAP7_75t_R\s*;} $line -> module]} {
+        foreach vt {L SL} { append wrappers "module ${module}_ASAP7_75t_$vt;\nendmodule\n\n" }
+        incr physical
+    }
+}
+close $channel
+if {$physical == 0} {
+    puts "FAIL no fill or tap cells read from $cell_dir/empty.v"
+    exit 1
+}
+
 file mkdir [file dirname [lindex $argv 0]]
 set out [open [lindex $argv 0] w]
 puts -nonewline $out $wrappers
