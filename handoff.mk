@@ -5,7 +5,7 @@
 
 include tools/sim.mk
 
-.PHONY: virus-activity handoff handoff-slice handoff-top
+.PHONY: virus-activity handoff handoff-slice handoff-top handoff-readback handoff-readback-broken
 
 # ------------------------------------------------------------------------------
 # Power-virus activity
@@ -144,7 +144,11 @@ define handoff_folder
 	python3 scripts/handoff_folder.py $(HANDOFF)/$(1) $$commit $(2) $(call handoff_notes,$(1)) $(3)
 endef
 
+# Both folders are made first, and then every view is read back by the tool
+# that uses it, and each manifest says which did.
 handoff: handoff-slice handoff-top
+	$(MAKE) --no-print-directory handoff-readback
+
 
 # The slice views must come from the database that is handed off, which their
 # stamp records by hash.
@@ -160,3 +164,34 @@ handoff-slice: $(VIRUS_ACTIVITY) $(VIRUS_WINDOW)
 handoff-top: $(VIRUS_ACTIVITY) $(VIRUS_WINDOW) $(TOP_HANDOFF_VIEW_FILES)
 	$(call handoff_folder,sgr_top,$(call handoff_files,sgr_top,$(TOP),$(HANDOFF_TOP_STAGE),$(TOP_HANDOFF_VIEWS),$(HANDOFF_TOP_IR_BEFORE),$(HANDOFF_TOP_IR_AFTER)),\
 	    'note:Stage $(HANDOFF_TOP_STAGE).' $(TOP_MODEL_NOTE) $(call handoff_after_note,$(HANDOFF_TOP_IR_AFTER),HANDOFF_TOP_IR_AFTER))
+
+# ------------------------------------------------------------------------------
+# Read-back
+# ------------------------------------------------------------------------------
+# The timer links each level's netlist, the top's with the slice's LEF and
+# Liberty, and reads each mode's constraints at the slow corner and the
+# parasitics at every corner, one corner and mode a session. The top's own LEF
+# and Liberty are linked under a parent, the power analysis reads the activity
+# on the top's netlist, and KLayout reads each GDS. The listing then joins the
+# results to the manifests.
+READBACK      := $(HANDOFF)/readback
+READBACK_JOBS := 4
+
+handoff-readback:
+	READBACK_TIMER="$(CHECK_TIMER)" FLOW_HOME=$(FLOW_HOME) \
+	    python3 scripts/handoff_readback.py $(HANDOFF) $(READBACK) $(READBACK_JOBS)
+
+# The damaged copy's slice constraints have lost every output delay, so the
+# timer finds the slice's outputs unconstrained. Files are linked, not copied,
+# and the manifests, which the listing rewrites, are copied.
+READBACK_BROKEN := $(HANDOFF)/broken
+handoff-readback-broken:
+	rm -rf $(READBACK_BROKEN)
+	mkdir -p $(READBACK_BROKEN)
+	cp -al $(HANDOFF)/sgr_slice $(HANDOFF)/sgr_top $(READBACK_BROKEN)/
+	for level in sgr_slice sgr_top; do rm $(READBACK_BROKEN)/$$level/MANIFEST.tsv; \
+	    cp $(HANDOFF)/$$level/MANIFEST.tsv $(READBACK_BROKEN)/$$level/; done
+	sed -i '/set_output_delay/d' $(READBACK_BROKEN)/sgr_slice/sdc/sgr_slice.sdc
+	! cmp -s $(HANDOFF)/sgr_slice/sdc/sgr_slice.sdc $(READBACK_BROKEN)/sgr_slice/sdc/sgr_slice.sdc
+	$(call expect_failure,READBACK_TIMER="$(CHECK_TIMER)" FLOW_HOME=$(FLOW_HOME) \
+	    python3 scripts/handoff_readback.py $(READBACK_BROKEN) $(READBACK_BROKEN)/readback $(READBACK_JOBS),$(READBACK_BROKEN)/readback.log,^FAIL sgr_slice\.slow\.func: FAIL .*unconstrained endpoints)
