@@ -22,17 +22,17 @@ sgr_top,bench_row_latency_cycles,14
 sgr_top,bench_rows_per_kcycle,1000
 sgr_top,bench_steady_from_ns,224
 sgr_top,bench_steady_to_ns,7133
-sgr_top,cell_area_um2,4186.54
+sgr_top,cell_area_um2,4181.05
 sgr_top,core_area_um2,129241
 sgr_top,die_area_um2,131181
-sgr_top,excepted_endpoints,5766
+sgr_top,excepted_endpoints,5760
 sgr_top,exceptions,19
-sgr_top,hold_slack_ns,0.004092
+sgr_top,hold_slack_ns,0.004091
 sgr_top,max_delays_ns,37.909
 sgr_top,multicycles,21
 sgr_top,period_ns,0.909
-sgr_top,power_mw,397.242
-sgr_top,setup_slack_ns,0.015708
-sgr_top,synth_cells,12331
-sgr_top,timed_endpoints,48391
-sgr_top,wire_length_um,359587
+sgr_top,power_mw,397.234
+sgr_top,setup_slack_ns,0.002057
+sgr_top,synth_cells,12344
+sgr_top,timed_endpoints,48352
+sgr_top,wire_length_um,359203
