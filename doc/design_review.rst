@@ -451,3 +451,25 @@ it closed or open.
 |       | rose from 25 to 44 ps, and the slice     |        | buffers. The slices' inner spread  | (flat-10).                     |
 |       | pins came out 27 to 42 ps apart.         |        | and the MBIST tail stay.           |                                |
 +-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+
+8 Release 2.0
+=============
+
+The findings below came after release 2.0's closure and are mended in release
+2.0 itself.
+
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| Id    | Failing case                             | Sev.   | Fix                                | Covered by                     |
++=======+==========================================+========+====================================+================================+
+| DR-24 | With tck stopped low in Test-Logic-Reset | high   | The instruction register and the   | +test=tck_reset and            |
+|       | a running MBIST went on to its end, and  |        | start bit load, and take their     | +test=mbist, which fail on the |
+|       | with tck stopped low in Update-DR no run |        | reset values in Test-Logic-Reset,  | previous RTL (tap-bench-1).    |
+|       | started: the TAP's update stage acted at |        | on the falling edge of tck, as     | Pass on the RTL and the        |
+|       | the rising edge that leaves those        |        | IEEE 1149.1 has it.                | netlist (tap-bench-2,          |
+|       | states.                                  |        |                                    | top-signoff-12).               |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+
+| DR-25 | The scan shift check read the placed     | medium | make checks runs it on the final   | Passes: 16 slice and 18 top    |
+|       | netlists, while the clock tree, hold     |        | stage of each level, the netlists  | chains on 10_eco (make checks  |
+|       | repair and the ECO edit the chains' nets |        | that are handed off.               | on the layouts of              |
+|       | after placement.                         |        |                                    | top-signoff-12).               |
++-------+------------------------------------------+--------+------------------------------------+--------------------------------+

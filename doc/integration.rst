@@ -43,41 +43,41 @@ over the whole outline, so the chip routes no signals across the block.
 2.2 Top pins
 ------------
 
-Every signal pin of sgr_top sits on an edge, as listed below. Positions are in
-um from the block's origin.
+Every signal pin of sgr_top sits on an edge, as listed below. Positions are the
+pins' centres in um from the block's origin, read from the routed top of the
+release 2.0 build (scripts/pin_table.py on build/sgr_top/10_eco.def).
 
 ======================================  =====  =====  =================================
 Pins                                    Edge   Layer  Position
 ======================================  =====  =====  =================================
-ing_data, 3,824 bits                    west   M4     level with the slices
-ing_data, 272 bits                      west   M6     level with the slices
-ing_valid, ing_group, ing_credit (40)   west   M6     y = 313.36 to 319.25
-core_clk, core_rst_n                    west   M6     y = 313.10 to 313.23
+ing_data (4,096)                        west   M4     level with the slices
+ing_valid, ing_group, ing_credit (40)   west   M6     y = 349.71 to 355.54
+core_clk, core_rst_n                    west   M6     y = 349.46 to 349.58
 egr_data (512)                          east   M4     level with the slices
-egr_valid, egr_group (4)                east   M6     y = 315.92 to 316.30
-hclk, hresetn, ahb_* (115)              north  M5     x = 2.08 to 150.49
-tck, trst_n, tms, tdi, tdo (5)          north  M5     x = 151.64 to 156.83
-scan_en, test_mode, scan_in, scan_out   south  M5     x = 3.32 to 155.58
+egr_valid, egr_group (4)                east   M6     y = 351.89 to 352.27
+hclk, hresetn, ahb_* (115)              north  M5     x = 2.17 to 173.24
+tck, trst_n, tms, tdi, tdo (5)          north  M5     x = 175.16 to 181.07
+scan_en, test_mode, scan_in, scan_out   south  M5     x = 3.61 to 179.10
 ======================================  =====  =====  =================================
 
 Row bit 64s + b of contributor c (ing_data[512c + 64s + b]) enters at the
-height and on the layer of slice s's wr_data pin 64c + b, so that the ingress
-wires cross the control column straight into the slice. Within each slice's
-rows the ingress pins run from contributor 0 bit 0 in the north to contributor
-7 bit 63 in the south. egr_data[64s + b] leaves at the height of slice s's
-res_data pin b, bit 0 north. The slices' rows and these pins are given below.
+height of slice s's wr_data pin 64c + b, so that the ingress wires cross the
+control column straight into the slice. Within each slice's rows the ingress
+pins run from contributor 0 bit 0 in the north to contributor 7 bit 63 in the
+south. egr_data[64s + b] leaves at the height of slice s's res_data pin b,
+bit 0 north. The slices' outlines and these pins are given below.
 
 =========  ==================  ==================  ==================
-Slice      Rows, y             ing_data, y         egr_data, y
+Slice      Outline, y          ing_data, y         egr_data, y
 =========  ==================  ==================  ==================
-u_slice0   552.96 to 623.70    553.98 to 622.67    567.08 to 576.16
-u_slice1   475.20 to 545.94    476.22 to 544.91    489.32 to 498.40
-u_slice2   397.44 to 468.18    398.46 to 467.15    411.56 to 420.64
-u_slice3   319.68 to 390.42    320.70 to 389.39    333.80 to 342.88
-u_slice4   241.92 to 312.66    242.94 to 311.63    256.04 to 265.12
-u_slice5   164.16 to 234.90    165.18 to 233.87    178.28 to 187.36
-u_slice6   86.40 to 157.14     87.42 to 156.11     100.52 to 109.60
-u_slice7   8.64 to 79.38       9.66 to 78.35       22.76 to 31.84
+u_slice0   613.44 to 696.33    621.71 to 695.29    633.61 to 642.68
+u_slice1   527.04 to 609.93    535.31 to 608.89    547.21 to 556.28
+u_slice2   440.64 to 523.53    448.91 to 522.49    460.81 to 469.88
+u_slice3   354.24 to 437.13    362.51 to 436.09    374.41 to 383.48
+u_slice4   267.84 to 350.73    276.11 to 349.69    288.01 to 297.08
+u_slice5   181.44 to 264.33    189.71 to 263.29    201.61 to 210.68
+u_slice6   95.04 to 177.93     103.31 to 176.89    115.21 to 124.28
+u_slice7   8.64 to 91.53       16.91 to 90.49      28.81 to 37.88
 =========  ==================  ==================  ==================
 
 The middle pins lie next to the channel between u_slice3 and u_slice4, where
@@ -88,23 +88,25 @@ It takes VDD and VSS from the bumps of section 8.
 ------------------
 
 The slice abstract is needed only to rebuild the top. It blocks M1 to M6 over
-the whole outline and has the pins below, in um from the slice's origin.
+the whole outline and has the pins below, in um from the slice's origin, read
+from the routed slice of the same build (build/sgr_slice/10_eco.def) and its
+LEF.
 
 ==========================================  =====  =====  ===================================
 Pins                                        Edge   Layer  Position
 ==========================================  =====  =====  ===================================
-wr_data, 478 bits                           west   M4     every third track, y = 1.02 to 69.71
-wr_data, 34 bits                            west   M6     y = 2.70 to 68.94, among the others
-wr_valid, wr_addr (64)                      west   M6     y = 43.09 to 69.58
-core_clk, core_srst_n                       west   M6     y = 42.45 to 42.83
-rd_* (73)                                   west   M6     y = 11.22 to 41.81
-bist_* (22)                                 west   M6     y = 2.58 to 10.96
-scan_en, test_mode                          west   M6     y = 1.17 to 2.32
-scan_in, scan_out (32)                      west   M6     y = 3.60 to 67.92, each chain's pair
+wr_data (512)                               west   M4     y = 8.27 to 81.85
+wr_valid, wr_addr (64)                      west   M6     y = 51.09 to 81.68
+core_clk, core_srst_n                       west   M6     y = 49.49 to 49.87
+rd_* (73)                                   west   M6     y = 13.65 to 48.85
+bist_* (22)                                 west   M6     y = 2.83 to 13.26
+scan_en, test_mode                          west   M6     y = 1.17 to 2.45
+scan_in, scan_out (32)                      west   M6     y = 3.86 to 79.76, each chain's pair
                                                           in its own band
-res_data (64)                               east   M4     y = 14.12 to 23.20, bit 0 north
-VDD, VSS                                    none   M6     13 straps each, 0.288 um wide,
-                                                          x = 1.08 to 138.24
+res_data (64)                               east   M4     y = 20.17 to 29.24, bit 0 north
+VDD, VSS                                    none   M6     15 straps each, 0.288 um wide, one
+                                                          pair per 5.4 um, y = 1.45 to 77.72,
+                                                          x = 1.08 to 162.54
 ==========================================  =====  =====  ===================================
 
 3 Hand-off views
@@ -113,13 +115,22 @@ VDD, VSS                                    none   M6     13 straps each, 0.288 
 make handoff writes one folder for each level, build/handoff/sgr_top and
 build/handoff/sgr_slice, from the stage that sign-off judged (10_eco, the last
 stage of power plan 1.1, or the stage named by HANDOFF_TOP_STAGE and
-HANDOFF_SLICE_STAGE). It copies the
-files as they stand and rebuilds no layout, so a missing database, extraction
-or map fails the target. The integrator needs the top's folder. The slice's
-folder is needed only to rebuild the top. MANIFEST.tsv in each folder gives
-every file's size, SHA-256 and the commit of the checkout that made it,
-marked -dirty where the checkout had changes, and NOTES.txt holds the caveats
-of section 3.3.
+HANDOFF_SLICE_STAGE). It copies the files as they stand and rebuilds no
+layout, so a missing database, extraction or map fails the target. The
+integrator needs the top's folder. The slice's folder is needed only to
+rebuild the top. NOTES.txt holds the caveats of section 3.3.
+
+Each view is then read back by the tool that would use it
+(scripts/handoff_readback.py), and the target fails if any file is not. The
+timer links each level's netlist, the top's with the slice's LEF and Liberty
+in place of the slices, reads each mode's constraints at the slow corner and
+each corner's parasitics, and finds no unconstrained endpoint. The placer and
+the timer link the top's own LEF and Liberty under a parent that instantiates
+sgr_top with every port of its netlist. The power analysis reads the virus
+activity on the top's netlist, and KLayout reads each GDS and checks its top
+cell and outline against the LEF. MANIFEST.tsv in each folder gives every
+file's size, SHA-256, the commit of the checkout that made it (marked -dirty
+where the checkout had changes) and what read it back.
 
 3.1 Views
 ---------
@@ -174,16 +185,15 @@ alone. The window of the present RTL and testbench is given below.
 ===========  ===========  =================
 Bound        Time         core_clk cycle
 ===========  ===========  =================
-from         406 ns       446
-to           6951 ns      7646
+from         224 ns       246
+to           7133 ns      7846
 ===========  ===========  =================
 
 Each slice's activity stands under sgr_tb/dut/u_slice0 to u_slice7 in the
-same file. With one lane the virus reads and writes each macro every other
-cycle, which gives 1.0 mW a macro. The grid is judged at 2.0 mW a macro, read
-and written every cycle, so the slice's sign-off adds 1.0 mW to each macro
-(signoff/sgr_slice.toml). Power taken from this activity alone therefore
-falls 64 mW (1.0 mW on each of the 64 macros) below the load of section 8.3.
+same file. With two lanes the virus reads and writes every macro in every
+cycle, which gives the specification's 2.0 mW a macro from the memory view
+with nothing added. The sign-off runs take each slice's power and IR drop from
+the slice testbench's own virus run at the slice's ports (section 8.3).
 
 3.3 Limits of the views
 -----------------------
@@ -214,24 +224,27 @@ falls 64 mW (1.0 mW on each of the 64 macros) below the load of section 8.3.
 The three clocks are asynchronous to each other and must come from independent
 sources or be declared asynchronous in the chip's constraints. In scan shift
 every clock runs at 10 ns. The clock ports are listed below with the mean
-late rising arrival at the top's own registers, read by the flow's timer with
-the flow's constraints on sign-off's extraction of release 1.1's top, one
-corner a session.
+arrival at the top's own rising-edge registers, midway between the early and
+the late arrival, which is the arrival that the port budgets of section 6
+count from. It was read by the timer with the functional constraints on
+sign-off's extraction of the release 2.0 top, one corner a session, in the
+hand-off's read-back (section 3).
 
 =========  =====  =====  ==================  ========  ========  ===========  ===========
 Clock      Edge   Layer  Position            Period    Shift     Mean, SS     Mean, FF
 =========  =====  =====  ==================  ========  ========  ===========  ===========
-core_clk   west   M6     y = 313.23          0.909 ns  10 ns     see 4.2      see 4.2
-hclk       north  M5     x = 2.08            2.0 ns    10 ns     239.4 ps     136.6 ps
-tck        north  M5     x = 151.64          20 ns     10 ns     609.9 ps     350.0 ps
+core_clk   west   M6     y = 349.58          0.909 ns  10 ns     543.4 ps     311.4 ps
+hclk       north  M5     x = 2.17            2.0 ns    10 ns     180.2 ps     104.2 ps
+tck        north  M5     x = 175.16          20 ns     10 ns     528.0 ps     320.6 ps
 =========  =====  =====  ==================  ========  ========  ===========  ===========
 
 core_clk enters at the middle of the west edge, and its tree runs north and
 south along the control column to the top's registers and to each slice's
-clock pin. hclk and tck have small trees in the north band. tdo is launched on
-the falling edge of tck. The chip's tree should deliver core_clk to the
-contributors' sending registers and to the transmit pipeline with the block's
-mean insertion delay, because the port budgets of section 6 count from it.
+clock pin. hclk and tck have small trees in the north band. tdo, the TAP's
+instruction register and the MBIST start bit are clocked on the falling edge
+of tck. The chip's tree should deliver core_clk to the contributors' sending
+registers and to the transmit pipeline with the block's mean insertion delay,
+because the port budgets of section 6 count from it.
 
 4.2 Insertion delay and skew
 ----------------------------
@@ -242,19 +255,19 @@ registers and macros in the top and all eight slices. It is timed flat, with
 sign-off's extraction of both routed levels, at one corner and without
 derates, and the timer's late arrival is taken at each sink. The
 specification's limit is 100 ps at each corner. The arrivals below count from
-the core_clk port and are those of release 1.1's layouts (run flat-7). The
-mean at the top's registers is read as in section 4.1.
+the core_clk port and are those of the release 2.0 layouts (run flat-11).
 
-======  ==========  ==========  ========  ========================
-Corner  Earliest    Latest      Skew      Mean at top's registers
-======  ==========  ==========  ========  ========================
-SS      402.4 ps    477.7 ps    75.3 ps   464.5 ps
-FF      231.7 ps    285.8 ps    54.1 ps   263.4 ps
-======  ==========  ==========  ========  ========================
+======  ==========  ==========  ========
+Corner  Earliest    Latest      Skew
+======  ==========  ==========  ========
+SS      486.9 ps    566.3 ps    79.4 ps
+FF      284.7 ps    331.4 ps    46.7 ps
+======  ==========  ==========  ========
 
-The earliest sinks are u_slice4's registers at both corners, the latest the
-MBIST pipeline's. The specification,
-section 9.1, gives the arrivals by group.
+The earliest sinks are u_slice7's registers at both corners, the latest the
+MBIST pipeline's. Within each slice the arrivals spread by 43.6 ps at SS and
+26.1 ps at FF, and the slices' earliest sinks lie within 15.9 ps of each other
+at SS. The specification, section 9.1, gives the arrivals by group.
 
 5 Resets
 ========
@@ -439,17 +452,20 @@ measured on the virus's steady state are given below, at the typical corner's
 =======  ==========  ========  ==============  ==============  ===============
 Level    Share       Share     VDD, measured   VSS, measured   Run
 =======  ==========  ========  ==============  ==============  ===============
-top      2.0%        14.0 mV   1.638%          1.511%          top-signoff-8
-slice    0.4%        2.8 mV    0.169%          0.159%          slice-signoff-11
-sum      2.4%        16.8 mV   1.807%          1.671%
+top      2.0%        14.0 mV   1.617%          1.802%          top-signoff-12
+slice    0.4%        2.8 mV    0.160%          0.168%          slice-signoff-17
+sum      2.4%        16.8 mV   1.777%          1.970%
 =======  ==========  ========  ==============  ==============  ===============
 
-At 1.25 times the virus power the two levels drop 2.259% on VDD and 2.088% on
-VSS (make check-ir on the same runs). The block drew 292.4 mW on the virus
-(run top-signoff-8), with every macro counted at the specification's 2 mW.
-The drop of the chip's own grid, the bumps and the package is not part of
-these figures and adds to them, so the chip's budget must hold it on top of
-the block's 3%.
+At 1.25 times the virus power the two levels drop 2.222% on VDD and 2.462% on
+VSS (make check-ir on the same runs). The block drew 397.23 mW on the virus
+(run top-signoff-12), each slice at the 48.02 mW of its own testbench's virus
+with its memories at the specification's 2 mW each. The top's worst drops lie
+at the slices' supply pins, 11.3 mV on VDD at u_slice1 and 12.6 mV on VSS at
+u_slice5. The VSS figure meets the top's share with 1.4 mV to spare and no
+more, so the chip's bumps must land where section 8.1 puts them. The drop of
+the chip's own grid, the bumps and the package is not part of these figures
+and adds to them, so the chip's budget must hold it on top of the block's 3%.
 
 9 Software after an hclk reset
 ==============================
@@ -476,8 +492,9 @@ The block has full scan with 18 chains, which never mix clock domains. Each
 core chain k starts at scan_in[k], runs through chain k of u_slice0 to
 u_slice7 in that order, and ends in the top's own segment before scan_out[k].
 The top's segment comes after the last slice, so that every slice pin keeps
-its net from the RTL. The chains of the build of runs slice-signoff-13 and
-top-signoff-9 are given below.
+its net from the RTL. The chains of the build of runs slice-signoff-17 and
+top-signoff-12, as the scan shift check read them on the final netlists, are
+given below.
 
 =======  ========  =====================================  ==========================
 Chains   Clock     Order                                  Flip-flops
@@ -597,20 +614,22 @@ core reset does not start a new run.
 13 Sign-off status
 ==================
 
-Release 2.0's closure signs off both levels on layouts built at commit
-f4da87d (runs slice-signoff-16, slice-release-5, top-signoff-11 and
-top-release-3, record runs/2026-12-21-release-2.0-closure.rst). The items
-that its first full pass left open now stand as below. Release 1.1's verdicts
-stand for its own commit, bdb2568.
+Release 2.0 signs off both levels on layouts built at commit 8f05328 (runs
+slice-signoff-17 and top-signoff-12, record runs/2026-12-22-release-2.0.rst),
+with flat timing passing (run flat-11). The figures that the chip's
+integration depends on most are given below. Release 1.1's verdicts stand for
+its own commit, bdb2568.
 
 =============================  ======================  =================================================  ================
 Item                           Target                  Figure                                             Source
 =============================  ======================  =================================================  ================
-Top static IR drop, virus      2.0% a rail             1.617% VDD, 1.802% VSS, at the slices' pins        top-signoff-10
-Top hold at FF                 0 ps or more            +4.1 ps                                            top-signoff-10
-Top slew at SS                 320 ps at most          met, every port buffer within 1.86 um of its pin   top-signoff-10
-Die area, slice                13,563 um2 at most      13,562 um2                                         slice-signoff-16
-Die area, top                  131,182 um2 at most     131,181 um2                                        top-signoff-10
+Top static IR drop, virus      2.0% a rail             1.617% VDD, 1.802% VSS, at the slices' pins        top-signoff-12
+Top setup at SS                0 ps or more            +2.1 ps                                            top-signoff-12
+Top hold at FF                 0 ps or more            +4.1 ps                                            top-signoff-12
+Top slew at SS                 320 ps at most          met, every port buffer within 1.86 um of its pin   top-signoff-12
+Core-clock skew                100 ps at most          79.4 ps at SS, 46.7 ps at FF                       flat-11
+Die area, slice                13,563 um2 at most      13,562 um2                                         slice-signoff-17
+Die area, top                  131,182 um2 at most     131,181 um2                                        top-signoff-12
 =============================  ======================  =================================================  ================
 
 At 1.25 times virus power both levels together drop 2.222% on VDD and 2.462%

@@ -666,20 +666,26 @@ Entry enabled while the core is in reset            The core captures it after t
 ========================
 
 Release 2.0 builds two alignment lanes in every slice. What changes at the
-ports and in the outlines against releases 1.x is listed below.
+ports, in the registers and in the outlines against release 1.1 is listed
+below.
 
 +--------------------------+----------------------+----------------------+------------------------------------------+
 | Change                   | Releases 1.x         | Release 2.0          | Reason                                   |
 +==========================+======================+======================+==========================================+
-| Completed-row latency    | 15 cycles            | 14 cycles            | Two alignment lanes reduce both halves   |
+| Completed-row latency    | 15 cycles            | 14 cycles, fixed     | Two alignment lanes reduce both halves   |
 | (section 3.6)            |                      |                      | of a row in one pass, so the edge of the |
 |                          |                      |                      | second pass goes. The spare cycle is not |
 |                          |                      |                      | spent in the slice (specification,       |
-|                          |                      |                      | section 4.1).                            |
+|                          |                      |                      | section 4.1). A collective scheduler     |
+|                          |                      |                      | that counts the latency must be set for  |
+|                          |                      |                      | 14.                                      |
 +--------------------------+----------------------+----------------------+------------------------------------------+
 | Waiting allowance        | 15 + 2 x rows        | 14 + rows granted    | The tracker grants in every cycle.       |
-| (section 3.6)            | granted ahead +      | ahead + discards     |                                          |
-|                          | discards ahead       | ahead                |                                          |
+| (section 3.6)            | granted ahead +      | ahead + heads        |                                          |
+|                          | discards of its      | discarded from the   |                                          |
+|                          | contributors' heads  | buffers of its       |                                          |
+|                          |                      | contributors and of  |                                          |
+|                          |                      | the rows ahead of it |                                          |
 +--------------------------+----------------------+----------------------+------------------------------------------+
 | Throughput (section 3.6) | 500 rows per 1,000   | 1,000 rows per 1,000 | One 52-bit lane held half a BF16 or FP8  |
 |                          | cycles in every      | cycles in every      | row, so every row took two cycles. Two   |
@@ -701,14 +707,31 @@ ports and in the outlines against releases 1.x is listed below.
 | (section 2.2)            | consecutive cycles   | consecutive cycles   |                                          |
 +--------------------------+----------------------+----------------------+------------------------------------------+
 | BF16 sum, upper element  | bits shifted below   | dropped, counted     | A fault of the alignment shift, found by |
-| of each 32-bit half      | the element's guard  | only by the sticky   | the slice testbench's sticky vectors. It |
-| (section 4.2)            | bits were summed, so | bit, as section 4.2  | summed them unnegated, and 0x003e was    |
-|                          | a rare sum could     | defines              | returned where 0x003c is the result.     |
-|                          | round differently    |                      |                                          |
+| of each 32-bit half      | the element's guard  | only by the sticky   | the slice testbench's sticky vectors and |
+| (section 4.2)            | bits were summed, so | bit, as section 4.2  | mended in commit c2561d6. It summed      |
+|                          | a rare sum could     | defines              | those bits unnegated, and 0x003e was     |
+|                          | round differently    |                      | returned where 0x003c is the result.     |
 +--------------------------+----------------------+----------------------+------------------------------------------+
 | Slice outline            | 139.32 x 70.74 um    | 163.62 x 82.89 um    | Second lane, at the same 53% starting    |
 |                          |                      |                      | utilization.                             |
 +--------------------------+----------------------+----------------------+------------------------------------------+
 | Top outline              | 158.49 x 645.03 um   | 182.79 x 717.66 um   | Larger slices, placed at a pitch of      |
 |                          |                      |                      | 86.40 um.                                |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| Parameters of sgr_top    | ALIGN_LANES (1) and  | IDCODE only          | The slice is built with two lanes, and a |
+|                          | IDCODE               |                      | hardened block takes no parameter from   |
+|                          |                      |                      | its parent.                              |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| TAP update stage         | instruction register | loaded, and reset in | As IEEE 1149.1 has it, which lets tck    |
+| (section 6.1)            | and start bit loaded | Test-Logic-Reset, on | stop low in any state. With tck stopped  |
+|                          | at the rising edge   | the falling edge of  | in Update-DR no run started, and with    |
+|                          | that leaves          | tck in those states  | tck stopped in Test-Logic-Reset a run    |
+|                          | Update-IR or         |                      | went on to its end.                      |
+|                          | Update-DR, and reset |                      |                                          |
+|                          | at a rising edge in  |                      |                                          |
+|                          | Test-Logic-Reset     |                      |                                          |
++--------------------------+----------------------+----------------------+------------------------------------------+
+| Core scan chains         | 2,284 to 2,293       | 3,396 to 3,405       | The second lane's registers. The order   |
+| (integration notes,      | flip-flops, 253 or   | flip-flops, 392 or   | is unchanged, the slices first and then  |
+| section 10)              | 254 a slice          | 393 a slice          | the top's segment.                       |
 +--------------------------+----------------------+----------------------+------------------------------------------+

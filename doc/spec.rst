@@ -802,6 +802,14 @@ by the earliest slices (u_slice4 and u_slice5 from 402.4 ps, the eight slices'
 earliest registers within 22 ps of each other) against the MBIST pipeline's
 gated registers.
 
+On release 2.0's layouts (run flat-11) the skew is 79.4 ps at SS (486.9 to
+566.3 ps) and 46.7 ps at FF (284.7 to 331.4 ps). Each two-lane slice spreads
+its own registers over 43.6 ps at SS, and the ECO stage clocks the early
+slices up to the latest, so that the eight slices' earliest registers lie
+within 15.9 ps of each other. The skew runs from u_slice7's earliest
+registers to the MBIST pipeline's gated registers (566.3 ps), with the top's
+other groups at 546.2 to 565.5 ps.
+
 10 Power grid and IR drop
 =========================
 
@@ -825,8 +833,8 @@ two levels add, so the limit is shared between them. The drops of release
 ======  =======  ========  ======================================  =========================================
 Level   Share    At 0.7 V  Measured                                Run
 ======  =======  ========  ======================================  =========================================
-top     2.0%     14.0 mV   1.617% VDD, 1.802% VSS, virus           runs/2026-12-21-release-2.0-closure.rst (top-signoff-10)
-slice   0.4%     2.8 mV    0.160% VDD, 0.168% VSS, virus           runs/2026-12-21-release-2.0-closure.rst (slice-signoff-16)
+top     2.0%     14.0 mV   1.617% VDD, 1.802% VSS, virus           runs/2026-12-22-release-2.0.rst (top-signoff-12)
+slice   0.4%     2.8 mV    0.160% VDD, 0.168% VSS, virus           runs/2026-12-22-release-2.0.rst (slice-signoff-17)
 total   2.4%     16.8 mV   1.777% VDD, 1.970% VSS                  the two rows added
 ======  =======  ========  ======================================  =========================================
 
@@ -876,9 +884,11 @@ over the whole die would have read lower still, but took setup at global
 route from +13.5 to -141.8 ps, because the clock and column trunks found no
 M7 outside the control column. The estimate read the grid kept at 1.76% on
 VDD and 1.77% on VSS on the first pass's top, and sign-off measured 1.617%
-and 1.802% on the final layouts, where the estimate reads 1.758% and 1.769%
-(run top-ir-draw-2), 1.8% below sign-off on VSS. The VSS figure meets the
-aim of about 1.8% with no margin left.
+and 1.802% on the closure's layouts, where the estimate reads 1.758% and
+1.769% (run top-ir-draw-2), 1.8% below sign-off on VSS. Release 2.0's top,
+laid out again for the TAP's change, drops the same 1.617% and 1.802% (run
+top-signoff-12). The VSS figure meets the aim of about 1.8% with no margin
+left.
 
 In the slice the lane band carries about
 the same current per area as in release 1.1 (48.2 mW over 13,035 um2 of core
@@ -1212,10 +1222,11 @@ left for a later round.
 The hot-spot measure was run again on the two-lane layouts, with release
 1.0's power plan as the before (make ir-hotspots: layouts built with
 POWER_PLAN=1.0 in build/plan-1.0, the slice's whole sign-off and the top's
-power and IR checks on them) and the final layouts as the after (runs
-slice-signoff-16 and top-signoff-10). The top's grid of section 10 is laid in
-both, since only the straps over the clock cells and the slice's band belong
-to plan 1.1. The results are given below in uV.
+power and IR checks on them, runs slice-plan10-4 and top-plan10-2) and
+release 2.0's layouts as the after (runs slice-signoff-17 and
+top-signoff-12). The top's grid of section 10 is laid in both, since only the
+straps over the clock cells and the slice's band belong to plan 1.1. The
+results are given below in uV.
 
 ======  ====  ============================  ==========  ==========  ========  ======
 Level   Rail  Figure                        1.0         1.1         Change    Target
@@ -1230,12 +1241,12 @@ slice   VDD   worst drop, lane area         1,927       1,123       -41.7%    me
 slice   VSS   worst drop, lane area         1,683       1,177       -30.1%    met
 slice   VDD   worst drop, level             2,263       1,123       -50.4%    met
 slice   VSS   worst drop, level             2,173       1,177       -45.8%    met
-top     VDD   ten worst excesses, clock     1,337.9     621.8       -53.5%    met
-top     VSS   ten worst excesses, clock     1,243.2     629.2       -49.4%    missed
-top     VDD   worst drop, clock             2,875       2,343       -18.5%    met
-top     VSS   worst drop, clock             2,526       1,845       -27.0%    met
-top     VDD   worst drop, level             11,346      11,319      -0.2%     met
-top     VSS   worst drop, level             12,643      12,612      -0.2%     met
+top     VDD   ten worst excesses, clock     1,325.6     448.2       -66.2%    met
+top     VSS   ten worst excesses, clock     1,414.8     466.3       -67.0%    met
+top     VDD   worst drop, clock             7,140       1,965       -72.5%    met
+top     VSS   worst drop, clock             6,566       2,137       -67.5%    met
+top     VDD   worst drop, level             11,347      11,319      -0.2%     met
+top     VSS   worst drop, level             12,642      12,612      -0.2%     met
 ======  ====  ============================  ==========  ==========  ========  ======
 
 The slice's clock figures stay short of half, as in release 1.1, and its lane
@@ -1250,7 +1261,16 @@ global-route stage added on its estimate and that sign-off did not need, so
 the change was not kept (runs/2026-12-21-release-2.0-closure.rst, section
 5). The top's worst drop lies at the slices' pin centres and, with the grid
 sized on the slices' current, fell from 15.0 mV to 12.6 mV on VSS against
-the first pass; against plan 1.0 on the same grid it is 0.2% lower.
+the first pass; against plan 1.0 on the same grid it is 0.2% lower. The top's
+clock figures met the target on VDD (-53.5%) and missed it on VSS (-49.4%)
+on the closure's layouts (runs top-plan10-1 and top-signoff-10), and meet it
+on both rails on release 2.0's, which were laid out again for the TAP's
+change. Against the closure's pair, the before's ten worst excesses moved by
+-1% on VDD and +14% on VSS (1,325.6 and 1,414.8 uV against 1,337.9 and
+1,243.2 uV), and the after's fell from 621.8 and 629.2 uV to 448.2 and
+466.3 uV, with new clock trees on both sides. The worst drop over the before's
+clock cells rose from 2.9 to 7.1 mV on VDD. Neither tree was changed for the
+measure, so the figures hold for this pair of layouts only.
 
 The slice's timing on the two power plans is given below. The top's and the
 flat timing were not run on plan 1.0.
@@ -1382,9 +1402,9 @@ the estimate, and the excess is its 4,746 port buffers and 4,723 cells placed
 or restructured by the repair step, which the estimate did not count. After
 the clock tree, hold repair and routing the first full pass has 37,472 cells
 a slice and 28,798 at the top, 328,574 in all. With the port buffers fixed
-beside their pins, the closed layouts of release 2.0 place 21,719 cells at
-the top and 301,863 in all, 47% over the estimate, and route 27,813 at the
-top and 327,589 in all (runs/2026-12-21-release-2.0-closure.rst).
+beside their pins, release 2.0's layouts place 21,878 cells at the top and
+302,022 in all, 96,022 (47%) over the estimate, and route 29,460 at the top
+and 329,236 in all (runs/2026-12-22-release-2.0.rst).
 
 Release 1.1's top holds 1,138 cells more than release 1.0's, 829 of them hold
 buffers placed by the clock-tree stage's hold repair (1,318 against 489),
@@ -1433,7 +1453,7 @@ requirements' 206,000, all of it the top's.
 The cell limits of the sign-off (48,000 for the slice and 28,000 for the top)
 are twice the first plan's placed estimates, and the sign-off holds each
 level's synthesized netlist to them. Release 2.0's netlists lie inside, at
-33,281 and 12,360 cells.
+33,281 and 12,344 cells.
 
 13 Protocol models
 ==================
@@ -1507,7 +1527,9 @@ collective layer must accept.
 15 RTL freeze
 =============
 
-The RTL is frozen for release 2.0 at commit c2561d6. It left release 1.x's
+The RTL was frozen for release 2.0 at commit c2561d6 and changed once since,
+for the TAP's update stage on the falling edge of tck (commit 13d7a24, review
+finding DR-24, with the failing testbench runs in its record). It left release 1.x's
 freeze (commit 2a0f890) for two changes: two alignment lanes in every slice
 (c4e6c10), because the top's sign-off of release 1.1 failed only the BF16 and
 FP8 throughput goals, which one lane cannot meet (section 5.3), and the fix of

@@ -114,3 +114,11 @@ top-signoff-11,sgr_top,baf324d,signoff,15.7,0,4.1,0,0,27813,4186.5,2026-12-21-re
 top-release-3,sgr_top,baf324d,release,15.7,0,4.1,0,0,27813,4186.5,2026-12-21-release-2.0-closure.rst
 ci-17,both,4901ddb,ci,,,,,,,,2026-12-21-release-2.0-closure.rst
 ci-18,both,4901ddb,ci,,,,,,,,2026-12-21-release-2.0-closure.rst
+tap-bench-1,sgr_top,a87e721,bench,,,,,,,,2026-12-22-release-2.0.rst
+tap-bench-2,sgr_top,13d7a24,bench,,,,,,,,2026-12-22-release-2.0.rst
+slice-signoff-17,sgr_slice,8f05328,signoff,24.9,0,5.2,0,0,37472,5397.7,2026-12-22-release-2.0.rst
+top-slack-3,sgr_top,8f05328,slack,2.1,0,4.1,,,29460,4181.1,2026-12-22-release-2.0.rst
+top-signoff-12,sgr_top,8f05328,signoff,2.1,0,4.1,0,0,29460,4181.1,2026-12-22-release-2.0.rst
+flat-11,both,8f05328,flat,2.0,0,4.1,,,329236,,2026-12-22-release-2.0.rst
+slice-plan10-4,sgr_slice,8f05328,signoff,26.5,0,5.1,0,0,,,2026-12-22-release-2.0.rst
+top-plan10-2,sgr_top,8f05328,ir,,,,,,,,2026-12-22-release-2.0.rst

@@ -12,44 +12,46 @@ chip integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
-**Status: release 2.0 closure. Both levels pass sign-off on layouts built
-at commit f4da87d (the top rebuilt at f4760bc and at 8df67b1 gives the same DEF, netlist and
-GDS byte for byte): the slice's whole run and its release run end SIGNOFF PASS
-(runs slice-signoff-16 and slice-release-5), and the top's whole run and its
-release run end SIGNOFF PASS (runs top-signoff-11 and top-release-3). Flat
-timing across slices and top passes in every mode with 85.3 ps of core-clock
-skew at SS, and the project's own checks pass. signoff/pending is empty.** The
-RTL is frozen for release 2.0 at commit c2561d6. The figures below come from
-those runs (record
-[runs/2026-12-21-release-2.0-closure.rst](runs/2026-12-21-release-2.0-closure.rst)).
-The hand-off and release 2.0 itself, named by commit from a clean checkout,
-come next. Release 1.1's figures stay with commit bdb2568 (section Release
+**Status: release 2.0. Both levels pass sign-off on layouts built at commit
+8f05328: the slice's whole run ends SIGNOFF PASS (run slice-signoff-17, 28
+checks) and the top's whole run ends SIGNOFF PASS (run top-signoff-12, 29
+checks). Flat timing across slices and top passes in every mode with 79.4 ps
+of core-clock skew at SS, the project's own checks pass, including scan shift
+through every chain of the final netlists, and `make handoff` builds both
+hand-off folders with every view read back. signoff/pending is empty.** The
+release from a clean checkout of the release commit, with the release runs
+and CI, is recorded in
+[runs/2026-12-22-release-2.0.rst](runs/2026-12-22-release-2.0.rst), which
+also holds the runs behind the figures below. The RTL changed after the
+closure once, for the TAP's update stage on the falling edge of tck
+(13d7a24). Release 1.1's figures stay with commit bdb2568 (section Release
 1.1).
 
 ## Targets and results
 
-The targets of the specification against the results of release 2.0's
-closure are as follows. Every run named here has a record in [runs/](runs/).
+The targets of the specification against the results of release 2.0 are as
+follows. Every run named here has a record in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +24.9 ps; top +15.7 ps (slices by their views); both levels flat +15.3 ps between registers | slice-signoff-16; top-signoff-10; flat-10 |
-| Hold at FF (and SS) | slack >= 0 | slice +5.2 ps; top +4.1 ps; both levels flat +4.1 ps between registers, ingress +5.4 ps against the top's reference register | slice-signoff-16; top-signoff-10; flat-10 |
-| Slew at SS | <= 320 ps | met at both levels; every top port buffer within 1.86 um of its pin (bound 5 um) | slice-signoff-16; top-signoff-10; `make check-port-buffers` |
-| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 85.3 ps at SS, 55.0 ps at FF (94.7 and 70.9 ps in the first pass) | flat-10 |
-| Completed row to east output register | <= 15 cycles, fixed | 14 (15 in release 1.x, a change of release 2.0) | top-signoff-10 (`+test=workload`) |
-| Throughput, FP32, BF16, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 1,000 in each | top-signoff-10 (`+test=workload`, `+test=bf16`, `+test=fp8`) |
-| Virus power | measured | slice 48.02 mW from its own testbench's virus (memories 16.52 mW, 8 x 2.0 mW and their pins); top 397.24 mW in all, each slice at its own run's 48.02 mW | slice-signoff-16; top-signoff-10 |
-| Static IR drop on the virus, top share | <= 2.0% | VDD 1.617%, VSS 1.802%, at the slices' pin centres where sign-off draws their current (2.141% on VSS in the first pass) | top-signoff-10 |
-| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.160%, VSS 0.168% | slice-signoff-16 |
-| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.222%, VSS 2.462% | `make check-ir` (scripts/ir_margin.tcl on top-signoff-10 and slice-signoff-16) |
-| SLVT share of all cells | <= 32% | 6.10% (slice 4.39%, top 24.54%) | `make check-cells` |
-| Outline, slice | <= 13,563 um2 | 13,562 um2 (163.62 x 82.89 um) | slice-signoff-16 |
-| Outline, top | <= 131,182 um2 | 131,181 um2 (182.79 x 717.66 um) | top-signoff-10 |
+| Core clock, setup at SS with OCV | 909 ps, slack >= 0 | slice +24.9 ps; top +2.1 ps (slices by their views); both levels flat +2.0 ps between registers | slice-signoff-17; top-signoff-12; flat-11 |
+| Hold at FF (and SS) | slack >= 0 | slice +5.2 ps; top +4.1 ps; both levels flat +4.1 ps between registers, ingress +5.7 ps against the top's reference register | slice-signoff-17; top-signoff-12; flat-11 |
+| Slew at SS | <= 320 ps | met at both levels; every top port buffer within 1.86 um of its pin (bound 5 um) | slice-signoff-17; top-signoff-12; `make check-port-buffers` |
+| Core-clock skew, slices and top (no derate, every sink) | <= 100 ps | 79.4 ps at SS, 46.7 ps at FF | flat-11 |
+| Completed row to east output register | <= 15 cycles, fixed | 14 (15 in release 1.x, a change of release 2.0) | top-signoff-12 (`+test=workload`) |
+| Throughput, FP32, BF16, FP8 (E4M3 and E5M2) | >= 1,000 rows per 1,000 cycles | 1,000 in each | top-signoff-12 (`+test=workload`, `+test=bf16`, `+test=fp8`) |
+| Virus power | measured | slice 48.02 mW from its own testbench's virus (memories 16.52 mW, 8 x 2.0 mW and their pins); top 397.23 mW in all, each slice at its own run's 48.02 mW | slice-signoff-17; top-signoff-12 |
+| Static IR drop on the virus, top share | <= 2.0% | VDD 1.617%, VSS 1.802%, at the slices' pin centres where sign-off draws their current | top-signoff-12 |
+| Static IR drop on the virus, slice share | <= 0.4% | VDD 0.160%, VSS 0.168% | slice-signoff-17 |
+| Static IR drop at 1.25 x virus power | <= 3% per rail | VDD 2.222%, VSS 2.462% | `make check-ir` (scripts/ir_margin.tcl on top-signoff-12 and slice-signoff-17) |
+| SLVT share of all cells | <= 32% | 5.88% (slice 4.39%, top 21.04%) | `make check-cells` |
+| Outline, slice | <= 13,563 um2 | 13,562 um2 (163.62 x 82.89 um) | slice-signoff-17 |
+| Outline, top | <= 131,182 um2 | 131,181 um2 (182.79 x 717.66 um) | top-signoff-12 |
 | Slice starting utilization | 53% | 52.61% | 2_floorplan |
-| Cells, 8 slices and top | about 206,000 as placed (an estimate) | synthesized 278,579, placed 301,863, routed 327,589 (8 x 37,472 + 27,813) | 1_synth, 5_place and 10_eco of the same build |
-| Bench, coverage, mutants | pass, release bars at a release | slice by its own testbench: 28 of 30 and 17 of 20 in control under the release bars, coverage 100%; top 27 of 30 and 15 of 20, 99.5% of lines and 96.8% of branches | slice-release-5; top-signoff-10 |
-| IR hot spots, ten worst clock excesses against plan 1.0 | at most half | slice -46.2% VDD, -45.9% VSS (missed); top -53.5% VDD (met), -49.4% VSS (missed) | `make ir-hotspots` (specification, section 10.4) |
+| Cells, 8 slices and top | about 206,000 as placed (an estimate) | synthesized 278,592, placed 302,022 (47% over), routed 329,236 (8 x 37,472 + 29,460) | 1_synth, 5_place and 10_eco of the same build |
+| Bench, coverage, mutants | pass, release bars at a release | slice by its own testbench: 28 of 30 and 17 of 20 in control, coverage 100%; top 27 of 30 and 15 of 20, 99.5% of lines and 96.8% of branches | slice-signoff-17; top-signoff-12 |
+| Scan shift, every chain of the final netlists | pass | 16 slice chains (392 or 393 flops), 18 top chains (3,396 to 3,405 core flops, 146 hclk, 73 tck) | `make checks` (check-scan-slice, check-scan-top on 10_eco) |
+| IR hot spots, ten worst clock excesses against plan 1.0 | at most half | slice -46.2% VDD, -45.9% VSS (missed); top -66.2% VDD, -67.0% VSS (met) | `make ir-hotspots` (specification, section 10.4) |
 
 The slice's power on the streams that one row per cycle allows, by sign-off's
 power check on the first pass's slice (`make workload-power`, run
@@ -60,48 +62,43 @@ section 10).
 
 ## Closed and open
 
-Closed in release 2.0's closure:
+Closed in release 2.0:
 
-- Top IR: the flow's early estimate now draws each slice at the centres of
-  its supply pins as sign-off does (`make top-ir`, flow/sgr_top/ir_draw.py;
-  2.178% against sign-off's 2.141% on the first pass's top, where the solver's
-  own spread read 0.882%), and the straps over the slices are sized on the
-  slice's 68.6 mA by a rule in flow/sgr_top/grid.tcl: M8 2.0 um at 6.0 um, M9
-  2.4 um at 6.8 um, one more M7 strap in each gap over the slices. The top
-  drops 1.617% and 1.802% (specification, section 10). Running these scripts
-  needs NumPy and SciPy.
-- Top hold: the ECO reroutes only the nets of pins that it changed, where one
-  hold buffer on a slice pin had rerouted every net of the slice and its clock
-  leaf, repairs hold again on its own routing, and clocks the early slices up
-  to the latest; hold +4.1 ps at FF.
-- Top slew: every port buffer stands on the free site nearest its pin, fixed
-  there; `make check-port-buffers` holds each to 5 um and
-  `make check-port-buffers-broken` sees it fail on a moved buffer.
-- The slice is judged by its own testbench, which now holds a power-virus run
-  at the slice's ports; the slice's power and IR come from it, and its
-  release run passes the mutation bars.
-- Core-clock skew 85.3 ps at SS against 100 ps, with the slices' clock pins
-  balanced within 17.5 ps.
-- CI: `.ci/run` passed all ten steps from a fresh clone of commit 4901ddb with
-  an empty HOME in 735 s (run ci-18).
-- The die-area goals hold release 2.0's outlines and pass; the interface, the
-  specification and the integration notes agree that each core scan chain
-  runs through the slices first and the top's own segment last.
+- The TAP's instruction register and MBIST start bit load, and take their
+  reset values in Test-Logic-Reset, on the falling edge of tck, as IEEE
+  1149.1 has it, so a run stops with tck stopped low in Test-Logic-Reset and
+  starts with tck stopped low in Update-DR. The testbench's tck_reset and
+  mbist tests fail on the previous RTL (run tap-bench-1) and pass now, in the
+  RTL and gate-level runs. The top was laid out again from synthesis; the
+  slice did not change.
+- The scan shift check reads the final netlists of both levels, which the
+  hand-off delivers, and every chain shifts.
+- `make handoff` reads every view back with the tool that would use it
+  (the timer for netlists, LEF and Liberty under a parent, constraints by mode
+  and parasitics by corner; the power analysis for the activity; KLayout for
+  the GDS), and each manifest says what read each file
+  ([doc/integration.rst](doc/integration.rst), section 3).
+- The integration notes give release 2.0's pins, views, clock arrivals and
+  IR figures, and the interface lists every change against release 1.1
+  (section 9).
+- From release 2.0's closure: the top's IR drop within its share, hold at the
+  top, slew at the port buffers, the slice judged by its own testbench, and
+  the core-clock skew ([runs/2026-12-21-release-2.0-closure.rst](runs/2026-12-21-release-2.0-closure.rst)).
 
 Open:
 
-- The hot-spot halving is missed by the slice's clock and lane figures and the
-  top's VSS clock figure (table above). Moving the slice's macro clock
-  buffers inward met the clock target on a trial but gave back 16.1 ps of the
-  slice's setup on one port path, and was not kept (record, section 5).
-- The top's VSS drop, 1.802%, meets the aim of about 1.8% with no margin, and
-  the flow's estimate read it 1.8% low on the final layout (1.769%).
-- The placed total of 301,863 cells is 47% over the requirements' estimate of
+- The slice's hot-spot halving is missed by its clock and lane figures
+  (-46.2% and -45.9%, -40.8% and -48.5%; specification, section 10.4).
+  Moving the slice's macro clock buffers inward met the clock target on a
+  trial but gave back 16.1 ps of the slice's setup on one port path, and was
+  not kept.
+- The top's VSS drop, 1.802%, meets the aim of about 1.8% with no margin.
+- The top's setup slack is +2.1 ps, on the read command's broadcast from the
+  tracker to u_slice7, against +15.7 ps on the closure's layout; the new
+  synthesis of the top placed it differently.
+- The placed total of 302,022 cells is 47% over the requirements' estimate of
   about 206,000, the cost of the second lane and of the top's port buffers and
   repeaters (specification, section 12).
-- The integration notes' pin positions, views, clocks and IR figures of
-  sections 2.2, 2.3, 3, 4 and 8.3 are still release 1.1's; release 2.0's come
-  with its hand-off.
 
 ## Release 2.0, first pass
 
@@ -120,9 +117,10 @@ RTL change. The first pass measured:
 
 The synthesized and placed counts are those of `make cell-units` (run
 cell-units-2), the routed ones those of the final stage; the flat figures are
-between registers (run flat-9). The layout pictures in
-[doc/layout/](doc/layout/) (sgr_slice.png and sgr_top.png) are those of this
-pass; the IR maps there are still release 1.1's.
+between registers (run flat-9). The layout pictures and IR maps in
+[doc/layout/](doc/layout/) are those of release 2.0's layouts (runs
+slice-signoff-17 and top-signoff-12, the maps before from plan 1.0 built at
+the same commit).
 
 ## Release 1.1
 
@@ -233,18 +231,21 @@ per corner (the slice's views and a timing model of the top), the final
 netlist, the sign-off extraction per corner, SDC per mode, the virus activity,
 the IR maps and voltage tables of release 1.0's power plan and of the final
 layouts, and a manifest
-with each file's size, SHA-256 and commit. Nothing of it is committed;
+with each file's size, SHA-256, commit and the tool that read it back. Nothing of it is committed;
 [doc/integration.rst](doc/integration.rst), section 3, says what each view is
 for and how it is made.
 
 ## RTL freeze
 
-The RTL is frozen for release 2.0 at commit c2561d6, the last change to rtl/:
-two alignment lanes in every slice (c4e6c10) and the BF16 alignment fix that
-the slice testbench's sticky vectors called for (c2561d6). CI was measured on
-this RTL (run ci-14). Later RTL changes need a reason from a report, a review
-or a failing test. Each level's measured areas are given below, from the first
-full pass at commit 6df8776.
+The RTL was frozen for release 2.0 at commit c2561d6: two alignment lanes in
+every slice (c4e6c10) and the BF16 alignment fix that the slice testbench's
+sticky vectors called for (c2561d6). It changed once since, for the TAP's
+update stage on the falling edge of tck (13d7a24), on the failing runs of the
+locked testbench's tck_reset and mbist tests (review finding DR-24); the
+slice's RTL did not change. Later RTL changes need a reason from a report, a
+review or a failing test. Each level's measured areas at the freeze are given
+below, from the first full pass at commit 6df8776; release 2.0's top routes
+29,460 cells in 4,181 um2.
 
 | Level | Cells, synthesized | Cell area, synthesized | Cells, routed | Cell area, routed | Macro area | Outline |
 |---|---|---|---|---|---|---|
@@ -277,7 +278,8 @@ Other targets:
 | `make ir-maps` | all four of these maps, before and after at both levels, as the hand-off takes them |
 | `make ir-hotspots` | the hot-spot measure of specification section 10.1, plan 1.0 against the last sign-off runs |
 | `make virus-activity` | the power virus's switching activity (SAIF) over its steady window, from the simulator |
-| `make handoff` | one folder per level: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, activity, IR maps before and after, and a manifest |
+| `make handoff` | one folder per level: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, activity, IR maps before and after, each read back by the tool that uses it, and a manifest that says which |
+| `make handoff-readback-broken` | the read-back on a linked copy of the folders whose slice constraints lost their output delays, passing only when the read-back fails |
 | `make equiv-slice`, `make equiv-top` | equivalence proofs of the placed slice and the synthesized top |
 | `make model` | the Murphi models of the flit, credit and tracker protocol (outside CI; needs rumur) |
 | `make top-ir` | the flow's IR estimate of the placed top (or `TOP_IR_STAGE`), each slice at its pins' centres, with the slices at `SLICE_MW` where given |
