@@ -172,3 +172,94 @@ endpoints in every slice session.
 The pins and outlines of the integration notes (sections 2.2 and 2.3) were
 read from the routed DEFs by scripts/pin_table.py; the mean clock arrivals
 of section 4.1 are the read-back's, at the top's own rising-edge registers.
+
+5 Release 2.0
+=============
+
+Release 2.0 is commit 49b1bb8. A fresh clone of it, with build/ a link to an
+empty folder, ran ``make signoff`` at the fixed thread counts (slice 8, top 6,
+sign-off 8). No step was run by hand, and the target exited 0 after 4,720 s.
+From 17:33 on, release 1.0's power plan (make slice-ir-before top-ir-before,
+for the hand-off's maps) was built in the same clone's build/plan-1.0 beside
+it, at 8 threads.
+
+=====================================================  ===============
+Step                                                   Wall time
+=====================================================  ===============
+slice, synthesis to views                              10 min
+top, synthesis to GDS and extraction (background)      11 min
+slice whole sign-off (slice-signoff-18)                15 min
+top whole sign-off (top-signoff-13)                    51 min
+own checks (scan, X after reset, flat, cells, IR,      4 min
+port buffers)
+make signoff, all                                      79 min
+=====================================================  ===============
+
+::
+
+    SIGNOFF PASS sgr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sgr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    PASS 16 chains shifted at 100 MHz
+    PASS 18 chains shifted at 100 MHz
+    PASS flat timing func slow ... PASS flat timing mbist fast
+    PASS SLVT at most 32.0% at each level and in all
+    PASS static drop within 3.0% on every rail at 1.25 times virus power
+    PASS port buffers of sgr_top at 10_eco: 4760 ports, 4761 cells, farthest 1.86 um
+    rc=0 elapsed=4720
+
+The lock check has nothing to compare outside the project's working folder
+and is not applicable there. The runs wrote their figures with --record and
+left runs/signoff.csv unchanged. Both levels' final DEF, GDS and netlist have
+the same SHA-256 as the build of section 3, and so do the six layout
+pictures and IR maps of doc/layout/.
+
+The release runs followed on the same build (``signoff run ... --release``,
+without --record, since a release compares its figures with the record):
+
+::
+
+    SIGNOFF PASS sgr_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sgr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+slice-release-6 took 953 s and top-release-4 3,115 s, with 28 of 30 and 17
+of 20 of the slice's mutants killed, 27 of 30 and 15 of 20 of the top's, and
+every figure within the record. make ir-maps and make handoff then built both
+folders in 365 s with all 46 files read back (commit 49b1bb8 in every
+manifest row, no -dirty), and make handoff-readback-broken failed on the
+damaged copy as it should.
+
+CI ran from another fresh clone of 49b1bb8 with an empty HOME
+(``env -i HOME=... PATH=... bash .ci/run``), while the top's release run went
+on beside it:
+
+=======  ========  =========  ========================================================
+Run      Commit    Wall time  Result
+=======  ========  =========  ========================================================
+ci-19    49b1bb8   865 s      10 of 10 (ci-function 180 s, ci-slice-bench 102 s,
+                              ci-mutants 860 s)
+=======  ========  =========  ========================================================
+
+6 What stays open
+=================
+
+* The slice's hot-spot halving: ten worst clock excesses -46.2% and -45.9%,
+  lane -40.8% and -48.5%, against -50% (specification, section 10.4).
+* The top's VSS drop of 1.802% meets the aim of about 1.8% with no margin.
+* The top's setup slack, +2.1 ps, is 13.6 ps below the closure's layout.
+* The placed total of 302,022 cells is 47% over the requirements' estimate
+  of about 206,000.
+* The flow's own timer reads the routed top at -8.0 ps of setup on sign-off's
+  extraction (10_eco.timing.json), 10.1 ps below sign-off's +2.1 ps; the flow
+  judged nothing on that figure, and the difference was not traced.
+
+The top's ECO ran its second hold round here for the first time: after round
+1 the fast corner's hold read +1.5 ps on the ECO's own extraction, below the
+2 ps goal, so round 2 repaired it (2 nets touched, one cell added, routed with
+no violation) and read +4.2 ps, and round 3 found the goal met and stopped:
+
+::
+
+    eco round 2: fast hold 1.5 ps on the extraction of round 1
+    10_eco: 2 nets touched, 0 wires taken off
+    10_eco: route call 1 leaves 0 violations
+    eco round 3: fast hold 4.2 ps on the extraction of round 2

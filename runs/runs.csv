@@ -122,3 +122,11 @@ top-signoff-12,sgr_top,8f05328,signoff,2.1,0,4.1,0,0,29460,4181.1,2026-12-22-rel
 flat-11,both,8f05328,flat,2.0,0,4.1,,,329236,,2026-12-22-release-2.0.rst
 slice-plan10-4,sgr_slice,8f05328,signoff,26.5,0,5.1,0,0,,,2026-12-22-release-2.0.rst
 top-plan10-2,sgr_top,8f05328,ir,,,,,,,,2026-12-22-release-2.0.rst
+slice-signoff-18,sgr_slice,49b1bb8,signoff,24.9,0,5.2,0,0,37472,5397.7,2026-12-22-release-2.0.rst
+top-signoff-13,sgr_top,49b1bb8,signoff,2.1,0,4.1,0,0,29460,4181.1,2026-12-22-release-2.0.rst
+flat-12,both,49b1bb8,flat,2.0,0,4.1,,,329236,,2026-12-22-release-2.0.rst
+slice-plan10-5,sgr_slice,49b1bb8,signoff,26.5,0,5.1,0,0,,,2026-12-22-release-2.0.rst
+top-plan10-3,sgr_top,49b1bb8,ir,,,,,,,,2026-12-22-release-2.0.rst
+slice-release-6,sgr_slice,49b1bb8,release,24.9,0,5.2,0,0,37472,5397.7,2026-12-22-release-2.0.rst
+top-release-4,sgr_top,49b1bb8,release,2.1,0,4.1,0,0,29460,4181.1,2026-12-22-release-2.0.rst
+ci-19,both,49b1bb8,ci,,,,,,,,2026-12-22-release-2.0.rst

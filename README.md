@@ -12,20 +12,23 @@ chip integration [doc/integration.rst](doc/integration.rst).
 
 ![Routed top: eight slices north to south, the control column on the west edge](doc/layout/sgr_top.png)
 
-**Status: release 2.0. Both levels pass sign-off on layouts built at commit
-8f05328: the slice's whole run ends SIGNOFF PASS (run slice-signoff-17, 28
-checks) and the top's whole run ends SIGNOFF PASS (run top-signoff-12, 29
-checks). Flat timing across slices and top passes in every mode with 79.4 ps
-of core-clock skew at SS, the project's own checks pass, including scan shift
-through every chain of the final netlists, and `make handoff` builds both
-hand-off folders with every view read back. signoff/pending is empty.** The
-release from a clean checkout of the release commit, with the release runs
-and CI, is recorded in
-[runs/2026-12-22-release-2.0.rst](runs/2026-12-22-release-2.0.rst), which
-also holds the runs behind the figures below. The RTL changed after the
-closure once, for the TAP's update stage on the falling edge of tck
-(13d7a24). Release 1.1's figures stay with commit bdb2568 (section Release
-1.1).
+**Status: release 2.0, commit 49b1bb8. From a fresh clone of that commit
+with an empty build folder, one unbroken `make signoff` exited 0 after
+4,720 s: the slice's and the top's whole runs end SIGNOFF PASS (runs
+slice-signoff-18 and top-signoff-13), flat timing passes in every mode with
+79.4 ps of core-clock skew at SS, and the project's own checks pass,
+including scan shift through every chain of the final netlists. Under the
+release bars (`signoff run --release`) both levels end SIGNOFF PASS (runs
+slice-release-6 and top-release-4). `make handoff` in that clone built both
+hand-off folders with every view read back, and CI passed from a fresh clone
+of the same commit with an empty HOME in 865 s (run ci-19). signoff/pending is
+empty.** The layouts are byte for byte those of the build at commit 8f05328
+(runs slice-signoff-17, top-signoff-12, flat-11), from which the figures
+below were first taken, and the release runs gave the same figures. The
+record is [runs/2026-12-22-release-2.0.rst](runs/2026-12-22-release-2.0.rst).
+The RTL changed after the closure once, for the TAP's update stage on the
+falling edge of tck (13d7a24). Release 1.1's figures stay with commit bdb2568
+(section Release 1.1).
 
 ## Targets and results
 
