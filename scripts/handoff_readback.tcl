@@ -125,7 +125,7 @@ if {$abstract} {
     } else {
         result $lef PASS "linked as a macro under a parent by the placer: $bits signal pins, every one connected, outline [ord::dbu_to_microns [$master getWidth]] x [ord::dbu_to_microns [$master getHeight]] um"
     }
-    if {[llength $lib_pins] < $bits} {
+    if {[llength $lib_pins] != $bits} {
         result $lib FAIL "cell $level has [llength $lib_pins] pins against $bits port bits of the netlist"
     } else {
         result $lib PASS "linked as a cell under a parent by the timer, corner $corner: [llength $lib_pins] pins"
