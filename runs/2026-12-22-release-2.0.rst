@@ -243,7 +243,14 @@ ci-19    49b1bb8   865 s      10 of 10 (ci-function 180 s, ci-slice-bench 102 s,
 =================
 
 * The slice's hot-spot halving: ten worst clock excesses -46.2% and -45.9%,
-  lane -40.8% and -48.5%, against -50% (specification, section 10.4).
+  lane -40.8% and -48.5%, against -50% (specification, section 10.4). The
+  release runs above ran with an empty signoff/pending. The miss was then
+  listed there under the project's own key ir_hotspots_slice (no colon, so
+  sign-off judges no row of it), and both levels' release runs were repeated
+  on the same build with that row: slice-release-7 SIGNOFF PASS (29 checks,
+  830 s) and top-release-5 SIGNOFF PASS (30 checks, 2,843 s), both from the
+  working checkout at d3afbc9, where the lock check could compare. Release
+  2.0 is named as open on this item.
 * The top's VSS drop of 1.802% meets the aim of about 1.8% with no margin.
 * The top's setup slack, +2.1 ps, is 13.6 ps below the closure's layout.
 * The placed total of 302,022 cells is 47% over the requirements' estimate

@@ -21,8 +21,12 @@ including scan shift through every chain of the final netlists. Under the
 release bars (`signoff run --release`) both levels end SIGNOFF PASS (runs
 slice-release-6 and top-release-4). `make handoff` in that clone built both
 hand-off folders with every view read back, and CI passed from a fresh clone
-of the same commit with an empty HOME in 865 s (run ci-19). signoff/pending is
-empty.** The layouts are byte for byte those of the build at commit 8f05328
+of the same commit with an empty HOME in 865 s (run ci-19). Release 2.0 is
+open on one target that the project's own script measures, the slice's IR
+hot-spot halving, which signoff/pending lists under the key
+ir_hotspots_slice with its figures and cause; sign-off checks no row of
+it, and the release runs of both levels with that row end SIGNOFF PASS as
+well (runs slice-release-7 and top-release-5).** The layouts are byte for byte those of the build at commit 8f05328
 (runs slice-signoff-17, top-signoff-12, flat-11), from which the figures
 below were first taken, and the release runs gave the same figures. The
 record is [runs/2026-12-22-release-2.0.rst](runs/2026-12-22-release-2.0.rst).
@@ -91,7 +95,8 @@ Closed in release 2.0:
 Open:
 
 - The slice's hot-spot halving is missed by its clock and lane figures
-  (-46.2% and -45.9%, -40.8% and -48.5%; specification, section 10.4).
+  (-46.2% and -45.9%, -40.8% and -48.5%; specification, section 10.4), and
+  stands in signoff/pending as ir_hotspots_slice.
   Moving the slice's macro clock buffers inward met the clock target on a
   trial but gave back 16.1 ps of the slice's setup on one port path, and was
   not kept.
