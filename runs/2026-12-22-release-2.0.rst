@@ -237,6 +237,8 @@ Run      Commit    Wall time  Result
 =======  ========  =========  ========================================================
 ci-19    49b1bb8   865 s      10 of 10 (ci-function 180 s, ci-slice-bench 102 s,
                               ci-mutants 860 s)
+ci-20    42d2479   766 s      10 of 10, on a quiet machine, after the pending row and
+                              the read-back's Liberty pin count
 =======  ========  =========  ========================================================
 
 6 What stays open

@@ -132,3 +132,4 @@ top-release-4,sgr_top,49b1bb8,release,2.1,0,4.1,0,0,29460,4181.1,2026-12-22-rele
 ci-19,both,49b1bb8,ci,,,,,,,,2026-12-22-release-2.0.rst
 slice-release-7,sgr_slice,d3afbc9,release,24.9,0,5.2,0,0,37472,5397.7,2026-12-22-release-2.0.rst
 top-release-5,sgr_top,d3afbc9,release,2.1,0,4.1,0,0,29460,4181.1,2026-12-22-release-2.0.rst
+ci-20,both,42d2479,ci,,,,,,,,2026-12-22-release-2.0.rst
